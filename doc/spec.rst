@@ -1,0 +1,746 @@
+.. _spec:
+
+Speculative translation staging unit
+====================================
+
+The staging unit sits between the two L1 TLB miss paths of one core and the
+core's committed translation structures, the L2 TLB and the walk cache. It
+answers lookups from 512 staged 4 KiB translations, walks the guest and host
+page tables when a lookup misses, and keeps every result of a speculative walk
+(the translation, its accessed and dirty writes and its walk-cache fill) inside
+the unit until the ROB has committed the load that caused it. A squash drops
+that state. A protection-domain switch clears every staged translation in one
+cycle. The threat model and the commit point follow *MuonTrap: Preventing
+Cross-Domain Spectre-Like Attacks by Capturing Speculative State* (sections 3
+and 4) and *ReViCe: Reusing Victim Cache to Prevent Speculative Cache Leakage*
+(section II).
+
+The top module is ``tlb_stage``. It is built in ASAP7 for a 1.2 GHz core clock
+as one flat level with 18 SRAM macros, about 80,000 instances at the planned
+size of 12 walk slots. The parameter ``WALK_SLOTS`` sets the number of slots
+(4 to 16, default 12). Revision A0 ships with the invalidation erratum
+described under rule 7, and revision B0 removes it by a functional ECO on the
+A0 database. Both revisions ship.
+
+This document is the specification that the reference model, the RTL and the
+testbench follow. What you see at the ports and registers is specified in
+*Staging unit interface*, and the core-level integration in *Integration notes*.
+
+Units
+-----
+
+=========================  =======================  ===========================================
+Unit                       Module                   Content
+=========================  =======================  ===========================================
+Lookup port (two)          ``lookup_port``          Two-entry request queue and registered ready
+Bank arbiter and crossbar  ``staging_crossbar``     One access a cycle per bank among two lookups, a
+                                                    fill write, a sweep row and a promotion read, and
+                                                    the 4-to-2 read-data crossbar
+Staging bank (four)        ``staging_bank``         Two 128x64 macros side by side (128 rows of 128
+                                                    bits), write-data and read registers, and the
+                                                    bank write-enable term
+Staging state              ``staging_state``        512 valid, 512 pending and 512 promoted flops,
+                                                    and the 8-bit domain generation
+Hit check (two)            ``lookup_check``         Tag, ASID, VMID and generation compare,
+                                                    permission, status and the response register
+Walk engine                ``walk_engine``          The walk slots (``walk_slot``), the L2 arbiter
+                                                    (``l2_arbiter``), the walk cache
+                                                    (``walk_cache``) and the deferred-update log
+                                                    (``update_log``)
+Fill buffer                ``fill_buffer``          Two finished walks waiting for their bank write
+                                                    and response cycle
+Promotion tracker          ``promotion_tracker``    96 entries of owner ROB tag, committed bit,
+                                                    staging index, row link and log chunk
+Invalidation engine        ``invalidation_engine``  Matching, the staging and walk-cache sweeps, and
+                                                    ``inv_ack``
+Registers                  ``apb_registers``        APB4 slave in ``pclk`` with a request/acknowledge
+                                                    crossing to the core-domain registers
+=========================  =======================  ===========================================
+
+Only the wrappers (``sram_128x64``, ``sram_32x46``, ``clock_gate``,
+``sync_cell`` and ``reset_sync``) instantiate kit cells or macros.
+
+Addressing
+----------
+
+A virtual address is 48 bits and the VPN is VA[47:12] (36 bits). The staging
+index is VA[20:12] (9 bits), of which VA[13:12] selects the bank and VA[20:14]
+the row, so consecutive pages fall in different banks. The staging tag is
+VA[47:21] (27 bits). A physical address is 40 bits, {PPN[27:0], VA[11:0]}.
+
+The page tables have four levels of 512 entries. Level 3 (the root) is indexed
+by VA[47:39], then VA[38:30], VA[29:21] and VA[20:12] at level 0, the leaf.
+The PTE of index i in the table at PPN p is read from {p, i[8:0], 3'b000}. The
+PTE format and the fault conditions are listed with the L2 port in
+*Staging unit interface*.
+
+Lookup pipeline
+---------------
+
+A lookup is counted from the cycle of its request handshake (cycle 0).
+
+=====  ======================================================================
+Cycle  Work
+=====  ======================================================================
+0      The request is captured in the port queue.
+1      Bank arbitration. The winner drives its bank's SRAM address and enable
+       and reads the row's valid, pending and promoted flops and the current
+       generation. This is the lookup's bank cycle.
+2      SRAM read (218 ps clock to output in the typical view, 240 ps derated)
+       and capture in the read register beside the bank.
+3      Crossbar to the port's check register.
+4      Compare, permission byte and status into the response register. A miss
+       asks for a walk slot.
+5      The response is valid at the port.
+=====  ======================================================================
+
+A lookup hits when the row is valid, its stored tag, ASID, VMID and generation
+equal the lookup's, its parity is good, and none of the following makes it a
+miss: a store that finds the D bit clear, or an older lookup that finds pending
+updates owned by a younger instruction (rule 12). A hit answers status hit with
+{PPN, VA[11:0]} and the stored permission byte. The unit does not check the
+access against R, W, X or U. The requester does that with the permission byte.
+
+A miss asks the walk engine for a slot in cycle 4. Only one walk is allocated a
+cycle. When both ports miss in one cycle, the port that did not allocate last
+time wins and the other answers retry. A miss that finds no free slot, or the
+walk-cache port busy, answers retry. A miss that allocates gives no response in
+cycle 5. Its answer comes later from the walk.
+
+Bank arbitration and the forced bank cycle
+------------------------------------------
+
+Each bank makes one access a cycle. Lookups come first, and a hit returns five
+cycles after its handshake, or six if it waited one cycle for its bank, and
+never later. Three rules hold that bound.
+
+* A lookup that lost its bank in one cycle beats every other requester in the
+  next cycle.
+* The ready of each port is registered, and it is computed from the requests
+  presented on both ports in the cycle before, whose banks are known a cycle
+  ahead. When the request that a port accepts in cycle t will lose its bank in
+  cycle t+1, that port's ready is low in cycle t+1, so the next request enters
+  the bank stage on time. Only one lookup can lose in a cycle, and a lookup
+  that lost never loses again, so no lookup waits twice.
+* Fills, sweep rows and promotion reads share one forced cycle per bank,
+  granted round robin among them. They take a bank only in a cycle in which no
+  accepted lookup needs it. When one of them has waited eight cycles, both
+  ports' readies are held low until it has had its bank cycle. That takes at
+  most three cycles, since only lookups accepted before the bubble and a
+  lookup that lost once can still need the bank.
+
+With the two requests in different banks, both ports are accepted every cycle,
+which gives two lookups a cycle.
+
+Because the lookup response has no ready, a finished walk needs a free response
+cycle on its port. A cycle r in which a port's ready is low and no lookup of
+that port waits for its bank leaves response cycle r+5 empty. The fill buffer
+asks its port for such a bubble, and the walk's response cycle is reserved only
+after the delayed lookups on that port have been counted, so no hit can land
+in it. A bubble taken by a waiting lookup does not count, and the fill buffer
+asks again. Walks finishing every 13.9 cycles then cost one lookup cycle in
+fourteen on the ports they answer, and nothing while only hits run.
+
+Walks
+-----
+
+A slot is allocated in lookup cycle 4 and keeps the lookup's VA, ASID, VMID,
+ROB tag, store bit, port and generation, and the domain's roots and two-stage
+bit as they are in that cycle. The walk-cache set is addressed in the
+allocating cycle, the macro's registered data arrives the cycle after, and the
+compare is made the cycle after that, so the first L2 read is accepted three
+cycles after allocation. Each slot has one L2 read outstanding at a time and
+uses its own slot number as its L2 tag.
+
+The L2 response is registered at the south port, and the next level's request
+is driven to the port from that register in the following cycle. The path is
+register to port because an input delay of 415 ps and an output delay of
+415 ps, with 25 ps of uncertainty, add up to 855 ps, more than the 833 ps
+cycle, before any logic. A level therefore costs 41 cycles with the 40-cycle L2
+round trip (response valid 40 cycles after the request handshake).
+Level-to-level requests have priority over first requests and log drains at
+the L2 arbiter, which otherwise grants round robin.
+
+The last PTE goes from the response register straight into the fill buffer and
+the log, and the slot can be allocated again in that same cycle. A
+single-stage four-level walk that misses the walk cache holds its slot for
+
+   3 + 4 x 41 = 167 cycles,
+
+so 12 slots finish one walk every 167 / 12 = 13.9 cycles, against the
+specification's 14. The margin is one cycle per walk, so the figure holds only
+with no L2 back-pressure. With W slots the interval is 167 / W.
+
+A walk-cache hit lets a single-stage walk start at level 0 with one L2 read. A
+two-stage walk (the domain's two-stage bit set) translates the guest root and
+every guest table address through the host tables before reading it, and then
+translates the guest leaf's PPN through the host tables. Without walk-cache
+hits that is 4 host reads for the root, 4 guest reads and 4 host reads after
+each of them, 24 reads in all, or 3 + 24 x 41 = 987 cycles. A two-stage
+walk-cache hit leaves one guest read and four host reads.
+
+A leaf is a PTE with R or X set. A leaf above level 0 is a superpage and is
+splintered into the 4 KiB translation, with the PPN bits below the leaf's
+level taken from the VA. A two-stage result has V set, the guest leaf's G, A
+and D bits, and the AND of the guest and host leaves' R, W, X and U bits. A
+fault (an invalid PTE, a reserved W-without-R encoding, a non-leaf at level 0
+or ``l2_rsp_error``) answers status fault, stages nothing and logs nothing.
+
+A walk whose leaf (the guest leaf, for two-stage) has A clear, or D clear for a
+store, logs one atomic set-bits word for that PTE, and the staged entry shows A
+(and D) set with its pending flag set. A walk that missed the walk cache and
+read a non-leaf level-1 PTE logs a walk-cache fill of two words. A walk uses at
+most three words of its chunk, and a walk that needs neither takes no chunk.
+
+Fill buffer
+-----------
+
+A finished walk enters one of the two fill-buffer entries with its result,
+its tracker entry and its chunk. The entry then needs two things: a bank
+cycle to write its row and a reserved response cycle on its port. The two are
+independent, and their order is free. A walk that finds the fill buffer full
+stays in its slot until an entry frees.
+
+An entry is dropped without a response when its ROB tag is squashed. An
+entry whose walk an invalidation matched in its slot or in the hand-off cycle
+writes nothing and answers retry (rule 7). The generation is checked twice. A
+write is dropped when the entry's generation is older than the current one in
+its bank cycle, and a response is retry when the generation is older in its
+response cycle. The write-enable term of each bank also compares the fill with
+an active invalidation in the write cycle and suppresses the write if it
+matches.
+
+Walk cache
+----------
+
+The walk cache holds 128 entries, 32 sets of 4 ways, each 92 bits in two 32x46
+macros. It keeps only the level-1 pointer of each walk, the table address that
+level 0 reads. A single-stage entry is keyed by VA[47:21], and a two-stage
+entry by the guest VA[47:21] with the host-physical address of the guest leaf
+table as its data. The set is VA[25:21] and the tag VA[47:26] (22 bits), plus
+ASID, VMID, the two-stage bit and the 28-bit next-table PPN, 83 bits of the
+92. Valid bits and the replacement state are flops. An entry matches on VMID,
+ASID and tag. The replacement choice is not visible at the ports, and the
+testbench does not depend on it.
+
+The walk cache is filled only at commit, through the log. Clearing CTRL bit 0
+stops both walk-cache lookups and fills, and FLUSH bit 1 clears every valid
+bit.
+
+Deferred-update log and its drain
+---------------------------------
+
+The log holds 256 words of 64 bits in two interleaved 128x64 macros, word w in
+macro w[0] at row w[7:1], so a write and a drain read can share a cycle. It is
+split into 32 chunks of 8 words. A chunk is allocated to a finished walk that
+needs one and is freed only by the tracker: after commit once its drain is
+complete, or when its owner is squashed.
+
+A committed chunk drains in word order. An accessed/dirty word becomes an L2
+atomic set-bits request on one of tags 16 to 31, and a walk-cache fill is
+written to the walk-cache macros through the drain register. A drain takes the
+L2 port only when no level-to-level request wants it. At most 16 drain writes
+are outstanding. The L2 response completes the write, and its error bit and
+data are ignored.
+
+An invalidation that matches an uncommitted chunk voids its words and leaves
+it allocated until the tracker commits it (nothing drains) or drops it. A
+committed chunk that matches keeps draining its accessed/dirty words, and
+``inv_ack`` waits for their L2 responses (rule 10). A matching walk-cache drain
+word is dropped.
+
+Promotion
+---------
+
+A successful walk takes a tracker entry at the hand-off. The entry holds the
+owner's ROB tag, the staging index, the chunk, a committed bit and the row
+link. The link is set in the cycle in which the entry's own fill is written at
+the bank, and it is cleared when another fill overwrites the row, when the row
+is cleared by a squash, and by a domain switch or flush.
+
+When the owner commits, the entry latches its committed bit and its chunk
+starts to drain. A committed, linked entry asks for a promotion read of its
+row (a forced bank cycle), loads the row into the held L2 TLB fill register,
+and offers it on ``l2tlb_fill``. After the handshake the row's promoted flop
+is set and the entry frees. A promotion read that finds the row's valid bit
+clear, or its parity bad, promotes nothing. An unlinked entry promotes nothing
+and frees once its chunk is done. A promotion waits for the link or for the fill to be
+dropped. The L2 TLB fill and the drain of the same entry are independent, so
+their order at the ports is free.
+
+No speculative structure may block the ROB head. The last free tracker entry
+and the last free chunk are given only to a walk whose ROB tag equals the
+current head, and such an entry and chunk are committed at once. Any other
+finished walk that finds no tracker entry or no chunk answers retry and frees
+its slot.
+
+Broadcast pipeline
+------------------
+
+Commit, squash and switch broadcasts are registered at the north pins (stage
+0), copied into one register per consumer cluster (stage 1: tracker quarters,
+slot groups, log, lookup pipeline and fill buffer), and compared there (stage
+2). A broadcast at the pins in cycle q therefore acts at the end of cycle q+2.
+Every register that holds a ROB tag is a consumer, the port queues, lookup
+stages and fill buffer included. Every allocation (port queue entry, slot,
+fill-buffer entry, tracker entry, chunk and owner rewrite) also compares its
+tag with the squashes in stages 0 and 1 in its allocating cycle and drops
+itself on a match.
+
+The commit tag is the new ROB head, and every instruction older than it is
+committed. A squash tag squashes that tag and every younger one. Age is
+compared on 9-bit tags, an 8-bit index and a wrap bit. Tag a is older than tag
+b when (a[7:0] < b[7:0]) differs from (a[8] != b[8]). In one cycle the commit
+is applied before the squash.
+
+Invalidation
+------------
+
+An invalidation is registered at the east pins and stays active until
+``inv_ack``. The kinds are all (0, and 5 to 7), by VMID (1), by VMID and ASID
+(2), by VMID and VPN for any ASID (3), and by VMID, ASID and VPN (4). The G
+bit does not exempt an entry from a kind that compares the ASID.
+
+While it is active, the invalidation is matched in every cycle against the
+slots (the hand-off cycle included), the fill-buffer inputs, the log chunks,
+the held L2 TLB fill and the drain register. It sweeps the 128 rows of all
+four banks in parallel, one row per bank cycle, and the 32 walk-cache sets. A
+sweep row reads the bank, compares the entry two cycles later and clears the
+row's valid bit on a match. A matching slot writes nothing and its lookup
+answers retry. A matching held L2 TLB fill is withdrawn.
+
+``inv_ack`` rises when all of these hold:
+
+* both sweeps have ended,
+* every lookup accepted before the invalidation became active has left the
+  lookup pipeline (responded, allocated a walk or been dropped),
+* no lookup or promotion that read a swept row before its clear is still in
+  flight,
+* every committed accessed/dirty write whose page matches has had its L2
+  response.
+
+Walks are not waited for, because the slot match covers them. Since a bank
+sweeps one row a cycle, an invalidation takes at least 128 cycles.
+
+Domain switch and flush
+-----------------------
+
+A domain switch registers the new ASID, VMID, guest root, host root and
+two-stage bit, and in the cycle after it is registered it clears every staging
+valid bit and increments the generation. The switch's ASID and VMID change no
+outcome at the ports, because every lookup is matched on its own ASID and
+VMID. A valid bit written by a fill in the clear cycle is cleared. Fills of an
+older generation are dropped at the bank write enable.
+
+The clear also unlinks every tracker entry, so nothing staged before the switch
+is promoted after it. A committed chunk still drains, and an uncommitted one
+drains or is dropped when its owner commits or is squashed, as it would without
+the switch. The walk cache is not cleared, since its entries carry ASID and
+VMID. A walk in flight at a switch may stop issuing or finish its reads, and
+either way it stages nothing and answers retry.
+
+A FLUSH write with bit 0 set does the same as a switch without changing the
+domain: it clears every valid bit, unlinks every tracker entry and increments
+the generation so that fills in flight are dropped. STATUS bit 0 stays set
+until every lookup and promotion that read a row before the clear has left.
+
+The generation is 8 bits, so a walk result is recognized as old only while
+fewer than 256 switches and flushes occur during its walk.
+
+Ordering rules
+--------------
+
+These rules are the protocol that the Murphi models check before the RTL is
+written. Rules 1 to 7 are the base protocol, and rules 8 to 13 settle the cases
+in which requests meet that rules 1 to 7 leave open.
+
+1. The owner of an unpromoted staged entry is its oldest uncommitted user. A
+   younger hit uses the entry unchanged. An older hit on an entry without
+   pending updates writes its ROB tag into the tracker entry as the new owner,
+   so a squash of the original load cannot drop updates that a surviving load
+   relies on.
+2. When the owner commits, the tracker entry and its chunk latch a committed
+   bit and from then on take part in no squash or age compare, so ROB tag
+   wrap-around cannot reach them. A commit and a squash in one cycle are
+   applied commit first. The committed chunk drains, the entry is sent to the
+   L2 TLB and the row is then marked promoted.
+3. When the owner is squashed, its chunk is dropped, and if the entry has
+   pending updates and is linked, its row is cleared. A walk slot whose load is
+   squashed stops issuing but stays busy until its outstanding L2 response has
+   returned, then frees itself. A lookup squashed before its response leaves
+   gets no response.
+4. A fill that overwrites a row clears the row link of every other tracker
+   entry that holds that index (a 9-bit compare over 96 entries). Such an entry
+   still drains its chunk at commit, but promotes nothing, and its squash
+   clears nothing.
+5. No speculative structure may block the ROB head. A finished walk that finds
+   no tracker entry or chunk answers retry and frees its slot, unless its ROB
+   tag is the current head, in which case it takes the last entry and chunk,
+   committed at once.
+6. A domain switch clears all valid bits in the cycle after it is registered
+   and increments the generation. Fills of an older generation are dropped at
+   the bank write enable. Committed chunks still drain, and entries staged
+   before the switch are never promoted.
+7. A fill written to a bank while an invalidation is active is compared with it
+   at the bank write enable, in that cycle, and suppressed if it matches. A
+   slot that matches an active invalidation drops its result, also in the cycle
+   in which it would hand off to the fill buffer. A held L2 TLB fill that
+   matches is withdrawn, and a matching walk-cache drain word is dropped.
+   In A0, a finished walk already waiting in the two-entry fill buffer is not
+   checked against an invalidation, so if it is written after ``inv_ack`` it
+   stages a stale translation. This is the A0 erratum, and A0 firmware flushes
+   staging through FLUSH after every broadcast invalidation. B0 adds one flag
+   per fill-buffer entry, set in any cycle of an active invalidation that
+   matches the entry's VMID or targets all VMIDs. The flag drops the entry
+   (retry, no write) and joins the write-enable term.
+8. A lookup or promotion whose row has its valid bit cleared (sweep, squash,
+   domain switch, flush, or an overwrite by a fill) in its bank cycle or in any
+   later cycle before its result leaves answers retry (lookup, hit or miss) or
+   is cancelled (promotion). A cancelled promotion reads the row again if the
+   entry is still linked, and otherwise promotes nothing. A held L2 TLB fill is
+   withdrawn when its row is cleared. ``inv_ack`` waits until no lookup or
+   promotion that read a swept row before its clear is still in flight.
+9. A tracker entry's row link is set only in the cycle in which its own fill is
+   written at the bank. A suppressed or dropped fill leaves it unlinked, and it
+   promotes nothing.
+10. ``inv_ack`` waits for every committed accessed/dirty write whose page
+    matches the invalidation until its L2 response has returned. An
+    invalidation drops only uncommitted updates.
+11. A forced bank cycle holds both readies low until the waiting fill, sweep
+    row or promotion has had its bank cycle. A walk's response cycle is
+    reserved only after the delayed lookups on that port have been counted, so
+    no hit can land in it.
+12. An older lookup that hits an entry with pending updates owned by a younger
+    instruction is a miss. It walks and logs its own updates, and the younger
+    owner keeps its chunk. A younger hit uses the entry unchanged, and an older
+    hit on an entry without pending updates takes ownership (rule 1).
+13. Each reset goes through a two-flop reset synchronizer and then two ordinary
+    flops, whose output is the synchronous reset of all other logic, so that
+    assertion, too, reaches the logic on a clock edge. The synchronizer output
+    forces the handshake outputs low at once. The rest is in `Reset`_.
+
+Reset
+-----
+
+Each domain has its own ``reset_sync``. The port reset clears its two
+synchronizer flops asynchronously (these flops have an asynchronous clear and
+are not scanned), and their output passes through two ordinary flops to become
+the active-high synchronous reset of the domain. The synchronizer output also
+forces the domain's handshake outputs low at once: both lookup readies and
+response valids, ``l2_req_valid``, ``l2tlb_fill_valid`` and ``inv_ack`` for
+``rst_n``, and ``pready`` for ``presetn``. After a release, the logic leaves
+reset four clock edges after the first edge that sees the port high, and the
+registered readies rise on the next edge, within eight cycles of the release.
+
+Core reset alone (``rst_n`` low)
+   Every lookup, L2, L2 TLB and invalidation port is idle, and broadcasts are
+   ignored. Staging, slots, fill buffer, tracker, log, walk cache and
+   core-domain registers return to their reset state. APB accesses to
+   core-domain registers complete at once with PSLVERR, and ID still answers.
+   An L2 request already accepted by the L2 keeps its response, which can
+   still arrive after the reset. After ``rst_n`` is released, no L2 request is
+   issued for 256 cycles, and L2 responses in that window are discarded. The
+   L2's longest response time is an integration limit of 250 cycles, so a
+   response to a request accepted before the reset arrives inside the window.
+   Lookups are accepted from the end of the reset. A miss in the window
+   allocates its slot, whose first read waits for the window to end.
+
+APB reset alone (``presetn`` low)
+   The APB slave is idle with ``pready`` low. The core keeps working with its
+   last register values, and its counters keep counting. A core-domain access
+   cut short by the reset may or may not have taken effect.
+
+Memories
+--------
+
+==========  ===================  =====  ============================================
+Use         Macro                Count  Organization
+==========  ===================  =====  ============================================
+Staging     ``fakeram7_128x64``  8      Bank b uses macro 2b for entry bits [63:0] and
+                                        macro 2b+1 for [127:64], at row VA[20:14].
+Walk cache  ``fakeram_32x46``    8      Way w uses macro 2w for bits [45:0] and macro
+                                        2w+1 for [91:46], at row VA[25:21] (the set).
+Log         ``fakeram7_128x64``  2      Word w is in macro w[0] at row w[7:1]. Chunk
+                                        c holds words 8c to 8c+7.
+==========  ===================  =====  ============================================
+
+Every macro has one read/write port, no write mask, and read data registered
+inside, valid the cycle after ``ce_in``. The kit has only a blackbox stub for
+``fakeram7_128x64``, so the project writes its simulation model. The staged
+entry format is defined in *Staging unit interface*, since the same 128 bits
+leave on ``l2tlb_fill_data``.
+
+The macros have a typical timing view only. Their late arcs and checks are
+increased by 10% and their early arcs reduced by 10% at every corner, and
+every figure that rests on them (SRAM paths, hold at the macro pins, macro
+power) is an estimate.
+
+Clocking and scan
+-----------------
+
+``clk`` runs at 1.2 GHz (0.8333 ns) and ``pclk`` at 100 MHz, asynchronous to
+it. The only crossings are in ``apb_registers`` (a request/acknowledge
+handshake whose request and acknowledge pass through ``sync_cell``) and the
+core reset seen from ``pclk``. The crossing's data is held stable from before
+its request until after its acknowledge, and its data paths are bounded to one
+``clk`` period so that it settles before the synchronized request is seen.
+That bound is the only timing exception between the clocks, apart from
+declaring them asynchronous.
+
+The ``clk`` tree is built by the tree builder with the SRAM clock pins hung on
+the register tree, not on a separate macro tree. Clock gates (ICG cells behind
+``clock_gate``) enable the slot, tracker and counter registers. ``scan_en``
+drives every gate's test enable, so that shift clocks every register.
+
+Scan replaces every flop except the reset-synchronizer flops and the
+``sync_cell`` stages. Of its eight chains, chains 0 to 6 are in ``clk`` and
+chain 7 in ``pclk``, all stitched by location after the first global placement. With
+about 13,000 flops in ``clk``, chains 0 to 6 hold about 1,860 flops each, and
+chain 7 holds the few hundred ``pclk`` flops. The ASAP7 scan flop has only a
+QN output, so every stage inverts. A bit emerges at ``scan_out`` after n shifts
+inverted n times, and flop k of a chain holds the scan-in bit inverted k-1
+times. In shift mode both clock ports run at 100 MHz. The RTL ties
+``scan_out`` low, and the chains exist only in the layout.
+
+Power
+-----
+
+Logic uses LVT cells, SLVT only where a path needs it (at most 25% of cells),
+and RVT where leakage recovery allows. Signals route on M1 to M7. The grid has
+M1 rails, M5 and M6 straps inside the block, and M8 and M9 straps that carry
+power only, whose feed points from the core grid above are the sources of the
+analysis. Each SRAM is strapped over its own M4 power pins.
+
+Static IR drop is held to 3% per rail (18.9 mV at 0.63 V). Each
+``fakeram7_128x64`` counts 2.0 mW and each ``fakeram_32x46`` 0.8 mW, so the
+18 macros count 10 x 2.0 + 8 x 0.8 = 26.4 mW. The kit's abstract Liberty for
+both macros charges a placeholder energy on every clock edge, enabled or not,
+and the sign-off adds the specification's figure on top of it. The flow
+therefore builds each macro's timing view from the kit's Liberty without its
+power groups, so that each macro counts only the specification's figure. The
+macro figures are estimates, as the macros have no power view of their own.
+Logic power comes from the activity of the testbench's workload run.
+
+Floorplan
+---------
+
+Utilization is standard-cell area (taps included, fill and decap excluded)
+over the core minus the macros, their 1 um halos and the keep-out with its
+halo. No two halos overlap, so the halo area is exact. The outline is a
+rectangle 2:1 wide at 62% utilization. The figures below use the estimate of
+12,500 um2 of cells (11,000 um2 from synthesis, grown about 14% by scan, the
+clock tree and repair). The outline is recomputed from the first synthesis,
+with its area in place of the estimate, and frozen at RTL freeze.
+
+=========================================================  ============
+Item                                                       Area (um2)
+=========================================================  ============
+Cells at 62%: 12,500 / 0.62                                20,161
+Staging and log macros: 10 x 16.72 x 21.6                  3,611.5
+Walk-cache macros: 8 x 6.08 x 11.2                         544.8
+Staging and log halos: 10 x (2 x 16.72 + 2 x 21.6 + 4)     806.4
+Walk-cache halos: 8 x (2 x 6.08 + 2 x 11.2 + 4)            308.5
+Keep-out with its halo: (15 + 4) x (15 + 4)                361.0
+Core                                                       25,793
+=========================================================  ============
+
+A 2:1 core of 25,793 um2 has a height of sqrt(25,793 / 2) = 113.56 um.
+Rounded up to whole rows of 0.27 um, that is 421 rows, or 113.67 um, and the
+width is twice that, 227.34 um (4,210 sites of 0.054 um). The core fills the
+outline. As a check, 227.34 x 113.67 = 25,842 um2, and after 5,632 um2 of
+macros, halos and keep-out, 20,210 um2 remain, so 12,500 um2 of cells give
+61.9%. Rounding down instead, to 226 x 113 um, would give 62.8%, above the
+target.
+
+Macro orientation is R0 or MY only, because the macro pins are on M4 along the
+west edge in R0 and may not turn. Every macro sits on the
+manufacturing grid with its pin edge facing the logic it serves. Coordinates
+below are from the south-west corner, in um, and are macro edges (the halos
+lie outside them).
+
+=====================================  ================  ===============  ===============
+Object                                 x                 y                Orientation
+=====================================  ================  ===============  ===============
+Keep-out hole                          72.07 to 87.07    49.34 to 64.34
+Keep-out halo                          70.07 to 89.07    47.34 to 66.34
+Staging row A (banks 0, 1, S0 to S3)   112.00 to 212.88  86.07 to 107.67  MY, R0, MY, R0
+Staging row B (banks 2, 3, S4 to S7)   112.00 to 212.88  44.47 to 66.07   MY, R0, MY, R0
+Channel between the rows               112.00 to 212.88  66.07 to 86.07
+B0 region                              152.44 to 172.44  72.07 to 80.07
+Walk cache W0 to W7                    136.70 to 223.34  2.00 to 13.20    MY, R0 per pair
+Log L0, L1                             4.00 to 53.44     2.00 to 23.60    MY, R0
+=====================================  ================  ===============  ===============
+
+The main sizes follow from the data flow.
+
+Staging pair
+   Each bank is a mirrored pair of macros (MY on the west, R0 on the east)
+   whose pin edges face a shared channel of 16 um, so a pair is 16.72 + 16 +
+   16.72 = 49.44 um wide. The channel holds the bank's write-data and read
+   registers with its address and control (128 + 128 + 9 = 265 scan flops of
+   0.3645 um2, 96.6 um2) and the hold buffers of the 146 macro inputs (about
+   53 um2), about 150 um2 in all. Between the two halos, 14 x 21.6 = 302 um2
+   can be placed, so the channel is 50% full and keeps 37 um2 below 62% for
+   the clock tree and repair. A 10 um channel would leave 173 um2, 87% full
+   before the tree.
+
+Staging rows
+   Two pairs side by side, 2 um apart so that their halos touch, make a row
+   2 x 49.44 + 2 = 100.88 um wide. Row A holds banks 0 and 1 and row B banks 2
+   and 3. The array's west edge is at x = 112.00, which leaves a 21.93 um
+   channel between the keep-out halo and the array halo for the broadcast
+   registers and the tracker's east side, and a 14.46 um strip along the east
+   edge for the L2 TLB and invalidation registers.
+
+Channel between the rows
+   The crossbar, both hit checks, the fill buffer and the four bank
+   write-enable terms sit between the rows, where the four pair channels open.
+   They hold about 660 flops (two 128-bit check registers, two response
+   registers, two fill-buffer entries), about 1,000 um2 with their logic, an
+   estimate. A 20 um channel gives 18 x 100.88 = 1,816 um2 between the halos,
+   55% full. The north strip above row A is 6 um for the lookup port queues.
+
+Keep-out
+   The 15 x 15 um hole is centred 0.35 x 227.34 = 79.57 um from the west edge
+   and at 113.67 / 2 = 56.84 um, with its 2 um halo around it. It narrows the
+   west channel between the tracker and the staging array.
+
+Walk cache
+   The eight 32x46 macros sit along the south edge beside the L2 pins, in four
+   mirrored pairs (one per way) whose pin edges face an 8 um channel that
+   opens north onto the walk slots. A pair is 6.08 + 8 + 6.08 = 20.16 um wide,
+   and four pairs 2 um apart span 86.64 um, from x = 136.70 to 223.34. Each
+   channel holds the hold buffers of 106 macro inputs, about 38 um2 in 67 um2,
+   57% full. The band between the walk cache and row B, 43.47 - 14.20 = 29.27
+   um high, holds the walk slots, the L2 arbiter and the invalidation engine.
+
+Log
+   The log pair sits in the south-west corner, 4 um from the west edge and
+   2 um from the south edge, laid out like a staging pair, between the slots
+   and the commit logic.
+
+Macro channels get partial placement blockages at their mouths, so that global
+routing has no overflow there.
+
+The pins are placed by side from the data flow. North and south pins are on
+M5, east and west pins on M4.
+
+=====  =====================================================  ==================
+Side   Pins                                                   Count
+=====  =====================================================  ==================
+North  ROB broadcasts above the tracker (x 20 to 100),        110 + 2 + 2 x 152
+       ``clk`` and ``rst_n`` at the middle, ``lookup0``
+       above the west pair of row A, ``lookup1`` above the
+       east pair
+South  L2 request and response between the log and the        108 + 72
+       walk cache (x 60 to 130)
+East   ``l2tlb_fill`` in the north half, invalidation in      130 + 73
+       the south half
+West   APB, ``pclk`` and ``presetn`` at mid-height, scan      88 + 2 + 17
+       above them
+=====  =====================================================  ==================
+
+B0 design-in region
+   The fill buffer sits in the channel between the rows, beside the four
+   write-enable terms, which is where the B0 cells must go. A region of 20 x 8
+   um around it (see the table above) is capped at 50% density by a partial
+   placement blockage, so at least 80 um2 stay free against about 6 um2 of B0
+   cells (about 60 gates and two flops). The ECO may then move or resize at
+   most 300 existing instances. The clock leaf buffers of the region keep
+   spare fanout for two flops, and the chains are ordered by location so that
+   the new flops join the nearest chain.
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at both the
+slow and fast corners, with 5% OCV (late paths times 1.05, early paths times
+0.95). Setup uncertainty is 25 ps and hold uncertainty 8 ps. Each port group
+has the same external delay on its inputs and outputs, and what is left inside
+the unit for a port path is the clock period less that delay and the setup
+uncertainty.
+
+=================================  ========  ===========  ==========================================
+Port group                         External  Left inside  Path inside
+=================================  ========  ===========  ==========================================
+Lookup ports, north                300 ps    508 ps       Into the port queue and the ready
+                                                          computation, out of the response register
+ROB broadcasts, north              455 ps    353 ps       Straight into the stage-0 registers
+L2 request and response, south     415 ps    393 ps       Into the response register, out of the
+                                                          request register through one multiplexer
+L2 TLB and invalidation, east      375 ps    433 ps       Into the pin registers, out of the held
+                                                          fill and ``inv_ack`` registers
+APB, west (``pclk``, 10 ns)        4 ns      5,975 ps     APB slave logic
+Every port in shift mode (10 ns)   4 ns      5,975 ps     Scan-in to the first flop, last flop to
+                                                          scan-out
+=================================  ========  ===========  ==========================================
+
+With 5% OCV, a 508 ps budget holds about 484 ps of real delay. No path may go
+from an input port to an output port, because the largest such sum of
+external delays (415 + 415 ps on the L2 port) already exceeds the period, and
+the L2 level-to-level path is broken at the response register for that
+reason. Inputs have a minimum delay of 0 ps, so the port registers must sit on
+short clock branches near their pins, or hold buffers make up the difference.
+
+The SRAM read in lookup cycle 2 takes 240 ps derated, plus a short wire to
+the read register and its setup, about 300 ps of the 808 ps after uncertainty.
+The SRAM inputs need 50 ps of setup and of hold in the typical view, 55 ps
+derated, which is why they have hold buffers.
+
+Protocol models
+---------------
+
+Two Murphi models check rules 1 to 13 before the RTL is written, each at the
+smallest size at which requests collide:
+
+* a message model of lookups, fills, commits, squashes, switches and
+  invalidations, in which a message that a state does not expect is an error,
+* a pipeline model of the fill buffer, the bank write enable and the broadcast
+  stages, cycle by cycle, in an A0 and a B0 variant, in which the A0 variant
+  must show the erratum and the B0 variant must not.
+
+They check ownership (rules 1, 2 and 12), data (no stale or foreign
+translation is staged, promoted or returned after ``inv_ack``), order
+(rules 8 to 11) and deadlock (the ROB head always makes progress). Each
+counterexample becomes a directed test. The models have not been run yet.
+What they find, and each choice their writer had to make, will be recorded
+in this section, together with what a model leaves out if it has to be cut
+down to run within five minutes.
+
+Verification needs
+------------------
+
+The testbench is written from this specification and *Staging unit interface*
+alone. It needs the following, each stated once here.
+
+1. With both ports offering hits in different banks, at least 2.0 lookups are
+   accepted per cycle (``FIGURE lookups_per_cycle``).
+2. No hit returns later than 6 cycles after its handshake, with same-bank
+   traffic, fills, a sweep and promotions running (``FIGURE
+   hit_latency_cycles``).
+3. With every slot busy on single-stage four-level walks that miss the walk
+   cache, against an L2 model with a 40-cycle round trip, the mean interval
+   between walk completions times ``WALK_SLOTS`` / 12 is at most 14 cycles
+   (``FIGURE walk_interval_cycles`` and ``FIGURE walk_slots``).
+4. A squash at the pins in cycle q leaves no response carrying a squashed tag
+   from cycle q+3 on, and nothing staged, logged or promoted for it. Every slot
+   it squashes stays busy until its outstanding L2 response returns.
+5. A lookup presented in cycles q to q+2 with a tag squashed in cycle q is
+   dropped without a response.
+6. No L2 request is issued in the quiet window after ``rst_n`` is released,
+   and responses in it are discarded (see `Reset`_). The L2 model never
+   exceeds the L2's longest response time.
+7. ``inv_ack`` rises only when the four conditions of `Invalidation`_ hold,
+   and no lookup response after it carries a translation that the
+   invalidation matched, in B0 and in A0 outside the erratum.
+8. In A0, a finished walk waiting in the fill buffer during an invalidation and
+   written after ``inv_ack`` stages the stale translation. In B0 it does not.
+9. A committed entry is never dropped by a squash after the ROB tags wrap.
+10. Each reset, applied alone in mid-traffic, gives the outcomes of `Reset`_,
+    the readies rise within the stated bound after its release, and an access
+    in the first cycle with ready high completes normally.
+11. No control output is unknown after reset in a four-state simulation.
+12. A shift through every chain returns the shifted pattern, inverted once per
+    flop.
+13. Every case in the section Requests that meet of *Staging unit interface*
+    gives its stated outcome.
