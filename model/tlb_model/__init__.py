@@ -1,0 +1,15 @@
+"""Reference model of the translation staging unit"""
+
+from .pagetable import (A, D, G, R, U, V, W, X, PageTableMemory, TableBuilder,
+                        TwoStageBuilder, Walker, make_pte, pte_addr)
+from .tags import is_committed, is_older, is_squashed, next_tag
+from .unit import (FillEntry, InvKind, ModelError, Response, StagingUnit, Status, Walk,
+                   staging_index, vpn_of)
+
+__all__ = [
+    "A", "D", "G", "R", "U", "V", "W", "X",
+    "PageTableMemory", "TableBuilder", "TwoStageBuilder", "Walker", "make_pte", "pte_addr",
+    "is_committed", "is_older", "is_squashed", "next_tag",
+    "FillEntry", "InvKind", "ModelError", "Response", "StagingUnit", "Status", "Walk",
+    "staging_index", "vpn_of",
+]
