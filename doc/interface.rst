@@ -114,7 +114,7 @@ Lookup response
 
 Each accepted lookup gets exactly one response on its own port, unless its ROB
 tag is squashed first (see `ROB broadcasts`_). A port gives at most one
-response a cycle. Responses on one port are not in request order, because
+response a cycle. Responses on one port need not be in request order, because
 walks answer late. You may keep at most one lookup outstanding per ROB tag,
 and after a retry you offer the lookup again.
 
@@ -183,8 +183,7 @@ L2 TLB fill and the staged entry
 --------------------------------
 
 A fill carries a committed translation, the 128-bit staged entry exactly as it
-is stored in its bank row. Macro 2b of bank b holds bits [63:0] and macro
-2b+1 holds bits [127:64]. Every staged entry is a 4 KiB translation.
+is stored in its bank row. Every staged entry is a 4 KiB translation.
 
 =========  ===========  ==========================================================
 Bits       Field        Content

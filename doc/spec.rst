@@ -95,11 +95,10 @@ Cycle  Work
 =====  ======================================================================
 
 A lookup hits when the row is valid, its stored tag, ASID, VMID and generation
-equal the lookup's, its parity is good, and none of the following makes it a
-miss: a store that finds the D bit clear, or an older lookup that finds pending
-updates owned by a younger instruction (rule 12). A hit answers status hit with
-{PPN, VA[11:0]} and the stored permission byte. The unit does not check the
-access against R, W, X or U. The requester does that with the permission byte.
+equal the lookup's, and its parity is good. Two kinds of match still count as
+misses. One is a store that finds the D bit clear, and the other an older
+lookup that finds pending updates owned by a younger instruction (rule 12). A
+hit answers status hit with {PPN, VA[11:0]} and the stored permission byte.
 
 A miss asks the walk engine for a slot in cycle 4. Only one walk is allocated a
 cycle. When both ports miss in one cycle, the port that did not allocate last
@@ -196,9 +195,9 @@ Fill buffer
 -----------
 
 A finished walk enters one of the two fill-buffer entries with its result,
-its tracker entry and its chunk. The entry then needs two things: a bank
-cycle to write its row and a reserved response cycle on its port. The two are
-independent, and their order is free. A walk that finds the fill buffer full
+its tracker entry and its chunk. The entry then needs a bank cycle to write its
+row and a reserved response cycle on its port. The two are independent, and
+their order is free. A walk that finds the fill buffer full
 stays in its slot until an entry frees.
 
 An entry is dropped without a response when its ROB tag is squashed. An
@@ -233,8 +232,8 @@ Deferred-update log and its drain
 The log holds 256 words of 64 bits in two interleaved 128x64 macros, word w in
 macro w[0] at row w[7:1], so a write and a drain read can share a cycle. It is
 split into 32 chunks of 8 words. A chunk is allocated to a finished walk that
-needs one and is freed only by the tracker: after commit once its drain is
-complete, or when its owner is squashed.
+needs one and is freed only by the tracker, either after commit once its drain
+is complete or when its owner is squashed.
 
 A committed chunk drains in word order. An accessed/dirty word becomes an L2
 atomic set-bits request on one of tags 16 to 31, and a walk-cache fill is
@@ -258,13 +257,14 @@ link. The link is set in the cycle in which the entry's own fill is written at
 the bank, and it is cleared when another fill overwrites the row, when the row
 is cleared by a squash, and by a domain switch or flush.
 
-When the owner commits, the entry latches its committed bit and its chunk
-starts to drain. A committed, linked entry asks for a promotion read of its
-row (a forced bank cycle), loads the row into the held L2 TLB fill register,
-and offers it on ``l2tlb_fill``. After the handshake the row's promoted flop
-is set and the entry frees. A promotion read that finds the row's valid bit
-clear, or its parity bad, promotes nothing. An unlinked entry promotes nothing
-and frees once its chunk is done. A promotion waits for the link or for the fill to be
+When the owner commits, the entry latches its committed bit, its chunk starts
+to drain, and, if the entry is linked, the row's pending flag clears. A
+committed, linked entry asks for a promotion read of its row (a forced bank
+cycle), loads the row into the held L2 TLB fill register, and offers it on
+``l2tlb_fill``. After the handshake the row's promoted flop is set and the
+entry frees. A promotion read that finds the row's valid bit clear, or its
+parity bad, promotes nothing. An unlinked entry promotes nothing and frees
+once its chunk is done. A promotion waits for the link or for the fill to be
 dropped. The L2 TLB fill and the drain of the same entry are independent, so
 their order at the ports is free.
 
@@ -278,28 +278,25 @@ Broadcast pipeline
 ------------------
 
 Commit, squash and switch broadcasts are registered at the north pins (stage
-0), copied into one register per consumer cluster (stage 1: tracker quarters,
-slot groups, log, lookup pipeline and fill buffer), and compared there (stage
-2). A broadcast at the pins in cycle q therefore acts at the end of cycle q+2.
-Every register that holds a ROB tag is a consumer, the port queues, lookup
-stages and fill buffer included. Every allocation (port queue entry, slot,
-fill-buffer entry, tracker entry, chunk and owner rewrite) also compares its
-tag with the squashes in stages 0 and 1 in its allocating cycle and drops
-itself on a match.
+0), copied into one register per consumer cluster (stage 1, one copy each for
+the tracker quarters, slot groups, log, lookup pipeline and fill buffer), and
+compared there (stage 2). A broadcast at the pins in cycle q therefore acts at
+the end of cycle q+2. Every register that holds a ROB tag is a consumer, the
+port queues, lookup stages and fill buffer included. Every allocation (port
+queue entry, slot, fill-buffer entry, tracker entry, chunk and owner rewrite)
+also compares its tag with the squashes in stages 0 and 1 in its allocating
+cycle and drops itself on a match.
 
-The commit tag is the new ROB head, and every instruction older than it is
-committed. A squash tag squashes that tag and every younger one. Age is
-compared on 9-bit tags, an 8-bit index and a wrap bit. Tag a is older than tag
-b when (a[7:0] < b[7:0]) differs from (a[8] != b[8]). In one cycle the commit
-is applied before the squash.
+The meaning of the commit and squash tags, and the age compare on 9-bit ROB
+tags, are given under ROB broadcasts in *Staging unit interface*. In one cycle
+the commit is applied before the squash.
 
 Invalidation
 ------------
 
 An invalidation is registered at the east pins and stays active until
-``inv_ack``. The kinds are all (0, and 5 to 7), by VMID (1), by VMID and ASID
-(2), by VMID and VPN for any ASID (3), and by VMID, ASID and VPN (4). The G
-bit does not exempt an entry from a kind that compares the ASID.
+``inv_ack``. Its kinds, and the fields that each structure compares, are
+listed in *Staging unit interface*.
 
 While it is active, the invalidation is matched in every cycle against the
 slots (the hand-off cycle included), the fill-buffer inputs, the log chunks,
@@ -339,8 +336,8 @@ the switch. The walk cache is not cleared, since its entries carry ASID and
 VMID. A walk in flight at a switch may stop issuing or finish its reads, and
 either way it stages nothing and answers retry.
 
-A FLUSH write with bit 0 set does the same as a switch without changing the
-domain: it clears every valid bit, unlinks every tracker entry and increments
+A FLUSH write with bit 0 set does what a switch does without changing the
+domain. It clears every valid bit, unlinks every tracker entry and increments
 the generation so that fills in flight are dropped. STATUS bit 0 stays set
 until every lookup and promotion that read a row before the clear has left.
 
@@ -530,7 +527,8 @@ halo. No two halos overlap, so the halo area is exact. The outline is a
 rectangle 2:1 wide at 62% utilization. The figures below use the estimate of
 12,500 um2 of cells (11,000 um2 from synthesis, grown about 14% by scan, the
 clock tree and repair). The outline is recomputed from the first synthesis,
-with its area in place of the estimate, and frozen at RTL freeze.
+with its area in place of the estimate, and frozen at RTL freeze. If you
+change the cell area, repeat the steps below with the new figure.
 
 =========================================================  ============
 Item                                                       Area (um2)

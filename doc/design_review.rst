@@ -1,0 +1,179 @@
+.. _design_review:
+
+Design review
+=============
+
+The plan of the staging unit, the first form of its specification, was reviewed
+before any design work by reviewers who had no part in it and had only the
+requirements and the plan. Each finding below was shown with a concrete failing
+case, and the plan was changed as stated. Findings R2-1 to R2-6 came from a
+second pass over the same plan. They were held, and each is settled by a rule
+of *Speculative translation staging unit*. The A0 erratum is kept on purpose
+and is listed for its tests.
+
+The last column names the bench test (``+test=NAME``), model or run that
+covers each finding. Nothing in it has been run yet, so every entry is
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Load 105 misses. A squash of 100 reaches the slot groups in the cycle in
+       which 105 allocates its slot, so the slot is never squashed. After the
+       rewind, tag 105 is reused and commits, and the dead walk drains its
+       accessed/dirty writes and promotes. The fill buffer and an owner
+       rewrite fail the same way.
+     - critical
+     - Every register that holds a ROB tag is a squash consumer, and every
+       allocation compares its tag with the squashes still in the broadcast
+       stages.
+     - ``+test=squash_pipeline``, Murphi message model (planned)
+   * - DR-2
+     - Load A (tag 40) stages row i. Wrong-path load B (tag 60) misses a VA
+       with the same VA[20:12] and overwrites row i. A commits and promotes
+       B's translation. Forbidding the overwrite instead deadlocks the ROB
+       head.
+     - critical
+     - A fill clears the row link of every other tracker entry with that
+       index. Such an entry drains its chunk but promotes nothing and clears
+       nothing on a squash (rule 4).
+     - ``+test=alias_row``, Murphi message model (planned)
+   * - DR-3
+     - Store 0x005 is committed (head 0x007) but not promoted. A squash of
+       0x106 in the same cycle counts it as younger, because the wrap bits
+       differ, and drops its dirty write.
+     - critical
+     - Tracker entries and chunks latch a committed bit and leave every
+       squash and age compare. Commit is applied before a squash in one cycle,
+       and ownership passes only among uncommitted users (rule 2).
+     - ``+test=tag_wrap``, Murphi message model (planned)
+   * - DR-4
+     - A slot hands its walk to the fill buffer in the cycle in which the
+       invalidation is matched, so neither match sees it. A promotion held on
+       ``l2tlb_fill`` with ready low, and a walk-cache drain word, escape too.
+     - critical
+     - The invalidation stays active until ``inv_ack`` and is matched every
+       cycle against the slots (hand-off cycle included), fill-buffer inputs,
+       chunks, the held fill (withdrawn) and the drain register (rule 7).
+     - ``+test=inv_handoff``, Murphi pipeline model in A0 and B0 (planned)
+   * - DR-5
+     - Two lookups to one bank and an aged fill give a hit latency of 7
+       cycles. Alternating same-bank streams also give 7, and stacked forced
+       cycles for a fill, a sweep and a promotion give up to 9.
+     - high
+     - A lookup that lost once wins next, a port's ready is low in the cycle
+       its accepted request waits, and fills, sweeps and promotions share one
+       forced cycle per bank behind a ready bubble (rule 11).
+     - ``+test=workload``, ``FIGURE hit_latency_cycles`` with same-bank
+       traffic, fills, a sweep and promotions (planned)
+   * - DR-6
+     - Port 0 streams hits, each owning its response cycle. A finished walk
+       for port 0 waits without bound and holds its slot.
+     - high
+     - The fill-buffer entry asks for a ready bubble and takes the response
+       cycle it leaves empty (rule 11).
+     - ``+test=walk_response`` (planned)
+   * - DR-7
+     - The walk-cache read took three cycles before the first L2 request, and
+       the slot freed a cycle after the last response, so a walk held its slot
+       at least 169 cycles and 12 slots gave 14.08 cycles per walk or more.
+     - high
+     - Walk-cache address in the allocating cycle, last PTE straight to the
+       fill buffer and log, slot reallocated in its release cycle, level
+       requests ahead of drains. A walk takes 167 cycles, 13.9 per walk.
+     - ``+test=workload``, ``FIGURE walk_interval_cycles`` (planned)
+   * - DR-8
+     - The kit's abstract Liberty charges a placeholder energy on every clock
+       edge of every macro, enabled or not, more than twice the
+       specification's 26.4 mW for the 18 macros, and sign-off adds the
+       specification's figure on top.
+     - high
+     - Each macro gets a timing view without the Liberty power groups, so it
+       counts only the specification's figure.
+     - Power and IR sign-off checks, macro power line in the run record
+       (planned)
+   * - DR-9
+     - A 10 um staging-pair channel holds 265 flops (97 um2) and the hold
+       buffers of 146 inputs (53 um2) in 216 um2, with 276 pins on M4, before
+       the clock tree and growth, and the B0 room was planned there too.
+     - medium
+     - The pair channel is 16 um (50% full), and the fill buffer and the B0
+       region sit in the channel between the staging rows.
+     - Placement density map and global-route overflow of the macro channels
+       in the placed run (planned)
+   * - DR-10
+     - Slot 0 sends tag 0, ``rst_n`` pulses, a new miss reuses slot 0 and tag
+       0, and the old response is taken as its first PTE.
+     - high
+     - No L2 request for 256 cycles after the release of ``rst_n``, responses
+       in that window discarded, and the L2's longest response time of 250
+       cycles made an integration limit.
+     - ``+test=reset_core``, ``+test=reset_apb`` (planned)
+   * - DR-11
+     - A first outline of 230 x 115 um did not give 62% utilization by the
+       plan's own definition.
+     - low
+     - The outline is derived step by step (227.34 x 113.67 um, 61.9%) and
+       recomputed from the first synthesis.
+     - Utilization figure of the floorplan script (planned)
+   * - R2-1
+     - A hit or promotion already being read survives the clearing of its row
+       by a sweep or squash, so ``inv_ack`` can rise while a stale translation
+       is still in flight.
+     - critical
+     - Held. A clear after the read turns a lookup into retry and cancels a
+       promotion, and ``inv_ack`` waits for such reads to leave (rule 8).
+     - ``+test=inv_handoff`` (planned)
+   * - R2-2
+     - A commit promotes another load's speculative translation when a tracker
+       entry is linked to a row whose own fill was suppressed or delayed.
+     - critical
+     - Held. The link is set only in the cycle of the entry's own fill, and a
+       suppressed or dropped fill promotes nothing (rule 9).
+     - ``+test=owner_store`` (planned)
+   * - R2-3
+     - ``inv_ack`` does not wait for committed dirty writes, so modified pages
+       can be lost.
+     - critical
+     - Held. ``inv_ack`` waits for the L2 response of every committed
+       accessed/dirty write whose page matches (rule 10).
+     - ``+test=inv_handoff`` (planned)
+   * - R2-4
+     - Lowering ready for one cycle does not free a contested bank, so fills
+       and sweeps can starve, and a walk's response cycle can be taken by a
+       hit.
+     - high
+     - Held. Both readies stay low until the forced cycle is had, and a walk's
+       response cycle is reserved after the delayed lookups are counted
+       (rule 11).
+     - ``+test=walk_response`` (planned)
+   * - R2-5
+     - An older load's commit writes the dirty bit of a younger store that is
+       later squashed.
+     - critical
+     - Held. An older hit on an entry with pending updates of a younger owner
+       is a miss that logs its own updates (rule 12).
+     - ``+test=owner_store`` (planned)
+   * - R2-6
+     - Asynchronous reset assertion into flops with synchronous reset can send
+       a corrupt L2 write.
+     - high
+     - Held. Reset reaches the logic through two more flops, so assertion is
+       on a clock edge, and the synchronizer forces the valids low at once
+       (rule 13).
+     - ``+test=reset_core``, ``+test=reset_apb`` (planned)
+   * - A0 erratum
+     - A finished walk already waiting in the fill buffer is not checked
+       against an invalidation, and if it is written after ``inv_ack`` it
+       stages a stale translation.
+     - critical
+     - Kept in A0, where firmware flushes staging after every broadcast
+       invalidation. B0 adds one flag per fill-buffer entry.
+     - ``+test=erratum_a0``, Murphi pipeline model in A0 and B0 (planned)
