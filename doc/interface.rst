@@ -185,27 +185,25 @@ L2 TLB fill and the staged entry
 A fill carries a committed translation, the 128-bit staged entry exactly as it
 is stored in its bank row. Every staged entry is a 4 KiB translation.
 
-=========  ===========  ==========================================================
-Bits       Field        Content
-=========  ===========  ==========================================================
-26:0       VPN tag      VA[47:21]
-54:27      PPN          PPN[27:0], so the page's PA is {PPN, 12'b0}
-62:55      Permission   V R W X U G A D in bits 55 to 62, with A and D as the walk
-                        left them
-63         Parity low   Even parity, so that bits [63:0] have an even number of ones
-79:64      ASID         ASID of the lookup that walked
-95:80      VMID         VMID of the lookup that walked
-103:96     Generation   Domain generation at allocation
-104        Two-stage    The translation came from a two-stage walk
-106:105    Leaf level   Level of the leaf (the guest leaf for two-stage), 0 for a
-                        4 KiB page, 1 to 3 for a superpage that was splintered
-115:107    Index        VA[20:12], the staging index
-126:116    Zero         Written as zero
-127        Parity high  Even parity, so that bits [127:64] have an even number of ones
-=========  ===========  ==========================================================
+=========  ==========  ============================================================
+Bits       Field       Content
+=========  ==========  ============================================================
+35:0       VPN         VA[47:12]. Bits [35:9] are the staging tag, VA[47:21], and
+                       bits [8:0] the staging index, VA[20:12].
+63:36      PPN         PPN[27:0], so the page's PA is {PPN, 12'b0}
+79:64      ASID        ASID of the lookup that walked
+95:80      VMID        VMID of the lookup that walked
+103:96     Permission  V R W X U G A D in bits 96 to 103, with A and D as the walk
+                       left them
+111:104    Generation  Domain generation at allocation
+126:112    Zero        Written as zero
+127        Parity      Even parity, so that the XOR of all 128 bits is zero
+=========  ==========  ============================================================
 
-The VPN of the entry is {bits [26:0], bits [115:107]}. A lookup whose row fails
-either parity check treats the row as a miss. After a transfer, the row is
+The PTE format carries no page attributes beyond the permission byte, so the
+bits above the generation are zero apart from the parity bit. The low macro of
+a bank holds the VPN and PPN, and the high macro the rest. A lookup whose row
+fails the parity check treats the row as a miss. After a transfer, the row is
 marked promoted and is not offered again. A held fill is withdrawn, with
 ``l2tlb_fill_valid`` falling without a transfer, when an invalidation matches
 it (from the second cycle after ``inv_valid`` rises) or when its row is
