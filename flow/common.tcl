@@ -1,0 +1,48 @@
+# Layout session setup
+
+# Read the technology, cells and macros
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_VIEWS)] {
+    read_liberty $lib
+}
+
+# Open a saved stage, or the synthesized netlist
+proc open_stage {name} {
+    if {$name eq "netlist"} {
+        read_verilog $::env(SYNTH_NETLIST)
+        link_design $::env(TOP)
+    } else {
+        read_db $::env(FLOW_DIR)/$name.odb
+    }
+}
+
+# Time the functional mode with the scan enable free, so that shift paths are repaired too
+proc read_constraints {} {
+    set ::scan_enable_free 1
+    read_sdc $::env(FUNC_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Keep the cells that synthesis kept out, and the weak ones, away from repair
+proc restrict_cells {} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Routing layers for signals and clocks
+proc set_layers {} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+# Save a stage
+proc save_stage {name} {
+    write_db $::env(FLOW_DIR)/$name.odb
+    puts "stage: saved $name"
+}
+
+# Load the settings of the router itself
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}

@@ -1,0 +1,170 @@
+# Layout flow
+
+BUILD ?= build
+PYTHON ?= python3
+
+TOP ?= tlb_stage
+FLOW_DIR = $(BUILD)/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# Design sources, packages first
+RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+
+# Walk slots chosen for the planned size
+WALK_SLOTS ?= 12
+SYNTH_PARAMETERS ?= WALK_SLOTS=$(WALK_SLOTS)
+
+# Cells: LVT first, SLVT where a path needs it, at the slow and fast corners
+VT_LIST ?= LVT SLVT
+LIB_GROUPS = SIMPLE_%_nldm_211120.lib.gz AO_%_nldm_211120.lib.gz OA_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz SEQ_%_nldm_220123.lib
+SLOW_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_SS,$(group))))
+FAST_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_FF,$(group))))
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(subst LVT,L,$(subst SLVT,SL,$(vt))))_1x_220121a.lef)
+
+# Macros and their timing views without power groups
+STAGING_MACRO ?= fakeram7_128x64
+WALK_CACHE_MACRO ?= fakeram_32x46
+MACROS = $(STAGING_MACRO) $(WALK_CACHE_MACRO)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_VIEWS = $(foreach macro,$(MACROS),$(FLOW_DIR)/views/$(macro).lib)
+
+# Floorplan targets from the plan
+UTILIZATION ?= 0.62
+CELL_GROWTH ?= 0.14
+ASPECT ?= 2.0
+MACRO_HALO ?= 1.0
+KEEPOUT ?= 15.0
+KEEPOUT_HALO ?= 2.0
+KEEPOUT_X ?= 0.35
+CORE_MARGIN_X ?= 1.296
+CORE_MARGIN_Y ?= 2.16
+STAGING_CHANNEL ?= 16.0
+WALK_CACHE_CHANNEL ?= 8.0
+ROW_CHANNEL ?= 20.0
+CHANNEL_DENSITY ?= 60
+B0_DENSITY ?= 50
+
+# Instances found by name
+LOG_MACROS ?= *log*
+FILL_BUFFER_CELLS ?= *fill_buffer*
+
+# Rows, taps, pins and layers
+PLACE_SITE ?= asap7sc7p5t
+TAP_CELL ?= TAPCELL_ASAP7_75t_L
+TAP_DISTANCE ?= 25
+PIN_LAYER_HORIZONTAL ?= M4
+PIN_LAYER_VERTICAL ?= M5
+SIGNAL_LAYERS ?= M2-M7
+CLOCK_LAYERS ?= M4-M7
+PLACE_DENSITY ?= 0.68
+DONT_USE_CELLS ?= $(SYNTH_DONT_USE)
+
+FLOW_ENV = TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_VIEWS="$(MACRO_VIEWS)" \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	STAGING_MACRO=$(STAGING_MACRO) WALK_CACHE_MACRO=$(WALK_CACHE_MACRO) \
+	LOG_MACROS="$(LOG_MACROS)" FILL_BUFFER_CELLS="$(FILL_BUFFER_CELLS)" \
+	PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO=$(MACRO_HALO) \
+	PIN_LAYER_HORIZONTAL=$(PIN_LAYER_HORIZONTAL) PIN_LAYER_VERTICAL=$(PIN_LAYER_VERTICAL) \
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" PNR_HOOKS=$(PNR_HOOKS)
+
+# Content stamps: each is rewritten only when the text or files that it sums change,
+# so a stage reruns when its inputs differ, not when they were only touched
+STAMP = $(FLOW_DIR)/stamps
+define write_stamp
+	@mkdir -p $(STAMP)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Macro timing views
+$(FLOW_DIR)/views/%.lib: $(LIB_DIR)/%.lib flow/macro_views.py
+	$(PYTHON) flow/macro_views.py --out $(FLOW_DIR)/views $<
+
+$(STAMP)/synth.txt: FORCE $(MACRO_VIEWS) $(RTL_FILES) $(FUNC_SDC)
+	$(call write_stamp,$(SYNTH_PARAMETERS) $(VT_LIST),$(MACRO_VIEWS) $(RTL_FILES) $(FUNC_SDC))
+
+$(SYNTH_NETLIST): $(STAMP)/synth.txt
+
+# Cells of each unit
+$(FLOW_DIR)/synth/units.txt: $(SYNTH_NETLIST) flow/unit_cells.py
+	$(PYTHON) flow/unit_cells.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) --walk-slots $(WALK_SLOTS) --out $@
+
+# Outline, macro places and pin regions from the synthesized area
+FLOORPLAN_FILES = $(FLOW_DIR)/floorplan/floorplan.tcl $(FLOW_DIR)/floorplan/macros.tcl $(FLOW_DIR)/floorplan/pins.tcl
+
+$(FLOW_DIR)/floorplan/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py flow/lef_sizes.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(UTILIZATION) \
+		--growth $(CELL_GROWTH) --aspect $(ASPECT) --macro-halo $(MACRO_HALO) --keepout $(KEEPOUT) \
+		--keepout-halo $(KEEPOUT_HALO) --keepout-x $(KEEPOUT_X) --margin-x $(CORE_MARGIN_X) --margin-y $(CORE_MARGIN_Y) \
+		--tap $(TAP_CELL) --tap-distance $(TAP_DISTANCE) --json $@ --tcl $(FLOW_DIR)/floorplan/floorplan.tcl
+
+$(FLOW_DIR)/floorplan/floorplan.tcl: $(FLOW_DIR)/floorplan/floorplan.json
+
+$(FLOW_DIR)/floorplan/macros.json: $(FLOW_DIR)/floorplan/floorplan.json flow/macros.py
+	$(PYTHON) flow/macros.py --floorplan $< --lef $(MACRO_LEFS) --staging $(STAGING_MACRO) \
+		--walk-cache $(WALK_CACHE_MACRO) --staging-channel $(STAGING_CHANNEL) \
+		--walk-cache-channel $(WALK_CACHE_CHANNEL) --row-channel $(ROW_CHANNEL) \
+		--channel-density $(CHANNEL_DENSITY) --b0-density $(B0_DENSITY) --json $@ --tcl $(FLOW_DIR)/floorplan/macros.tcl
+
+$(FLOW_DIR)/floorplan/macros.tcl: $(FLOW_DIR)/floorplan/macros.json
+
+$(FLOW_DIR)/floorplan/pins.tcl: $(FLOW_DIR)/floorplan/floorplan.json $(FLOW_DIR)/floorplan/macros.json flow/pins.py
+	$(PYTHON) flow/pins.py --floorplan $< --macros $(FLOW_DIR)/floorplan/macros.json --tcl $@
+
+# Layout stages, each saving its database
+STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_floorplan 3_1_scan 3_place
+STAGE_SCRIPT_2_1_floorplan = flow/2_1_floorplan.tcl flow/scan.tcl
+STAGE_SCRIPT_2_2_macros = flow/2_2_macros.tcl
+STAGE_SCRIPT_2_3_pins = flow/2_3_pins.tcl
+STAGE_SCRIPT_2_floorplan = flow/2_4_grid.tcl
+STAGE_SCRIPT_3_1_scan = flow/3_1_scan.tcl flow/scan.tcl
+STAGE_SCRIPT_3_place = flow/3_2_place.tcl
+STAGE_INPUT_2_1_floorplan = $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan/floorplan.tcl $(FUNC_SDC)
+STAGE_INPUT_2_2_macros = $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/floorplan/macros.tcl
+STAGE_INPUT_2_3_pins = $(FLOW_DIR)/2_2_macros.odb $(FLOW_DIR)/floorplan/pins.tcl
+STAGE_INPUT_2_floorplan = $(FLOW_DIR)/2_3_pins.odb
+STAGE_INPUT_3_1_scan = $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC)
+STAGE_INPUT_3_place = $(FLOW_DIR)/3_1_scan.odb $(FUNC_SDC)
+
+define stage_rules
+$(STAMP)/$(1).txt: FORCE $$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl
+	$$(call write_stamp,$$(FLOW_ENV),$$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl $$(wildcard $$(PNR_HOOKS)))
+
+$(FLOW_DIR)/$(1).odb: $(STAMP)/$(1).txt
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "stage: $(1)"
+	@$$(FLOW_ENV) $$(PNR) -log $(FLOW_DIR)/logs/$(1).log $$(firstword $$(STAGE_SCRIPT_$(1))) > /dev/null || \
+		{ tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+
+# Stage groups
+.PHONY: floorplan place place_report
+floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/synth/units.txt
+place: $(FLOW_DIR)/3_place.def place_report
+
+# Judge the placement: slow-corner setup with ideal clocks, density, congestion and a picture
+place_report: $(FLOW_DIR)/reports/3_place.txt $(FLOW_DIR)/3_place.png
+
+$(FLOW_DIR)/reports/3_place.txt: $(FLOW_DIR)/3_place.odb flow/3_3_report.tcl
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/3_3_report.log flow/3_3_report.tcl > /dev/null
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_DIR)/logs/3_3_report.log >> $@
+	@cat $@
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/image.tcl
+	@$(FLOW_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
