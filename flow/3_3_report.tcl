@@ -9,8 +9,8 @@ set report $::env(FLOW_DIR)/reports/3_place.txt
 
 # Time setup at the slow corner with ideal clocks, as the signoff constraints read
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $::env(FLOW_DIR)/reports/3_place_paths.txt
-report_checks -path_delay max -group_path_count 200 -format end > $::env(FLOW_DIR)/reports/3_place_ends.txt
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $::env(FLOW_DIR)/reports/3_place_paths.txt
+report_checks -corner slow -path_delay max -group_path_count 200 -format end > $::env(FLOW_DIR)/reports/3_place_ends.txt
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 

@@ -5,8 +5,14 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
+
+# Time the slow corner for setup and the fast one for hold; the macros have one view for both
+define_corners slow fast
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_VIEWS)] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_VIEWS)] {
+    read_liberty -corner fast $lib
 }
 
 # Open a saved stage, or the synthesized netlist

@@ -62,6 +62,12 @@ PIN_LAYER_VERTICAL ?= M5
 SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
 PLACE_DENSITY ?= 0.68
+
+# Clock tree and hold
+CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
+CTS_MAX_SKEW ?= 30
+HOLD_MARGIN ?= 10
 DONT_USE_CELLS ?= $(SYNTH_DONT_USE)
 
 FLOW_ENV = TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -73,7 +79,8 @@ FLOW_ENV = TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO=$(MACRO_HALO) \
 	PIN_LAYER_HORIZONTAL=$(PIN_LAYER_HORIZONTAL) PIN_LAYER_VERTICAL=$(PIN_LAYER_VERTICAL) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" PNR_HOOKS=$(PNR_HOOKS)
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" PNR_HOOKS=$(PNR_HOOKS) \
+	CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN)
 
 # Content stamps: each is rewritten only when the text or files that it sums change,
 # so a stage reruns when its inputs differ, not when they were only touched
@@ -124,7 +131,7 @@ $(FLOW_DIR)/floorplan/pins.tcl: $(FLOW_DIR)/floorplan/floorplan.json $(FLOW_DIR)
 	$(PYTHON) flow/pins.py --floorplan $< --macros $(FLOW_DIR)/floorplan/macros.json --tcl $@
 
 # Layout stages, each saving its database
-STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_floorplan 3_1_scan 3_place
+STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_floorplan 3_1_scan 3_place 4_1_cts 4_cts 5_1_grt 5_route
 STAGE_SCRIPT_2_1_floorplan = flow/2_1_floorplan.tcl flow/scan.tcl
 STAGE_SCRIPT_2_2_macros = flow/2_2_macros.tcl
 STAGE_SCRIPT_2_3_pins = flow/2_3_pins.tcl
@@ -137,6 +144,14 @@ STAGE_INPUT_2_3_pins = $(FLOW_DIR)/2_2_macros.odb $(FLOW_DIR)/floorplan/pins.tcl
 STAGE_INPUT_2_floorplan = $(FLOW_DIR)/2_3_pins.odb
 STAGE_INPUT_3_1_scan = $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC)
 STAGE_INPUT_3_place = $(FLOW_DIR)/3_1_scan.odb $(FUNC_SDC)
+STAGE_SCRIPT_4_1_cts = flow/4_1_cts.tcl
+STAGE_SCRIPT_4_cts = flow/4_2_cts_repair.tcl
+STAGE_SCRIPT_5_1_grt = flow/5_1_grt.tcl
+STAGE_SCRIPT_5_route = flow/5_2_route.tcl
+STAGE_INPUT_4_1_cts = $(FLOW_DIR)/3_place.odb $(FUNC_SDC)
+STAGE_INPUT_4_cts = $(FLOW_DIR)/4_1_cts.odb $(FUNC_SDC)
+STAGE_INPUT_5_1_grt = $(FLOW_DIR)/4_cts.odb $(FUNC_SDC)
+STAGE_INPUT_5_route = $(FLOW_DIR)/5_1_grt.odb
 
 define stage_rules
 $(STAMP)/$(1).txt: FORCE $$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl
@@ -151,11 +166,14 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb
 
 # Stage groups
-.PHONY: floorplan place place_report
+.PHONY: floorplan place place_report cts route
 floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/synth/units.txt
 place: $(FLOW_DIR)/3_place.def place_report
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.def
 
 # Judge the placement: slow-corner setup with ideal clocks, density, congestion and a picture
 place_report: $(FLOW_DIR)/reports/3_place.txt $(FLOW_DIR)/3_place.png
