@@ -1,0 +1,224 @@
+// Bank arbiter and read crossbar
+
+module staging_crossbar
+  import tlb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // Lookup candidates, one per port
+  input  logic [1:0]           cand_valid,
+  input  logic [1:0]           cand_late,
+  input  logic [1:0][8:0]      cand_idx,
+  output logic [1:0]           cand_issue,
+  output logic [1:0]           cand_lose,
+
+  // Requests at the pins, for the registered readies
+  input  logic [1:0]           req_valid,
+  input  logic [1:0]           req_ready,
+  input  logic [1:0][1:0]      req_bank,
+  output logic [1:0]           ready_hold,
+
+  // Fill write
+  input  logic                 fill_req,
+  input  logic [8:0]           fill_idx,
+  output logic                 fill_grant,
+
+  // Sweep rows
+  input  logic [3:0]           sweep_req,
+  input  logic [3:0][6:0]      sweep_row,
+  output logic [3:0]           sweep_grant,
+
+  // Promotion read
+  input  logic                 promo_req,
+  input  logic [8:0]           promo_idx,
+  output logic                 promo_grant,
+
+  // Bank reads and the write grant
+  output logic [3:0]           bank_read,
+  output logic [3:0][6:0]      bank_row,
+  output logic [3:0]           bank_fill,
+
+  // Read data to the check registers
+  input  logic [3:0][127:0]    bank_rdata,
+  input  logic [1:0][1:0]      check_bank,
+  output logic [1:0][127:0]    check_rdata
+);
+
+  localparam int FILL = 0;
+  localparam int SWEEP = 1;
+  localparam int PROMO = 2;
+
+  logic             conflict;
+  logic             both_fresh;
+  logic             winner;
+  logic             fresh_first;
+  logic             fresh_first_next;
+  logic [3:0]       lookup_busy;
+  logic [3:0][1:0]  port_of_bank;
+  logic [3:0][2:0]  other_req;
+  logic [3:0][2:0]  other_grant;
+  logic [3:0][1:0]  turn;
+  logic [3:0]       fill_bank_grant;
+  logic [3:0]       promo_bank_grant;
+  logic [5:0][3:0]  wait_count;
+  logic [5:0]       waiting;
+  logic [5:0]       served;
+  logic             force_cycle;
+  logic [1:0]       pin_in;
+  logic [1:0]       lose_next;
+
+  // Resolve a bank conflict between the ports.
+  // A late lookup always wins; two fresh ones alternate.
+  assign conflict = cand_valid[0] && cand_valid[1] && cand_idx[0][1:0] == cand_idx[1][1:0];
+  assign both_fresh = !cand_late[0] && !cand_late[1];
+  assign winner = cand_late[0] ? 1'b0 : cand_late[1] ? 1'b1 : fresh_first;
+  assign cand_issue[0] = cand_valid[0] && (!conflict || winner == 1'b0);
+  assign cand_issue[1] = cand_valid[1] && (!conflict || winner == 1'b1);
+  assign cand_lose = cand_valid & ~cand_issue;
+  assign fresh_first_next = (conflict && both_fresh) ? !fresh_first : fresh_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_first <= 1'b0;
+    end else begin
+      fresh_first <= fresh_first_next;
+    end
+  end
+
+  // Predict next cycle's losers from the pins.
+  // A request accepted now loses next cycle to the other port's late request
+  // or to its fresh request with the turn; its port then keeps ready low.
+  assign pin_in = req_valid & req_ready;
+  assign lose_next[0] = pin_in[0] &&
+                        ((cand_lose[1] && cand_idx[1][1:0] == req_bank[0]) ||
+                         (pin_in[1] && req_bank[1] == req_bank[0] && fresh_first_next));
+  assign lose_next[1] = pin_in[1] &&
+                        ((cand_lose[0] && cand_idx[0][1:0] == req_bank[1]) ||
+                         (pin_in[0] && req_bank[0] == req_bank[1] && !fresh_first_next));
+
+  // Mark the banks that lookups need
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lookup_busy[b] = (cand_valid[0] && cand_idx[0][1:0] == b[1:0]) ||
+                       (cand_valid[1] && cand_idx[1][1:0] == b[1:0]);
+      port_of_bank[b] = {cand_issue[1] && cand_idx[1][1:0] == b[1:0],
+                         cand_issue[0] && cand_idx[0][1:0] == b[1:0]};
+    end
+  end
+
+  // Share each free bank among fill, sweep and promotion in turn
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] order;
+      other_req[b][FILL] = fill_req && fill_idx[1:0] == b[1:0];
+      other_req[b][SWEEP] = sweep_req[b];
+      other_req[b][PROMO] = promo_req && promo_idx[1:0] == b[1:0];
+      order = '0;
+      case (turn[b])
+        2'd1: begin
+          if (other_req[b][SWEEP]) begin
+            order[SWEEP] = 1'b1;
+          end else if (other_req[b][PROMO]) begin
+            order[PROMO] = 1'b1;
+          end else if (other_req[b][FILL]) begin
+            order[FILL] = 1'b1;
+          end
+        end
+        2'd2: begin
+          if (other_req[b][PROMO]) begin
+            order[PROMO] = 1'b1;
+          end else if (other_req[b][FILL]) begin
+            order[FILL] = 1'b1;
+          end else if (other_req[b][SWEEP]) begin
+            order[SWEEP] = 1'b1;
+          end
+        end
+        default: begin
+          if (other_req[b][FILL]) begin
+            order[FILL] = 1'b1;
+          end else if (other_req[b][SWEEP]) begin
+            order[SWEEP] = 1'b1;
+          end else if (other_req[b][PROMO]) begin
+            order[PROMO] = 1'b1;
+          end
+        end
+      endcase
+      other_grant[b] = lookup_busy[b] ? 3'b000 : order;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst) begin
+        turn[b] <= 2'd0;
+      end else if (other_grant[b][FILL]) begin
+        turn[b] <= 2'd1;
+      end else if (other_grant[b][SWEEP]) begin
+        turn[b] <= 2'd2;
+      end else if (other_grant[b][PROMO]) begin
+        turn[b] <= 2'd0;
+      end
+    end
+  end
+
+  // Collect the grants
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fill_bank_grant[b] = other_grant[b][FILL];
+      promo_bank_grant[b] = other_grant[b][PROMO];
+      sweep_grant[b] = other_grant[b][SWEEP];
+    end
+  end
+
+  assign fill_grant = |fill_bank_grant;
+  assign promo_grant = |promo_bank_grant;
+
+  // Drive the bank controls
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_read[b] = (|port_of_bank[b]) || sweep_grant[b] || promo_bank_grant[b];
+      bank_fill[b] = fill_bank_grant[b];
+      if (port_of_bank[b][0]) begin
+        bank_row[b] = cand_idx[0][8:2];
+      end else if (port_of_bank[b][1]) begin
+        bank_row[b] = cand_idx[1][8:2];
+      end else if (promo_bank_grant[b]) begin
+        bank_row[b] = promo_idx[8:2];
+      end else begin
+        bank_row[b] = sweep_row[b];
+      end
+    end
+  end
+
+  // Count the cycles each fill, sweep row or promotion read has waited
+  assign waiting = {promo_req, sweep_req, fill_req};
+  assign served = {promo_grant, sweep_grant, fill_grant};
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 6; r++) begin
+      if (rst || !waiting[r] || served[r]) begin
+        wait_count[r] <= '0;
+      end else if (wait_count[r] != 4'(FORCE_WAIT)) begin
+        wait_count[r] <= wait_count[r] + 4'd1;
+      end
+    end
+  end
+
+  // Hold both readies low while one of them is overdue
+  always_comb begin
+    force_cycle = 1'b0;
+    for (int r = 0; r < 6; r++) begin
+      if (waiting[r] && !served[r] && wait_count[r] >= 4'(FORCE_WAIT - 1)) begin
+        force_cycle = 1'b1;
+      end
+    end
+  end
+
+  assign ready_hold = lose_next | {2{force_cycle}};
+
+  // Select the read data of each check register
+  assign check_rdata[0] = bank_rdata[check_bank[0]];
+  assign check_rdata[1] = bank_rdata[check_bank[1]];
+
+endmodule
