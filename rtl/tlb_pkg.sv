@@ -96,6 +96,16 @@ package tlb_pkg;
     logic [8:0]      fill_idx;
   } clear_event_t;
 
+  // Bits to number n items
+  function automatic int index_bits(input int n);
+    int bits;
+    bits = 1;
+    while ((1 << bits) < n) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
   // Age order of ROB tags: a is older than b
   function automatic logic rob_older(input logic [8:0] a, input logic [8:0] b);
     return (a[7:0] < b[7:0]) != (a[8] != b[8]);
