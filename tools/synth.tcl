@@ -37,10 +37,11 @@ set_design_rules -same_polarity
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# List the synchronizers, whose first stages stay out of the scan chains
+# List the synchronizers, whose first stages stay out of the scan chains, with
+# the separator that the flat netlist gives their flops
 set list [open $out/synchronizers.txt w]
 foreach cell [get_cells -hierarchical -filter "ref_name == $::env(SYNTH_SYNCHRONIZER)"] {
-    puts $list [get_full_name $cell]
+    puts $list [string map {/ .} [get_full_name $cell]]
 }
 close $list
 

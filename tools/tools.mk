@@ -34,8 +34,8 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synthesis: $(TOP) with $(SYNTH_PARAMETERS)"
-	SYNTH_TOP=$(TOP) \
+	@echo "synthesis: $(TOP) with $(SYNTH_PARAMETERS), log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_TOP=$(TOP) \
 	SYNTH_OUT=$(SYNTH_DIR) \
 	SYNTH_NETLIST=$@ \
 	SYNTH_THREADS=$(THREADS) \
