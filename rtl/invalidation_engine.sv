@@ -24,7 +24,7 @@ module invalidation_engine
   output logic [3:0][6:0]   sweep_row,
   input  logic [3:0]        sweep_grant,
 
-  // Swept rows, two cycles after their read
+  // Swept rows: compared two cycles after their read, cleared the cycle after
   input  logic [3:0][127:0] bank_rdata,
   output logic [3:0][6:0]   check_row,
   input  logic [3:0]        check_row_valid,
@@ -52,6 +52,7 @@ module invalidation_engine
   logic [3:0][6:0]  data_row;
   logic [3:0]       fill_hit_read;
   logic [3:0]       fill_hit_data;
+  logic [3:0]       row_match;
   logic [2:0]       drain;
   logic             swept;
   logic             finish;
@@ -121,16 +122,27 @@ module invalidation_engine
     data_row <= read_row;
   end
 
-  // Compare the row and clear it on a match
+  // Compare the row, and clear it the next cycle on a match
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       stage_entry_t row_data;
       row_data = bank_rdata[b];
       check_row[b] = data_row[b];
-      sweep_clear[b] = data_valid[b] && !fill_hit_data[b] && check_row_valid[b] &&
-                       inv_match(inv, row_data.vpn, row_data.asid, row_data.vmid);
-      sweep_clear_row[b] = data_row[b];
+      row_match[b] = data_valid[b] && !fill_hit_data[b] && check_row_valid[b] &&
+                     inv_match(inv, row_data.vpn, row_data.asid, row_data.vmid);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !active) begin
+      sweep_clear <= '0;
+    end else begin
+      sweep_clear <= row_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_clear_row <= data_row;
   end
 
   // End the sweep and let the reads made before the last clear leave.
@@ -138,7 +150,7 @@ module invalidation_engine
   always_comb begin
     swept = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
-      if (!next_row[b][7] || read_valid[b] || data_valid[b]) begin
+      if (!next_row[b][7] || read_valid[b] || data_valid[b] || sweep_clear[b]) begin
         swept = 1'b0;
       end
     end

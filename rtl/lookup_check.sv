@@ -49,6 +49,10 @@ module lookup_check
   output logic [8:0]   rewrite_tag,
   output logic [8:0]   rewrite_idx,
 
+  // Row in the compare stage
+  output logic         compare_valid,
+  output logic [8:0]   compare_idx,
+
   // Walk responses from the fill buffer
   output logic         check_empty,
   input  logic         walk_rsp_valid,
@@ -109,6 +113,7 @@ module lookup_check
   logic         s2_kill;
   logic         s3_kill;
   logic         s4_cleared;
+  clear_event_t late_clears;
   logic         tag_match;
   logic         dirty_miss;
   logic         owner_conflict;
@@ -196,9 +201,19 @@ module lookup_check
     s4_data <= read_data;
   end
 
-  // Compare the row with the lookup
+  // Compare the row with the lookup.
+  // The arbiter writes no fill to a row in this stage, so only the registered
+  // clears of this cycle can still reach it.
+  assign compare_valid = s4_valid;
+  assign compare_idx = s4_req.va[20:12];
   assign s4_kill = rob_squashed(squash1_valid, squash1_tag, s4_req.rob_tag);
-  assign s4_cleared = s4_disturbed || row_cleared(clears, s4_req.va[20:12]);
+
+  always_comb begin
+    late_clears = clears;
+    late_clears.fill_valid = 1'b0;
+  end
+
+  assign s4_cleared = s4_disturbed || row_cleared(late_clears, s4_req.va[20:12]);
   assign tag_match = s4_row_valid && s4_parity_ok && s4_data.vpn[35:9] == s4_req.va[47:21] &&
                      s4_data.asid == s4_req.asid && s4_data.vmid == s4_req.vmid && s4_data.gen == gen;
 

@@ -113,6 +113,10 @@ module promotion_tracker
   logic [6:0]             cand_entry;
   logic [7:0]             cand_pick;
   logic [7:0]             clear_pick;
+  logic                   clear_cand_valid;
+  logic [6:0]             clear_cand;
+  logic [N-1:0]           clear_cand_onehot;
+  logic                   clear_now;
   logic [7:0]             free_pick;
   logic [1:0]             free_count;
   logic [N-1:0]           free_vec;
@@ -166,8 +170,26 @@ module promotion_tracker
     end
   end
 
-  // Pick the row clear of this cycle
-  assign clear_pick = lowest_set(128'(clear_req));
+  // Pick the next row clear a cycle ahead, and issue it if still wanted
+  assign clear_pick = lowest_set(128'(clear_req) & ~128'(clear_cand_onehot));
+  assign clear_now = clear_cand_valid && clear_req[clear_cand];
+
+  always_comb begin
+    clear_cand_onehot = '0;
+    if (clear_cand_valid) begin
+      clear_cand_onehot[clear_cand] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_cand_valid <= 1'b0;
+      clear_cand <= '0;
+    end else begin
+      clear_cand_valid <= clear_pick[7];
+      clear_cand <= clear_pick[6:0];
+    end
+  end
 
   // Decide each entry's events.
   // A commit of the same cycle is applied before the squash.
@@ -203,7 +225,7 @@ module promotion_tracker
       end else begin
         new_owner[e] = rewrite_tag[1];
       end
-      clear_issue[e] = clear_pick[7] && clear_pick[6:0] == 7'(e);
+      clear_issue[e] = clear_now && clear_cand == 7'(e);
       is_promo[e] = promo_busy && promo_entry == 7'(e);
       promo_end[e] = is_promo[e] && promo_done;
       eligible[e] = valid[e] && committed[e] && linked[e] && filled[e] && !is_promo[e];
@@ -323,13 +345,12 @@ module promotion_tracker
     if (rst) begin
       row_clear_valid <= 1'b0;
     end else begin
-      row_clear_valid <= clear_pick[7] && !clears.all &&
-                         !(clears.fill_valid && clears.fill_idx == idx[clear_pick[6:0]]);
+      row_clear_valid <= clear_now && !clears.all && !(clears.fill_valid && clears.fill_idx == idx[clear_cand]);
     end
   end
 
   always_ff @(posedge clk) begin
-    row_clear_idx <= idx[clear_pick[6:0]];
+    row_clear_idx <= idx[clear_cand];
   end
 
   // Choose the next promotion

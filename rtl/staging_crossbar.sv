@@ -19,9 +19,10 @@ module staging_crossbar
   input  logic [1:0][1:0]      req_bank,
   output logic [1:0]           ready_hold,
 
-  // Fill write
+  // Fill write, held off while a lookup compares its row
   input  logic                 fill_req,
   input  logic [8:0]           fill_idx,
+  input  logic                 fill_hold,
   output logic                 fill_grant,
 
   // Sweep rows
@@ -111,7 +112,7 @@ module staging_crossbar
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [2:0] order;
-      other_req[b][FILL] = fill_req && fill_idx[1:0] == b[1:0];
+      other_req[b][FILL] = fill_req && !fill_hold && fill_idx[1:0] == b[1:0];
       other_req[b][SWEEP] = sweep_req[b];
       other_req[b][PROMO] = promo_req && promo_idx[1:0] == b[1:0];
       order = '0;

@@ -170,6 +170,9 @@ module tlb_stage
   logic [1:0][8:0]         rewrite_tag;
   logic [1:0][8:0]         rewrite_idx;
   logic [1:0]              check_empty;
+  logic [1:0]              compare_valid;
+  logic [1:0][8:0]         compare_idx;
+  logic                    fill_hold;
   logic [1:0]              rsp_valid;
   logic [1:0][8:0]         rsp_rob_tag;
   logic [1:0][39:0]        rsp_pa;
@@ -361,6 +364,10 @@ module tlb_stage
     assign cand_idx[p] = cand[p].va[20:12];
   end
 
+  // Keep fills off rows that a lookup is comparing
+  assign fill_hold = (compare_valid[0] && compare_idx[0] == fill_idx) ||
+                     (compare_valid[1] && compare_idx[1] == fill_idx);
+
   // Arbitrate the banks
   staging_crossbar u_crossbar (
     .clk         (clk),
@@ -376,6 +383,7 @@ module tlb_stage
     .ready_hold  (ready_hold),
     .fill_req    (fill_req),
     .fill_idx    (fill_idx),
+    .fill_hold   (fill_hold),
     .fill_grant  (fill_grant),
     .sweep_req   (sweep_req),
     .sweep_row   (sweep_row),
@@ -474,6 +482,8 @@ module tlb_stage
       .rewrite_entry   (rewrite_entry[p]),
       .rewrite_tag     (rewrite_tag[p]),
       .rewrite_idx     (rewrite_idx[p]),
+      .compare_valid   (compare_valid[p]),
+      .compare_idx     (compare_idx[p]),
       .check_empty     (check_empty[p]),
       .walk_rsp_valid  (walk_rsp_valid[p]),
       .walk_rsp_tag    (walk_rsp_tag[p]),
