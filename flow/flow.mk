@@ -105,7 +105,7 @@ $(SYNTH_NETLIST): $(STAMP)/synth.txt
 
 # Cells of each unit
 $(FLOW_DIR)/synth/units.txt: $(SYNTH_NETLIST) flow/unit_cells.py
-	$(PYTHON) flow/unit_cells.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) --walk-slots $(WALK_SLOTS) --out $@
+	$(PYTHON) flow/unit_cells.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) --detail u_walk_engine --walk-slots $(WALK_SLOTS) --out $@
 
 # Outline, macro places and pin regions from the synthesized area
 FLOORPLAN_FILES = $(FLOW_DIR)/floorplan/floorplan.tcl $(FLOW_DIR)/floorplan/macros.tcl $(FLOW_DIR)/floorplan/pins.tcl
@@ -178,10 +178,12 @@ route: $(FLOW_DIR)/5_route.def
 # Judge the placement: slow-corner setup with ideal clocks, density, congestion and a picture
 place_report: $(FLOW_DIR)/reports/3_place.txt $(FLOW_DIR)/3_place.png
 
-$(FLOW_DIR)/reports/3_place.txt: $(FLOW_DIR)/3_place.odb flow/3_3_report.tcl
+$(FLOW_DIR)/reports/3_place.txt: $(FLOW_DIR)/3_place.odb flow/3_3_report.tcl flow/path_summary.py
 	@mkdir -p $(@D)
 	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/3_3_report.log flow/3_3_report.tcl > /dev/null
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_DIR)/logs/3_3_report.log >> $@
+	@echo >> $@
+	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/3_place_paths.txt --count 30 >> $@
 	@cat $@
 
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/image.tcl

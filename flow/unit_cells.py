@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--depth", type=int, default=1, help="levels of the instance path that name a unit")
+    parser.add_argument("--detail", nargs="*", default=[], help="units whose inner units are counted too")
     parser.add_argument("--walk-slots", default="")
     parser.add_argument("--max-slvt", type=float, default=25.0, help="largest share of SLVT cells in percent")
     parser.add_argument("--out", required=True)
@@ -33,15 +34,20 @@ def main():
 
     # Count cells, flops and SLVT cells by unit
     units = {}
+    inner = {}
     total = {"cells": 0, "flops": 0, "slvt": 0, "area": 0.0}
     for master, name in INSTANCE.findall(text):
         if master in KEYWORDS:
             continue
-        unit = units.setdefault(unit_of(name, args.depth), {"cells": 0, "flops": 0, "slvt": 0, "area": 0.0})
+        top = unit_of(name, args.depth)
+        unit = units.setdefault(top, {"cells": 0, "flops": 0, "slvt": 0, "area": 0.0})
+        records = [unit, total]
+        if top in args.detail:
+            records.append(inner.setdefault(unit_of(name, args.depth + 1), {"cells": 0, "flops": 0, "slvt": 0, "area": 0.0}))
         flop = master.startswith(("DFF", "SDF"))
         slvt = master.endswith("_SL")
         area = sizes[master][0] * sizes[master][1] if master in sizes else 0.0
-        for record in (unit, total):
+        for record in records:
             record["cells"] += 1
             record["flops"] += flop
             record["slvt"] += slvt
@@ -52,6 +58,11 @@ def main():
     for name, unit in sorted(units.items(), key=lambda item: -item[1]["cells"]):
         lines.append(f"{name:<40} {unit['cells']:>8} {unit['flops']:>8} {unit['area']:>10.1f}")
     lines.append(f"{'total':<40} {total['cells']:>8} {total['flops']:>8} {total['area']:>10.1f}")
+    if inner:
+        lines.append("")
+        lines.append(f"{'inner unit':<40} {'cells':>8} {'flops':>8} {'area um2':>10}")
+        for name, unit in sorted(inner.items(), key=lambda item: -item[1]["cells"]):
+            lines.append(f"{name:<40} {unit['cells']:>8} {unit['flops']:>8} {unit['area']:>10.1f}")
     share = 100.0 * total["slvt"] / max(total["cells"], 1)
     lines.append("")
     lines.append(f"SLVT cells: {total['slvt']} of {total['cells']} ({share:.1f}%, at most {args.max_slvt:.0f}%)")
