@@ -107,7 +107,7 @@ module fill_buffer
 
   // Write selection
   logic              write_armed;
-  logic              write_sel;
+  logic              write_index;
 
   // Hand-off decisions
   logic              slot;
@@ -130,7 +130,7 @@ module fill_buffer
   logic [1:0]        write_end;
   logic              write_inv_hit;
   logic              load;
-  logic              load_sel;
+  logic              load_index;
   logic              older;
   logic              younger;
   stage_entry_t      load_entry;
@@ -261,18 +261,18 @@ module fill_buffer
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic         sel;
+      logic         pick;
       logic [1:0]   send_status;
-      sel = (rsp_send[older] && port[older] == p[0]) ? older : younger;
-      send_status = status[sel];
-      if (send_status == STATUS_HIT && entry_void[sel]) begin
+      pick = (rsp_send[older] && port[older] == p[0]) ? older : younger;
+      send_status = status[pick];
+      if (send_status == STATUS_HIT && entry_void[pick]) begin
         send_status = STATUS_RETRY;
       end
-      walk_rsp_valid[p] = rsp_send[sel] && port[sel] == p[0];
-      walk_rsp_tag[p] = rob_tag[sel];
+      walk_rsp_valid[p] = rsp_send[pick] && port[pick] == p[0];
+      walk_rsp_tag[p] = rob_tag[pick];
       walk_rsp_status[p] = send_status;
-      walk_rsp_pa[p] = (send_status == STATUS_HIT) ? {ppn[sel], offset[sel]} : '0;
-      walk_rsp_perm[p] = (send_status == STATUS_HIT) ? perm[sel] : '0;
+      walk_rsp_pa[p] = (send_status == STATUS_HIT) ? {ppn[pick], offset[pick]} : '0;
+      walk_rsp_perm[p] = (send_status == STATUS_HIT) ? perm[pick] : '0;
     end
   end
 
@@ -289,58 +289,58 @@ module fill_buffer
   // Pick the next write and load it beside its bank
   always_comb begin
     load = 1'b0;
-    load_sel = older;
+    load_index = older;
     if (!write_armed) begin
       if (valid[older] && write_pending[older] && !entry_kill[older] && !entry_void[older]) begin
         load = 1'b1;
-        load_sel = older;
+        load_index = older;
       end else if (valid[younger] && write_pending[younger] && !entry_kill[younger] && !entry_void[younger]) begin
         load = 1'b1;
-        load_sel = younger;
+        load_index = younger;
       end
     end
   end
 
   always_comb begin
-    load_entry.vpn = vpn[load_sel];
-    load_entry.ppn = ppn[load_sel];
-    load_entry.asid = asid[load_sel];
-    load_entry.vmid = vmid[load_sel];
-    load_entry.perm = perm[load_sel];
-    load_entry.gen = entry_gen[load_sel];
+    load_entry.vpn = vpn[load_index];
+    load_entry.ppn = ppn[load_index];
+    load_entry.asid = asid[load_index];
+    load_entry.vmid = vmid[load_index];
+    load_entry.perm = perm[load_index];
+    load_entry.gen = entry_gen[load_index];
     load_entry.zero = '0;
-    load_entry.parity = ^{entry_gen[load_sel], perm[load_sel], vmid[load_sel], asid[load_sel], ppn[load_sel],
-                          vpn[load_sel]};
+    load_entry.parity = ^{entry_gen[load_index], perm[load_index], vmid[load_index], asid[load_index], ppn[load_index],
+                          vpn[load_index]};
   end
 
   assign write_data = load_entry;
-  assign write_row = vpn[load_sel][8:2];
+  assign write_row = vpn[load_index][8:2];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_load[b] = load && vpn[load_sel][1:0] == b[1:0];
+      write_load[b] = load && vpn[load_index][1:0] == b[1:0];
     end
   end
 
   // Request the bank
   assign fill_req = write_armed;
-  assign fill_idx = vpn[write_sel][8:0];
-  assign fill_pending = pending[write_sel];
+  assign fill_idx = vpn[write_index][8:0];
+  assign fill_pending = pending[write_index];
 
   // Staging write-enable term.
   // The write is suppressed when its entry is squashed or void, or when it
   // matches the active invalidation in this very cycle.
-  assign write_inv_hit = inv.active && inv_match(inv, vpn[write_sel], asid[write_sel], vmid[write_sel]);
-  assign fill_write_enable = fill_grant && !entry_kill[write_sel] && !entry_void[write_sel] && !write_inv_hit;
+  assign write_inv_hit = inv.active && inv_match(inv, vpn[write_index], asid[write_index], vmid[write_index]);
+  assign fill_write_enable = fill_grant && !entry_kill[write_index] && !entry_void[write_index] && !write_inv_hit;
 
   // End writes: granted, or dropped while waiting
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       write_drop[i] = valid[i] && write_pending[i] && (entry_kill[i] || entry_void[i]);
-      write_end[i] = (write_armed && write_sel == i[0] && fill_grant) || write_drop[i];
+      write_end[i] = (write_armed && write_index == i[0] && fill_grant) || write_drop[i];
       track_done_valid[i] = write_end[i];
       track_done_entry[i] = track_entry[i];
-      track_done_written[i] = write_armed && write_sel == i[0] && fill_write_enable;
+      track_done_written[i] = write_armed && write_index == i[0] && fill_write_enable;
     end
   end
 
@@ -354,7 +354,7 @@ module fill_buffer
       bubble_age <= '0;
       first <= 1'b0;
       write_armed <= 1'b0;
-      write_sel <= 1'b0;
+      write_index <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
         if (take[i]) begin
@@ -392,8 +392,8 @@ module fill_buffer
       // Arm the loaded write until it ends
       if (load) begin
         write_armed <= 1'b1;
-        write_sel <= load_sel;
-      end else if (write_armed && write_end[write_sel]) begin
+        write_index <= load_index;
+      end else if (write_armed && write_end[write_index]) begin
         write_armed <= 1'b0;
       end
     end
@@ -404,7 +404,7 @@ module fill_buffer
   // Check that the armed write belongs to a waiting entry
   always_ff @(posedge clk) begin
     if (!rst) begin
-      a_write_owner : assert (!write_armed || (valid[write_sel] && write_pending[write_sel]));
+      a_write_owner : assert (!write_armed || (valid[write_index] && write_pending[write_index]));
     end
   end
 

@@ -8,8 +8,8 @@ module l2tlb_port
   input  logic              scan_en,
 
   // Candidate from the tracker
-  input  logic              cand_valid,
-  input  logic [8:0]        cand_idx,
+  input  logic              candidate_valid,
+  input  logic [8:0]        candidate_idx,
   output logic              take,
 
   // Promotion read
@@ -43,9 +43,9 @@ module l2tlb_port
     READ,
     DATA,
     HELD
-  } promo_state_t;
+  } promotion_state_t;
 
-  promo_state_t state;
+  promotion_state_t state;
   logic [8:0]   idx;
   logic         idx_valid;
   logic         disturbed;
@@ -62,7 +62,7 @@ module l2tlb_port
   assign cleared_now = row_cleared(clears, idx);
 
   // Take a candidate when idle
-  assign take = state == IDLE && cand_valid;
+  assign take = state == IDLE && candidate_valid;
 
   // Read the row
   assign read_req = state == REQUEST;
@@ -147,8 +147,8 @@ module l2tlb_port
 
   always_ff @(posedge clk) begin
     if (take) begin
-      idx <= cand_idx;
-      disturbed <= row_cleared(clears, cand_idx);
+      idx <= candidate_idx;
+      disturbed <= row_cleared(clears, candidate_idx);
     end else begin
       disturbed <= disturbed || cleared_now;
     end

@@ -22,10 +22,10 @@ module lookup_port
   input  logic [8:0]  squash1_tag,
 
   // Bank candidate
-  output logic        cand_valid,
-  output logic        cand_late,
-  output lookup_req_t cand,
-  input  logic        cand_lose,
+  output logic        candidate_valid,
+  output logic        candidate_late,
+  output lookup_req_t candidate,
+  input  logic        candidate_lose,
 
   // Squash drop event
   output logic        squash_drop
@@ -63,8 +63,8 @@ module lookup_port
       entry_valid <= 1'b1;
       entry_late <= 1'b0;
     end else begin
-      entry_valid <= entry_valid && cand_lose && !entry_kill;
-      entry_late <= entry_valid && cand_lose && !entry_kill;
+      entry_valid <= entry_valid && candidate_lose && !entry_kill;
+      entry_late <= entry_valid && candidate_lose && !entry_kill;
     end
   end
 
@@ -77,17 +77,17 @@ module lookup_port
     end
   end
 
-  assign squash_drop = (accept && !keep) || (entry_valid && cand_lose && entry_kill);
+  assign squash_drop = (accept && !keep) || (entry_valid && candidate_lose && entry_kill);
 
-  assign cand_valid = entry_valid;
-  assign cand_late = entry_late;
-  assign cand = entry;
+  assign candidate_valid = entry_valid;
+  assign candidate_late = entry_late;
+  assign candidate = entry;
 
   // Check that a late request never loses and that none arrives behind it
   always_ff @(posedge clk) begin
     if (!rst) begin
-      a_late_wins : assert (!(entry_late && cand_lose));
-      a_no_overrun : assert (!(accept && entry_valid && cand_lose));
+      a_late_wins : assert (!(entry_late && candidate_lose));
+      a_no_overrun : assert (!(accept && entry_valid && candidate_lose));
     end
   end
 

@@ -43,7 +43,7 @@ module promotion_tracker
   input  logic [1:0][8:0]   owner_idx,
   output logic [1:0]        owner_found,
   output logic [1:0][6:0]   owner_entry,
-  input  logic [1:0][6:0]   owner_sel,
+  input  logic [1:0][6:0]   owner_pick,
   output logic [1:0][8:0]   owner_tag,
   output logic [1:0]        owner_committed,
 
@@ -58,14 +58,14 @@ module promotion_tracker
   output logic [8:0]        row_clear_idx,
 
   // Promotion
-  output logic              promo_cand_valid,
-  output logic [8:0]        promo_cand_idx,
-  input  logic              promo_take,
-  input  logic              promo_done,
-  input  logic              promo_cancel,
+  output logic              promotion_candidate_valid,
+  output logic [8:0]        promotion_candidate_idx,
+  input  logic              promotion_take,
+  input  logic              promotion_done,
+  input  logic              promotion_cancel,
 
   // Chunk control
-  input  logic [31:0]       fb_chunk_drop,
+  input  logic [31:0]       handoff_chunk_drop,
   output logic [31:0]       chunk_commit,
   output logic [31:0]       chunk_drop
 );
@@ -98,8 +98,8 @@ module promotion_tracker
   logic [N-1:0]           rewrite_apply;
   logic [N-1:0][8:0]      new_owner;
   logic [N-1:0]           clear_issue;
-  logic [N-1:0]           is_promo;
-  logic [N-1:0]           promo_end;
+  logic [N-1:0]           promoting;
+  logic [N-1:0]           promotion_end;
   logic [N-1:0]           eligible;
   logic [N-1:0]           retire;
   logic [N-1:0]           payload_clk;
@@ -107,15 +107,15 @@ module promotion_tracker
   // Shared terms
   logic                   alloc_committed;
   logic [1:0]             rewrite_live;
-  logic                   promo_busy;
-  logic [6:0]             promo_entry;
-  logic                   cand_valid;
-  logic [6:0]             cand_entry;
-  logic [7:0]             cand_pick;
+  logic                   promotion_busy;
+  logic [6:0]             promotion_entry;
+  logic                   candidate_valid;
+  logic [6:0]             candidate_entry;
+  logic [7:0]             candidate_pick;
   logic [7:0]             clear_pick;
-  logic                   clear_cand_valid;
-  logic [6:0]             clear_cand;
-  logic [N-1:0]           clear_cand_onehot;
+  logic                   clear_candidate_valid;
+  logic [6:0]             clear_candidate;
+  logic [N-1:0]           clear_candidate_onehot;
   logic                   clear_now;
   logic [7:0]             free_pick;
   logic [1:0]             free_count;
@@ -171,23 +171,23 @@ module promotion_tracker
   end
 
   // Pick the next row clear a cycle ahead, and issue it if still wanted
-  assign clear_pick = lowest_set(128'(clear_req) & ~128'(clear_cand_onehot));
-  assign clear_now = clear_cand_valid && clear_req[clear_cand];
+  assign clear_pick = lowest_set(128'(clear_req) & ~128'(clear_candidate_onehot));
+  assign clear_now = clear_candidate_valid && clear_req[clear_candidate];
 
   always_comb begin
-    clear_cand_onehot = '0;
-    if (clear_cand_valid) begin
-      clear_cand_onehot[clear_cand] = 1'b1;
+    clear_candidate_onehot = '0;
+    if (clear_candidate_valid) begin
+      clear_candidate_onehot[clear_candidate] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      clear_cand_valid <= 1'b0;
-      clear_cand <= '0;
+      clear_candidate_valid <= 1'b0;
+      clear_candidate <= '0;
     end else begin
-      clear_cand_valid <= clear_pick[7];
-      clear_cand <= clear_pick[6:0];
+      clear_candidate_valid <= clear_pick[7];
+      clear_candidate <= clear_pick[6:0];
     end
   end
 
@@ -225,10 +225,10 @@ module promotion_tracker
       end else begin
         new_owner[e] = rewrite_tag[1];
       end
-      clear_issue[e] = clear_now && clear_cand == 7'(e);
-      is_promo[e] = promo_busy && promo_entry == 7'(e);
-      promo_end[e] = is_promo[e] && promo_done;
-      eligible[e] = valid[e] && committed[e] && linked[e] && filled[e] && !is_promo[e];
+      clear_issue[e] = clear_now && clear_candidate == 7'(e);
+      promoting[e] = promotion_busy && promotion_entry == 7'(e);
+      promotion_end[e] = promoting[e] && promotion_done;
+      eligible[e] = valid[e] && committed[e] && linked[e] && filled[e] && !promoting[e];
     end
   end
 
@@ -244,8 +244,8 @@ module promotion_tracker
       retire[e] = (kill_now[e] && !(pending[e] && linked[e])) ||
                    clear_issue[e] ||
                    (clear_req[e] && (clears.all || overwrite[e])) ||
-                   promo_end[e] ||
-                   (committed_next && filled_next && !linked_next && !link_set[e] && !is_promo[e]) ||
+                   promotion_end[e] ||
+                   (committed_next && filled_next && !linked_next && !link_set[e] && !promoting[e]) ||
                    (!committed_next && filled_next && !linked_next && !link_set[e] && !chunk_valid[e] &&
                     !clear_req[e] && !kill_now[e]);
     end
@@ -335,8 +335,8 @@ module promotion_tracker
   // Read the owner
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      owner_tag[p] = owner[owner_sel[p]];
-      owner_committed[p] = committed[owner_sel[p]];
+      owner_tag[p] = owner[owner_pick[p]];
+      owner_committed[p] = committed[owner_pick[p]];
     end
   end
 
@@ -345,40 +345,40 @@ module promotion_tracker
     if (rst) begin
       row_clear_valid <= 1'b0;
     end else begin
-      row_clear_valid <= clear_now && !clears.all && !(clears.fill_valid && clears.fill_idx == idx[clear_cand]);
+      row_clear_valid <= clear_now && !clears.all && !(clears.fill_valid && clears.fill_idx == idx[clear_candidate]);
     end
   end
 
   always_ff @(posedge clk) begin
-    row_clear_idx <= idx[clear_cand];
+    row_clear_idx <= idx[clear_candidate];
   end
 
   // Choose the next promotion
-  assign cand_pick = lowest_set(128'(eligible));
+  assign candidate_pick = lowest_set(128'(eligible));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cand_valid <= 1'b0;
-      cand_entry <= '0;
+      candidate_valid <= 1'b0;
+      candidate_entry <= '0;
     end else begin
-      cand_valid <= cand_pick[7];
-      cand_entry <= cand_pick[6:0];
+      candidate_valid <= candidate_pick[7];
+      candidate_entry <= candidate_pick[6:0];
     end
   end
 
   // Offer it while it is still eligible
-  assign promo_cand_valid = cand_valid && !promo_busy && eligible[cand_entry];
-  assign promo_cand_idx = idx[cand_entry];
+  assign promotion_candidate_valid = candidate_valid && !promotion_busy && eligible[candidate_entry];
+  assign promotion_candidate_idx = idx[candidate_entry];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      promo_busy <= 1'b0;
-      promo_entry <= '0;
-    end else if (promo_take) begin
-      promo_busy <= 1'b1;
-      promo_entry <= cand_entry;
-    end else if (promo_done || promo_cancel) begin
-      promo_busy <= 1'b0;
+      promotion_busy <= 1'b0;
+      promotion_entry <= '0;
+    end else if (promotion_take) begin
+      promotion_busy <= 1'b1;
+      promotion_entry <= candidate_entry;
+    end else if (promotion_done || promotion_cancel) begin
+      promotion_busy <= 1'b0;
     end
   end
 
@@ -402,7 +402,7 @@ module promotion_tracker
   // Commit and drop chunks
   always_comb begin
     commit_vec = '0;
-    drop_vec = fb_chunk_drop;
+    drop_vec = handoff_chunk_drop;
     if (alloc && alloc_committed && alloc_chunk_valid) begin
       commit_vec[alloc_chunk] = 1'b1;
     end

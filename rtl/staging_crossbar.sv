@@ -7,11 +7,11 @@ module staging_crossbar
   input  logic                 rst,
 
   // Lookup candidates, one per port
-  input  logic [1:0]           cand_valid,
-  input  logic [1:0]           cand_late,
-  input  logic [1:0][8:0]      cand_idx,
-  output logic [1:0]           cand_issue,
-  output logic [1:0]           cand_lose,
+  input  logic [1:0]           candidate_valid,
+  input  logic [1:0]           candidate_late,
+  input  logic [1:0][8:0]      candidate_idx,
+  output logic [1:0]           candidate_issue,
+  output logic [1:0]           candidate_lose,
 
   // Requests at the pins, for the registered readies
   input  logic [1:0]           req_valid,
@@ -31,9 +31,9 @@ module staging_crossbar
   output logic [3:0]           sweep_grant,
 
   // Promotion read
-  input  logic                 promo_req,
-  input  logic [8:0]           promo_idx,
-  output logic                 promo_grant,
+  input  logic                 promotion_req,
+  input  logic [8:0]           promotion_idx,
+  output logic                 promotion_grant,
 
   // Bank reads and the write grant
   output logic [3:0]           bank_read,
@@ -48,20 +48,20 @@ module staging_crossbar
 
   localparam int FILL = 0;
   localparam int SWEEP = 1;
-  localparam int PROMO = 2;
+  localparam int PROMOTION = 2;
 
   logic             conflict;
   logic             both_fresh;
   logic             winner;
-  logic             fresh_first;
-  logic             fresh_first_next;
+  logic             fresh_winner;
+  logic             fresh_winner_next;
   logic [3:0]       lookup_busy;
   logic [3:0][1:0]  port_of_bank;
   logic [3:0][2:0]  other_req;
   logic [3:0][2:0]  other_grant;
   logic [3:0][1:0]  turn;
   logic [3:0]       fill_bank_grant;
-  logic [3:0]       promo_bank_grant;
+  logic [3:0]       promotion_bank_grant;
   logic [5:0][3:0]  wait_count;
   logic [5:0]       waiting;
   logic [5:0]       served;
@@ -71,19 +71,19 @@ module staging_crossbar
 
   // Resolve a bank conflict between the ports.
   // A late lookup always wins; two fresh ones alternate.
-  assign conflict = cand_valid[0] && cand_valid[1] && cand_idx[0][1:0] == cand_idx[1][1:0];
-  assign both_fresh = !cand_late[0] && !cand_late[1];
-  assign winner = cand_late[0] ? 1'b0 : cand_late[1] ? 1'b1 : fresh_first;
-  assign cand_issue[0] = cand_valid[0] && (!conflict || winner == 1'b0);
-  assign cand_issue[1] = cand_valid[1] && (!conflict || winner == 1'b1);
-  assign cand_lose = cand_valid & ~cand_issue;
-  assign fresh_first_next = (conflict && both_fresh) ? !fresh_first : fresh_first;
+  assign conflict = candidate_valid[0] && candidate_valid[1] && candidate_idx[0][1:0] == candidate_idx[1][1:0];
+  assign both_fresh = !candidate_late[0] && !candidate_late[1];
+  assign winner = candidate_late[0] ? 1'b0 : candidate_late[1] ? 1'b1 : fresh_winner;
+  assign candidate_issue[0] = candidate_valid[0] && (!conflict || winner == 1'b0);
+  assign candidate_issue[1] = candidate_valid[1] && (!conflict || winner == 1'b1);
+  assign candidate_lose = candidate_valid & ~candidate_issue;
+  assign fresh_winner_next = (conflict && both_fresh) ? !fresh_winner : fresh_winner;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fresh_first <= 1'b0;
+      fresh_winner <= 1'b0;
     end else begin
-      fresh_first <= fresh_first_next;
+      fresh_winner <= fresh_winner_next;
     end
   end
 
@@ -92,19 +92,19 @@ module staging_crossbar
   // or to its fresh request with the turn; its port then keeps ready low.
   assign pin_in = req_valid & req_ready;
   assign lose_next[0] = pin_in[0] &&
-                        ((cand_lose[1] && cand_idx[1][1:0] == req_bank[0]) ||
-                         (pin_in[1] && req_bank[1] == req_bank[0] && fresh_first_next));
+                        ((candidate_lose[1] && candidate_idx[1][1:0] == req_bank[0]) ||
+                         (pin_in[1] && req_bank[1] == req_bank[0] && fresh_winner_next));
   assign lose_next[1] = pin_in[1] &&
-                        ((cand_lose[0] && cand_idx[0][1:0] == req_bank[1]) ||
-                         (pin_in[0] && req_bank[0] == req_bank[1] && !fresh_first_next));
+                        ((candidate_lose[0] && candidate_idx[0][1:0] == req_bank[1]) ||
+                         (pin_in[0] && req_bank[0] == req_bank[1] && !fresh_winner_next));
 
   // Mark the banks that lookups need
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      lookup_busy[b] = (cand_valid[0] && cand_idx[0][1:0] == b[1:0]) ||
-                       (cand_valid[1] && cand_idx[1][1:0] == b[1:0]);
-      port_of_bank[b] = {cand_issue[1] && cand_idx[1][1:0] == b[1:0],
-                         cand_issue[0] && cand_idx[0][1:0] == b[1:0]};
+      lookup_busy[b] = (candidate_valid[0] && candidate_idx[0][1:0] == b[1:0]) ||
+                       (candidate_valid[1] && candidate_idx[1][1:0] == b[1:0]);
+      port_of_bank[b] = {candidate_issue[1] && candidate_idx[1][1:0] == b[1:0],
+                         candidate_issue[0] && candidate_idx[0][1:0] == b[1:0]};
     end
   end
 
@@ -114,21 +114,21 @@ module staging_crossbar
       logic [2:0] order;
       other_req[b][FILL] = fill_req && !fill_hold && fill_idx[1:0] == b[1:0];
       other_req[b][SWEEP] = sweep_req[b];
-      other_req[b][PROMO] = promo_req && promo_idx[1:0] == b[1:0];
+      other_req[b][PROMOTION] = promotion_req && promotion_idx[1:0] == b[1:0];
       order = '0;
       case (turn[b])
         2'd1: begin
           if (other_req[b][SWEEP]) begin
             order[SWEEP] = 1'b1;
-          end else if (other_req[b][PROMO]) begin
-            order[PROMO] = 1'b1;
+          end else if (other_req[b][PROMOTION]) begin
+            order[PROMOTION] = 1'b1;
           end else if (other_req[b][FILL]) begin
             order[FILL] = 1'b1;
           end
         end
         2'd2: begin
-          if (other_req[b][PROMO]) begin
-            order[PROMO] = 1'b1;
+          if (other_req[b][PROMOTION]) begin
+            order[PROMOTION] = 1'b1;
           end else if (other_req[b][FILL]) begin
             order[FILL] = 1'b1;
           end else if (other_req[b][SWEEP]) begin
@@ -140,8 +140,8 @@ module staging_crossbar
             order[FILL] = 1'b1;
           end else if (other_req[b][SWEEP]) begin
             order[SWEEP] = 1'b1;
-          end else if (other_req[b][PROMO]) begin
-            order[PROMO] = 1'b1;
+          end else if (other_req[b][PROMOTION]) begin
+            order[PROMOTION] = 1'b1;
           end
         end
       endcase
@@ -157,7 +157,7 @@ module staging_crossbar
         turn[b] <= 2'd1;
       end else if (other_grant[b][SWEEP]) begin
         turn[b] <= 2'd2;
-      end else if (other_grant[b][PROMO]) begin
+      end else if (other_grant[b][PROMOTION]) begin
         turn[b] <= 2'd0;
       end
     end
@@ -167,25 +167,25 @@ module staging_crossbar
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       fill_bank_grant[b] = other_grant[b][FILL];
-      promo_bank_grant[b] = other_grant[b][PROMO];
+      promotion_bank_grant[b] = other_grant[b][PROMOTION];
       sweep_grant[b] = other_grant[b][SWEEP];
     end
   end
 
   assign fill_grant = |fill_bank_grant;
-  assign promo_grant = |promo_bank_grant;
+  assign promotion_grant = |promotion_bank_grant;
 
   // Drive the bank controls
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_read[b] = (|port_of_bank[b]) || sweep_grant[b] || promo_bank_grant[b];
+      bank_read[b] = (|port_of_bank[b]) || sweep_grant[b] || promotion_bank_grant[b];
       bank_fill[b] = fill_bank_grant[b];
       if (port_of_bank[b][0]) begin
-        bank_row[b] = cand_idx[0][8:2];
+        bank_row[b] = candidate_idx[0][8:2];
       end else if (port_of_bank[b][1]) begin
-        bank_row[b] = cand_idx[1][8:2];
-      end else if (promo_bank_grant[b]) begin
-        bank_row[b] = promo_idx[8:2];
+        bank_row[b] = candidate_idx[1][8:2];
+      end else if (promotion_bank_grant[b]) begin
+        bank_row[b] = promotion_idx[8:2];
       end else begin
         bank_row[b] = sweep_row[b];
       end
@@ -193,8 +193,8 @@ module staging_crossbar
   end
 
   // Count the cycles each fill, sweep row or promotion read has waited
-  assign waiting = {promo_req, sweep_req, fill_req};
-  assign served = {promo_grant, sweep_grant, fill_grant};
+  assign waiting = {promotion_req, sweep_req, fill_req};
+  assign served = {promotion_grant, sweep_grant, fill_grant};
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 6; r++) begin

@@ -21,8 +21,8 @@ module staging_state
   output logic [1:0]          lookup_promoted,
 
   // Promotion read
-  input  logic [8:0]          promo_idx,
-  output logic                promo_valid,
+  input  logic [8:0]          promotion_idx,
+  output logic                promotion_valid,
 
   // Sweep reads, one row per bank
   input  logic [3:0][6:0]     sweep_row,
@@ -90,7 +90,7 @@ module staging_state
   end
 
   // Read for the promotion and the sweep
-  assign promo_valid = valid[promo_idx];
+  assign promotion_valid = valid[promotion_idx];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin

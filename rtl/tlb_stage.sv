@@ -131,12 +131,12 @@ module tlb_stage
   logic [1:0]              port_ready;
   logic [1:0]              port_accept;
   logic [1:0]              port_hold;
-  logic [1:0]              cand_valid;
-  logic [1:0]              cand_late;
-  lookup_req_t [1:0]       cand;
-  logic [1:0][8:0]         cand_idx;
-  logic [1:0]              cand_issue;
-  logic [1:0]              cand_lose;
+  logic [1:0]              candidate_valid;
+  logic [1:0]              candidate_late;
+  lookup_req_t [1:0]       candidate;
+  logic [1:0][8:0]         candidate_idx;
+  logic [1:0]              candidate_issue;
+  logic [1:0]              candidate_lose;
   logic [1:0][1:0]         req_bank;
   logic [1:0]              ready_hold;
   logic [3:0]              bank_read;
@@ -159,7 +159,7 @@ module tlb_stage
   logic [1:0][8:0]         owner_idx;
   logic [1:0]              owner_found;
   logic [1:0][6:0]         owner_entry;
-  logic [1:0][6:0]         owner_sel;
+  logic [1:0][6:0]         owner_pick;
   logic [1:0][8:0]         owner_tag;
   logic [1:0]              owner_committed;
   logic [1:0]              miss_req;
@@ -241,15 +241,15 @@ module tlb_stage
   // Tracker and promotion
   logic                    row_clear_valid;
   logic [8:0]              row_clear_idx;
-  logic                    promo_cand_valid;
-  logic [8:0]              promo_cand_idx;
-  logic                    promo_take;
-  logic                    promo_done;
-  logic                    promo_cancel;
-  logic                    promo_req;
-  logic [8:0]              promo_idx;
-  logic                    promo_grant;
-  logic                    promo_row_valid;
+  logic                    promotion_candidate_valid;
+  logic [8:0]              promotion_candidate_idx;
+  logic                    promotion_take;
+  logic                    promotion_done;
+  logic                    promotion_cancel;
+  logic                    promotion_req;
+  logic [8:0]              promotion_idx;
+  logic                    promotion_grant;
+  logic                    promotion_row_valid;
   logic                    promote_valid;
   logic [8:0]              promote_idx;
   logic                    held_valid;
@@ -343,25 +343,25 @@ module tlb_stage
   // Queue the lookups
   for (genvar p = 0; p < 2; p++) begin : g_port
     lookup_port u_port (
-      .clk           (clk),
-      .rst           (core_rst),
-      .req_valid     (port_valid[p]),
-      .req           (port_req[p]),
-      .req_ready     (port_ready[p]),
-      .accept        (port_accept[p]),
-      .hold          (port_hold[p]),
-      .squash0_valid (squash0_valid),
-      .squash0_tag   (squash0_tag),
-      .squash1_valid (squash1_valid[COPY_PORT0 + p]),
-      .squash1_tag   (squash1_tag[COPY_PORT0 + p]),
-      .cand_valid    (cand_valid[p]),
-      .cand_late     (cand_late[p]),
-      .cand          (cand[p]),
-      .cand_lose     (cand_lose[p]),
-      .squash_drop   (port_squash_drop[p])
+      .clk             (clk),
+      .rst             (core_rst),
+      .req_valid       (port_valid[p]),
+      .req             (port_req[p]),
+      .req_ready       (port_ready[p]),
+      .accept          (port_accept[p]),
+      .hold            (port_hold[p]),
+      .squash0_valid   (squash0_valid),
+      .squash0_tag     (squash0_tag),
+      .squash1_valid   (squash1_valid[COPY_PORT0 + p]),
+      .squash1_tag     (squash1_tag[COPY_PORT0 + p]),
+      .candidate_valid (candidate_valid[p]),
+      .candidate_late  (candidate_late[p]),
+      .candidate       (candidate[p]),
+      .candidate_lose  (candidate_lose[p]),
+      .squash_drop     (port_squash_drop[p])
     );
 
-    assign cand_idx[p] = cand[p].va[20:12];
+    assign candidate_idx[p] = candidate[p].va[20:12];
   end
 
   // Keep fills off rows that a lookup is comparing
@@ -370,33 +370,33 @@ module tlb_stage
 
   // Arbitrate the banks
   staging_crossbar u_crossbar (
-    .clk         (clk),
-    .rst         (core_rst),
-    .cand_valid  (cand_valid),
-    .cand_late   (cand_late),
-    .cand_idx    (cand_idx),
-    .cand_issue  (cand_issue),
-    .cand_lose   (cand_lose),
-    .req_valid   (port_valid),
-    .req_ready   (port_ready),
-    .req_bank    (req_bank),
-    .ready_hold  (ready_hold),
-    .fill_req    (fill_req),
-    .fill_idx    (fill_idx),
-    .fill_hold   (fill_hold),
-    .fill_grant  (fill_grant),
-    .sweep_req   (sweep_req),
-    .sweep_row   (sweep_row),
-    .sweep_grant (sweep_grant),
-    .promo_req   (promo_req),
-    .promo_idx   (promo_idx),
-    .promo_grant (promo_grant),
-    .bank_read   (bank_read),
-    .bank_row    (bank_row),
-    .bank_fill   (bank_fill),
-    .bank_rdata  (bank_rdata),
-    .check_bank  (check_bank),
-    .check_rdata (check_rdata)
+    .clk             (clk),
+    .rst             (core_rst),
+    .candidate_valid (candidate_valid),
+    .candidate_late  (candidate_late),
+    .candidate_idx   (candidate_idx),
+    .candidate_issue (candidate_issue),
+    .candidate_lose  (candidate_lose),
+    .req_valid       (port_valid),
+    .req_ready       (port_ready),
+    .req_bank        (req_bank),
+    .ready_hold      (ready_hold),
+    .fill_req        (fill_req),
+    .fill_idx        (fill_idx),
+    .fill_hold       (fill_hold),
+    .fill_grant      (fill_grant),
+    .sweep_req       (sweep_req),
+    .sweep_row       (sweep_row),
+    .sweep_grant     (sweep_grant),
+    .promotion_req   (promotion_req),
+    .promotion_idx   (promotion_idx),
+    .promotion_grant (promotion_grant),
+    .bank_read       (bank_read),
+    .bank_row        (bank_row),
+    .bank_fill       (bank_fill),
+    .bank_rdata      (bank_rdata),
+    .check_bank      (check_bank),
+    .check_rdata     (check_rdata)
   );
 
   // Staging banks
@@ -439,12 +439,12 @@ module tlb_stage
     .fill_pending    (fill_pending),
     .promote_valid   (promote_valid),
     .promote_idx     (promote_idx),
-    .lookup_idx      (cand_idx),
+    .lookup_idx      (candidate_idx),
     .lookup_valid    (state_valid),
     .lookup_pending  (state_pending),
     .lookup_promoted (state_promoted),
-    .promo_idx       (promo_idx),
-    .promo_valid     (promo_row_valid),
+    .promotion_idx   (promotion_idx),
+    .promotion_valid (promotion_row_valid),
     .sweep_row       (sweep_check_row),
     .sweep_valid     (sweep_check_valid),
     .flush           (flush_staging),
@@ -458,8 +458,8 @@ module tlb_stage
       .clk             (clk),
       .rst             (core_rst),
       .scan_en         (scan_en),
-      .issue           (cand_issue[p]),
-      .issue_req       (cand[p]),
+      .issue           (candidate_issue[p]),
+      .issue_req       (candidate[p]),
       .issue_valid     (state_valid[p]),
       .issue_pending   (state_pending[p]),
       .issue_promoted  (state_promoted[p]),
@@ -470,7 +470,7 @@ module tlb_stage
       .owner_idx       (owner_idx[p]),
       .owner_found     (owner_found[p]),
       .owner_entry     (owner_entry[p]),
-      .owner_sel       (owner_sel[p]),
+      .owner_pick      (owner_pick[p]),
       .owner_tag       (owner_tag[p]),
       .owner_committed (owner_committed[p]),
       .read_bank       (check_bank[p]),
@@ -658,77 +658,77 @@ module tlb_stage
 
   // Promotion tracker
   promotion_tracker u_tracker (
-    .clk               (clk),
-    .rst               (core_rst),
-    .scan_en           (scan_en),
-    .commit1_valid     (commit1_valid[COPY_TRACKER +: 4]),
-    .commit1_tag       (commit1_tag[COPY_TRACKER +: 4]),
-    .squash1_valid     (squash1_valid[COPY_TRACKER +: 4]),
-    .squash1_tag       (squash1_tag[COPY_TRACKER +: 4]),
-    .commit0_valid     (commit0_valid),
-    .commit0_tag       (commit0_tag),
-    .squash0_valid     (squash0_valid),
-    .squash0_tag       (squash0_tag),
-    .head_valid        (head_valid),
-    .head_tag          (head_tag),
-    .free_any          (track_free_any),
-    .free_many         (track_free_many),
-    .free_entry        (track_free_entry),
-    .alloc             (track_alloc),
-    .alloc_at_once     (track_alloc_at_once),
-    .alloc_tag         (track_alloc_tag),
-    .alloc_idx         (track_alloc_idx),
-    .alloc_chunk_valid (track_alloc_chunk_valid),
-    .alloc_chunk       (track_alloc_chunk),
-    .alloc_pending     (track_alloc_pending),
-    .fill_done_valid   (track_done_valid),
-    .fill_done_entry   (track_done_entry),
-    .fill_done_written (track_done_written),
-    .clears            (clears),
-    .owner_idx         (owner_idx),
-    .owner_found       (owner_found),
-    .owner_entry       (owner_entry),
-    .owner_sel         (owner_sel),
-    .owner_tag         (owner_tag),
-    .owner_committed   (owner_committed),
-    .rewrite_valid     (rewrite_valid),
-    .rewrite_entry     (rewrite_entry),
-    .rewrite_tag       (rewrite_tag),
-    .rewrite_idx       (rewrite_idx),
-    .row_clear_valid   (row_clear_valid),
-    .row_clear_idx     (row_clear_idx),
-    .promo_cand_valid  (promo_cand_valid),
-    .promo_cand_idx    (promo_cand_idx),
-    .promo_take        (promo_take),
-    .promo_done        (promo_done),
-    .promo_cancel      (promo_cancel),
-    .fb_chunk_drop     (fill_chunk_drop),
-    .chunk_commit      (chunk_commit),
-    .chunk_drop        (chunk_drop)
+    .clk                       (clk),
+    .rst                       (core_rst),
+    .scan_en                   (scan_en),
+    .commit1_valid             (commit1_valid[COPY_TRACKER +: 4]),
+    .commit1_tag               (commit1_tag[COPY_TRACKER +: 4]),
+    .squash1_valid             (squash1_valid[COPY_TRACKER +: 4]),
+    .squash1_tag               (squash1_tag[COPY_TRACKER +: 4]),
+    .commit0_valid             (commit0_valid),
+    .commit0_tag               (commit0_tag),
+    .squash0_valid             (squash0_valid),
+    .squash0_tag               (squash0_tag),
+    .head_valid                (head_valid),
+    .head_tag                  (head_tag),
+    .free_any                  (track_free_any),
+    .free_many                 (track_free_many),
+    .free_entry                (track_free_entry),
+    .alloc                     (track_alloc),
+    .alloc_at_once             (track_alloc_at_once),
+    .alloc_tag                 (track_alloc_tag),
+    .alloc_idx                 (track_alloc_idx),
+    .alloc_chunk_valid         (track_alloc_chunk_valid),
+    .alloc_chunk               (track_alloc_chunk),
+    .alloc_pending             (track_alloc_pending),
+    .fill_done_valid           (track_done_valid),
+    .fill_done_entry           (track_done_entry),
+    .fill_done_written         (track_done_written),
+    .clears                    (clears),
+    .owner_idx                 (owner_idx),
+    .owner_found               (owner_found),
+    .owner_entry               (owner_entry),
+    .owner_pick                (owner_pick),
+    .owner_tag                 (owner_tag),
+    .owner_committed           (owner_committed),
+    .rewrite_valid             (rewrite_valid),
+    .rewrite_entry             (rewrite_entry),
+    .rewrite_tag               (rewrite_tag),
+    .rewrite_idx               (rewrite_idx),
+    .row_clear_valid           (row_clear_valid),
+    .row_clear_idx             (row_clear_idx),
+    .promotion_candidate_valid (promotion_candidate_valid),
+    .promotion_candidate_idx   (promotion_candidate_idx),
+    .promotion_take            (promotion_take),
+    .promotion_done            (promotion_done),
+    .promotion_cancel          (promotion_cancel),
+    .handoff_chunk_drop        (fill_chunk_drop),
+    .chunk_commit              (chunk_commit),
+    .chunk_drop                (chunk_drop)
   );
 
   // Promotion read and L2 TLB fill
   l2tlb_port u_l2tlb_port (
-    .clk           (clk),
-    .rst           (core_rst),
-    .scan_en       (scan_en),
-    .cand_valid    (promo_cand_valid),
-    .cand_idx      (promo_cand_idx),
-    .take          (promo_take),
-    .read_req      (promo_req),
-    .read_idx      (promo_idx),
-    .read_grant    (promo_grant),
-    .row_valid     (promo_row_valid),
-    .bank_rdata    (bank_rdata),
-    .clears        (clears),
-    .inv           (inv),
-    .done          (promo_done),
-    .cancel        (promo_cancel),
-    .promote_valid (promote_valid),
-    .promote_idx   (promote_idx),
-    .fill_valid    (held_valid),
-    .fill_data     (l2tlb_fill_data),
-    .fill_ready    (l2tlb_fill_ready)
+    .clk             (clk),
+    .rst             (core_rst),
+    .scan_en         (scan_en),
+    .candidate_valid (promotion_candidate_valid),
+    .candidate_idx   (promotion_candidate_idx),
+    .take            (promotion_take),
+    .read_req        (promotion_req),
+    .read_idx        (promotion_idx),
+    .read_grant      (promotion_grant),
+    .row_valid       (promotion_row_valid),
+    .bank_rdata      (bank_rdata),
+    .clears          (clears),
+    .inv             (inv),
+    .done            (promotion_done),
+    .cancel          (promotion_cancel),
+    .promote_valid   (promote_valid),
+    .promote_idx     (promote_idx),
+    .fill_valid      (held_valid),
+    .fill_data       (l2tlb_fill_data),
+    .fill_ready      (l2tlb_fill_ready)
   );
 
   // Invalidation engine
