@@ -42,7 +42,10 @@ module l2tlb_port
     REQUEST,
     READ,
     DATA,
-    HELD
+    HELD,
+    SENT,
+    WITHDRAWN,
+    CANCELLED
   } promotion_state_t;
 
   promotion_state_t state;
@@ -77,7 +80,7 @@ module l2tlb_port
   assign held_inv_hit = inv.active && inv_match(inv, held.vpn, held.asid, held.vmid);
   assign accepted = state == HELD && fill_ready;
 
-  // Report the outcome.
+  // Report the outcome, for a held fill the cycle after it ends.
   // A clear cancels, and the tracker reads the row again if it is still linked.
   // An invalid row or a matching invalidation ends the promotion with nothing sent.
   always_comb begin
@@ -91,9 +94,11 @@ module l2tlb_port
         cancel = disturbed || cleared_now;
         done = !cancel && (!idx_valid || data_inv_hit);
       end
-      HELD: begin
-        done = accepted || held_inv_hit;
-        cancel = !done && cleared_now;
+      SENT, WITHDRAWN: begin
+        done = 1'b1;
+      end
+      CANCELLED: begin
+        cancel = 1'b1;
       end
       default: begin
         done = 1'b0;
@@ -133,10 +138,19 @@ module l2tlb_port
           end
         end
         HELD: begin
-          if (done || cancel) begin
-            state <= IDLE;
+          if (accepted) begin
+            state <= SENT;
+            fill_valid <= 1'b0;
+          end else if (held_inv_hit) begin
+            state <= WITHDRAWN;
+            fill_valid <= 1'b0;
+          end else if (cleared_now) begin
+            state <= CANCELLED;
             fill_valid <= 1'b0;
           end
+        end
+        SENT, WITHDRAWN, CANCELLED: begin
+          state <= IDLE;
         end
         default: begin
           state <= IDLE;
@@ -149,6 +163,8 @@ module l2tlb_port
     if (take) begin
       idx <= candidate_idx;
       disturbed <= row_cleared(clears, candidate_idx);
+    end else if (state == DATA || state == HELD) begin
+      disturbed <= cleared_now;
     end else begin
       disturbed <= disturbed || cleared_now;
     end
@@ -171,8 +187,10 @@ module l2tlb_port
 
   assign fill_data = held;
 
-  // Mark the row promoted after the handshake
-  assign promote_valid = accepted;
+  // Mark the row promoted the cycle after the handshake.
+  // The ready pin only ends the hold, to keep its path short, and a row
+  // rewritten since the read is left alone.
+  assign promote_valid = state == SENT && !disturbed && !cleared_now;
   assign promote_idx = idx;
 
 endmodule
