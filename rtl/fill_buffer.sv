@@ -141,7 +141,7 @@ module fill_buffer
   assign slot = valid[0];
 
   // Judge the finished walk at the input.
-  // Squashed or unknown walks vanish; matched, stale or unplaced results answer retry.
+  // Squashed or unknown walks vanish, and matched, stale or unplaced results answer retry.
   assign dead = rob_squashed(squash0_valid, squash0_tag, done_rob_tag) ||
                 rob_squashed(squash1_valid, squash1_tag, done_rob_tag) || !done_found;
   assign inv_hit = inv.active && inv_match(inv, done_vpn, done_asid, done_vmid);
@@ -233,9 +233,9 @@ module fill_buffer
   end
 
   // Drop terms of a waiting entry.
-  // A squash removes the entry. An older generation voids it: no write, and retry
-  // if it has not answered yet. In A0 a waiting entry is not matched against an
-  // invalidation; only the write cycle is.
+  // A squash removes the entry. An older generation voids it, so it writes nothing
+  // and answers retry if it has not answered yet. In A0 a waiting entry is not
+  // matched against an invalidation, and only its write cycle is.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       entry_kill[i] = valid[i] && rob_squashed(squash1_valid, squash1_tag, rob_tag[i]);
@@ -333,7 +333,7 @@ module fill_buffer
   assign write_inv_hit = inv.active && inv_match(inv, vpn[write_index], asid[write_index], vmid[write_index]);
   assign fill_write_enable = fill_grant && !entry_kill[write_index] && !entry_void[write_index] && !write_inv_hit;
 
-  // End writes: granted, or dropped while waiting
+  // End granted writes and those dropped while waiting
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       write_drop[i] = valid[i] && write_pending[i] && (entry_kill[i] || entry_void[i]);

@@ -24,7 +24,7 @@ module invalidation_engine
   output logic [3:0][6:0]   sweep_row,
   input  logic [3:0]        sweep_grant,
 
-  // Swept rows: compared two cycles after their read, cleared the cycle after
+  // Swept rows, compared two cycles after their read and cleared the cycle after
   input  logic [3:0][127:0] bank_rdata,
   output logic [3:0][6:0]   check_row,
   input  logic [3:0]        check_row_valid,

@@ -75,7 +75,7 @@ module lookup_check
   output logic         ev_squash_drop
 );
 
-  // Stage 2: SRAM read
+  // Stage 2, SRAM read
   logic         stage2_valid;
   lookup_req_t  stage2_req;
   logic         stage2_row_valid;
@@ -83,7 +83,7 @@ module lookup_check
   logic         stage2_promoted;
   logic         stage2_disturbed;
 
-  // Stage 3: crossbar
+  // Stage 3, crossbar
   logic         stage3_valid;
   lookup_req_t  stage3_req;
   logic         stage3_row_valid;
@@ -93,7 +93,7 @@ module lookup_check
   logic         stage3_found;
   logic [6:0]   stage3_entry;
 
-  // Stage 4: compare
+  // Stage 4, compare
   logic         stage4_valid;
   lookup_req_t  stage4_req;
   logic         stage4_row_valid;

@@ -53,7 +53,7 @@ module lookup_port
   assign entry_kill = rob_squashed(squash1_valid, squash1_tag, entry.rob_tag);
 
   // Track the entry through its one or two bank cycles.
-  // A request that lost its bank stays one cycle as the late candidate; the ready
+  // A request that lost its bank stays one cycle as the late candidate. The ready
   // was already low for that cycle, so nothing new arrives behind it.
   always_ff @(posedge clk) begin
     if (rst) begin

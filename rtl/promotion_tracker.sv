@@ -7,7 +7,7 @@ module promotion_tracker
   input  logic              rst,
   input  logic              scan_en,
 
-  // Broadcasts: a stage-1 copy per quarter, stage 0 and the head for allocations
+  // Broadcasts, a stage-1 copy per quarter, and stage 0 and the head for allocations
   input  logic [3:0]        commit1_valid,
   input  logic [3:0][8:0]   commit1_tag,
   input  logic [3:0]        squash1_valid,

@@ -70,7 +70,7 @@ module staging_crossbar
   logic [1:0]       lose_next;
 
   // Resolve a bank conflict between the ports.
-  // A late lookup always wins; two fresh ones alternate.
+  // A late lookup always wins, and two fresh ones take turns.
   assign conflict = candidate_valid[0] && candidate_valid[1] && candidate_idx[0][1:0] == candidate_idx[1][1:0];
   assign both_fresh = !candidate_late[0] && !candidate_late[1];
   assign winner = candidate_late[0] ? 1'b0 : candidate_late[1] ? 1'b1 : fresh_winner;
@@ -88,8 +88,9 @@ module staging_crossbar
   end
 
   // Predict next cycle's losers from the pins.
-  // A request accepted now loses next cycle to the other port's late request
-  // or to its fresh request with the turn; its port then keeps ready low.
+  // A request accepted now loses next cycle to the other port's late request,
+  // or to its fresh request when that port has the turn. Its port then keeps
+  // ready low for that cycle.
   assign pin_in = req_valid & req_ready;
   assign lose_next[0] = pin_in[0] &&
                         ((candidate_lose[1] && candidate_idx[1][1:0] == req_bank[0]) ||

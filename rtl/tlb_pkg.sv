@@ -106,12 +106,12 @@ package tlb_pkg;
     return bits;
   endfunction
 
-  // Age order of ROB tags: a is older than b
+  // Whether ROB tag a is older than tag b
   function automatic logic rob_older(input logic [8:0] a, input logic [8:0] b);
     return (a[7:0] < b[7:0]) != (a[8] != b[8]);
   endfunction
 
-  // Squash of a tag by a broadcast: the tag itself and every younger one
+  // Whether a squash broadcast covers a tag, the squashed tag itself included
   function automatic logic rob_squashed(input logic valid, input logic [8:0] squash_tag,
                                         input logic [8:0] tag);
     return valid && !rob_older(tag, squash_tag);

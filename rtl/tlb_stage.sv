@@ -96,7 +96,7 @@ module tlb_stage
   output logic [7:0]   scan_out
 );
 
-  // Broadcast copies: one per lookup port, fill buffer, walk engine, tracker quarter
+  // Broadcast copies for each lookup port, the fill buffer, the walk engine and each tracker quarter
   localparam int COPY_PORT0 = 0;
   localparam int COPY_FILL = 2;
   localparam int COPY_WALK = 3;
@@ -795,7 +795,7 @@ module tlb_stage
     .ev_squash_drop    (squash_drop)
   );
 
-  // Drive the lookup outputs; handshakes are low while the core reset is asserted
+  // Drive the lookup outputs, with the handshakes low while the core reset is asserted
   assign lookup0_req_ready = port_ready[0] && core_sync_n;
   assign lookup1_req_ready = port_ready[1] && core_sync_n;
   assign lookup0_rsp_valid = rsp_valid[0] && core_sync_n;
