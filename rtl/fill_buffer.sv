@@ -44,6 +44,7 @@ module fill_buffer
   input  logic              track_free_any,
   input  logic              track_free_many,
   input  logic [6:0]        track_free_entry,
+  output logic              track_alloc_capture,
   output logic              track_alloc,
   output logic              track_alloc_at_once,
   output logic [8:0]        track_alloc_tag,
@@ -120,6 +121,7 @@ module fill_buffer
   logic [1:0]        take_status;
   logic              keep;
   logic [1:0]        take;
+  logic [1:0]        capture;
   logic [1:0]        entry_clk;
 
   // Per-entry terms
@@ -163,8 +165,11 @@ module fill_buffer
   assign keep = done_take && !dead;
   assign take[0] = keep && slot == 1'b0;
   assign take[1] = keep && slot == 1'b1;
+  assign capture[0] = done_take && slot == 1'b0;
+  assign capture[1] = done_take && slot == 1'b1;
 
   // Allocate the tracker entry
+  assign track_alloc_capture = done_take;
   assign track_alloc = keep && staged;
   assign track_alloc_at_once = is_head && !track_free_many;
   assign track_alloc_tag = done_rob_tag;
@@ -181,11 +186,11 @@ module fill_buffer
     end
   end
 
-  // Store the result
+  // Store every hand-off in the free entry; the valid bit says whether it is kept
   for (genvar i = 0; i < 2; i++) begin : g_entry
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (take[i]),
+      .enable      (capture[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );

@@ -28,15 +28,13 @@ module lookup_check
   output logic [8:0]   owner_idx,
   input  logic         owner_found,
   input  logic [6:0]   owner_entry,
-
-  // Owner read in the tracker (cycle 3)
-  output logic [6:0]   owner_pick,
   input  logic [8:0]   owner_tag,
   input  logic         owner_committed,
 
   // Crossbar (cycle 3)
   output logic [1:0]   read_bank,
   input  logic [127:0] read_data,
+  input  logic         read_parity_ok,
 
   // Walk allocation (cycle 4)
   output logic         miss_req,
@@ -92,6 +90,8 @@ module lookup_check
   logic         stage3_disturbed;
   logic         stage3_found;
   logic [6:0]   stage3_entry;
+  logic [8:0]   stage3_owner;
+  logic         stage3_committed;
 
   // Stage 4, compare
   logic         stage4_valid;
@@ -163,10 +163,11 @@ module lookup_check
     stage3_disturbed <= stage2_disturbed || row_cleared(clears, stage2_req.va[20:12]);
     stage3_found <= owner_found;
     stage3_entry <= owner_entry;
+    stage3_owner <= owner_tag;
+    stage3_committed <= owner_committed;
   end
 
-  // Read the owner and take the row from the crossbar
-  assign owner_pick = stage3_entry;
+  // Take the row from the crossbar
   assign read_bank = stage3_req.va[13:12];
 
   always_ff @(posedge clk) begin
@@ -185,9 +186,9 @@ module lookup_check
     stage4_disturbed <= stage3_disturbed || row_cleared(clears, stage3_req.va[20:12]);
     stage4_found <= stage3_found;
     stage4_entry <= stage3_entry;
-    stage4_committed <= owner_committed;
-    stage4_older <= rob_older(stage3_req.rob_tag, owner_tag);
-    stage4_parity_ok <= !(^read_data);
+    stage4_committed <= stage3_committed;
+    stage4_older <= rob_older(stage3_req.rob_tag, stage3_owner);
+    stage4_parity_ok <= read_parity_ok;
   end
 
   clock_gate u_check_gate (

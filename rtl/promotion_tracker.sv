@@ -23,6 +23,7 @@ module promotion_tracker
   output logic              free_any,
   output logic              free_many,
   output logic [6:0]        free_entry,
+  input  logic              alloc_capture,
   input  logic              alloc,
   input  logic              alloc_at_once,
   input  logic [8:0]        alloc_tag,
@@ -39,11 +40,10 @@ module promotion_tracker
   // Overwrites and clears of this cycle
   input  clear_event_t      clears,
 
-  // Owner search (lookup cycle 2) and read (cycle 3)
+  // Owner search (lookup cycle 2)
   input  logic [1:0][8:0]   owner_idx,
   output logic [1:0]        owner_found,
   output logic [1:0][6:0]   owner_entry,
-  input  logic [1:0][6:0]   owner_pick,
   output logic [1:0][8:0]   owner_tag,
   output logic [1:0]        owner_committed,
 
@@ -95,6 +95,7 @@ module promotion_tracker
   logic [N-1:0]           fill_end;
   logic [N-1:0]           overwrite;
   logic [N-1:0]           alloc_here;
+  logic [N-1:0]           capture_here;
   logic [N-1:0]           rewrite_apply;
   logic [N-1:0][8:0]      new_owner;
   logic [N-1:0]           clear_issue;
@@ -111,6 +112,9 @@ module promotion_tracker
   logic [6:0]             promotion_entry;
   logic                   candidate_valid;
   logic [6:0]             candidate_entry;
+  logic                   offer_valid;
+  logic [6:0]             offer_entry;
+  logic [8:0]             offer_idx;
   logic [7:0]             candidate_pick;
   logic [7:0]             clear_pick;
   logic                   clear_candidate_valid;
@@ -120,8 +124,31 @@ module promotion_tracker
   logic [7:0]             free_pick;
   logic [1:0]             free_count;
   logic [N-1:0]           free_vec;
-  logic [31:0]            commit_vec;
-  logic [31:0]            drop_vec;
+  logic [127:0]           pointed;
+  logic                   pointed_free;
+  logic [127:0]           valid_wide;
+  logic [3:0][31:0]       quarter_commit_next;
+  logic [3:0][31:0]       quarter_drop_next;
+  logic [3:0][31:0]       quarter_commit;
+  logic [3:0][31:0]       quarter_drop;
+  logic [31:0]            handoff_commit_next;
+  logic [31:0]            handoff_commit;
+  logic [31:0]            handoff_drop;
+  logic [127:0]           clear_req_wide;
+  logic [127:0]           eligible_wide;
+  logic [127:0][8:0]      idx_wide;
+
+  // Widen the arrays read by entry number to every 7-bit value
+  assign clear_req_wide = 128'(clear_req);
+  assign valid_wide = 128'(valid);
+  assign eligible_wide = 128'(eligible);
+
+  always_comb begin
+    idx_wide = '0;
+    for (int e = 0; e < N; e++) begin
+      idx_wide[e] = idx[e];
+    end
+  end
 
   // Lowest set bit of a vector, as {found, index}
   function automatic logic [7:0] lowest_set(input logic [127:0] bits);
@@ -172,7 +199,7 @@ module promotion_tracker
 
   // Pick the next row clear a cycle ahead, and issue it if still wanted
   assign clear_pick = lowest_set(128'(clear_req) & ~128'(clear_candidate_onehot));
-  assign clear_now = clear_candidate_valid && clear_req[clear_candidate];
+  assign clear_now = clear_candidate_valid && clear_req_wide[clear_candidate];
 
   always_comb begin
     clear_candidate_onehot = '0;
@@ -212,6 +239,7 @@ module promotion_tracker
       end
       overwrite[e] = valid[e] && clears.fill_valid && clears.fill_idx == idx[e] && !link_set[e];
       alloc_here[e] = alloc && free_entry == 7'(e);
+      capture_here[e] = alloc_capture && free_entry == 7'(e);
       for (int p = 0; p < 2; p++) begin
         rewrite_hit[p] = rewrite_live[p] && rewrite_entry[p] == 7'(e) && live[e] && linked[e] &&
                          !committed[e] && !commit_now[e] && !kill_now[e] && idx[e] == rewrite_idx[p] &&
@@ -282,11 +310,13 @@ module promotion_tracker
     end
   end
 
-  // Write the payload on allocation or owner rewrite
+  // Write the payload on every hand-off into the free entry, or on an owner rewrite.
+  // The hand-off decides late whether the entry is really taken, so the
+  // payload is written early and only the state bits wait for the decision.
   for (genvar e = 0; e < N; e++) begin : g_payload
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (alloc_here[e] || rewrite_apply[e]),
+      .enable      (capture_here[e] || rewrite_apply[e]),
       .test_enable (scan_en),
       .gated_clk   (payload_clk[e])
     );
@@ -297,7 +327,7 @@ module promotion_tracker
     logic       pending_q;
 
     always_ff @(posedge payload_clk[e]) begin
-      if (alloc_here[e]) begin
+      if (capture_here[e]) begin
         owner_q <= alloc_tag;
         idx_q <= alloc_idx;
         chunk_q <= alloc_chunk;
@@ -313,30 +343,31 @@ module promotion_tracker
     assign pending[e] = pending_q;
   end
 
-  // Search for the linked owner of a row
+  // Search for the linked owner of a row and read it.
+  // At most one entry holds a row's link, so the match is one-hot.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [N-1:0] match;
       logic [6:0]   number;
+      logic [8:0]   tag;
+      logic         owner_done;
       for (int e = 0; e < N; e++) begin
         match[e] = valid[e] && linked[e] && idx[e] == owner_idx[p];
       end
       number = '0;
+      tag = '0;
+      owner_done = 1'b0;
       for (int e = 0; e < N; e++) begin
         if (match[e]) begin
           number = number | 7'(e);
+          tag = tag | owner[e];
+          owner_done = owner_done | committed[e];
         end
       end
       owner_found[p] = |match;
       owner_entry[p] = number;
-    end
-  end
-
-  // Read the owner
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      owner_tag[p] = owner[owner_pick[p]];
-      owner_committed[p] = committed[owner_pick[p]];
+      owner_tag[p] = tag;
+      owner_committed[p] = owner_done;
     end
   end
 
@@ -345,30 +376,39 @@ module promotion_tracker
     if (rst) begin
       row_clear_valid <= 1'b0;
     end else begin
-      row_clear_valid <= clear_now && !clears.all && !(clears.fill_valid && clears.fill_idx == idx[clear_candidate]);
+      row_clear_valid <= clear_now && !clears.all && !(clears.fill_valid && clears.fill_idx == idx_wide[clear_candidate]);
     end
   end
 
   always_ff @(posedge clk) begin
-    row_clear_idx <= idx[clear_candidate];
+    row_clear_idx <= idx_wide[clear_candidate];
   end
 
-  // Choose the next promotion
+  // Choose the next promotion, and read its row index a cycle later
   assign candidate_pick = lowest_set(128'(eligible));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       candidate_valid <= 1'b0;
       candidate_entry <= '0;
+      offer_valid <= 1'b0;
+      offer_entry <= '0;
     end else begin
       candidate_valid <= candidate_pick[7];
       candidate_entry <= candidate_pick[6:0];
+      offer_valid <= candidate_valid;
+      offer_entry <= candidate_entry;
     end
   end
 
-  // Offer it while it is still eligible
-  assign promotion_candidate_valid = candidate_valid && !promotion_busy && eligible[candidate_entry];
-  assign promotion_candidate_idx = idx[candidate_entry];
+  always_ff @(posedge clk) begin
+    offer_idx <= idx_wide[candidate_entry];
+  end
+
+  // Offer it while it is still eligible and still holds that row
+  assign promotion_candidate_valid = offer_valid && !promotion_busy && eligible_wide[offer_entry] &&
+                                     idx_wide[offer_entry] == offer_idx;
+  assign promotion_candidate_idx = offer_idx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -376,54 +416,74 @@ module promotion_tracker
       promotion_entry <= '0;
     end else if (promotion_take) begin
       promotion_busy <= 1'b1;
-      promotion_entry <= candidate_entry;
+      promotion_entry <= offer_entry;
     end else if (promotion_done || promotion_cancel) begin
       promotion_busy <= 1'b0;
     end
   end
 
-  // Point at a free entry for the next allocation
-  assign free_vec = ~valid & ~alloc_here;
+  // Point at a free entry for the next allocation.
+  // The search leaves out the entry pointed at now, so the late allocation
+  // decision only chooses between the two results.
+  always_comb begin
+    pointed = '0;
+    pointed[free_entry] = 1'b1;
+  end
+
+  assign free_vec = ~valid & ~pointed[N-1:0];
   assign free_pick = lowest_set(128'(free_vec));
   assign free_count = count_to_two(128'(free_vec));
+  assign pointed_free = free_any && !valid_wide[free_entry];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_entry <= '0;
       free_any <= 1'b0;
       free_many <= 1'b0;
-    end else begin
+    end else if (alloc) begin
       free_entry <= free_pick[6:0];
       free_any <= free_count[0];
       free_many <= free_count[1];
+    end else begin
+      free_entry <= pointed_free ? free_entry : free_pick[6:0];
+      free_any <= pointed_free || free_count[0];
+      free_many <= free_count[1] || (pointed_free && free_count[0]);
     end
   end
 
-  // Commit and drop chunks
+  // Commit and drop chunks, registered per quarter to keep the wires local
   always_comb begin
-    commit_vec = '0;
-    drop_vec = handoff_chunk_drop;
-    if (alloc && alloc_committed && alloc_chunk_valid) begin
-      commit_vec[alloc_chunk] = 1'b1;
-    end
+    quarter_commit_next = '0;
+    quarter_drop_next = '0;
     for (int e = 0; e < N; e++) begin
       if (commit_now[e] && chunk_valid[e]) begin
-        commit_vec[chunk[e]] = 1'b1;
+        quarter_commit_next[e / QUARTER][chunk[e]] = 1'b1;
       end
       if (kill_now[e] && chunk_valid[e]) begin
-        drop_vec[chunk[e]] = 1'b1;
+        quarter_drop_next[e / QUARTER][chunk[e]] = 1'b1;
       end
+    end
+    handoff_commit_next = '0;
+    if (alloc && alloc_committed && alloc_chunk_valid) begin
+      handoff_commit_next[alloc_chunk] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chunk_commit <= '0;
-      chunk_drop <= '0;
+      quarter_commit <= '0;
+      quarter_drop <= '0;
+      handoff_commit <= '0;
+      handoff_drop <= '0;
     end else begin
-      chunk_commit <= commit_vec;
-      chunk_drop <= drop_vec;
+      quarter_commit <= quarter_commit_next;
+      quarter_drop <= quarter_drop_next;
+      handoff_commit <= handoff_commit_next;
+      handoff_drop <= handoff_chunk_drop;
     end
   end
+
+  assign chunk_commit = quarter_commit[0] | quarter_commit[1] | quarter_commit[2] | quarter_commit[3] | handoff_commit;
+  assign chunk_drop = quarter_drop[0] | quarter_drop[1] | quarter_drop[2] | quarter_drop[3] | handoff_drop;
 
 endmodule

@@ -18,8 +18,9 @@ module staging_bank (
   input  logic         write_grant,
   input  logic         write_allow,
 
-  // Read register
-  output logic [127:0] read_data
+  // Read register and its parity check
+  output logic [127:0] read_data,
+  output logic         read_parity_ok
 );
 
   logic [6:0]   write_row;
@@ -90,5 +91,8 @@ module staging_bank (
   always_ff @(posedge read_clk) begin
     read_data <= {high_rdata, low_rdata};
   end
+
+  // Check parity beside the bank, ahead of the crossbar
+  assign read_parity_ok = !(^read_data);
 
 endmodule

@@ -42,8 +42,10 @@ module staging_crossbar
 
   // Read data to the check registers
   input  logic [3:0][127:0]    bank_rdata,
+  input  logic [3:0]           bank_parity_ok,
   input  logic [1:0][1:0]      check_bank,
-  output logic [1:0][127:0]    check_rdata
+  output logic [1:0][127:0]    check_rdata,
+  output logic [1:0]           check_parity_ok
 );
 
   localparam int FILL = 0;
@@ -222,5 +224,7 @@ module staging_crossbar
   // Select the read data of each check register
   assign check_rdata[0] = bank_rdata[check_bank[0]];
   assign check_rdata[1] = bank_rdata[check_bank[1]];
+  assign check_parity_ok[0] = bank_parity_ok[check_bank[0]];
+  assign check_parity_ok[1] = bank_parity_ok[check_bank[1]];
 
 endmodule

@@ -145,6 +145,8 @@ module tlb_stage
   logic [3:0][127:0]       bank_rdata;
   logic [1:0][1:0]         check_bank;
   logic [1:0][127:0]       check_rdata;
+  logic [3:0]              bank_parity_ok;
+  logic [1:0]              check_parity_ok;
 
   // Staging state
   clear_event_t            clears;
@@ -159,7 +161,6 @@ module tlb_stage
   logic [1:0][8:0]         owner_idx;
   logic [1:0]              owner_found;
   logic [1:0][6:0]         owner_entry;
-  logic [1:0][6:0]         owner_pick;
   logic [1:0][8:0]         owner_tag;
   logic [1:0]              owner_committed;
   logic [1:0]              miss_req;
@@ -211,6 +212,7 @@ module tlb_stage
   logic                    track_free_any;
   logic                    track_free_many;
   logic [6:0]              track_free_entry;
+  logic                    track_alloc_capture;
   logic                    track_alloc;
   logic                    track_alloc_at_once;
   logic [8:0]              track_alloc_tag;
@@ -395,24 +397,27 @@ module tlb_stage
     .bank_row        (bank_row),
     .bank_fill       (bank_fill),
     .bank_rdata      (bank_rdata),
+    .bank_parity_ok  (bank_parity_ok),
     .check_bank      (check_bank),
-    .check_rdata     (check_rdata)
+    .check_rdata     (check_rdata),
+    .check_parity_ok (check_parity_ok)
   );
 
   // Staging banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     staging_bank u_bank (
-      .clk           (clk),
-      .rst           (core_rst),
-      .scan_en       (scan_en),
-      .read_en       (bank_read[b]),
-      .read_row      (bank_row[b]),
-      .write_load    (write_load[b]),
-      .write_row_in  (write_row),
-      .write_data_in (write_data),
-      .write_grant   (bank_fill[b]),
-      .write_allow   (fill_write_enable),
-      .read_data     (bank_rdata[b])
+      .clk            (clk),
+      .rst            (core_rst),
+      .scan_en        (scan_en),
+      .read_en        (bank_read[b]),
+      .read_row       (bank_row[b]),
+      .write_load     (write_load[b]),
+      .write_row_in   (write_row),
+      .write_data_in  (write_data),
+      .write_grant    (bank_fill[b]),
+      .write_allow    (fill_write_enable),
+      .read_data      (bank_rdata[b]),
+      .read_parity_ok (bank_parity_ok[b])
     );
   end
 
@@ -470,11 +475,11 @@ module tlb_stage
       .owner_idx       (owner_idx[p]),
       .owner_found     (owner_found[p]),
       .owner_entry     (owner_entry[p]),
-      .owner_pick      (owner_pick[p]),
       .owner_tag       (owner_tag[p]),
       .owner_committed (owner_committed[p]),
       .read_bank       (check_bank[p]),
       .read_data       (check_rdata[p]),
+      .read_parity_ok  (check_parity_ok[p]),
       .miss_req        (miss_req[p]),
       .miss_lookup     (miss_lookup[p]),
       .miss_grant      (miss_grant[p]),
@@ -627,6 +632,7 @@ module tlb_stage
     .track_free_any          (track_free_any),
     .track_free_many         (track_free_many),
     .track_free_entry        (track_free_entry),
+    .track_alloc_capture     (track_alloc_capture),
     .track_alloc             (track_alloc),
     .track_alloc_at_once     (track_alloc_at_once),
     .track_alloc_tag         (track_alloc_tag),
@@ -674,6 +680,7 @@ module tlb_stage
     .free_any                  (track_free_any),
     .free_many                 (track_free_many),
     .free_entry                (track_free_entry),
+    .alloc_capture             (track_alloc_capture),
     .alloc                     (track_alloc),
     .alloc_at_once             (track_alloc_at_once),
     .alloc_tag                 (track_alloc_tag),
@@ -688,7 +695,6 @@ module tlb_stage
     .owner_idx                 (owner_idx),
     .owner_found               (owner_found),
     .owner_entry               (owner_entry),
-    .owner_pick                (owner_pick),
     .owner_tag                 (owner_tag),
     .owner_committed           (owner_committed),
     .rewrite_valid             (rewrite_valid),
