@@ -136,6 +136,7 @@ module fill_buffer
   logic              older;
   logic              younger;
   stage_entry_t      load_entry;
+  logic [1:0]        entry_parity;
 
   // Accept a finished walk into a free entry
   assign done_ready = !valid[0] || !valid[1];
@@ -291,6 +292,13 @@ module fill_buffer
     end
   end
 
+  // Compute each entry's parity ahead of the write choice
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      entry_parity[i] = ^{entry_gen[i], perm[i], vmid[i], asid[i], ppn[i], vpn[i]};
+    end
+  end
+
   // Pick the next write and load it beside its bank
   always_comb begin
     load = 1'b0;
@@ -314,8 +322,7 @@ module fill_buffer
     load_entry.perm = perm[load_index];
     load_entry.gen = entry_gen[load_index];
     load_entry.zero = '0;
-    load_entry.parity = ^{entry_gen[load_index], perm[load_index], vmid[load_index], asid[load_index], ppn[load_index],
-                          vpn[load_index]};
+    load_entry.parity = entry_parity[load_index];
   end
 
   assign write_data = load_entry;

@@ -37,8 +37,10 @@ module promotion_tracker
   input  logic [1:0][6:0]   fill_done_entry,
   input  logic [1:0]        fill_done_written,
 
-  // Overwrites and clears of this cycle
+  // Overwrites and clears of this cycle, and the fill waiting for its bank
   input  clear_event_t      clears,
+  input  logic              fill_req,
+  input  logic [8:0]        fill_idx,
 
   // Owner search (lookup cycle 2)
   input  logic [1:0][8:0]   owner_idx,
@@ -197,9 +199,11 @@ module promotion_tracker
     end
   end
 
-  // Pick the next row clear a cycle ahead, and issue it if still wanted
+  // Pick the next row clear a cycle ahead, and issue it if still wanted.
+  // A clear waits while a fill of its row is pending, and that fill cancels it.
   assign clear_pick = lowest_set(128'(clear_req) & ~128'(clear_candidate_onehot));
-  assign clear_now = clear_candidate_valid && clear_req_wide[clear_candidate];
+  assign clear_now = clear_candidate_valid && clear_req_wide[clear_candidate] &&
+                     !(fill_req && fill_idx == idx_wide[clear_candidate]);
 
   always_comb begin
     clear_candidate_onehot = '0;
@@ -371,12 +375,12 @@ module promotion_tracker
     end
   end
 
-  // Issue one row clear a cycle, unless a fill rewrites that row now
+  // Issue one row clear a cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       row_clear_valid <= 1'b0;
     end else begin
-      row_clear_valid <= clear_now && !clears.all && !(clears.fill_valid && clears.fill_idx == idx_wide[clear_candidate]);
+      row_clear_valid <= clear_now && !clears.all;
     end
   end
 

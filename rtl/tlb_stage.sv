@@ -692,6 +692,8 @@ module tlb_stage
     .fill_done_entry           (track_done_entry),
     .fill_done_written         (track_done_written),
     .clears                    (clears),
+    .fill_req                  (fill_req),
+    .fill_idx                  (fill_idx),
     .owner_idx                 (owner_idx),
     .owner_found               (owner_found),
     .owner_entry               (owner_entry),
