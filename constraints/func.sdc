@@ -103,15 +103,13 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports presetn]
 # An asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports presetn]
 
-# Scan ports, held by the tester while scan_en is low. They keep the shift
-# mode's share of the period, chains 0 to 6 in clk and chain 7 in pclk.
-set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 333 $scan_core_in
-set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 333 $scan_core_out
-set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$apb -max 4000 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb -max 4000 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
+# Hold the scan inputs low; with scan_en low they reach no register
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_in*]
+}
+
+# Bound the scan outputs by one core period. In this mode they only copy the
+# last flop of each chain, and nothing outside samples them.
+set_max_delay 833.3 -ignore_clock_latency -to [get_ports scan_out*]
+# Nothing samples them on a clock, so they have no hold requirement
+set_false_path -hold -to [get_ports scan_out*]
