@@ -1,0 +1,2205 @@
+// Staging unit testbench
+`timescale 1ns/1ps
+
+module tlb_stage_tb;
+  import tlb_tb_pkg::*;
+
+  // Clocks and resets
+  real period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  // Lookup ports
+  logic         lookup0_req_valid;
+  logic [47:0]  lookup0_req_va;
+  logic [15:0]  lookup0_req_asid;
+  logic [15:0]  lookup0_req_vmid;
+  logic [8:0]   lookup0_req_rob_tag;
+  logic         lookup0_req_store;
+  logic         lookup0_req_ready;
+  logic         lookup0_rsp_valid;
+  logic [8:0]   lookup0_rsp_rob_tag;
+  logic [39:0]  lookup0_rsp_pa;
+  logic [7:0]   lookup0_rsp_perm;
+  logic [1:0]   lookup0_rsp_status;
+  logic         lookup1_req_valid;
+  logic [47:0]  lookup1_req_va;
+  logic [15:0]  lookup1_req_asid;
+  logic [15:0]  lookup1_req_vmid;
+  logic [8:0]   lookup1_req_rob_tag;
+  logic         lookup1_req_store;
+  logic         lookup1_req_ready;
+  logic         lookup1_rsp_valid;
+  logic [8:0]   lookup1_rsp_rob_tag;
+  logic [39:0]  lookup1_rsp_pa;
+  logic [7:0]   lookup1_rsp_perm;
+  logic [1:0]   lookup1_rsp_status;
+
+  // ROB broadcasts
+  logic         rob_commit_valid;
+  logic [8:0]   rob_commit_tag;
+  logic         rob_squash_valid;
+  logic [8:0]   rob_squash_tag;
+  logic         rob_switch_valid;
+  logic [15:0]  rob_switch_asid;
+  logic [15:0]  rob_switch_vmid;
+  logic [27:0]  rob_switch_guest_root;
+  logic [27:0]  rob_switch_host_root;
+  logic         rob_switch_two_stage;
+
+  // L2 port
+  logic         l2_req_valid;
+  logic [4:0]   l2_req_tag;
+  logic         l2_req_op;
+  logic [39:3]  l2_req_addr;
+  logic [63:0]  l2_req_mask;
+  logic         l2_req_ready;
+  logic         l2_rsp_valid;
+  logic [4:0]   l2_rsp_tag;
+  logic [63:0]  l2_rsp_data;
+  logic         l2_rsp_error;
+
+  // L2 TLB and invalidation
+  logic         l2tlb_fill_valid;
+  logic [127:0] l2tlb_fill_data;
+  logic         l2tlb_fill_ready;
+  logic         inv_valid;
+  logic [2:0]   inv_kind;
+  logic [35:0]  inv_vpn;
+  logic [15:0]  inv_asid;
+  logic [15:0]  inv_vmid;
+  logic         inv_ack;
+
+  // APB
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [11:0]  paddr;
+  logic [31:0]  pwdata;
+  logic [3:0]   pstrb;
+  logic [2:0]   pprot;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+
+  // Scan, idle in functional mode
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // Design under test
+  tlb_stage dut (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .pclk                  (pclk),
+    .presetn               (presetn),
+    .lookup0_req_valid     (lookup0_req_valid),
+    .lookup0_req_va        (lookup0_req_va),
+    .lookup0_req_asid      (lookup0_req_asid),
+    .lookup0_req_vmid      (lookup0_req_vmid),
+    .lookup0_req_rob_tag   (lookup0_req_rob_tag),
+    .lookup0_req_store     (lookup0_req_store),
+    .lookup0_req_ready     (lookup0_req_ready),
+    .lookup0_rsp_valid     (lookup0_rsp_valid),
+    .lookup0_rsp_rob_tag   (lookup0_rsp_rob_tag),
+    .lookup0_rsp_pa        (lookup0_rsp_pa),
+    .lookup0_rsp_perm      (lookup0_rsp_perm),
+    .lookup0_rsp_status    (lookup0_rsp_status),
+    .lookup1_req_valid     (lookup1_req_valid),
+    .lookup1_req_va        (lookup1_req_va),
+    .lookup1_req_asid      (lookup1_req_asid),
+    .lookup1_req_vmid      (lookup1_req_vmid),
+    .lookup1_req_rob_tag   (lookup1_req_rob_tag),
+    .lookup1_req_store     (lookup1_req_store),
+    .lookup1_req_ready     (lookup1_req_ready),
+    .lookup1_rsp_valid     (lookup1_rsp_valid),
+    .lookup1_rsp_rob_tag   (lookup1_rsp_rob_tag),
+    .lookup1_rsp_pa        (lookup1_rsp_pa),
+    .lookup1_rsp_perm      (lookup1_rsp_perm),
+    .lookup1_rsp_status    (lookup1_rsp_status),
+    .rob_commit_valid      (rob_commit_valid),
+    .rob_commit_tag        (rob_commit_tag),
+    .rob_squash_valid      (rob_squash_valid),
+    .rob_squash_tag        (rob_squash_tag),
+    .rob_switch_valid      (rob_switch_valid),
+    .rob_switch_asid       (rob_switch_asid),
+    .rob_switch_vmid       (rob_switch_vmid),
+    .rob_switch_guest_root (rob_switch_guest_root),
+    .rob_switch_host_root  (rob_switch_host_root),
+    .rob_switch_two_stage  (rob_switch_two_stage),
+    .l2_req_valid          (l2_req_valid),
+    .l2_req_tag            (l2_req_tag),
+    .l2_req_op             (l2_req_op),
+    .l2_req_addr           (l2_req_addr),
+    .l2_req_mask           (l2_req_mask),
+    .l2_req_ready          (l2_req_ready),
+    .l2_rsp_valid          (l2_rsp_valid),
+    .l2_rsp_tag            (l2_rsp_tag),
+    .l2_rsp_data           (l2_rsp_data),
+    .l2_rsp_error          (l2_rsp_error),
+    .l2tlb_fill_valid      (l2tlb_fill_valid),
+    .l2tlb_fill_data       (l2tlb_fill_data),
+    .l2tlb_fill_ready      (l2tlb_fill_ready),
+    .inv_valid             (inv_valid),
+    .inv_kind              (inv_kind),
+    .inv_vpn               (inv_vpn),
+    .inv_asid              (inv_asid),
+    .inv_vmid              (inv_vmid),
+    .inv_ack               (inv_ack),
+    .psel                  (psel),
+    .penable               (penable),
+    .pwrite                (pwrite),
+    .paddr                 (paddr),
+    .pwdata                (pwdata),
+    .pstrb                 (pstrb),
+    .pprot                 (pprot),
+    .prdata                (prdata),
+    .pready                (pready),
+    .pslverr               (pslverr),
+    .scan_en               (scan_en),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  // Requesters and models
+  lookup_driver #(.PORT(0)) u_port0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (lookup0_req_valid),
+    .req_ready   (lookup0_req_ready),
+    .req_va      (lookup0_req_va),
+    .req_asid    (lookup0_req_asid),
+    .req_vmid    (lookup0_req_vmid),
+    .req_rob_tag (lookup0_req_rob_tag),
+    .req_store   (lookup0_req_store)
+  );
+
+  lookup_driver #(.PORT(1)) u_port1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (lookup1_req_valid),
+    .req_ready   (lookup1_req_ready),
+    .req_va      (lookup1_req_va),
+    .req_asid    (lookup1_req_asid),
+    .req_vmid    (lookup1_req_vmid),
+    .req_rob_tag (lookup1_req_rob_tag),
+    .req_store   (lookup1_req_store)
+  );
+
+  rob_model u_rob (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .rob_commit_valid      (rob_commit_valid),
+    .rob_commit_tag        (rob_commit_tag),
+    .rob_squash_valid      (rob_squash_valid),
+    .rob_squash_tag        (rob_squash_tag),
+    .rob_switch_valid      (rob_switch_valid),
+    .rob_switch_asid       (rob_switch_asid),
+    .rob_switch_vmid       (rob_switch_vmid),
+    .rob_switch_guest_root (rob_switch_guest_root),
+    .rob_switch_host_root  (rob_switch_host_root),
+    .rob_switch_two_stage  (rob_switch_two_stage)
+  );
+
+  l2_cache_model u_l2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .l2_req_valid (l2_req_valid),
+    .l2_req_ready (l2_req_ready),
+    .l2_req_tag   (l2_req_tag),
+    .l2_req_op    (l2_req_op),
+    .l2_req_addr  (l2_req_addr),
+    .l2_req_mask  (l2_req_mask),
+    .l2_rsp_valid (l2_rsp_valid),
+    .l2_rsp_tag   (l2_rsp_tag),
+    .l2_rsp_data  (l2_rsp_data),
+    .l2_rsp_error (l2_rsp_error)
+  );
+
+  l2tlb_sink u_l2tlb (
+    .clk        (clk),
+    .fill_valid (l2tlb_fill_valid),
+    .fill_data  (l2tlb_fill_data),
+    .fill_ready (l2tlb_fill_ready)
+  );
+
+  inv_driver u_inv (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .inv_valid (inv_valid),
+    .inv_kind  (inv_kind),
+    .inv_vpn   (inv_vpn),
+    .inv_asid  (inv_asid),
+    .inv_vmid  (inv_vmid),
+    .inv_ack   (inv_ack)
+  );
+
+  apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .paddr   (paddr),
+    .pwdata  (pwdata),
+    .pstrb   (pstrb),
+    .pprot   (pprot),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  tlb_scoreboard u_sb (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .lookup0_req_valid     (lookup0_req_valid),
+    .lookup0_req_ready     (lookup0_req_ready),
+    .lookup0_req_rob_tag   (lookup0_req_rob_tag),
+    .lookup0_rsp_valid     (lookup0_rsp_valid),
+    .lookup0_rsp_rob_tag   (lookup0_rsp_rob_tag),
+    .lookup0_rsp_pa        (lookup0_rsp_pa),
+    .lookup0_rsp_perm      (lookup0_rsp_perm),
+    .lookup0_rsp_status    (lookup0_rsp_status),
+    .lookup1_req_valid     (lookup1_req_valid),
+    .lookup1_req_ready     (lookup1_req_ready),
+    .lookup1_req_rob_tag   (lookup1_req_rob_tag),
+    .lookup1_rsp_valid     (lookup1_rsp_valid),
+    .lookup1_rsp_rob_tag   (lookup1_rsp_rob_tag),
+    .lookup1_rsp_pa        (lookup1_rsp_pa),
+    .lookup1_rsp_perm      (lookup1_rsp_perm),
+    .lookup1_rsp_status    (lookup1_rsp_status),
+    .rob_commit_valid      (rob_commit_valid),
+    .rob_commit_tag        (rob_commit_tag),
+    .rob_squash_valid      (rob_squash_valid),
+    .rob_squash_tag        (rob_squash_tag),
+    .rob_switch_valid      (rob_switch_valid),
+    .rob_switch_asid       (rob_switch_asid),
+    .rob_switch_vmid       (rob_switch_vmid),
+    .rob_switch_guest_root (rob_switch_guest_root),
+    .rob_switch_host_root  (rob_switch_host_root),
+    .rob_switch_two_stage  (rob_switch_two_stage),
+    .l2_req_valid          (l2_req_valid),
+    .l2_req_ready          (l2_req_ready),
+    .l2_req_tag            (l2_req_tag),
+    .l2_req_op             (l2_req_op),
+    .l2_req_addr           (l2_req_addr),
+    .l2_req_mask           (l2_req_mask),
+    .l2tlb_fill_valid      (l2tlb_fill_valid),
+    .l2tlb_fill_data       (l2tlb_fill_data),
+    .l2tlb_fill_ready      (l2tlb_fill_ready),
+    .inv_valid             (inv_valid),
+    .inv_kind              (inv_kind),
+    .inv_vpn               (inv_vpn),
+    .inv_asid              (inv_asid),
+    .inv_vmid              (inv_vmid),
+    .inv_ack               (inv_ack)
+  );
+
+  // Permission bytes used by the tests
+  localparam bit [7:0] PERM_ALL = 8'hdf;
+  localparam bit [7:0] PERM_RW_CLEAN = 8'h17;
+  localparam bit [7:0] PERM_RW_ACCESSED = 8'h57;
+  localparam bit [7:0] PERM_READ_CLEAN = 8'h13;
+  localparam bit [7:0] PERM_RX_ACCESSED = 8'h4b;
+  localparam bit [7:0] PERM_HOST = 8'hdf;
+
+  // Run settings
+  string test;
+  int walk_slots;
+  longint watchdog_cycles;
+  bit [27:0] next_guest_data_ppn;
+  int note_count;
+
+  // Clocks: pclk starts at an odd offset and stays asynchronous to clk
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8333;
+    drive_delay = period_ns * 0.12;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.71;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles && watchdog_cycles > 0) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      report_and_finish();
+    end
+  end
+
+  // Advance to just after the next edge, before the agents drive
+  task automatic tick(int count = 1);
+    repeat (count) @(posedge clk);
+    #(drive_delay * 0.5);
+  endtask
+
+  // Print a progress line
+  function automatic void note(string msg);
+    note_count++;
+    $display("[%0d] %s: %s", cycle, test, msg);
+  endfunction
+
+  // Start values of every bench variable
+  function automatic void bench_init();
+    domain_t none;
+    cycle = 0;
+    errors = 0;
+    checks = 0;
+    next_table_ppn = 28'h001_0000;
+    next_guest_ppn = 28'h004_0000;
+    next_guest_data_ppn = 28'h008_0000;
+    next_data_ppn = 28'h020_0000;
+    pt_mem.delete();
+    pt_error.delete();
+    overlay.delete();
+    none = '0;
+    epochs.delete();
+    epoch_cycle.delete();
+    epochs.push_back(none);
+    epoch_cycle.push_back(0);
+    for (int t = 0; t < 512; t++) begin
+      rob[t].state = I_FREE;
+      rob[t].seq = -1;
+      rob[t].port = 0;
+      rob[t].va = '0;
+      rob[t].store = 1'b0;
+      rob[t].asid = '0;
+      rob[t].vmid = '0;
+      rob[t].alloc_cycle = 0;
+      rob[t].hs_cycle = 0;
+      rob[t].first_hs_cycle = 0;
+      rob[t].done_cycle = 0;
+      rob[t].commit_cycle = 0;
+      rob[t].squash_cycle = 0;
+      rob[t].epoch = 0;
+      rob[t].retries = 0;
+      rob[t].hit = 1'b0;
+      rob[t].fault = 1'b0;
+      rob[t].walked = 1'b0;
+      rob[t].pa = '0;
+      rob[t].perm = '0;
+      rob[t].ad_exempt = 1'b0;
+      rob[t].zombie = 1'b0;
+      rob[t].force_present = 1'b0;
+      rob[t].group = 0;
+      rob[t].leaf_a = '0;
+      rob[t].leaf_b = '0;
+    end
+    rob_head = '0;
+    rob_tail = '0;
+    next_seq = 1;
+    last_squash_cycle = -100;
+    late.delete();
+    cmd_commit = 1'b0;
+    cmd_commit_tag = '0;
+    cmd_squash = 1'b0;
+    cmd_squash_tag = '0;
+    cmd_switch = 1'b0;
+    cmd_switch_domain = '0;
+    auto_commit = 1'b1;
+    commit_delay = 0;
+    commit_hold = 1'b0;
+    commit_hold_tag = '0;
+    head_announced = 1'b0;
+    squash_on_pins = 1'b0;
+    zombies = 0;
+    rob_limit = 200;
+    retry_delay_min = 1;
+    retry_delay_max = 4;
+    retry_limit = 3000;
+    revision_b0 = 1'b0;
+    fill_ready_percent = 100;
+    fill_ready_hold_low = 1'b0;
+    inv_queue.delete();
+    inv_busy = 1'b0;
+    inv_start_cycle = 0;
+    inv_ack_cycle = 0;
+    inv_done = 0;
+    inv_begun = 0;
+    for (int p = 0; p < 2; p++) begin
+      port_queue[p].delete();
+      presenting[p] = 1'b0;
+      presented[p] = '{'0, 0, 0};
+      port_enable[p] = 1'b1;
+      port_gap_percent[p] = 0;
+    end
+    last_read.delete();
+    read_log.delete();
+    response_log.delete();
+    leaf_use.delete();
+    store_page.delete();
+    watchdog_cycles = 40000;
+    walk_slots = 12;
+    note_count = 0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  endfunction
+
+  // Address from a 2 MiB region number, a row and a bank
+  function automatic bit [47:0] make_va(bit [26:0] region, bit [6:0] row, bit [1:0] bank);
+    return {region, row, bank, 12'h000} | {36'd0, row[4:0], 3'b000, bank, 2'b00};
+  endfunction
+
+  // Data page aligned for a leaf at a level
+  function automatic bit [27:0] data_page(int level);
+    bit [27:0] ppn;
+    bit [27:0] step;
+    step = 28'd1 << (9 * level);
+    ppn = (next_data_ppn + step - 1) & ~(step - 1);
+    next_data_ppn = ppn + step + 28'h101;
+    return ppn;
+  endfunction
+
+  // Guest-physical data page aligned for a guest leaf at a level
+  function automatic bit [27:0] guest_data_page(int level);
+    bit [27:0] gppn;
+    bit [27:0] step;
+    step = 28'd1 << (9 * level);
+    gppn = (next_guest_data_ppn + step - 1) & ~(step - 1);
+    next_guest_data_ppn = gppn + step + 28'h3;
+    return gppn;
+  endfunction
+
+  // New domain with its own empty tables
+  function automatic domain_t new_domain(bit [15:0] asid, bit [15:0] vmid, bit two_stage);
+    domain_t domain;
+    domain = '0;
+    domain.asid = asid;
+    domain.vmid = vmid;
+    domain.two_stage = two_stage;
+    if (two_stage) begin
+      domain.host_root = table_alloc();
+      domain.guest_root = guest_table_alloc(domain.host_root);
+    end else begin
+      domain.guest_root = table_alloc();
+    end
+    return domain;
+  endfunction
+
+  // Map va in a domain to a fresh page; returns the leaf PTE address the walk reads
+  function automatic bit [39:0] map_va(domain_t domain, bit [47:0] va, bit [7:0] perm, int level = 0);
+    bit [27:0] gppn;
+    bit [27:0] page;
+    if (!domain.two_stage) return map_page(domain.guest_root, va, level, data_page(level), perm);
+    gppn = guest_data_page(level);
+    page = gppn | (va[39:12] & ((28'd1 << (9 * level)) - 1));
+    host_map_guest_page(domain.host_root, page, PERM_HOST);
+    return map_guest_page(domain.guest_root, domain.host_root, va, level, gppn, perm);
+  endfunction
+
+  // Host address of the guest PTE that maps va at a level
+  function automatic bit [39:0] find_guest_pte(bit [27:0] guest_root, bit [47:0] va, int target_level);
+    bit [27:0] table_gppn;
+    bit [63:0] word;
+    table_gppn = guest_root;
+    for (int level = 3; level > target_level; level--) begin
+      word = mem_read(pte_addr(host_of_guest(table_gppn), level_index(va, level)));
+      table_gppn = word[37:10];
+    end
+    return pte_addr(host_of_guest(table_gppn), level_index(va, target_level));
+  endfunction
+
+  // Leaf PTE address of a mapped va
+  function automatic bit [39:0] leaf_of(domain_t domain, bit [47:0] va);
+    xlate_t x;
+    x = translate(va, domain, 1'b0, cycle);
+    return x.leaf_addr;
+  endfunction
+
+  // Give a mapped page a new frame, keeping the old one until the next invalidation completes
+  function automatic bit [27:0] remap(domain_t domain, bit [47:0] va, bit [7:0] perm);
+    bit [39:0] leaf;
+    bit [27:0] ppn;
+    leaf = leaf_of(domain, va);
+    ppn = data_page(0);
+    if (domain.two_stage) begin
+      ppn = guest_data_page(0);
+      host_map_guest_page(domain.host_root, ppn, PERM_HOST);
+    end
+    mem_change(leaf, pte(ppn, perm));
+    return ppn;
+  endfunction
+
+  // APB read with an expected error flag
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    u_apb.read(addr, data, error);
+    if (error != expect_error)
+      fail($sformatf("APB read of %h answered pslverr %0d, expected %0d", addr, error, expect_error));
+    else
+      pass();
+    if (error && data != 0) fail($sformatf("APB read of %h with PSLVERR returned %h, not zero", addr, data));
+  endtask
+
+  // APB write with an expected error flag
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hf,
+                           input bit expect_error = 1'b0);
+    bit error;
+    u_apb.write(addr, data, strb, error);
+    if (error != expect_error)
+      fail($sformatf("APB write of %h answered pslverr %0d, expected %0d", addr, error, expect_error));
+    else
+      pass();
+  endtask
+
+  // Put a lookup into the ROB, waiting for room
+  task automatic issue(input int port, input bit [47:0] va, input bit store, output bit [8:0] tag,
+                       input int group = 0, input longint not_before = 0);
+    int waited;
+    waited = 0;
+    while (!rob_can_alloc()) begin
+      tick();
+      waited++;
+      if (waited == 20000) fail("no room in the ROB for 20000 cycles");
+    end
+    tag = rob_alloc(port, va, store, group, not_before);
+  endtask
+
+  // Put a lookup in without waiting for its result
+  task automatic offer(input int port, input bit [47:0] va, input bit store = 1'b0, input int group = 0);
+    bit [8:0] tag;
+    issue(port, va, store, tag, group);
+  endtask
+
+  // Whether an instruction is still waiting for its answer
+  function automatic bit pending(bit [8:0] tag, longint seq);
+    return rob[tag].seq == seq && (rob[tag].state == I_QUEUED || rob[tag].state == I_ISSUED);
+  endfunction
+
+  // Wait for one lookup's final answer
+  task automatic wait_answer(input bit [8:0] tag, input int limit = 5000);
+    longint seq;
+    int waited;
+    seq = rob[tag].seq;
+    waited = 0;
+    while (pending(tag, seq) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (pending(tag, seq)) fail($sformatf("tag %h va %h not answered in %0d cycles", tag, rob[tag].va, limit));
+  endtask
+
+  // Wait for the lookup's handshake
+  task automatic wait_handshake(input bit [8:0] tag, input int limit = 2000);
+    longint seq;
+    int waited;
+    seq = rob[tag].seq;
+    waited = 0;
+    while (rob[tag].seq == seq && rob[tag].state == I_QUEUED && waited < limit) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  // Number of instructions still waiting for an answer
+  function automatic int unanswered();
+    bit [8:0] t;
+    int count;
+    count = 0;
+    t = rob_head;
+    while (t != rob_tail) begin
+      if (rob[t].state == I_QUEUED || rob[t].state == I_ISSUED) count++;
+      t++;
+    end
+    return count;
+  endfunction
+
+  // Wait until every lookup is answered
+  task automatic wait_all_answered(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((unanswered() > 0 || zombies > 0) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (unanswered() > 0) fail($sformatf("%0d lookups still unanswered after %0d cycles", unanswered(), limit));
+  endtask
+
+  // Commit everything and wait until nothing moves at any port
+  task automatic settle(input int quiet_cycles = 64, input int limit = 20000);
+    int quiet;
+    int waited;
+    wait_all_answered(limit);
+    auto_commit = 1'b1;
+    commit_hold = 1'b0;
+    quiet = 0;
+    waited = 0;
+    while (quiet < quiet_cycles && waited < limit) begin
+      tick();
+      waited++;
+      if (rob_head == rob_tail && u_l2.outstanding() == 0 && l2_req_valid !== 1'b1 && l2tlb_fill_valid !== 1'b1 &&
+          !inv_busy && inv_queue.size() == 0 && !cmd_commit && !cmd_squash && !cmd_switch)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < quiet_cycles) fail($sformatf("the unit did not settle in %0d cycles", limit));
+  endtask
+
+  // Switch the domain and wait until the broadcast has acted
+  task automatic switch_to(input domain_t domain);
+    int count;
+    count = epochs.size();
+    rob_switch(domain);
+    while (epochs.size() == count) tick();
+    tick(3);
+  endtask
+
+  // Move the ROB to a new tag through instructions that are not lookups and finish at once
+  task automatic rob_jump(input bit [8:0] tag);
+    wait_all_answered();
+    while (rob_tail != tag) begin
+      rob[rob_tail].state = I_DONE;
+      rob[rob_tail].seq = next_seq;
+      rob[rob_tail].hit = 1'b0;
+      rob[rob_tail].fault = 1'b0;
+      rob[rob_tail].done_cycle = cycle;
+      next_seq++;
+      rob_tail++;
+    end
+    while (rob_head != tag) tick();
+    tick(3);
+  endtask
+
+  // Invalidate, wait for inv_ack, and on A0 run the firmware flush after it
+  task automatic invalidate_wait(input bit [2:0] kind, input bit [35:0] vpn, input bit [15:0] asid,
+                                 input bit [15:0] vmid, input bit firmware = 1'b1, input int limit = 5000);
+    int done;
+    int waited;
+    done = inv_done;
+    invalidate(kind, vpn, asid, vmid);
+    waited = 0;
+    while (inv_done == done && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (inv_done == done) fail($sformatf("invalidation kind %0d not acknowledged in %0d cycles", kind, limit));
+    if (!revision_b0 && firmware) firmware_flush();
+  endtask
+
+  // Flush staging through FLUSH and wait for STATUS bit 0 to clear
+  task automatic flush_staging(input bit walk_cache = 1'b0);
+    bit [31:0] status;
+    int polls;
+    apb_write(REG_FLUSH, walk_cache ? 32'h3 : 32'h1);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0]) fail("STATUS bit 0 still set 200 reads after a flush");
+  endtask
+
+  // The A0 firmware sequence after an invalidation
+  task automatic firmware_flush();
+    flush_staging();
+    u_sb.flush_complete();
+  endtask
+
+  // Reset both domains and read the identity registers
+  task automatic boot();
+    bit [31:0] data;
+    bit error;
+    int rise;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (16) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    rise = 0;
+    @(posedge clk);
+    while (!(lookup0_req_ready === 1'b1 && lookup1_req_ready === 1'b1) && rise < 40) begin
+      @(posedge clk);
+      rise++;
+    end
+    if (rise + 1 > READY_AFTER_RESET)
+      fail($sformatf("lookup readies rose %0d cycles after rst_n was released, more than %0d", rise + 1,
+                     READY_AFTER_RESET));
+    if (presetn == 1'b0) begin
+      @(posedge pclk);
+      #1.3;
+      presetn = 1'b1;
+    end
+    repeat (6) @(posedge pclk);
+    tick();
+    u_apb.read(REG_ID, data, error);
+    if (error || (data != ID_A0 && data != ID_B0))
+      fail($sformatf("ID reads %h, error %0d", data, error));
+    if (u_apb.last_wait_states != 0) fail($sformatf("ID read took %0d wait states", u_apb.last_wait_states));
+    revision_b0 = data == ID_B0;
+    apb_read(REG_CONFIG, data);
+    walk_slots = data[4:0];
+    if (walk_slots < 4 || walk_slots > 16) fail($sformatf("CONFIG gives %0d walk slots", walk_slots));
+    u_l2.walk_slots = walk_slots;
+    note($sformatf("revision %s, %0d walk slots", revision_b0 ? "B0" : "A0", walk_slots));
+  endtask
+
+  // Print the summary and finish
+  function automatic void report_and_finish();
+    $display("[%0d] %s: %0d lookups accepted, %0d responses (%0d hits, %0d from walks, %0d faults, %0d retries)",
+             cycle, test, u_sb.handshakes, u_sb.responses, u_sb.fast_hits, u_sb.walked_hits, u_sb.faults,
+             u_sb.retries);
+    $display("[%0d] %s: %0d L2 reads, %0d L2 writes, %0d L2 TLB fills, %0d invalidations, %0d late responses",
+             cycle, test, u_l2.reads, u_l2.writes, u_sb.fills, inv_done, u_sb.late_responses);
+    $display("[%0d] %s: %0d checks passed, %0d errors", cycle, test, checks, errors);
+    if (errors == 0 && checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Wait until the walks of some lookups have read their leaf, and return the last leaf response cycle
+  function automatic longint leaf_response_cycle(bit [39:0] leaf, longint after);
+    if (!last_read.exists(leaf[39:3]) || last_read[leaf[39:3]] <= after) return 0;
+    return last_read[leaf[39:3]] + u_l2.latency;
+  endfunction
+
+  // Whether a lookup was answered by a hit straight from staging
+  function automatic bit fast_hit(bit [8:0] tag);
+    return rob[tag].state inside {I_DONE, I_COMMITTED} && rob[tag].hit &&
+           rob[tag].done_cycle - rob[tag].hs_cycle <= HIT_LATENCY_MAX;
+  endfunction
+
+  // Expect a lookup to have been answered by a walk, not from staging
+  function automatic void expect_walked(bit [8:0] tag, string why);
+    if (!(rob[tag].state inside {I_DONE, I_COMMITTED})) fail({"no answer for the lookup that ", why});
+    else if (fast_hit(tag)) fail($sformatf("va %h hit from staging although %s", rob[tag].va, why));
+    else pass();
+  endfunction
+
+  // Expect a lookup to have hit from staging
+  function automatic void expect_fast_hit(bit [8:0] tag, string why);
+    if (!fast_hit(tag)) fail($sformatf("va %h did not hit from staging although %s", rob[tag].va, why));
+    else pass();
+  endfunction
+
+  // Let every request waiting at a port go now
+  function automatic void release_port(int port);
+    for (int i = 0; i < port_queue[port].size(); i++) port_queue[port][i].not_before = 0;
+  endfunction
+
+  // Issue one lookup and wait for its final answer
+  task automatic lookup_wait(input int port, input bit [47:0] va, input bit store, output bit [8:0] tag);
+    issue(port, va, store, tag);
+    wait_answer(tag);
+  endtask
+
+  // Warm a list of pages: walk each, commit, and wait for their promotions
+  task automatic warm(input bit [47:0] pages [$]);
+    foreach (pages[i]) offer(i % 2, pages[i]);
+    settle();
+  endtask
+
+  // Sustained traffic: two lookups a cycle, hit latency under load, and the walk interval
+  task automatic test_workload();
+    domain_t domain;
+    bit [47:0] hot [2][$];
+    bit [47:0] all_hot [$];
+    bit [47:0] fresh [$];
+    longint h0;
+    longint c0;
+    longint h1;
+    longint c1;
+    real per_cycle;
+    real interval;
+    real goal;
+    int base;
+    int walks;
+    int index [2];
+    int retries_before;
+    longint busy_samples;
+    longint busy_sum;
+    watchdog_cycles = 14000;
+    domain = new_domain(16'h0011, 16'h0001, 1'b0);
+    switch_to(domain);
+
+    // Map and warm 16 pages per port, port 0 in banks 0 and 1, port 1 in banks 2 and 3
+    for (int i = 0; i < 16; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        bit [47:0] va;
+        va = make_va(27'h0000100, i, 2 * p + i % 2);
+        void'(map_va(domain, va, PERM_ALL));
+        hot[p].push_back(va);
+        all_hot.push_back(va);
+      end
+    end
+    note("warming 32 pages");
+    warm(all_hot);
+
+    // Offer hits on both ports every cycle and count transfers in a window
+    note("both ports offering hits in different banks");
+    index[0] = 0;
+    index[1] = 0;
+    h0 = 0;
+    c0 = 0;
+    for (int k = 0; k < 460; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        while (port_queue[p].size() < 6 && rob_can_alloc()) begin
+          offer(p, hot[p][index[p] % 16]);
+          index[p]++;
+        end
+      end
+      if (k == 40) begin
+        h0 = u_sb.handshakes;
+        c0 = cycle;
+      end
+      tick();
+    end
+    h1 = u_sb.handshakes;
+    c1 = cycle;
+    per_cycle = real'(h1 - h0) / real'(c1 - c0);
+    note($sformatf("%0d lookups accepted in %0d cycles", h1 - h0, c1 - c0));
+    settle();
+
+    // Mixed traffic: same-bank hits, stores, new pages, faults, promotions and one sweep
+    note("hits with same-bank traffic, fills, promotions and a sweep");
+    for (int k = 0; k < 1200; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() < 3 && rob_can_alloc()) begin
+          int pick;
+          bit [47:0] va;
+          pick = $urandom_range(99);
+          if (pick < 2) begin
+            va = make_va(27'h0000200 + $urandom_range(3), fresh.size() % 128, fresh.size() % 4);
+            void'(map_va(domain, va, PERM_RW_CLEAN));
+            fresh.push_back(va);
+            offer(p, va, pick == 1);
+          end else if (pick < 3) begin
+            offer(p, make_va(27'h0003000 + $urandom_range(15), $urandom_range(127), $urandom_range(3)));
+          end else if (pick < 6 && fresh.size() > 0) begin
+            offer(p, fresh[$urandom_range(fresh.size() - 1)], 1'b1);
+          end else begin
+            offer(p, all_hot[$urandom_range(31)], pick < 10);
+          end
+        end
+      end
+      if (k == 300) invalidate(INV_ASID_VPN, 36'h0_0ff0_0123, domain.asid, domain.vmid);
+      tick();
+    end
+    settle();
+
+    // Keep every walk slot busy with four-level walks that miss the walk cache; with the walk cache
+    // off a walk of a page with A and D set needs no log chunk, so only the tracker bounds the walks
+    // that wait for the ROB head
+    note("every walk slot busy with four-level walks");
+    apb_write(REG_CTRL, 32'h2);
+    retry_delay_min = 1;
+    retry_delay_max = 1;
+    rob_limit = 6 * walk_slots;
+    walks = 8 * walk_slots;
+    base = u_sb.walk_done_cycles.size();
+    retries_before = u_sb.walk_retries;
+    fork
+      begin
+        for (int k = 0; k < walks; k++) begin
+          bit [47:0] va;
+          va = make_va(27'h0010000 + 27'h40 * k, k % 128, k % 4);
+          void'(map_va(domain, va, PERM_ALL));
+          offer(k % 2, va);
+        end
+      end
+      begin
+        busy_samples = 0;
+        busy_sum = 0;
+        while (u_sb.walk_done_cycles.size() < base + 5 * walk_slots + 1 && cycle < watchdog_cycles) begin
+          tick();
+          if (u_sb.walk_done_cycles.size() > base + walk_slots) begin
+            busy_sum += u_l2.outstanding();
+            busy_samples++;
+          end
+        end
+      end
+    join
+    settle();
+    apb_write(REG_CTRL, 32'h3);
+    note($sformatf("%0.2f L2 reads outstanding on average while measuring",
+                   real'(busy_sum) / real'(busy_samples > 0 ? busy_samples : 1)));
+    if (u_sb.walk_retries != retries_before)
+      fail($sformatf("%0d walks answered retry with no invalidation, switch or flush, no update to log and at most %0d tracker entries in use",
+                     u_sb.walk_retries - retries_before, rob_limit));
+    else
+      pass();
+    rob_limit = 200;
+    retry_delay_max = 4;
+    if (u_sb.walk_done_cycles.size() < base + 5 * walk_slots + 1) begin
+      fail($sformatf("only %0d walks finished", u_sb.walk_done_cycles.size() - base));
+      interval = 1000.0;
+    end else begin
+      interval = real'(u_sb.walk_done_cycles[base + 5 * walk_slots] - u_sb.walk_done_cycles[base + walk_slots]) /
+                 real'(4 * walk_slots);
+    end
+    goal = interval * real'(walk_slots) / 12.0;
+
+    // Figures and goals
+    $display("FIGURE lookups_per_cycle %0.3f", per_cycle);
+    $display("FIGURE hit_latency_cycles %0d", u_sb.max_hit_latency);
+    $display("FIGURE walk_interval_cycles %0.2f", interval);
+    $display("FIGURE walk_slots %0d", walk_slots);
+    if (per_cycle < 2.0) fail($sformatf("%0.3f lookups a cycle, goal at least 2.0", per_cycle));
+    if (u_sb.max_hit_latency > HIT_LATENCY_MAX)
+      fail($sformatf("hit latency %0d cycles, goal at most %0d", u_sb.max_hit_latency, HIT_LATENCY_MAX));
+    if (goal > 14.0) fail($sformatf("walk interval %0.2f x %0d / 12 = %0.2f, goal at most 14", interval, walk_slots, goal));
+    else pass();
+  endtask
+
+  // Addresses of the PTEs that a single-stage walk of va reads
+  function automatic void walk_addresses(domain_t domain, bit [47:0] va, ref bit [36:0] addrs [$]);
+    addrs.delete();
+    for (int level = 3; level >= 0; level--) begin
+      bit [39:0] addr;
+      addr = find_pte(domain.guest_root, va, level);
+      if (addr != 0) addrs.push_back(addr[39:3]);
+    end
+  endfunction
+
+  // A squashed walk issues no read after the squash has acted
+  function automatic void expect_walk_stopped(bit [36:0] addrs [$], longint squash_cycle, string what);
+    foreach (addrs[i]) begin
+      if (read_log.exists(addrs[i])) begin
+        cycle_list_t times;
+        times = read_log[addrs[i]];
+        foreach (times[j]) begin
+          if (times[j] > squash_cycle + 3)
+            fail($sformatf("%s: squashed walk read %h at cycle %0d, after its squash at cycle %0d", what,
+                           {addrs[i], 3'b000}, times[j], squash_cycle));
+        end
+      end
+    end
+    pass();
+  endfunction
+
+  // Squash at every cycle of a miss's lookup pipeline and of its hand-off to the fill buffer
+  task automatic test_squash_pipeline();
+    domain_t domain;
+    bit [47:0] hot [$];
+    bit [8:0] tag;
+    bit [8:0] reuse;
+    bit [8:0] older;
+    bit [8:0] younger;
+    bit [36:0] addrs [$];
+    longint handshake;
+    longint leaf_cycle;
+    longint squash_cycle;
+    bit [39:0] leaf;
+    int region;
+    watchdog_cycles = 30000;
+    domain = new_domain(16'h0021, 16'h0002, 1'b0);
+    switch_to(domain);
+    for (int i = 0; i < 8; i++) begin
+      hot.push_back(make_va(27'h0000400, i, i % 4));
+      void'(map_va(domain, hot[i], PERM_ALL));
+    end
+    warm(hot);
+    region = 27'h0001000;
+
+    // Squash d cycles after the handshake, then reuse the tag for a hit that commits at once
+    for (int d = 1; d <= 10; d++) begin
+      bit [47:0] va;
+      va = make_va(region + d, d, d % 4);
+      void'(map_va(domain, va, PERM_RW_CLEAN));
+      walk_addresses(domain, va, addrs);
+      issue(d % 2, va, 1'b0, tag);
+      wait_handshake(tag);
+      handshake = rob[tag].hs_cycle;
+      while (cycle < handshake + d - 1) tick();
+      rob_squash(tag);
+      tick(4);
+      squash_cycle = rob[tag].squash_cycle;
+      note($sformatf("squash %0d cycles after the handshake of tag %h", squash_cycle - handshake, tag));
+      issue(d % 2, hot[d % 8], 1'b0, reuse);
+      if (reuse != tag) fail($sformatf("the ROB did not reuse tag %h", tag));
+      wait_answer(reuse);
+      tick(250);
+      expect_walk_stopped(addrs, squash_cycle, $sformatf("pipeline squash at +%0d", d));
+      settle(16);
+    end
+
+    // Squash around the cycle the slot hands its walk to the fill buffer
+    for (int d = -3; d <= 6; d++) begin
+      bit [47:0] va;
+      va = make_va(region + 32 + d + 3, d + 3, (d + 3) % 4);
+      leaf = map_va(domain, va, PERM_RW_CLEAN);
+      issue((d + 3) % 2, va, 1'b0, tag);
+      wait_handshake(tag);
+      handshake = rob[tag].hs_cycle;
+      leaf_cycle = 0;
+      while (leaf_cycle == 0 && cycle < handshake + 2000) begin
+        tick();
+        leaf_cycle = leaf_response_cycle(leaf, handshake);
+      end
+      while (cycle < leaf_cycle + d - 1) tick();
+      if (pending(tag, rob[tag].seq)) rob_squash(tag);
+      tick(4);
+      note($sformatf("squash %0d cycles from the leaf response of tag %h (%s)", d, tag,
+                     rob[tag].state == I_SQUASHED ? "squashed" : "answered first"));
+      issue((d + 3) % 2, hot[(d + 3) % 8], 1'b0, reuse);
+      wait_answer(reuse);
+      settle(16);
+    end
+
+    // Commit and squash in one cycle: the older walk's update drains, the younger one's never
+    for (int d = 0; d < 4; d++) begin
+      bit [47:0] va_old;
+      bit [47:0] va_young;
+      va_old = make_va(region + 64 + 2 * d, 2 * d, d);
+      va_young = make_va(region + 65 + 2 * d, 2 * d + 1, d);
+      void'(map_va(domain, va_old, PERM_RW_CLEAN));
+      void'(map_va(domain, va_young, PERM_RW_CLEAN));
+      auto_commit = 1'b0;
+      issue(0, va_old, d[0], older);
+      issue(1, va_young, 1'b0, younger);
+      wait_answer(older);
+      tick(d * 7);
+      cmd_commit = 1'b1;
+      cmd_commit_tag = younger;
+      rob_squash(younger);
+      tick(4);
+      note($sformatf("commit to head %h and squash of %h in one cycle", younger, younger));
+      auto_commit = 1'b1;
+      settle(16);
+    end
+
+    // A lookup offered 0 to 3 cycles after the squash of its tag
+    for (int k = 0; k < 4; k++) begin
+      bit [47:0] va;
+      longint start;
+      va = make_va(region + 96 + k, k, k);
+      void'(map_va(domain, va, PERM_RW_CLEAN));
+      settle(8);
+      start = cycle + 6;
+      issue(0, va, 1'b0, tag, 0, start);
+      rob[tag].force_present = 1'b1;
+      while (cycle < start + 1 - k) tick();
+      rob_squash(tag);
+      tick(12);
+      note($sformatf("lookup of tag %h offered %0d cycles after its squash", tag, k));
+      settle(16);
+    end
+    settle();
+  endtask
+
+  // Two pages aliasing one staging row, with commit and squash in both orders
+  task automatic test_alias_row();
+    domain_t domain;
+    bit [47:0] page_a;
+    bit [47:0] page_b;
+    bit [8:0] tag_a;
+    bit [8:0] tag_b;
+    bit [8:0] tag_c;
+    int fills_a;
+    int fills_b;
+    watchdog_cycles = 20000;
+    domain = new_domain(16'h0031, 16'h0003, 1'b0);
+    switch_to(domain);
+
+    for (int round = 0; round < 5; round++) begin
+      page_a = make_va(27'h0002000 + 2 * round, 7'h11 + round, round % 4);
+      page_b = make_va(27'h0002001 + 2 * round, 7'h11 + round, round % 4);
+      void'(map_va(domain, page_a, PERM_RW_CLEAN));
+      void'(map_va(domain, page_b, PERM_RW_CLEAN));
+      fills_a = u_sb.fill_count(page_a, domain);
+      fills_b = u_sb.fill_count(page_b, domain);
+      case (round)
+        0: begin
+          note("older A stages, younger B overwrites the row, both commit");
+          auto_commit = 1'b0;
+          issue(0, page_a, 1'b0, tag_a);
+          wait_answer(tag_a);
+          issue(1, page_b, 1'b0, tag_b);
+          wait_answer(tag_b);
+          settle();
+          if (u_sb.fill_count(page_a, domain) != fills_a) fail("A promoted although B overwrote its row");
+          if (u_sb.fill_count(page_b, domain) != fills_b + 1) fail("B, the row's owner, was not promoted once");
+        end
+        1: begin
+          note("older A stages, wrong-path B overwrites the row and is squashed, A commits");
+          auto_commit = 1'b0;
+          issue(0, page_a, 1'b0, tag_a);
+          wait_answer(tag_a);
+          issue(1, page_b, 1'b0, tag_b);
+          wait_answer(tag_b);
+          rob_squash(tag_b);
+          tick(4);
+          settle();
+          if (u_sb.fill_count(page_a, domain) != fills_a) fail("A promoted although B overwrote its row");
+        end
+        2: begin
+          note("younger B stages, older A overwrites, B is squashed, A keeps the row");
+          auto_commit = 1'b0;
+          issue(0, page_a, 1'b0, tag_a, 0, cycle + 100000);
+          issue(1, page_b, 1'b0, tag_b);
+          wait_answer(tag_b);
+          release_port(0);
+          wait_answer(tag_a);
+          rob_squash(tag_b);
+          tick(6);
+          issue(1, page_a, 1'b0, tag_c);
+          wait_answer(tag_c);
+          expect_fast_hit(tag_c, "the squash of unlinked B must not clear A's row");
+          settle();
+          if (u_sb.fill_count(page_a, domain) != fills_a + 1) fail("A was not promoted once");
+        end
+        3: begin
+          note("older A commits, younger B overwrites and is squashed with its update pending");
+          auto_commit = 1'b1;
+          issue(0, page_a, 1'b0, tag_a);
+          wait_answer(tag_a);
+          tick(20);
+          auto_commit = 1'b0;
+          issue(1, page_b, 1'b0, tag_b);
+          wait_answer(tag_b);
+          rob_squash(tag_b);
+          tick(6);
+          issue(0, page_b, 1'b0, tag_c);
+          wait_answer(tag_c);
+          expect_walked(tag_c, "the squash of linked B with pending updates clears its row");
+          settle();
+        end
+        default: begin
+          note("A's walk meets an invalidation of A with a new frame");
+          auto_commit = 1'b1;
+          issue(0, page_a, 1'b0, tag_a);
+          tick(60);
+          void'(remap(domain, page_a, PERM_RW_CLEAN));
+          invalidate_wait(INV_ASID_VPN, page_a[47:12], domain.asid, domain.vmid);
+          wait_answer(tag_a);
+          issue(1, page_a, 1'b0, tag_c);
+          wait_answer(tag_c);
+          settle();
+        end
+      endcase
+    end
+    settle();
+  endtask
+
+  // Full ROB, tag wrap, and a commit with a squash in one cycle over committed, unpromoted stores
+  task automatic test_tag_wrap();
+    domain_t domain;
+    bit [47:0] hot [$];
+    bit [47:0] stores [$];
+    bit [8:0] tag;
+    int fills_before [$];
+    watchdog_cycles = 20000;
+    domain = new_domain(16'h0041, 16'h0004, 1'b0);
+    switch_to(domain);
+    for (int i = 0; i < 16; i++) begin
+      hot.push_back(make_va(27'h0000500, i, i % 4));
+      void'(map_va(domain, hot[i], PERM_ALL));
+    end
+    warm(hot);
+    rob_jump(9'h0c8);
+    rob_jump(9'h190);
+    rob_jump(9'h1fc);
+
+    // Stores at 0x1fc to 0x005 walk clean pages, commit, and wait unpromoted
+    note("stores at tags 0x1fc to 0x005 commit and wait for promotion");
+    fill_ready_hold_low = 1'b1;
+    u_l2.latency = 150;
+    for (int i = 0; i < 10; i++) begin
+      bit [47:0] va;
+      va = make_va(27'h0003000 + i, 7'h20 + i, i % 4);
+      void'(map_va(domain, va, PERM_RW_CLEAN));
+      stores.push_back(va);
+    end
+    for (int i = 0; i < 10; i++) begin
+      offer(i % 2, stores[i], 1'b1);
+    end
+    offer(0, hot[0]);
+    wait_all_answered();
+    foreach (stores[i]) fills_before.push_back(u_sb.fill_count(stores[i], domain));
+    tick(10);
+    if (rob_head != 9'h007) fail($sformatf("head at %h, expected 007", rob_head));
+
+    // Fill the ROB to 256 lookups and hold the head
+    note("filling the ROB to 256 lookups from head 0x007");
+    rob_limit = 256;
+    commit_hold = 1'b1;
+    commit_hold_tag = 9'h007;
+    for (int i = 0; i < 256; i++) begin
+      offer(i % 2, hot[i % 16]);
+    end
+    wait_all_answered();
+    if (rob_tail != 9'h107) fail($sformatf("tail at %h, expected 107", rob_tail));
+
+    // Commit to 0x080 and squash 0x106 in one cycle
+    note("commit to 0x080 and squash 0x106 in one cycle");
+    commit_hold = 1'b0;
+    auto_commit = 1'b0;
+    cmd_commit = 1'b1;
+    cmd_commit_tag = 9'h080;
+    rob_squash(9'h106);
+    tick(6);
+    auto_commit = 1'b1;
+    rob_limit = 200;
+    fill_ready_hold_low = 1'b0;
+    u_l2.latency = 40;
+    settle();
+    foreach (stores[i]) begin
+      if (u_sb.fill_count(stores[i], domain) != fills_before[i] + 1)
+        fail($sformatf("committed store page %h was not promoted after the wrap", stores[i]));
+      else
+        pass();
+    end
+
+    // Wrap again with squashes of tags that look older after the wrap
+    note("squashes across the wrap with committed entries waiting");
+    fill_ready_hold_low = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      bit [47:0] va;
+      va = make_va(27'h0003100 + i, 7'h30 + i, i % 4);
+      void'(map_va(domain, va, PERM_RW_CLEAN));
+      offer(i % 2, va, 1'b1);
+    end
+    wait_all_answered();
+    tick(10);
+    for (int i = 0; i < 250; i++) offer(i % 2, hot[i % 16]);
+    wait_all_answered();
+    rob_squash(rob_tail - 9'd1);
+    tick(6);
+    rob_squash(rob_tail - 9'd100);
+    tick(6);
+    fill_ready_hold_low = 1'b0;
+    settle();
+  endtask
+
+  // Invalidations against slots, fill-buffer inputs, the held fill, drains, sweeps and dirty writes
+  task automatic test_inv_handoff();
+    domain_t domain;
+    bit [47:0] hot [$];
+    bit [47:0] pages [$];
+    bit [8:0] tag;
+    bit [8:0] tags [$];
+    bit [39:0] leaf;
+    longint handshake;
+    longint leaf_cycle;
+    longint start;
+    watchdog_cycles = 40000;
+    domain = new_domain(16'h0051, 16'h0005, 1'b0);
+    switch_to(domain);
+    for (int i = 0; i < 16; i++) begin
+      hot.push_back(make_va(27'h0000600, i, i % 4));
+      void'(map_va(domain, hot[i], PERM_ALL));
+    end
+    warm(hot);
+
+    // Walks in their slots when the page gets a new frame and is invalidated
+    note("invalidation against walks in their slots");
+    for (int i = 0; i < 4; i++) begin
+      pages.push_back(make_va(27'h0004000 + i, 7'h40 + i, i));
+      void'(map_va(domain, pages[i], PERM_RW_CLEAN));
+      issue(i % 2, pages[i], 1'b0, tag);
+      tags.push_back(tag);
+    end
+    tick(60);
+    void'(remap(domain, pages[0], PERM_RW_CLEAN));
+    void'(remap(domain, pages[2], PERM_RW_CLEAN));
+    invalidate_wait(INV_VPN, pages[0][47:12], 16'h0, domain.vmid);
+    invalidate_wait(INV_ASID_VPN, pages[2][47:12], domain.asid, domain.vmid);
+    wait_all_answered();
+    foreach (pages[i]) offer(i % 2, pages[i]);
+    settle();
+
+    // An invalidation arriving around the hand-off of a finished walk to the fill buffer
+    note("invalidation around the slot-to-fill-buffer hand-off");
+    for (int d = -4; d <= 5; d++) begin
+      bit [47:0] va;
+      va = make_va(27'h0004100 + d + 4, 7'h50 + d + 4, (d + 4) % 4);
+      leaf = map_va(domain, va, PERM_ALL);
+      issue((d + 4) % 2, va, 1'b0, tag);
+      wait_handshake(tag);
+      handshake = rob[tag].hs_cycle;
+      leaf_cycle = 0;
+      while (leaf_cycle == 0 && cycle < handshake + 2000) begin
+        tick();
+        leaf_cycle = leaf_response_cycle(leaf, handshake);
+      end
+      while (cycle < leaf_cycle + d - 1) tick();
+      void'(remap(domain, va, PERM_ALL));
+      invalidate_wait(INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
+      wait_answer(tag);
+      issue((d + 5) % 2, va, 1'b0, tag);
+      wait_answer(tag);
+      settle(16);
+    end
+
+    // A held L2 TLB fill withdrawn by a matching invalidation
+    note("invalidation against the held L2 TLB fill");
+    for (int k = 0; k < 3; k++) begin
+      bit [47:0] va;
+      va = make_va(27'h0004200 + k, 7'h60 + k, k);
+      void'(map_va(domain, va, PERM_ALL));
+      fill_ready_hold_low = 1'b1;
+      issue(k % 2, va, 1'b0, tag);
+      wait_answer(tag);
+      start = cycle;
+      while (l2tlb_fill_valid !== 1'b1 && cycle < start + 500) tick();
+      if (l2tlb_fill_valid !== 1'b1) fail("no L2 TLB fill offered after commit");
+      tick(5);
+      if (k == 2) void'(remap(domain, va, PERM_ALL));
+      invalidate(k == 1 ? INV_ASID : INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
+      while (!inv_busy) tick();
+      tick(4);
+      if (l2tlb_fill_valid === 1'b1) fail("held L2 TLB fill still offered 3 cycles after a matching invalidation");
+      else pass();
+      while (inv_busy) tick();
+      fill_ready_hold_low = 1'b0;
+      if (!revision_b0) firmware_flush();
+      settle(16);
+    end
+
+    // Walk-cache drains against an invalidation of the whole VM, with the level-1 pointer moved
+    note("invalidation against walk-cache fills draining at commit");
+    for (int d = 0; d < 6; d++) begin
+      bit [47:0] first;
+      bit [47:0] second;
+      bit [39:0] pointer;
+      bit [27:0] table_ppn;
+      first = make_va(27'h0005000 + 27'h40 * d, 7'h01, 0);
+      second = make_va(27'h0005000 + 27'h40 * d, 7'h02, 1);
+      void'(map_va(domain, first, PERM_ALL));
+      void'(map_va(domain, second, PERM_ALL));
+      auto_commit = 1'b0;
+      issue(0, first, 1'b0, tag);
+      wait_answer(tag);
+      auto_commit = 1'b1;
+      tick(d);
+      pointer = find_pte(domain.guest_root, first, 1);
+      table_ppn = table_alloc();
+      mem_init(pte_addr(table_ppn, level_index(second, 0)), pte(data_page(0), PERM_ALL));
+      mem_init(pte_addr(table_ppn, level_index(first, 0)), pte(data_page(0), PERM_ALL));
+      mem_change(pointer, pointer_pte(table_ppn));
+      invalidate_wait(INV_VMID, 36'h0, 16'h0, domain.vmid);
+      offer(1, second);
+      offer(0, first);
+      settle(16);
+      warm(hot);
+    end
+
+    // A sweep while hits are in flight on pages that get new frames
+    note("sweep while lookups are in flight");
+    for (int i = 0; i < 8; i++) void'(remap(domain, hot[i], PERM_ALL));
+    invalidate(INV_ASID, 36'h0, domain.asid, domain.vmid);
+    for (int k = 0; k < 300; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, hot[$urandom_range(15)]);
+      end
+      tick();
+    end
+    while (inv_busy) tick();
+    if (!revision_b0) firmware_flush();
+    for (int i = 0; i < 16; i++) offer(i % 2, hot[i]);
+    settle();
+
+    // Committed dirty writes outstanding when a matching invalidation arrives
+    note("committed dirty writes outstanding at an invalidation");
+    pages.delete();
+    for (int i = 0; i < 6; i++) begin
+      pages.push_back(make_va(27'h0006000, 7'h10 + i, i % 4));
+      void'(map_va(domain, pages[i], PERM_RW_ACCESSED));
+    end
+    warm(pages);
+    u_l2.latency = 200;
+    foreach (pages[i]) offer(i % 2, pages[i], 1'b1);
+    wait_all_answered();
+    tick(8);
+    invalidate_wait(INV_VPN, pages[0][47:12], 16'h0, domain.vmid);
+    invalidate_wait(INV_ASID, 36'h0, domain.asid, domain.vmid);
+    u_l2.latency = 40;
+    settle();
+  endtask
+
+  // A walk finishing during a continuous hit stream on its port, and fills against same-bank streams
+  task automatic test_walk_response();
+    domain_t domain;
+    bit [47:0] hot [$];
+    bit [47:0] bank0 [$];
+    bit [8:0] tag;
+    bit [8:0] misses [$];
+    bit [39:0] leaves [$];
+    int fresh;
+    watchdog_cycles = 20000;
+    domain = new_domain(16'h0061, 16'h0006, 1'b0);
+    switch_to(domain);
+    for (int i = 0; i < 16; i++) begin
+      hot.push_back(make_va(27'h0000700, i, i % 4));
+      void'(map_va(domain, hot[i], PERM_ALL));
+      bank0.push_back(make_va(27'h0000701, 7'h20 + i, 0));
+      void'(map_va(domain, bank0[i], PERM_ALL));
+    end
+    warm(hot);
+    warm(bank0);
+    fresh = 0;
+
+    // Port 0 streams hits in banks 0 and 1, port 1 in banks 2 and 3, with misses on port 0
+    note("walks finishing during continuous hit streams");
+    for (int k = 0; k < 900; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        while (port_queue[p].size() < 4 && rob_can_alloc()) begin
+          if (p == 0 && k % 60 == 0 && port_queue[p].size() == 0) begin
+            bit [47:0] va;
+            va = make_va(27'h0007000 + fresh, 7'h30 + fresh, fresh % 2);
+            leaves.push_back(map_va(domain, va, PERM_ALL));
+            fresh++;
+            issue(0, va, 1'b0, tag);
+            misses.push_back(tag);
+          end else begin
+            offer(p, hot[4 * $urandom_range(3) + 2 * p + $urandom_range(1)]);
+          end
+        end
+      end
+      tick();
+    end
+    settle();
+    u_sb.check_walk_responses(30);
+
+    // Both ports stream hits into bank 0 while walks to bank 0 wait for a forced cycle
+    note("same-bank streams with waiting fills");
+    for (int k = 0; k < 700; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        while (port_queue[p].size() < 4 && rob_can_alloc()) begin
+          if (k % 50 == 0 && port_queue[p].size() == 0) begin
+            bit [47:0] va;
+            va = make_va(27'h0007100 + fresh, 7'h40 + fresh % 64, 0);
+            void'(map_va(domain, va, PERM_RW_CLEAN));
+            fresh++;
+            offer(p, va, p == 1);
+          end else begin
+            offer(p, bank0[$urandom_range(15)]);
+          end
+        end
+      end
+      tick();
+    end
+    settle();
+    u_sb.check_walk_responses(30);
+  endtask
+
+  // An older load against a younger store's entry with a pending dirty write
+  task automatic test_owner_store();
+    domain_t domain;
+    bit [47:0] va;
+    bit [8:0] load_tag;
+    bit [8:0] store_tag;
+    bit [8:0] young_tag;
+    bit [8:0] owner_tag;
+    int fills;
+    watchdog_cycles = 20000;
+    domain = new_domain(16'h0071, 16'h0007, 1'b0);
+    switch_to(domain);
+
+    for (int round = 0; round < 4; round++) begin
+      va = make_va(27'h0008000 + round, 7'h08 + round, round % 4);
+      void'(map_va(domain, va, round < 2 ? PERM_RW_CLEAN : PERM_ALL));
+      auto_commit = 1'b0;
+      fills = u_sb.fill_count(va, domain);
+      if (round < 2) begin
+        note("older load hits a younger store's entry with a pending dirty write, then the store is squashed");
+        issue(0, va, 1'b0, load_tag, 0, cycle + 100000);
+        issue(1, va, 1'b1, store_tag);
+        wait_answer(store_tag);
+        issue(1, va, 1'b0, young_tag);
+        wait_answer(young_tag);
+        if (round == 1) expect_fast_hit(young_tag, "a younger load uses the store's entry unchanged");
+        release_port(0);
+        wait_answer(load_tag);
+        expect_walked(load_tag, "an older load that finds a younger owner's pending updates misses");
+        rob_squash(store_tag);
+        tick(6);
+        settle();
+      end else begin
+        note("older load takes ownership of a younger load's clean entry, then the younger is squashed");
+        issue(0, va, 1'b0, owner_tag, 0, cycle + 100000);
+        issue(1, va, 1'b0, young_tag);
+        wait_answer(young_tag);
+        tick(10);
+        release_port(0);
+        wait_answer(owner_tag);
+        expect_fast_hit(owner_tag, "the entry has no pending updates");
+        rob_squash(young_tag);
+        tick(6);
+        settle();
+        if (u_sb.fill_count(va, domain) != fills + 1)
+          fail("the entry was not promoted after its new older owner committed");
+        else
+          pass();
+      end
+    end
+
+    // Younger hits on a store's pending entry, then everything commits
+    note("younger hits on a pending store entry, all commit");
+    va = make_va(27'h0008100, 7'h18, 2);
+    void'(map_va(domain, va, PERM_RW_CLEAN));
+    auto_commit = 1'b0;
+    issue(0, va, 1'b1, store_tag);
+    wait_answer(store_tag);
+    for (int i = 0; i < 4; i++) offer(i % 2, va, i == 3);
+    wait_all_answered();
+    settle();
+  endtask
+
+  // Core reset alone in mid-traffic with L2 reads outstanding
+  task automatic test_reset_core();
+    domain_t domain;
+    domain_t reset_domain;
+    bit [47:0] reset_page;
+    bit [47:0] hot [$];
+    bit [31:0] data;
+    bit [8:0] tag;
+    bit error;
+    int rise;
+    longint release_cycle;
+    watchdog_cycles = 20000;
+    domain = new_domain(16'h0081, 16'h0008, 1'b0);
+    switch_to(domain);
+    for (int i = 0; i < 8; i++) begin
+      hot.push_back(make_va(27'h0000800, i, i % 4));
+      void'(map_va(domain, hot[i], PERM_ALL));
+    end
+    warm(hot);
+    apb_write(REG_CTRL, 32'h2);
+
+    // After the reset the unit's domain registers hold zeros, a domain with its tables at PPN 0
+    reset_domain = '0;
+    reset_page = make_va(27'h0000801, 7'h05, 1);
+    void'(map_va(reset_domain, reset_page, PERM_ALL));
+
+    // Traffic with slow L2 reads, a held fill and an invalidation in progress
+    note("traffic with L2 reads outstanding, a held fill and an invalidation");
+    u_l2.latency = 200;
+    fill_ready_hold_low = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      bit [47:0] va;
+      va = make_va(27'h0009000 + i, 7'h10 + i, i % 4);
+      void'(map_va(domain, va, PERM_RW_CLEAN));
+      offer(i % 2, va, i == 3);
+    end
+    for (int k = 0; k < 120; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() < 2 && rob_can_alloc()) offer(p, hot[$urandom_range(7)]);
+      end
+      if (k == 60) invalidate(INV_ASID_VPN, 36'h0_0000_7777, domain.asid, domain.vmid);
+      tick();
+    end
+    if (u_l2.outstanding() == 0) fail("no L2 read outstanding when the core reset starts");
+
+    // Reset the core alone; APB accesses to core registers fail at once, ID still answers
+    note("rst_n asserted in mid-cycle");
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    fork
+      begin
+        u_apb.read(REG_CTRL, data, error);
+        if (!error) fail("CTRL read cut by the core reset did not answer PSLVERR");
+        else pass();
+        repeat (3) @(posedge pclk);
+        u_apb.read(REG_CTRL, data, error);
+        if (!error || u_apb.last_wait_states != 0)
+          fail($sformatf("CTRL read during core reset: pslverr %0d after %0d wait states", error,
+                         u_apb.last_wait_states));
+        else
+          pass();
+        u_apb.write(REG_CTRL, 32'h0, 4'hf, error);
+        if (!error) fail("CTRL write during core reset did not answer PSLVERR");
+        u_apb.read(REG_ID, data, error);
+        if (error || (data != ID_A0 && data != ID_B0)) fail("ID read during core reset failed");
+        else pass();
+      end
+      begin
+        repeat (90) @(posedge clk);
+      end
+    join
+    u_l2.latency = 40;
+    fill_ready_hold_low = 1'b0;
+
+    // Release, then a lookup offered at once is taken in the first cycle with ready high
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    note("rst_n released");
+    release_cycle = cycle;
+    issue(0, reset_page, 1'b0, tag);
+    rise = 0;
+    while (lookup0_req_ready !== 1'b1 && rise < 40) begin
+      tick();
+      rise++;
+    end
+    if (cycle - release_cycle > READY_AFTER_RESET)
+      fail($sformatf("ready rose %0d cycles after the core reset release", cycle - release_cycle));
+    else
+      pass();
+    wait_answer(tag, 1000);
+    if (rob[tag].first_hs_cycle > release_cycle + READY_AFTER_RESET + 1 || rob[tag].retries != 0 || !rob[tag].hit)
+      fail($sformatf("lookup offered at the release: accepted %0d cycles after it, %0d retries, hit %0d",
+                     rob[tag].first_hs_cycle - release_cycle, rob[tag].retries, rob[tag].hit));
+    else
+      pass();
+    if (rob[tag].done_cycle < release_cycle + L2_QUIET_CYCLES) fail("walk after the core reset ended inside the quiet window");
+    switch_to(domain);
+    apb_read(REG_CTRL, data);
+    if (data != 32'h3) fail($sformatf("CTRL reads %h after the core reset, expected reset value 3", data));
+    else pass();
+
+    // Traffic again, walks first wait for the quiet window
+    note("traffic after the core reset");
+    for (int k = 0; k < 400; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() < 2 && rob_can_alloc()) begin
+          if ($urandom_range(9) == 0) begin
+            bit [47:0] va;
+            va = make_va(27'h0009100 + k, k % 128, k % 4);
+            void'(map_va(domain, va, PERM_RW_CLEAN));
+            offer(p, va, p == 1);
+          end else begin
+            offer(p, hot[$urandom_range(7)]);
+          end
+        end
+      end
+      tick();
+    end
+    settle();
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic test_reset_apb();
+    domain_t domain;
+    bit [47:0] hot [$];
+    bit [47:0] region_pages [$];
+    bit [31:0] data;
+    bit error;
+    bit [8:0] tag;
+    bit [36:0] top_pte;
+    longint mark;
+    int base;
+    watchdog_cycles = 20000;
+    domain = new_domain(16'h0091, 16'h0009, 1'b0);
+    switch_to(domain);
+    for (int i = 0; i < 8; i++) begin
+      hot.push_back(make_va(27'h0000900, i, i % 4));
+      void'(map_va(domain, hot[i], PERM_ALL));
+    end
+    warm(hot);
+
+    // Disable the walk cache and clear the lookup counter before the reset
+    apb_write(REG_CTRL, 32'h2);
+    settle(16);
+    apb_write(REG_LOOKUPS, 32'h0);
+    base = u_sb.handshakes;
+
+    // presetn low in mid-traffic and in the middle of an access; the core keeps working
+    note("presetn asserted during traffic and an APB access");
+    fork
+      begin
+        for (int k = 0; k < 500; k++) begin
+          for (int p = 0; p < 2; p++) begin
+            if (port_queue[p].size() < 2 && rob_can_alloc()) begin
+              if (k % 40 == 0) begin
+                bit [47:0] va;
+                va = make_va(27'h000a000, 7'h10 + k / 40, (k / 40) % 4);
+                void'(map_va(domain, va, PERM_ALL));
+                region_pages.push_back(va);
+                offer(p, va);
+              end else begin
+                offer(p, hot[$urandom_range(7)]);
+              end
+            end
+          end
+          tick();
+        end
+      end
+      begin
+        @(posedge pclk);
+        fork
+          u_apb.read(REG_STATUS, data, error);
+          begin
+            @(posedge pclk);
+            #2.2;
+            presetn = 1'b0;
+          end
+        join_any
+        repeat (6) @(posedge pclk);
+        #3.3;
+        note("an APB access begun while presetn is low");
+        fork
+          begin
+            u_apb.read(REG_CTRL, data, error);
+            if (error || data != 32'h2) fail($sformatf("CTRL access begun in APB reset read %h, error %0d", data, error));
+            else pass();
+          end
+          begin
+            repeat (4) @(posedge pclk);
+            #1.7;
+            presetn = 1'b1;
+          end
+        join
+        note("an APB access in the first cycle after presetn ends");
+        u_apb.read(REG_CTRL, data, error);
+        if (error || data != 32'h2) fail($sformatf("CTRL reads %h after the APB reset, expected 2", data));
+        else pass();
+      end
+    join
+    settle();
+
+    // The core kept the walk-cache disable: a walk in a walked region still reads its root PTE
+    top_pte = find_pte(domain.guest_root, region_pages[0], 3) >> 3;
+    mark = last_read.exists(top_pte) ? last_read[top_pte] : 0;
+    begin
+      bit [47:0] va;
+      va = make_va(27'h000a000, 7'h70, 1);
+      void'(map_va(domain, va, PERM_ALL));
+      lookup_wait(0, va, 1'b0, tag);
+    end
+    if (!last_read.exists(top_pte) || last_read[top_pte] <= mark)
+      fail("walk skipped its upper levels although CTRL disabled the walk cache before the APB reset");
+    else
+      pass();
+
+    // The lookup counter kept counting through the APB reset
+    settle(16);
+    apb_read(REG_LOOKUPS, data);
+    if (data != u_sb.handshakes - base)
+      fail($sformatf("lookups counter %0d after the APB reset, bench counted %0d", data, u_sb.handshakes - base));
+    else
+      pass();
+    apb_write(REG_CTRL, 32'h3);
+    settle();
+  endtask
+
+  // The A0 invalidation erratum, and its absence in B0
+  task automatic test_erratum_a0();
+    domain_t domain;
+    bit [47:0] stream [$];
+    bit [8:0] tag;
+    bit [8:0] probe;
+    bit [39:0] leaf;
+    bit [27:0] old_ppn;
+    longint handshake;
+    longint leaf_cycle;
+    int stale;
+    int cases;
+    bit streaming;
+    watchdog_cycles = 40000;
+    domain = new_domain(16'h00a1, 16'h000a, 1'b0);
+    switch_to(domain);
+    for (int i = 0; i < 16; i++) begin
+      stream.push_back(make_va(27'h0000a00, 7'h40 + i, 0));
+      void'(map_va(domain, stream[i], PERM_ALL));
+    end
+    warm(stream);
+    stale = 0;
+    cases = 0;
+
+    // A walk in bank 0 finishes while both ports keep bank 0 busy, and an invalidation of its page
+    // arrives just after the hand-off, so the finished walk waits in the fill buffer
+    for (int d = -1; d <= 8; d++) begin
+      for (int busy = 0; busy < 2; busy++) begin
+        bit [47:0] va;
+        va = make_va(27'h000b000 + 2 * (d + 1) + busy, 7'h00, 0);
+        leaf = map_va(domain, va, PERM_ALL);
+        old_ppn = translate(va, domain, 1'b0, cycle).ppn;
+        auto_commit = 1'b0;
+        issue(1, va, 1'b0, tag);
+        wait_handshake(tag);
+        handshake = rob[tag].hs_cycle;
+        leaf_cycle = 0;
+        streaming = 1'b0;
+        while (leaf_cycle == 0 || cycle < leaf_cycle + d - 1) begin
+          if (leaf_cycle != 0 && busy == 1 && cycle > leaf_cycle - 12) streaming = 1'b1;
+          if (streaming) begin
+            for (int p = 0; p < 2; p++) begin
+              if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(15)]);
+            end
+          end
+          tick();
+          if (leaf_cycle == 0) leaf_cycle = leaf_response_cycle(leaf, handshake);
+          if (cycle > handshake + 3000) break;
+        end
+        void'(remap(domain, va, PERM_ALL));
+        invalidate(INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
+        for (int k = 0; k < 40; k++) begin
+          if (streaming) begin
+            for (int p = 0; p < 2; p++) begin
+              if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(15)]);
+            end
+          end
+          tick();
+        end
+        while (inv_busy) tick();
+        wait_all_answered();
+
+        // Look the page up between inv_ack and the firmware flush
+        lookup_wait(0, va, 1'b0, probe);
+        cases++;
+        if (fast_hit(probe) && rob[probe].pa[39:12] == old_ppn) begin
+          stale++;
+          note($sformatf("stale translation staged after inv_ack (offset %0d, bank busy %0d)", d, busy));
+          rob[probe].ad_exempt = 1'b1;
+        end
+        if (!revision_b0) firmware_flush();
+
+        // After the flush every lookup sees the new frame
+        lookup_wait(1, va, 1'b0, probe);
+        auto_commit = 1'b1;
+        settle(16);
+      end
+    end
+    note($sformatf("stale translation staged after inv_ack in %0d of %0d cases", stale, cases));
+    if (revision_b0 && stale > 0) fail("B0 staged a stale translation after inv_ack");
+    if (!revision_b0 && stale == 0)
+      note("A0: no case kept a finished walk in the fill buffer past inv_ack, so the erratum did not show");
+    settle();
+  endtask
+
+  // Two-stage walks, faults, superpages, domain switches against walks and fills, and flushes
+  task automatic test_two_stage();
+    domain_t guest;
+    domain_t native;
+    bit [47:0] pages [$];
+    bit [47:0] faults [$];
+    bit [47:0] native_pages [$];
+    bit [8:0] tag;
+    bit [8:0] tags [$];
+    bit [39:0] leaf;
+    bit [27:0] gppn;
+    bit [36:0] top_pte;
+    longint mark;
+    watchdog_cycles = 60000;
+    u_l2.latency = 12;
+    guest = new_domain(16'h00b1, 16'h000b, 1'b1);
+    native = new_domain(16'h00b2, 16'h000c, 1'b0);
+    switch_to(guest);
+
+    // Guest 4 KiB pages with mixed guest permissions
+    note("two-stage walks of 4 KiB pages and superpages");
+    for (int i = 0; i < 6; i++) begin
+      pages.push_back(make_va(27'h000c000 + i, 7'h10 + i, i % 4));
+      void'(map_va(guest, pages[i], i % 2 ? PERM_RW_CLEAN : PERM_RX_ACCESSED));
+    end
+
+    // Guest 2 MiB superpage, and a guest page whose host mapping is a 2 MiB superpage with fewer rights
+    pages.push_back(make_va(27'h000c100, 7'h22, 2));
+    void'(map_va(guest, pages[6], PERM_ALL, 1));
+    pages.push_back(make_va(27'h000c100, 7'h23, 3));
+    gppn = 28'h0c0_0000;
+    void'(map_page(guest.host_root, {8'd0, gppn, 12'd0}, 1, host_of_guest(gppn), 8'h43));
+    void'(map_guest_page(guest.guest_root, guest.host_root, make_va(27'h000c200, 7'h01, 1), 0, gppn | 28'h5, PERM_ALL));
+    pages.push_back(make_va(27'h000c200, 7'h01, 1));
+    foreach (pages[i]) offer(i % 2, pages[i], i == 1);
+    settle();
+
+    // Faults: no guest mapping, no host mapping of a guest table or of the page, W without R, L2 error
+    note("two-stage faults");
+    faults.push_back(make_va(27'h000d000, 7'h01, 0));
+    faults.push_back(make_va(27'h000d001, 7'h02, 1));
+    void'(map_va(guest, faults[1], PERM_ALL));
+    mem_init(find_guest_pte(guest.guest_root, faults[1], 1), pointer_pte(28'h0fe_0000));
+    faults.push_back(make_va(27'h000d002, 7'h03, 2));
+    void'(map_guest_page(guest.guest_root, guest.host_root, faults[2], 0, 28'h0ff_0000, PERM_ALL));
+    faults.push_back(make_va(27'h000d003, 7'h04, 3));
+    void'(map_va(guest, faults[3], 8'h45));
+    faults.push_back(make_va(27'h000d004, 7'h05, 0));
+    leaf = map_va(guest, faults[4], PERM_ALL);
+    pt_error[leaf[39:3]] = 1'b1;
+    foreach (faults[i]) offer(i % 2, faults[i]);
+    settle();
+    for (int i = 0; i < 5; i++) begin
+      lookup_wait(i % 2, faults[i], 1'b0, tag);
+      if (!rob[tag].fault) fail($sformatf("two-stage va %h expected to fault", faults[i]));
+      else pass();
+    end
+    settle();
+
+    // Switch to a single-stage domain while two-stage walks are in their slots
+    note("domain switch against two-stage walks in flight");
+    tags.delete();
+    for (int i = 0; i < 4; i++) begin
+      bit [47:0] va;
+      va = make_va(27'h000e000 + i, 7'h30 + i, i);
+      void'(map_va(guest, va, PERM_ALL));
+      issue(i % 2, va, 1'b0, tag);
+      tags.push_back(tag);
+    end
+    tick(80);
+    for (int i = 0; i < 4; i++) begin
+      native_pages.push_back(make_va(27'h000c000 + i, 7'h10 + i, i % 4));
+      void'(map_va(native, native_pages[i], PERM_ALL));
+    end
+    switch_to(native);
+    wait_all_answered();
+    foreach (tags[i]) begin
+      if (rob[tags[i]].state inside {I_DONE, I_COMMITTED} && rob[tags[i]].hit)
+        fail($sformatf("walk of va %h in flight at a domain switch answered hit", rob[tags[i]].va));
+      else
+        pass();
+    end
+    foreach (native_pages[i]) offer(i % 2, native_pages[i]);
+    settle();
+
+    // Back to the guest: nothing staged before the switches hits
+    note("switch back: the guest's pages walk again");
+    switch_to(guest);
+    for (int i = 0; i < 4; i++) begin
+      lookup_wait(i % 2, pages[i], 1'b0, tag);
+      expect_walked(tag, "every staged entry was cleared by the switches");
+    end
+    settle();
+
+    // Switches against fills: a switch around the end of each walk
+    note("domain switches around walk ends");
+    for (int d = -2; d <= 6; d++) begin
+      bit [47:0] va;
+      longint handshake;
+      longint leaf_cycle;
+      va = make_va(27'h000e100 + d + 2, 7'h40 + d + 2, (d + 2) % 4);
+      leaf = map_va(guest, va, PERM_ALL);
+      issue(0, va, 1'b0, tag);
+      wait_handshake(tag);
+      handshake = rob[tag].hs_cycle;
+      leaf_cycle = 0;
+      while (leaf_cycle == 0 && cycle < handshake + 3000) begin
+        tick();
+        leaf_cycle = leaf_response_cycle(leaf, handshake);
+      end
+      while (cycle < leaf_cycle + d - 1) tick();
+      rob_switch(guest);
+      wait_all_answered();
+      settle(16);
+    end
+
+    // Flush staging and the walk cache through FLUSH
+    note("flush of staging and of the walk cache");
+    foreach (pages[i]) offer(i % 2, pages[i]);
+    settle();
+    flush_staging(1'b0);
+    lookup_wait(0, pages[0], 1'b0, tag);
+    expect_walked(tag, "FLUSH bit 0 cleared staging");
+    settle();
+    top_pte = find_guest_pte(guest.guest_root, pages[2], 3) >> 3;
+    flush_staging(1'b1);
+    mark = last_read.exists(top_pte) ? last_read[top_pte] : 0;
+    lookup_wait(1, pages[2], 1'b0, tag);
+    if (!last_read.exists(top_pte) || last_read[top_pte] <= mark)
+      fail("walk after FLUSH bit 1 did not read the guest root table");
+    else
+      pass();
+    settle();
+    u_l2.latency = 40;
+  endtask
+
+  // Register map, counters and control bits
+  task automatic test_apb();
+    domain_t domain;
+    bit [47:0] hot [$];
+    bit [47:0] region [$];
+    bit [31:0] data;
+    bit [31:0] counts [10];
+    bit [8:0] tag;
+    bit [36:0] top_pte;
+    longint mark;
+    int base_handshakes;
+    int base_fast_hits;
+    int base_retries;
+    int base_faults;
+    int base_fills;
+    int base_walked;
+    int base_switches;
+    int base_invalidations;
+    bit [11:0] unmapped [10];
+    watchdog_cycles = 30000;
+    domain = new_domain(16'h00c1, 16'h000d, 1'b0);
+    switch_to(domain);
+
+    // Identity, reset values and read-only registers
+    note("identity and reset values");
+    apb_read(REG_ID, data);
+    if (u_apb.last_wait_states != 0) fail("ID read with wait states");
+    apb_read(REG_CTRL, data);
+    if (data != 32'h3) fail($sformatf("CTRL resets to %h, expected 3", data));
+    apb_read(REG_FLUSH, data);
+    if (data != 32'h0) fail($sformatf("FLUSH reads %h", data));
+    apb_read(REG_STATUS, data);
+    if (data != 32'h0) fail($sformatf("STATUS reads %h while idle", data));
+    apb_read(REG_CONFIG, data);
+    if (data != walk_slots) fail($sformatf("CONFIG reads %h", data));
+    apb_write(REG_ID, 32'hffff_ffff);
+    apb_write(REG_CONFIG, 32'hffff_ffff);
+    apb_write(REG_STATUS, 32'hffff_ffff);
+    apb_read(REG_ID, data);
+    if (data != (revision_b0 ? ID_B0 : ID_A0)) fail("ID changed by a write");
+    apb_read(REG_CONFIG, data);
+    if (data != walk_slots) fail("CONFIG changed by a write");
+
+    // CTRL: write, strobes and unused bits
+    note("CTRL writes and strobes");
+    apb_write(REG_CTRL, 32'h0);
+    apb_read(REG_CTRL, data);
+    if (data != 32'h0) fail($sformatf("CTRL reads %h after writing 0", data));
+    apb_write(REG_CTRL, 32'h3, 4'he);
+    apb_read(REG_CTRL, data);
+    if (data != 32'h0) fail("a CTRL write with pstrb[0] low took effect");
+    apb_write(REG_CTRL, 32'hffff_ffff, 4'h1);
+    apb_read(REG_CTRL, data);
+    if (data != 32'h3) fail($sformatf("CTRL reads %h after writing all ones, expected 3", data));
+    else pass();
+
+    // Unmapped and misaligned addresses
+    note("unmapped offsets");
+    unmapped = '{12'h014, 12'h018, 12'h01c, 12'h048, 12'h04c, 12'h100, 12'h7fc, 12'hffc, 12'h002, 12'h021};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, 1'b1);
+      if (u_apb.last_wait_states != 0) fail($sformatf("unmapped read of %h took wait states", unmapped[i]));
+      apb_write(unmapped[i], 32'h1234_5678, 4'hf, 1'b1);
+    end
+
+    // Clear every counter
+    note("counters clear and count");
+    for (int i = 0; i < 10; i++) begin
+      apb_write(REG_LOOKUPS + 4 * i, 32'hdead_beef);
+      apb_read(REG_LOOKUPS + 4 * i, data);
+      if (data != 0) fail($sformatf("counter %h reads %h after a clear", REG_LOOKUPS + 4 * i, data));
+    end
+    base_handshakes = u_sb.handshakes;
+    base_fast_hits = u_sb.fast_hits;
+    base_retries = u_sb.retries;
+    base_faults = u_sb.faults;
+    base_fills = u_sb.fills;
+    base_walked = u_sb.walked_hits;
+    base_switches = u_rob.switches;
+    base_invalidations = inv_begun;
+
+    // Known traffic: walks, hits, faults, stores, a switch, an invalidation and a squash
+    for (int i = 0; i < 12; i++) begin
+      hot.push_back(make_va(27'h0000c00, i, i % 4));
+      void'(map_va(domain, hot[i], i < 8 ? PERM_ALL : PERM_RW_CLEAN));
+    end
+    warm(hot);
+    for (int k = 0; k < 200; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() < 2 && rob_can_alloc()) begin
+          if (k % 50 == 7) offer(p, make_va(27'h000f000 + k, k % 128, p));
+          else offer(p, hot[$urandom_range(11)], k % 13 == 0);
+        end
+      end
+      tick();
+    end
+    settle();
+    invalidate_wait(INV_ASID_VPN, 36'h0_0000_4444, domain.asid, domain.vmid, 1'b0);
+    switch_to(domain);
+    issue(0, make_va(27'h000f800, 1, 1), 1'b0, tag, 0, 0);
+    wait_handshake(tag);
+    rob_squash(tag);
+    tick(6);
+    settle();
+    for (int i = 0; i < 10; i++) apb_read(REG_LOOKUPS + 4 * i, counts[i]);
+    if (counts[0] != u_sb.handshakes - base_handshakes)
+      fail($sformatf("lookups counter %0d, bench counted %0d", counts[0], u_sb.handshakes - base_handshakes));
+    else pass();
+    if (counts[1] != u_sb.fast_hits - base_fast_hits)
+      fail($sformatf("hits counter %0d, bench counted %0d", counts[1], u_sb.fast_hits - base_fast_hits));
+    else pass();
+    if (counts[3] != u_sb.retries - base_retries)
+      fail($sformatf("retries counter %0d, bench counted %0d", counts[3], u_sb.retries - base_retries));
+    else pass();
+    if (counts[4] != u_sb.faults - base_faults)
+      fail($sformatf("faults counter %0d, bench counted %0d", counts[4], u_sb.faults - base_faults));
+    else pass();
+    if (counts[6] != u_sb.fills - base_fills)
+      fail($sformatf("promotions counter %0d, bench counted %0d", counts[6], u_sb.fills - base_fills));
+    else pass();
+    if (counts[7] != inv_begun - base_invalidations)
+      fail($sformatf("invalidations counter %0d, bench counted %0d", counts[7], inv_begun - base_invalidations));
+    else pass();
+    if (counts[8] != u_rob.switches - base_switches)
+      fail($sformatf("switches counter %0d, bench counted %0d", counts[8], u_rob.switches - base_switches));
+    else pass();
+    if (counts[2] < counts[5] || counts[5] < u_sb.walked_hits - base_walked)
+      fail($sformatf("walks started %0d, finished %0d, answered hit %0d", counts[2], counts[5],
+                     u_sb.walked_hits - base_walked));
+    else pass();
+    if (counts[9] == 0) fail("squash drops counter did not count the squash of a walking lookup");
+    else pass();
+
+    // Counters stop while CTRL bit 1 is clear
+    note("counters hold while disabled");
+    apb_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < 40; i++) offer(i % 2, hot[i % 8]);
+    settle();
+    apb_read(REG_LOOKUPS, data);
+    if (data != counts[0]) fail($sformatf("lookups counter moved to %0d while disabled", data));
+    else pass();
+    apb_write(REG_CTRL, 32'h3);
+
+    // Walk cache: a second walk in a committed region skips the upper levels, unless CTRL bit 0 is clear
+    note("walk cache enable");
+    for (int i = 0; i < 3; i++) begin
+      region.push_back(make_va(27'h0010800, 7'h10 + i, i));
+      void'(map_va(domain, region[i], PERM_ALL));
+    end
+    top_pte = find_pte(domain.guest_root, region[0], 3) >> 3;
+    lookup_wait(0, region[0], 1'b0, tag);
+    settle(16);
+    mark = last_read[top_pte];
+    lookup_wait(1, region[1], 1'b0, tag);
+    if (last_read[top_pte] != mark) fail("walk after a committed walk in the same region read the root table");
+    else pass();
+    settle(16);
+    apb_write(REG_CTRL, 32'h2);
+    mark = last_read[top_pte];
+    lookup_wait(0, region[2], 1'b0, tag);
+    if (last_read[top_pte] == mark) fail("walk with the walk cache disabled skipped the root table");
+    else pass();
+    apb_write(REG_CTRL, 32'h3);
+    settle(16);
+
+    // STATUS while walks and an invalidation are in progress
+    note("STATUS during walks and an invalidation");
+    u_l2.latency = 100;
+    for (int i = 0; i < 4; i++) offer(i % 2, make_va(27'h0011000 + i, i, i));
+    tick(30);
+    invalidate(INV_ASID_VPN, 36'h0_0000_5555, domain.asid, domain.vmid);
+    tick(20);
+    apb_read(REG_STATUS, data);
+    if (data[15:8] == 0 || data[15:8] > walk_slots) fail($sformatf("STATUS busy slots %0d during walks", data[15:8]));
+    else pass();
+    if (!data[1]) fail("STATUS bit 1 clear during an invalidation");
+    else pass();
+    u_l2.latency = 40;
+    settle();
+    apb_read(REG_STATUS, data);
+    if (data != 0) fail($sformatf("STATUS reads %h when idle", data));
+  endtask
+
+  // Run one test by name
+  initial begin
+    bench_init();
+    clk = 1'b0;
+    pclk = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    test_name = test;
+    $display("[0] %s: start", test);
+    boot();
+    case (test)
+      "workload": test_workload();
+      "squash_pipeline": test_squash_pipeline();
+      "alias_row": test_alias_row();
+      "tag_wrap": test_tag_wrap();
+      "inv_handoff": test_inv_handoff();
+      "walk_response": test_walk_response();
+      "owner_store": test_owner_store();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "erratum_a0": test_erratum_a0();
+      "two_stage": test_two_stage();
+      "apb": test_apb();
+      default: fail({"unknown test ", test});
+    endcase
+    settle();
+    u_sb.final_checks();
+    report_and_finish();
+  end
+
+endmodule
