@@ -30,6 +30,7 @@ module l2_cache_model
 
   // Settings a test may change
   int latency;
+  int jitter;
   int ready_percent;
   bit ready_hold_low;
   int walk_slots;
@@ -61,6 +62,7 @@ module l2_cache_model
 
   initial begin
     latency = 40;
+    jitter = 0;
     ready_percent = 100;
     ready_hold_low = 1'b0;
     walk_slots = 16;
@@ -121,7 +123,7 @@ module l2_cache_model
         pass();
       write_log.push_back('{cycle, addr, l2_req_mask});
     end
-    entry.due = cycle + latency - 1;
+    entry.due = cycle + latency - 1 + ((jitter > 0) ? $urandom_range(jitter) : 0);
     entry.tag = l2_req_tag;
     entry.op = l2_req_op;
     entry.addr = addr;

@@ -487,6 +487,9 @@ module tlb_scoreboard
 
   // Invalidation acknowledged
   function automatic void inv_acknowledged();
+    if (cycle - inv_now.start < 128)
+      fail($sformatf("inv_ack %0d cycles after the invalidation began, before a sweep of 128 rows could end",
+                     cycle - inv_now.start));
     foreach (committed[i]) begin
       if (committed[i].ad_exempt || committed[i].commit_cycle > inv_now.start - 3) continue;
       if (!inv_matches(inv_now.kind, inv_now.vpn, inv_now.asid, inv_now.vmid, committed[i].va[47:12],
@@ -622,7 +625,7 @@ module tlb_scoreboard
       if (!in_reset && cycle > 0) core_reset();
       in_reset = 1'b1;
       checks_armed = 1'b0;
-      check_quiet("while rst_n is low");
+      if (cycle > 3) check_quiet("while rst_n is low");
     end else begin
       if (in_reset) reset_release_cycle = cycle;
       in_reset = 1'b0;

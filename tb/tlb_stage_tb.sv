@@ -978,6 +978,7 @@ module tlb_stage_tb;
     bit [47:0] hot [$];
     bit [8:0] tag;
     bit [8:0] reuse;
+    bit [8:0] probe;
     bit [8:0] older;
     bit [8:0] younger;
     bit [36:0] addrs [$];
@@ -989,6 +990,7 @@ module tlb_stage_tb;
     watchdog_cycles = 30000;
     domain = new_domain(16'h0021, 16'h0002, 1'b0);
     switch_to(domain);
+    fill_ready_percent = 50;
     for (int i = 0; i < 8; i++) begin
       hot.push_back(make_va(27'h0000400, i, i % 4));
       void'(map_va(domain, hot[i], PERM_ALL));
@@ -1016,6 +1018,9 @@ module tlb_stage_tb;
       tick(250);
       expect_walk_stopped(addrs, squash_cycle, $sformatf("pipeline squash at +%0d", d));
       settle(16);
+      lookup_wait(1 - d % 2, va, 1'b0, probe);
+      expect_walked(probe, "a squashed walk stages nothing");
+      settle(16);
     end
 
     // Squash around the cycle the slot hands its walk to the fill buffer
@@ -1023,6 +1028,7 @@ module tlb_stage_tb;
       bit [47:0] va;
       va = make_va(region + 32 + d + 3, d + 3, (d + 3) % 4);
       leaf = map_va(domain, va, PERM_RW_CLEAN);
+      auto_commit = 1'b0;
       issue((d + 3) % 2, va, 1'b0, tag);
       wait_handshake(tag);
       handshake = rob[tag].hs_cycle;
@@ -1032,12 +1038,16 @@ module tlb_stage_tb;
         leaf_cycle = leaf_response_cycle(leaf, handshake);
       end
       while (cycle < leaf_cycle + d - 1) tick();
-      if (pending(tag, rob[tag].seq)) rob_squash(tag);
+      rob_squash(tag);
       tick(4);
+      auto_commit = 1'b1;
       note($sformatf("squash %0d cycles from the leaf response of tag %h (%s)", d, tag,
                      rob[tag].state == I_SQUASHED ? "squashed" : "answered first"));
       issue((d + 3) % 2, hot[(d + 3) % 8], 1'b0, reuse);
       wait_answer(reuse);
+      settle(16);
+      lookup_wait((d + 4) % 2, va, 1'b0, probe);
+      expect_walked(probe, "a squashed walk with a pending update stages nothing");
       settle(16);
     end
 
@@ -1095,6 +1105,8 @@ module tlb_stage_tb;
     watchdog_cycles = 20000;
     domain = new_domain(16'h0031, 16'h0003, 1'b0);
     switch_to(domain);
+    u_l2.ready_percent = 80;
+    fill_ready_percent = 70;
 
     for (int round = 0; round < 5; round++) begin
       page_a = make_va(27'h0002000 + 2 * round, 7'h11 + round, round % 4);
@@ -1490,6 +1502,8 @@ module tlb_stage_tb;
     watchdog_cycles = 20000;
     domain = new_domain(16'h0071, 16'h0007, 1'b0);
     switch_to(domain);
+    u_l2.ready_percent = 70;
+    u_l2.jitter = 20;
 
     for (int round = 0; round < 4; round++) begin
       va = make_va(27'h0008000 + round, 7'h08 + round, round % 4);
@@ -1676,6 +1690,9 @@ module tlb_stage_tb;
     watchdog_cycles = 20000;
     domain = new_domain(16'h0091, 16'h0009, 1'b0);
     switch_to(domain);
+    u_l2.ready_percent = 75;
+    u_l2.jitter = 10;
+    fill_ready_percent = 60;
     for (int i = 0; i < 8; i++) begin
       hot.push_back(make_va(27'h0000900, i, i % 4));
       void'(map_va(domain, hot[i], PERM_ALL));
@@ -1846,6 +1863,34 @@ module tlb_stage_tb;
       end
     end
     note($sformatf("stale translation staged after inv_ack in %0d of %0d cases", stale, cases));
+
+    // A walk handed to the fill buffer while an invalidation of another page of its VM is active:
+    // A0 does not check fill-buffer entries and stages it, B0 flags the entry, drops it and answers retry
+    for (int k = 0; k < 4; k++) begin
+      bit [47:0] va;
+      va = make_va(27'h000b100 + k, 7'h10 + k, k);
+      leaf = map_va(domain, va, PERM_ALL);
+      issue(k % 2, va, 1'b0, tag);
+      wait_handshake(tag);
+      handshake = rob[tag].hs_cycle;
+      while (!last_read.exists(leaf[39:3]) || last_read[leaf[39:3]] <= handshake) tick();
+      invalidate(k == 3 ? INV_VPN : INV_ASID_VPN, 36'h0_0000_6666 + k, domain.asid, domain.vmid);
+      wait_answer(tag);
+      while (inv_busy) tick();
+      if (revision_b0) begin
+        if (rob[tag].retries == 0) fail($sformatf("B0: walk of va %h handed off during an invalidation of its VM was not dropped", va));
+        else pass();
+      end else begin
+        if (rob[tag].retries != 0 || !rob[tag].hit)
+          fail($sformatf("A0: walk of va %h handed off during an invalidation of another page answered %s", va,
+                         rob[tag].retries != 0 ? "retry" : "fault"));
+        else
+          pass();
+        lookup_wait(1 - k % 2, va, 1'b0, probe);
+        expect_fast_hit(probe, "A0 stages a fill-buffer entry that an invalidation of another page meets");
+      end
+      settle(16);
+    end
     if (revision_b0 && stale > 0) fail("B0 staged a stale translation after inv_ack");
     if (!revision_b0 && stale == 0)
       note("A0: no case kept a finished walk in the fill buffer past inv_ack, so the erratum did not show");
@@ -1870,6 +1915,8 @@ module tlb_stage_tb;
     guest = new_domain(16'h00b1, 16'h000b, 1'b1);
     native = new_domain(16'h00b2, 16'h000c, 1'b0);
     switch_to(guest);
+    u_l2.jitter = 6;
+    fill_ready_percent = 80;
 
     // Guest 4 KiB pages with mixed guest permissions
     note("two-stage walks of 4 KiB pages and superpages");
