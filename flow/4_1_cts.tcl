@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree of its own clock
+# Hang each SRAM clock pin on the nearest leaf of the register tree of its own
+# clock net, through buffers only, so that no clock gate comes between them
 proc clock_leaves {block root} {
     set leaves {}
     set frontier [list $root]
@@ -35,7 +36,7 @@ proc clock_leaves {block root} {
                 set master [$inst getMaster]
                 if {[$master isSequential] && ![string match ICG* [$master getName]]} {
                     incr registers
-                } elseif {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+                } elseif {[string match BUF* [$master getName]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]

@@ -26,4 +26,13 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+# Record the repaired timing with the tree propagated
+report_checks -corner slow -path_delay max -group_path_count 30 -fields {fanout cap slew} -digits 1 > $::env(FLOW_DIR)/reports/4_cts_paths.txt
+report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $::env(FLOW_DIR)/reports/4_cts_hold.txt
+set out [open $report w]
+puts $out "Clock tree, propagated clocks"
+puts $out [format "setup WNS %.1f ps, TNS %.1f ps (slow corner)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $out [format "hold WNS %.1f ps, TNS %.1f ps (both corners)" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+close $out
+
 save_stage 4_cts

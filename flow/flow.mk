@@ -172,7 +172,7 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb
 .PHONY: floorplan place place_report cts route
 floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/synth/units.txt
 place: $(FLOW_DIR)/3_place.def place_report
-cts: $(FLOW_DIR)/4_cts.odb
+cts: $(FLOW_DIR)/reports/4_cts_summary.txt
 route: $(FLOW_DIR)/5_route.def
 
 # Judge the placement: slow-corner setup with ideal clocks, density, congestion and a picture
@@ -184,6 +184,15 @@ $(FLOW_DIR)/reports/3_place.txt: $(FLOW_DIR)/3_place.odb flow/3_3_report.tcl flo
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_DIR)/logs/3_3_report.log >> $@
 	@echo >> $@
 	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/3_place_paths.txt --count 30 >> $@
+	@cat $@
+
+# Tree figures: insertion and skew from the tree builder, then slack behind the tree
+$(FLOW_DIR)/reports/4_cts_summary.txt: $(FLOW_DIR)/4_cts.odb flow/path_summary.py
+	@cat $(FLOW_DIR)/reports/4_cts.txt > $@
+	@grep -E "CTS-0098|CTS-0099|CTS-0100|CTS-0901" $(FLOW_DIR)/logs/4_1_cts.log >> $@
+	@grep -E "^clock: " $(FLOW_DIR)/logs/4_1_cts.log >> $@
+	@cat $(FLOW_DIR)/reports/4_cts_skew.txt >> $@
+	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/4_cts_paths.txt --count 20 >> $@
 	@cat $@
 
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/image.tcl
