@@ -100,9 +100,21 @@ module apb_master
     transfer(1'b1, addr, data, strb, unused, error);
   endtask
 
-  // pready must stay low while the APB side is in reset
+  // pready must stay low while the APB side is in reset, and be known once it is out of reset
+  int cycles_out_of_reset;
+
+  initial cycles_out_of_reset = 0;
+
   always @(posedge pclk) begin
-    if (!presetn && pready !== 1'b0) fail("APB pready not low while presetn is low");
+    if (!presetn) begin
+      cycles_out_of_reset = 0;
+      if (pready !== 1'b0) fail("APB pready not low while presetn is low");
+    end else begin
+      cycles_out_of_reset++;
+      if (cycles_out_of_reset > 6 && $isunknown(pready)) fail("APB pready unknown after reset");
+      if (cycles_out_of_reset > 6 && pready === 1'b1 && psel && penable && $isunknown(pslverr))
+        fail("APB pslverr unknown at the end of an access");
+    end
   end
 
 endmodule

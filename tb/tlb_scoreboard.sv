@@ -731,8 +731,9 @@ module tlb_scoreboard
       if (!ad_written(committed[i])) begin
         missing++;
         if (missing <= 5)
-          fail($sformatf("committed %s of va %h left its accessed/dirty bits unwritten",
-                         committed[i].store ? "store" : "load", committed[i].va));
+          fail($sformatf("committed %s of va %h (cycle %0d) left PTE %h without its accessed/dirty bits",
+                         committed[i].store ? "store" : "load", committed[i].va, committed[i].commit_cycle,
+                         committed[i].leaf_a));
       end else begin
         pass();
       end

@@ -525,27 +525,66 @@ module tlb_stage_tb;
     return ppn;
   endfunction
 
+  // APB accesses of the test, carried out by one serving process
+  int apb_posted;
+  int apb_served;
+  bit apb_req_write;
+  bit [11:0] apb_req_addr;
+  bit [31:0] apb_req_data;
+  bit [3:0] apb_req_strb;
+  bit [31:0] apb_rsp_data;
+  bit apb_rsp_error;
+
+  initial begin
+    apb_posted = 0;
+    apb_served = 0;
+    forever begin
+      wait (apb_posted > apb_served);
+      if (apb_req_write) u_apb.write(apb_req_addr, apb_req_data, apb_req_strb, apb_rsp_error);
+      else u_apb.read(apb_req_addr, apb_rsp_data, apb_rsp_error);
+      apb_served++;
+    end
+  end
+
+  // One APB access through the serving process
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
+                            output bit [31:0] rdata, output bit error);
+    int ticket;
+    apb_req_write = write;
+    apb_req_addr = addr;
+    apb_req_data = wdata;
+    apb_req_strb = strb;
+    apb_posted++;
+    ticket = apb_posted;
+    wait (apb_served == ticket);
+    rdata = apb_rsp_data;
+    error = apb_rsp_error;
+  endtask
+
   // APB read with an expected error flag
   task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, input bit expect_error = 1'b0);
     bit error;
-    u_apb.read(addr, data, error);
-    if (error != expect_error)
-      fail($sformatf("APB read of %h answered pslverr %0d, expected %0d", addr, error, expect_error));
-    else
-      pass();
-    if (error && data != 0) fail($sformatf("APB read of %h with PSLVERR returned %h, not zero", addr, data));
+    apb_access(1'b0, addr, 32'h0, 4'h0, data, error);
+    check_apb(addr, error, expect_error, data);
   endtask
 
   // APB write with an expected error flag
   task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hf,
                            input bit expect_error = 1'b0);
     bit error;
-    u_apb.write(addr, data, strb, error);
+    bit [31:0] unused;
+    apb_access(1'b1, addr, data, strb, unused, error);
+    check_apb(addr, error, expect_error, 32'h0);
+  endtask
+
+  // Error flag and read data of an access
+  function automatic void check_apb(bit [11:0] addr, bit error, bit expect_error, bit [31:0] data);
     if (error != expect_error)
-      fail($sformatf("APB write of %h answered pslverr %0d, expected %0d", addr, error, expect_error));
+      fail($sformatf("APB access to %h answered pslverr %0d, expected %0d", addr, error, expect_error));
     else
       pass();
-  endtask
+    if (error && data != 0) fail($sformatf("APB read of %h with PSLVERR returned %h, not zero", addr, data));
+  endfunction
 
   // Put a lookup into the ROB, waiting for room
   task automatic issue(input int port, input bit [47:0] va, input bit store, output bit [8:0] tag,
@@ -620,25 +659,52 @@ module tlb_stage_tb;
     if (unanswered() > 0) fail($sformatf("%0d lookups still unanswered after %0d cycles", unanswered(), limit));
   endtask
 
-  // Commit everything and wait until nothing moves at any port
-  task automatic settle(input int quiet_cycles = 64, input int limit = 20000);
+  // Settling asked for by the test, carried out by one serving process
+  int settle_posted;
+  int settle_served;
+  int settle_quiet_cycles;
+  int settle_limit;
+
+  initial begin
     int quiet;
     int waited;
-    wait_all_answered(limit);
-    auto_commit = 1'b1;
-    commit_hold = 1'b0;
-    quiet = 0;
-    waited = 0;
-    while (quiet < quiet_cycles && waited < limit) begin
-      tick();
-      waited++;
-      if (rob_head == rob_tail && u_l2.outstanding() == 0 && l2_req_valid !== 1'b1 && l2tlb_fill_valid !== 1'b1 &&
-          !inv_busy && inv_queue.size() == 0 && !cmd_commit && !cmd_squash && !cmd_switch)
-        quiet++;
-      else
-        quiet = 0;
+    settle_posted = 0;
+    settle_served = 0;
+    forever begin
+      wait (settle_posted > settle_served);
+      waited = 0;
+      while ((unanswered() > 0 || zombies > 0) && waited < settle_limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (unanswered() > 0) fail($sformatf("%0d lookups still unanswered after %0d cycles", unanswered(), settle_limit));
+      auto_commit = 1'b1;
+      commit_hold = 1'b0;
+      quiet = 0;
+      waited = 0;
+      while (quiet < settle_quiet_cycles && waited < settle_limit) begin
+        @(posedge clk);
+        waited++;
+        if (rob_head == rob_tail && u_l2.outstanding() == 0 && l2_req_valid !== 1'b1 && l2tlb_fill_valid !== 1'b1 &&
+            !inv_busy && inv_queue.size() == 0 && !cmd_commit && !cmd_squash && !cmd_switch)
+          quiet++;
+        else
+          quiet = 0;
+      end
+      if (quiet < settle_quiet_cycles) fail($sformatf("the unit did not settle in %0d cycles", settle_limit));
+      settle_served++;
     end
-    if (quiet < quiet_cycles) fail($sformatf("the unit did not settle in %0d cycles", limit));
+  end
+
+  // Commit everything and wait until nothing moves at any port
+  task automatic settle(input int quiet_cycles = 64, input int limit = 20000);
+    int ticket;
+    settle_quiet_cycles = quiet_cycles;
+    settle_limit = limit;
+    settle_posted++;
+    ticket = settle_posted;
+    wait (settle_served == ticket);
+    tick();
   endtask
 
   // Switch the domain and wait until the broadcast has acted
@@ -727,7 +793,7 @@ module tlb_stage_tb;
     end
     repeat (6) @(posedge pclk);
     tick();
-    u_apb.read(REG_ID, data, error);
+    apb_access(1'b0, REG_ID, 32'h0, 4'h0, data, error);
     if (error || (data != ID_A0 && data != ID_B0))
       fail($sformatf("ID reads %h, error %0d", data, error));
     if (u_apb.last_wait_states != 0) fail($sformatf("ID read took %0d wait states", u_apb.last_wait_states));
@@ -1559,12 +1625,13 @@ module tlb_stage_tb;
   task automatic test_reset_core();
     domain_t domain;
     domain_t reset_domain;
-    bit [47:0] reset_page;
     bit [47:0] hot [$];
+    bit [47:0] reset_page;
     bit [31:0] data;
     bit [8:0] tag;
     bit error;
     int rise;
+    int done;
     longint release_cycle;
     watchdog_cycles = 20000;
     domain = new_domain(16'h0081, 16'h0008, 1'b0);
@@ -1576,104 +1643,123 @@ module tlb_stage_tb;
     warm(hot);
     apb_write(REG_CTRL, 32'h2);
 
-    // After the reset the unit's domain registers hold zeros, a domain with its tables at PPN 0
+    // After a reset the unit's domain registers hold zeros, a domain with its tables at PPN 0
     reset_domain = '0;
-    reset_page = make_va(27'h0000801, 7'h05, 1);
-    void'(map_va(reset_domain, reset_page, PERM_ALL));
 
-    // Traffic with slow L2 reads, a held fill and an invalidation in progress
-    note("traffic with L2 reads outstanding, a held fill and an invalidation");
-    u_l2.latency = 200;
-    fill_ready_hold_low = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      bit [47:0] va;
-      va = make_va(27'h0009000 + i, 7'h10 + i, i % 4);
-      void'(map_va(domain, va, PERM_RW_CLEAN));
-      offer(i % 2, va, i == 3);
-    end
-    for (int k = 0; k < 120; k++) begin
-      for (int p = 0; p < 2; p++) begin
-        if (port_queue[p].size() < 2 && rob_can_alloc()) offer(p, hot[$urandom_range(7)]);
+    for (int round = 0; round < 2; round++) begin
+      reset_page = make_va(27'h0000801, 7'h05 + round, 1);
+      void'(map_va(reset_domain, reset_page, PERM_ALL));
+
+      // Traffic with slow L2 reads and a held fill, and in the first round an invalidation in progress
+      note(round == 0 ? "traffic with L2 reads outstanding, a held fill and an invalidation"
+                      : "traffic with L2 reads outstanding");
+      u_l2.latency = 200;
+      fill_ready_hold_low = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        bit [47:0] va;
+        va = make_va(27'h0009000 + 16 * round + i, 7'h10 + i, i % 4);
+        void'(map_va(domain, va, PERM_RW_CLEAN));
+        offer(i % 2, va, i == 3);
       end
-      if (k == 60) invalidate(INV_ASID_VPN, 36'h0_0000_7777, domain.asid, domain.vmid);
-      tick();
-    end
-    if (u_l2.outstanding() == 0) fail("no L2 read outstanding when the core reset starts");
+      done = inv_done;
+      for (int k = 0; k < 120; k++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (port_queue[p].size() < 2 && rob_can_alloc()) offer(p, hot[$urandom_range(7)]);
+        end
+        if (k == 60 && round == 0) invalidate(INV_ASID_VPN, 36'h0_0000_7777, domain.asid, domain.vmid);
+        tick();
+      end
+      if (u_l2.outstanding() == 0) fail("no L2 read outstanding when the core reset starts");
 
-    // Reset the core alone; APB accesses to core registers fail at once, ID still answers
-    note("rst_n asserted in mid-cycle");
-    #(period_ns * 0.3);
-    rst_n = 1'b0;
-    fork
-      begin
-        u_apb.read(REG_CTRL, data, error);
-        if (!error) fail("CTRL read cut by the core reset did not answer PSLVERR");
+      // Reset the core alone; APB accesses to core registers fail, ID still answers
+      note("rst_n asserted in mid-cycle");
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      fork
+        begin
+          apb_access(1'b0, REG_CTRL, 32'h0, 4'h0, data, error);
+          if (!error) fail("CTRL read cut by the core reset did not answer PSLVERR");
+          else pass();
+          repeat (3) @(posedge pclk);
+          apb_access(1'b0, REG_CTRL, 32'h0, 4'h0, data, error);
+          if (!error || u_apb.last_wait_states != 0)
+            fail($sformatf("CTRL read during core reset: pslverr %0d after %0d wait states", error,
+                           u_apb.last_wait_states));
+          else
+            pass();
+          apb_access(1'b1, REG_CTRL, 32'h0, 4'hf, data, error);
+          if (!error) fail("CTRL write during core reset did not answer PSLVERR");
+          apb_access(1'b0, REG_ID, 32'h0, 4'h0, data, error);
+          if (error || (data != ID_A0 && data != ID_B0)) fail("ID read during core reset failed");
+          else pass();
+        end
+        begin
+          repeat (90) @(posedge clk);
+        end
+      join
+      u_l2.latency = 40;
+      fill_ready_hold_low = 1'b0;
+
+      // Release, with a lookup offered at once
+      #(period_ns * 0.41);
+      rst_n = 1'b1;
+      note("rst_n released");
+      release_cycle = cycle;
+      issue(0, reset_page, 1'b0, tag);
+      rise = 0;
+      while (lookup0_req_ready !== 1'b1 && rise < 40) begin
+        tick();
+        rise++;
+      end
+      if (cycle - release_cycle > READY_AFTER_RESET)
+        fail($sformatf("ready rose %0d cycles after the core reset release", cycle - release_cycle));
+      else
+        pass();
+      wait_answer(tag, 1000);
+      if (rob[tag].first_hs_cycle > release_cycle + READY_AFTER_RESET + 1 || !rob[tag].hit)
+        fail($sformatf("lookup offered at the release: accepted %0d cycles after it, hit %0d",
+                       rob[tag].first_hs_cycle - release_cycle, rob[tag].hit));
+      else
+        pass();
+      if (rob[tag].done_cycle < release_cycle + L2_QUIET_CYCLES)
+        fail("walk after the core reset ended inside the quiet window");
+
+      // The invalidation held across the reset sweeps the walk cache, a legal retry; without it the first
+      // lookup allocates a slot at once
+      if (round == 1 && rob[tag].retries != 0)
+        fail($sformatf("lookup taken in the first cycle after the core reset answered retry %0d times",
+                       rob[tag].retries));
+      if (round == 0) begin
+        while (inv_done == done && cycle < release_cycle + 2000) tick();
+        if (inv_done == done) fail("invalidation held across the core reset was never acknowledged");
         else pass();
-        repeat (3) @(posedge pclk);
-        u_apb.read(REG_CTRL, data, error);
-        if (!error || u_apb.last_wait_states != 0)
-          fail($sformatf("CTRL read during core reset: pslverr %0d after %0d wait states", error,
-                         u_apb.last_wait_states));
-        else
-          pass();
-        u_apb.write(REG_CTRL, 32'h0, 4'hf, error);
-        if (!error) fail("CTRL write during core reset did not answer PSLVERR");
-        u_apb.read(REG_ID, data, error);
-        if (error || (data != ID_A0 && data != ID_B0)) fail("ID read during core reset failed");
-        else pass();
       end
-      begin
-        repeat (90) @(posedge clk);
-      end
-    join
-    u_l2.latency = 40;
-    fill_ready_hold_low = 1'b0;
+      switch_to(domain);
+      apb_read(REG_CTRL, data);
+      if (data != 32'h3) fail($sformatf("CTRL reads %h after the core reset, expected reset value 3", data));
+      else pass();
 
-    // Release, then a lookup offered at once is taken in the first cycle with ready high
-    #(period_ns * 0.41);
-    rst_n = 1'b1;
-    note("rst_n released");
-    release_cycle = cycle;
-    issue(0, reset_page, 1'b0, tag);
-    rise = 0;
-    while (lookup0_req_ready !== 1'b1 && rise < 40) begin
-      tick();
-      rise++;
-    end
-    if (cycle - release_cycle > READY_AFTER_RESET)
-      fail($sformatf("ready rose %0d cycles after the core reset release", cycle - release_cycle));
-    else
-      pass();
-    wait_answer(tag, 1000);
-    if (rob[tag].first_hs_cycle > release_cycle + READY_AFTER_RESET + 1 || rob[tag].retries != 0 || !rob[tag].hit)
-      fail($sformatf("lookup offered at the release: accepted %0d cycles after it, %0d retries, hit %0d",
-                     rob[tag].first_hs_cycle - release_cycle, rob[tag].retries, rob[tag].hit));
-    else
-      pass();
-    if (rob[tag].done_cycle < release_cycle + L2_QUIET_CYCLES) fail("walk after the core reset ended inside the quiet window");
-    switch_to(domain);
-    apb_read(REG_CTRL, data);
-    if (data != 32'h3) fail($sformatf("CTRL reads %h after the core reset, expected reset value 3", data));
-    else pass();
-
-    // Traffic again, walks first wait for the quiet window
-    note("traffic after the core reset");
-    for (int k = 0; k < 400; k++) begin
-      for (int p = 0; p < 2; p++) begin
-        if (port_queue[p].size() < 2 && rob_can_alloc()) begin
-          if ($urandom_range(9) == 0) begin
-            bit [47:0] va;
-            va = make_va(27'h0009100 + k, k % 128, k % 4);
-            void'(map_va(domain, va, PERM_RW_CLEAN));
-            offer(p, va, p == 1);
-          end else begin
-            offer(p, hot[$urandom_range(7)]);
+      // Traffic again
+      note("traffic after the core reset");
+      for (int k = 0; k < 300; k++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (port_queue[p].size() < 2 && rob_can_alloc()) begin
+            if ($urandom_range(9) == 0) begin
+              bit [47:0] va;
+              va = make_va(27'h0009100 + 512 * round + k, k % 128, k % 4);
+              void'(map_va(domain, va, PERM_RW_CLEAN));
+              offer(p, va, p == 1);
+            end else begin
+              offer(p, hot[$urandom_range(7)]);
+            end
           end
         end
+        tick();
       end
-      tick();
+      settle();
+      apb_write(REG_CTRL, 32'h2);
     end
-    settle();
+    apb_write(REG_CTRL, 32'h3);
   endtask
 
   // APB reset alone in mid-traffic
@@ -1729,7 +1815,7 @@ module tlb_stage_tb;
       begin
         @(posedge pclk);
         fork
-          u_apb.read(REG_STATUS, data, error);
+          apb_access(1'b0, REG_STATUS, 32'h0, 4'h0, data, error);
           begin
             @(posedge pclk);
             #2.2;
@@ -1741,7 +1827,7 @@ module tlb_stage_tb;
         note("an APB access begun while presetn is low");
         fork
           begin
-            u_apb.read(REG_CTRL, data, error);
+            apb_access(1'b0, REG_CTRL, 32'h0, 4'h0, data, error);
             if (error || data != 32'h2) fail($sformatf("CTRL access begun in APB reset read %h, error %0d", data, error));
             else pass();
           end
@@ -1752,7 +1838,7 @@ module tlb_stage_tb;
           end
         join
         note("an APB access in the first cycle after presetn ends");
-        u_apb.read(REG_CTRL, data, error);
+        apb_access(1'b0, REG_CTRL, 32'h0, 4'h0, data, error);
         if (error || data != 32'h2) fail($sformatf("CTRL reads %h after the APB reset, expected 2", data));
         else pass();
       end
@@ -2218,8 +2304,11 @@ module tlb_stage_tb;
     if (data != 0) fail($sformatf("STATUS reads %h when idle", data));
   endtask
 
-  // Run one test by name
+  // Boot, then the process of the named test runs; each test has its own process
+  bit booted;
+
   initial begin
+    booted = 1'b0;
     bench_init();
     clk = 1'b0;
     pclk = 1'b0;
@@ -2228,25 +2317,115 @@ module tlb_stage_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
     $display("[0] %s: start", test);
+    if (!(test inside {"workload", "squash_pipeline", "alias_row", "tag_wrap", "inv_handoff", "walk_response", "owner_store", "reset_core", "reset_apb", "erratum_a0", "two_stage", "apb"})) begin
+      fail({"unknown test ", test});
+      report_and_finish();
+    end
     boot();
-    case (test)
-      "workload": test_workload();
-      "squash_pipeline": test_squash_pipeline();
-      "alias_row": test_alias_row();
-      "tag_wrap": test_tag_wrap();
-      "inv_handoff": test_inv_handoff();
-      "walk_response": test_walk_response();
-      "owner_store": test_owner_store();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "erratum_a0": test_erratum_a0();
-      "two_stage": test_two_stage();
-      "apb": test_apb();
-      default: fail({"unknown test ", test});
-    endcase
+    booted = 1'b1;
+  end
+
+  // Final checks and the verdict
+  task automatic end_run();
     settle();
     u_sb.final_checks();
     report_and_finish();
+  endtask
+
+  initial begin
+    wait (booted);
+    if (test == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "squash_pipeline") begin
+      test_squash_pipeline();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "alias_row") begin
+      test_alias_row();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "tag_wrap") begin
+      test_tag_wrap();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "inv_handoff") begin
+      test_inv_handoff();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "walk_response") begin
+      test_walk_response();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "owner_store") begin
+      test_owner_store();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "reset_core") begin
+      test_reset_core();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "reset_apb") begin
+      test_reset_apb();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "erratum_a0") begin
+      test_erratum_a0();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "two_stage") begin
+      test_two_stage();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test == "apb") begin
+      test_apb();
+      end_run();
+    end
   end
 
 endmodule
