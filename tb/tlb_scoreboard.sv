@@ -91,6 +91,7 @@ module tlb_scoreboard
   longint walk_done_cycles [$];
   int max_retries;
   int walk_retries;
+  longint squashed_offer_delay;
 
   // Invalidation state
   bit inv_active;
@@ -128,6 +129,7 @@ module tlb_scoreboard
     handshakes = 0;
     max_retries = 0;
     walk_retries = 0;
+    squashed_offer_delay = -1;
     walk_response_delay = 0;
     inv_active = 1'b0;
     ack_seen = 1'b0;
@@ -368,6 +370,7 @@ module tlb_scoreboard
     accepted[port]++;
     if (presented[port].tag == tag && rob[tag].seq == presented[port].seq && rob[tag].state == I_SQUASHED) begin
       squash_drops_seen++;
+      squashed_offer_delay = cycle - rob[tag].squash_cycle;
       if (cycle <= rob[tag].squash_cycle + SQUASH_RSP_WINDOW) return;
       late.push_back('{port, tag, rob[tag].seq, 64'h7fff_ffff_ffff_ffff, rob[tag].va, rob[tag].store,
                        rob[tag].asid, rob[tag].vmid, epochs.size() - 1, cycle});
@@ -539,6 +542,12 @@ module tlb_scoreboard
                       entry.vpn, entry.asid, entry.vmid)) begin
         fail($sformatf("L2 TLB fill of vpn %h asid %h vmid %h from before its invalidation at cycle %0d",
                        entry.vpn, entry.asid, entry.vmid, inv_history[i].start));
+        return;
+      end
+    end
+    for (int e = 1; e < epochs.size(); e++) begin
+      if (epoch_cycle[e] > commit_key[key] && cycle >= epoch_cycle[e] + 3) begin
+        fail($sformatf("L2 TLB fill of vpn %h staged before the switch of cycle %0d", entry.vpn, epoch_cycle[e]));
         return;
       end
     end

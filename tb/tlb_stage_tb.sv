@@ -1107,8 +1107,8 @@ module tlb_stage_tb;
       rob_squash(tag);
       tick(4);
       auto_commit = 1'b1;
-      note($sformatf("squash %0d cycles from the leaf response of tag %h (%s)", d, tag,
-                     rob[tag].state == I_SQUASHED ? "squashed" : "answered first"));
+      note($sformatf("squash %0d cycles from the leaf response of tag %h%s", rob[tag].squash_cycle - leaf_cycle, tag,
+                     rob[tag].done_cycle != 0 ? ", after its answer" : ""));
       issue((d + 3) % 2, hot[(d + 3) % 8], 1'b0, reuse);
       wait_answer(reuse);
       settle(16);
@@ -1149,10 +1149,16 @@ module tlb_stage_tb;
       start = cycle + 6;
       issue(0, va, 1'b0, tag, 0, start);
       rob[tag].force_present = 1'b1;
-      while (cycle < start + 1 - k) tick();
+      while (cycle < start - k) tick();
       rob_squash(tag);
+      u_sb.squashed_offer_delay = -1;
       tick(12);
-      note($sformatf("lookup of tag %h offered %0d cycles after its squash", tag, k));
+      if (rob[tag].hs_cycle != 0)
+        note($sformatf("lookup of tag %h taken %0d cycles after its squash", tag, rob[tag].hs_cycle - rob[tag].squash_cycle));
+      else if (u_sb.squashed_offer_delay >= 0)
+        note($sformatf("lookup of tag %h taken %0d cycles after its squash", tag, u_sb.squashed_offer_delay));
+      else
+        fail($sformatf("lookup of tag %h offered after its squash was never taken", tag));
       settle(16);
     end
     settle();
@@ -1342,6 +1348,37 @@ module tlb_stage_tb;
     tick(6);
     fill_ready_hold_low = 1'b0;
     settle();
+
+    // With every chunk taken by younger finished walks, the walk of the ROB head still gets the last one
+    note("the last free log chunk goes to the walk of the ROB head");
+    begin
+      bit [47:0] head_va;
+      bit [8:0] head_tag;
+      int retries_before;
+      longint start;
+      auto_commit = 1'b0;
+      rob_limit = 200;
+      head_va = make_va(27'h0003200, 7'h01, 1);
+      void'(map_va(domain, head_va, PERM_RW_CLEAN));
+      issue(0, head_va, 1'b0, head_tag, 0, cycle + 100000);
+      for (int i = 0; i < 48; i++) begin
+        bit [47:0] va;
+        va = make_va(27'h0003201 + i, 7'h02 + i, i % 4);
+        void'(map_va(domain, va, PERM_RW_CLEAN));
+        offer(1, va);
+      end
+      retries_before = u_sb.walk_retries;
+      start = cycle;
+      while (u_sb.walk_retries == retries_before && cycle < start + 3000) tick();
+      if (u_sb.walk_retries == retries_before) fail("no finished walk answered retry with every chunk taken");
+      else pass();
+      release_port(0);
+      wait_answer(head_tag);
+      if (!rob[head_tag].hit) fail("the walk of the ROB head did not get the last chunk");
+      else pass();
+      auto_commit = 1'b1;
+      settle();
+    end
   endtask
 
   // Invalidations against slots, fill-buffer inputs, the held fill, drains, sweeps and dirty writes
@@ -1428,6 +1465,27 @@ module tlb_stage_tb;
       if (!revision_b0) firmware_flush();
       settle(16);
     end
+
+    // A held L2 TLB fill whose row a domain switch clears
+    note("domain switch against the held L2 TLB fill");
+    for (int k = 0; k < 2; k++) begin
+      bit [47:0] va;
+      va = make_va(27'h0004280 + k, 7'h68 + k, k);
+      void'(map_va(domain, va, PERM_ALL));
+      fill_ready_hold_low = 1'b1;
+      issue(k, va, 1'b0, tag);
+      wait_answer(tag);
+      start = cycle;
+      while (l2tlb_fill_valid !== 1'b1 && cycle < start + 500) tick();
+      if (l2tlb_fill_valid !== 1'b1) fail("no L2 TLB fill offered after commit");
+      tick(3);
+      switch_to(domain);
+      if (l2tlb_fill_valid === 1'b1) fail("held L2 TLB fill still offered after a domain switch cleared its row");
+      else pass();
+      fill_ready_hold_low = 1'b0;
+      settle(16);
+    end
+    warm(hot);
 
     // Walk-cache drains against an invalidation of the whole VM, with the level-1 pointer moved
     note("invalidation against walk-cache fills draining at commit");
@@ -2019,7 +2077,22 @@ module tlb_stage_tb;
     void'(map_page(guest.host_root, {8'd0, gppn, 12'd0}, 1, host_of_guest(gppn), 8'h43));
     void'(map_guest_page(guest.guest_root, guest.host_root, make_va(27'h000c200, 7'h01, 1), 0, gppn | 28'h5, PERM_ALL));
     pages.push_back(make_va(27'h000c200, 7'h01, 1));
+
+    // Guest 1 GiB superpage, and a guest page whose host mapping is a 1 GiB superpage
+    pages.push_back(make_va(27'h0200000, 7'h31, 1));
+    void'(map_va(guest, pages[9], PERM_ALL, 2));
+    gppn = 28'h100_0000;
+    void'(map_page(guest.host_root, {8'd0, gppn, 12'd0}, 2, host_of_guest(gppn), 8'hdb));
+    pages.push_back(make_va(27'h000c300, 7'h02, 2));
+    void'(map_guest_page(guest.guest_root, guest.host_root, pages[10], 0, gppn | 28'h123, PERM_ALL));
     foreach (pages[i]) offer(i % 2, pages[i], i == 1);
+    settle();
+    foreach (pages[i]) begin
+      if (i == 7) continue;
+      lookup_wait(i % 2, pages[i], 1'b0, tag);
+      if (!rob[tag].hit) fail($sformatf("two-stage va %h did not translate", pages[i]));
+      else pass();
+    end
     settle();
 
     // Faults: no guest mapping, no host mapping of a guest table or of the page, W without R, L2 error
@@ -2117,6 +2190,26 @@ module tlb_stage_tb;
       fail("walk after FLUSH bit 1 did not read the guest root table");
     else
       pass();
+    settle();
+
+    // Single-stage superpages at levels 1, 2 and 3, two pages in each
+    note("single-stage superpages");
+    switch_to(native);
+    native_pages.delete();
+    for (int level = 1; level <= 3; level++) begin
+      bit [26:0] region;
+      region = (level == 1) ? 27'h000f100 : (level == 2) ? 27'h0100000 : 27'h0400000;
+      native_pages.push_back(make_va(region, 7'h11, 1));
+      native_pages.push_back(make_va(region + ((level == 1) ? 27'h0 : 27'h3), 7'h6d, 2));
+      void'(map_va(native, native_pages[2 * level - 2], level == 2 ? PERM_RX_ACCESSED : PERM_ALL, level));
+    end
+    foreach (native_pages[i]) offer(i % 2, native_pages[i], i == 0);
+    settle();
+    foreach (native_pages[i]) begin
+      lookup_wait(i % 2, native_pages[i], 1'b0, tag);
+      if (!rob[tag].hit) fail($sformatf("superpage va %h did not translate", native_pages[i]));
+      else pass();
+    end
     settle();
     u_l2.latency = 40;
   endtask
