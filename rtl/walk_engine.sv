@@ -471,7 +471,7 @@ module walk_engine #(
         bundle_ppn = bundle_ppn | finish_ppn[s];
         bundle_perm = bundle_perm | finish_perm[s];
         bundle_ad = bundle_ad | finish_ad[s];
-        bundle_fill = bundle_fill | finish_fill[s];
+        bundle_fill = bundle_fill | (finish_fill[s] & wc_enable);
         bundle_ad_addr = bundle_ad_addr | finish_ad_addr[s];
         bundle_port = bundle_port | id_port[s];
         bundle_rob_tag = bundle_rob_tag | id_rob_tag[s];
@@ -485,7 +485,7 @@ module walk_engine #(
     end
   end
 
-  // Give a chunk to a walk that logs, keeping the last one for the ROB head
+  // Give a chunk to a walk that logs, keeping the last one for the ROB head; with the walk cache off nothing fills
   assign needs_chunk = (bundle_status == STATUS_OK) & (bundle_ad | bundle_fill);
   assign chunk_ok = free_many | (free_any & head_valid & (head_tag == bundle_rob_tag));
   assign chunk_take = leave & needs_chunk & chunk_ok;
