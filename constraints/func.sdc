@@ -90,6 +90,14 @@ set_max_delay 833.3 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+# Core register reads leave on prdata straight from their clk register, which
+# is loaded in the same core edge that raises the acknowledge. pready follows
+# two pclk edges later, so the read data keeps the crossing's bound of one core
+# period ahead of the APB output budget.
+set_max_delay 4833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_ports prdata*]
+# Held data of the crossing, with no hold requirement
+set_false_path -hold -from [get_clocks clk] -to [get_ports prdata*]
+
 # Bound the core reset by one core period. It asserts the reset synchronizers
 # and the handshake outputs asynchronously, and is released through the
 # synchronizer, so its arrival has no clock of its own.
