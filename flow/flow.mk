@@ -14,8 +14,8 @@ RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
-# Walk slots chosen for the planned size
-WALK_SLOTS ?= 12
+# Walk slots: the fewest, 4, comes nearest the planned 80,000 synthesized instances
+WALK_SLOTS ?= 4
 SYNTH_PARAMETERS ?= WALK_SLOTS=$(WALK_SLOTS)
 
 # Cells: LVT first, SLVT where a path needs it, at the slow and fast corners
