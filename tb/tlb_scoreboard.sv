@@ -345,13 +345,12 @@ module tlb_scoreboard
         rob[tag].perm = perm;
         rob[tag].leaf_a = leaf_a;
         rob[tag].leaf_b = leaf_b;
-        if (status == STATUS_HIT && rob[tag].store) store_page[rob[tag].va[47:12]] = 1'b1;
       end
       return;
     end
     foreach (late[i]) begin
       if (late[i].port == port && late[i].tag == tag) begin
-        if (cycle > late[i].deadline) break;
+        if (cycle > late[i].deadline) continue;
         late_responses++;
         check_response(port, tag, late[i].va, late[i].store, late[i].asid, late[i].vmid, late[i].hs_cycle,
                        late[i].epoch, status, pa, perm,
@@ -385,16 +384,29 @@ module tlb_scoreboard
     end
     rob[tag].state = I_ISSUED;
     rob[tag].hs_cycle = cycle;
+    if (rob[tag].store) store_page[rob[tag].va[47:12]] = 1'b1;
     if (rob[tag].first_hs_cycle == 0) rob[tag].first_hs_cycle = cycle;
     rob[tag].epoch = first_epoch(cycle);
+
+    // Only this attempt's walk can log updates, so an earlier attempt's exemption does not carry over
+    rob[tag].ad_exempt = 1'b0;
     if (inv_active && inv_matches(inv_now.kind, inv_now.vpn, inv_now.asid, inv_now.vmid, rob[tag].va[47:12],
                                   rob[tag].asid, rob[tag].vmid))
       rob[tag].ad_exempt = 1'b1;
+
+    // In A0 an entry staged from a voided chunk can be hit until the firmware flush has completed
+    foreach (inv_history[i]) begin
+      if (cycle <= inv_history[i].done &&
+          inv_matches(inv_history[i].kind, inv_history[i].vpn, inv_history[i].asid, inv_history[i].vmid,
+                      rob[tag].va[47:12], rob[tag].asid, rob[tag].vmid))
+        rob[tag].ad_exempt = 1'b1;
+    end
   endfunction
 
   // Commit broadcast: every instruction older than tag is committed
   function automatic void commit(bit [8:0] tag);
     bit [8:0] t;
+    bit [67:0] key;
     if (tag_distance(rob_head, tag) > rob_count()) begin
       fail($sformatf("commit of head %h outside the ROB %h..%h", tag, rob_head, rob_tail));
       return;
@@ -416,7 +428,8 @@ module tlb_scoreboard
           if (rob[t].store) leaf_use[rob[t].leaf_b[39:3]].stores++;
           else leaf_use[rob[t].leaf_b[39:3]].loads++;
         end
-        commit_key[translation_key(rob[t].vmid, rob[t].asid, rob[t].va[47:12])] = rob[t].hs_cycle;
+        key = translation_key(rob[t].vmid, rob[t].asid, rob[t].va[47:12]);
+        if (!commit_key.exists(key) || commit_key[key] < rob[t].hs_cycle) commit_key[key] = rob[t].hs_cycle;
         entry.seq = rob[t].seq;
         entry.va = rob[t].va;
         entry.store = rob[t].store;
@@ -477,6 +490,10 @@ module tlb_scoreboard
     bit [63:0] word;
     bit [63:0] need;
     need = entry.store ? 64'hc0 : 64'h40;
+
+    // A PTE that the test replaced since the lookup no longer shows the bits of its old translation
+    if (entry.leaf_a != 0 && rewritten.exists(entry.leaf_a[39:3]) && rewritten[entry.leaf_a[39:3]] >= entry.hs_cycle)
+      return 1'b1;
     if (entry.leaf_a != 0) begin
       word = mem_read(entry.leaf_a);
       if ((word & need) == need) return 1'b1;
@@ -626,7 +643,17 @@ module tlb_scoreboard
   always @(negedge clk) begin
     cycle++;
     if (cycle % 64 == 0 && overlay.size() > 0) overlays_prune(cycle);
+    if (cycle % 64 == 0 && late.size() > 0) late_prune();
   end
+
+  // Forget squashed lookups whose response window has passed
+  function automatic void late_prune();
+    late_t keep [$];
+    foreach (late[i]) begin
+      if (late[i].deadline >= cycle) keep.push_back(late[i]);
+    end
+    late = keep;
+  endfunction
 
   // Monitor every port at the clock edge
   always @(posedge clk) begin

@@ -307,6 +307,7 @@ module tlb_stage_tb;
 
   // Run settings
   string test;
+  bit invalidating;
   int walk_slots;
   longint watchdog_cycles;
   bit [27:0] next_guest_data_ppn;
@@ -357,6 +358,8 @@ module tlb_stage_tb;
     pt_mem.delete();
     pt_error.delete();
     overlay.delete();
+    rewritten.delete();
+    invalidating = 1'b0;
     none = '0;
     epochs.delete();
     epoch_cycle.delete();
@@ -860,6 +863,45 @@ module tlb_stage_tb;
     settle();
   endtask
 
+  // Random traffic over some pages with squashes, stores, delayed commits and invalidations of remapped pages
+  task automatic stress(input domain_t domain, input bit [47:0] pages [$], input int cycles, input int squash_every,
+                        input int inv_every);
+    int inv_count;
+    commit_delay = 8;
+    inv_count = 0;
+    invalidating = 1'b0;
+    for (int k = 0; k < cycles; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() < 3 && rob_can_alloc())
+          offer(p, pages[$urandom_range(pages.size() - 1)], $urandom_range(4) == 0);
+      end
+      if (squash_every > 0 && $urandom_range(squash_every - 1) == 0 && !cmd_squash && !squash_on_pins) begin
+        bit [8:0] first;
+        first = rob_head;
+        while (first != rob_tail && rob[first].state == I_DONE) first++;
+        if (first != rob_tail) rob_squash(first + 9'($urandom_range(tag_distance(first, rob_tail) - 1)));
+      end
+      if (inv_every > 0 && k % inv_every == inv_every / 2 && !invalidating) begin
+        bit [47:0] va;
+        va = pages[$urandom_range(pages.size() - 1)];
+        void'(remap(domain, va, PERM_RW_CLEAN));
+        inv_count++;
+        invalidating = 1'b1;
+        fork
+          begin
+            invalidate_wait(inv_count % 3 == 0 ? INV_ASID : INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
+            invalidating = 1'b0;
+          end
+        join_none
+      end
+      tick();
+    end
+    commit_delay = 0;
+    while (invalidating) tick();
+    tick(200);
+    settle();
+  endtask
+
   // Sustained traffic: two lookups a cycle, hit latency under load, and the walk interval
   task automatic test_workload();
     domain_t domain;
@@ -1162,6 +1204,17 @@ module tlb_stage_tb;
       settle(16);
     end
     settle();
+
+    // Random traffic with squashes at any point of the ROB
+    note("random traffic with squashes");
+    begin
+      bit [47:0] pages [$];
+      for (int i = 0; i < 24; i++) begin
+        pages.push_back(make_va(region + 27'h200 + i % 6, 7'h40 + i, i % 4));
+        void'(map_va(domain, pages[i], i < 12 ? PERM_RW_CLEAN : PERM_ALL));
+      end
+      stress(domain, pages, 2500, 30, 0);
+    end
   endtask
 
   // Two pages aliasing one staging row, with commit and squash in both orders
@@ -1546,6 +1599,15 @@ module tlb_stage_tb;
     invalidate_wait(INV_ASID, 36'h0, domain.asid, domain.vmid);
     u_l2.latency = 40;
     settle();
+
+    // Random traffic with squashes and invalidations of pages that get new frames
+    note("random traffic with squashes and invalidations");
+    pages.delete();
+    for (int i = 0; i < 20; i++) begin
+      pages.push_back(make_va(27'h0006100 + i % 5, 7'h50 + i, i % 4));
+      void'(map_va(domain, pages[i], PERM_RW_CLEAN));
+    end
+    stress(domain, pages, 3000, 60, 400);
   endtask
 
   // A walk finishing during a continuous hit stream on its port, and fills against same-bank streams

@@ -160,6 +160,7 @@ package tlb_tb_pkg;
   bit [63:0] pt_mem [bit [36:0]];
   bit pt_error [bit [36:0]];
   overlay_t overlay [$];
+  longint rewritten [bit [36:0]];
   bit [27:0] next_table_ppn;
   bit [27:0] next_guest_ppn;
   bit [27:0] next_data_ppn;
@@ -321,6 +322,7 @@ package tlb_tb_pkg;
       overlay.push_back(entry);
     end
     pt_mem[addr[39:3]] = value;
+    rewritten[addr[39:3]] = cycle;
   endfunction
 
   // Close every open overlay: lookups accepted from now on see only the new tables
