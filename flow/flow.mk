@@ -171,7 +171,7 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb
 # Stage groups
 .PHONY: floorplan place place_report cts route
 floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/synth/units.txt
-place: $(FLOW_DIR)/3_place.def place_report
+place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/synth/units.txt place_report
 cts: $(FLOW_DIR)/reports/4_cts_summary.txt
 route: $(FLOW_DIR)/5_route.def
 
