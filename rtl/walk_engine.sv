@@ -103,6 +103,7 @@ module walk_engine #(
   logic [WALK_SLOTS-1:0] alloc_target;
   logic [WALK_SLOTS-1:0] alloc_take;
   logic [WALK_SLOTS-1:0] keep_vector;
+  logic [WALK_SLOTS-1:0] offered_vector;
   logic [WALK_SLOTS-1:0] keep_first;
   logic [WALK_SLOTS-1:0] idle_first;
   logic [WALK_SLOTS-1:0] predicted_target;
@@ -640,11 +641,12 @@ module walk_engine #(
     assign predicted_target[s] = l2_rsp_tag[3:0] == 4'(s);
   end
 
-  // Register the allocation readiness and its slot
+  // Register the allocation readiness and its slot; a slot offered and not taken stays free
+  assign offered_vector = slot_idle | (alloc_ready ? alloc_target : '0);
   assign keep_vector = slot_idle & ~alloc_target;
   assign keep_first = lowest(keep_vector);
-  assign idle_first = lowest(slot_idle);
-  assign free_next = alloc_fire ? (|keep_vector) : (|slot_idle);
+  assign idle_first = lowest(offered_vector);
+  assign free_next = alloc_fire ? (|keep_vector) : (|offered_vector);
 
   always_ff @(posedge clk) begin
     if (rst) begin
