@@ -42,7 +42,7 @@ module apb_master
     pprot = '0;
   end
 
-  // One transfer: setup phase, then access phase until pready
+  // One APB transfer
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           input bit [3:0] strb, output bit [31:0] rdata, output bit error);
     int waits;
@@ -100,7 +100,7 @@ module apb_master
     transfer(1'b1, addr, data, strb, unused, error);
   endtask
 
-  // pready must stay low while the APB side is in reset, and be known once it is out of reset
+  // pready in and after reset
   int cycles_out_of_reset;
 
   initial cycles_out_of_reset = 0;

@@ -33,8 +33,8 @@ module inv_driver
     ack_low = inv_ack === 1'b0;
   end
 
-  // Four-phase: hold each request, through a core reset too, until it is acknowledged, and raise the
-  // next one only once inv_ack is low
+  // Four-phase request
+  // A request stays up through a core reset, since the unit completes it after the reset.
   always @(posedge clk) begin
     #(drive_delay);
     if (acked) begin

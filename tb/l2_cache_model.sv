@@ -159,7 +159,7 @@ module l2_cache_model
     end
   end
 
-  // Drive ready and the oldest due response, seen at the edge latency cycles after the request
+  // Ready and responses
   always @(posedge clk) begin
     int pick;
     #(drive_delay);

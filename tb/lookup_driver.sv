@@ -31,7 +31,7 @@ module lookup_driver
     req_store = 1'b0;
   end
 
-  // Whether a queued request still belongs to a waiting instruction, or is one that a test shows
+  // Request still to be shown
   // although its squash has already happened
   function automatic bit request_live(port_req_t request);
     if (rob[request.tag].seq != request.seq) return 1'b0;
@@ -39,7 +39,7 @@ module lookup_driver
     return rob[request.tag].force_present && rob[request.tag].state == I_SQUASHED && rob[request.tag].hs_cycle == 0;
   endfunction
 
-  // Take the first live request that may go now, dropping dead ones
+  // Next request
   function automatic bit next_request(output port_req_t request);
     int pick;
     port_req_t waiting [$];
@@ -68,8 +68,9 @@ module lookup_driver
     end
   end
 
-  // Present a request until it is accepted, whatever happens to its instruction meanwhile; the
-  // requester is reset with the core, so a request still shown at the end of a core reset goes away
+  // Present requests
+  // A request is held until it is taken, even if squashed meanwhile. The requester is reset with the
+  // core, so a request still shown when a core reset ends is withdrawn.
   always @(posedge clk) begin
     port_req_t request;
     #(drive_delay);

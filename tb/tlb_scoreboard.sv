@@ -60,7 +60,7 @@ module tlb_scoreboard
     longint done;
   } inv_rec_t;
 
-  // Committed hit, kept for the accessed/dirty and fill checks
+  // Committed hit
   typedef struct {
     longint seq;
     bit [47:0] va;
@@ -145,7 +145,7 @@ module tlb_scoreboard
     return {vmid, asid, vpn};
   endfunction
 
-  // First domain a lookup accepted at hs_cycle may have been walked in
+  // Oldest domain of a lookup
   function automatic int first_epoch(longint hs_cycle);
     int e;
     e = epochs.size() - 1;
@@ -153,7 +153,7 @@ module tlb_scoreboard
     return e;
   endfunction
 
-  // Every reference translation a result leaving now may legally carry
+  // Legal reference translations
   function automatic void candidates(bit [47:0] va, int epoch, ref xlate_t list [$]);
     list.delete();
     for (int e = epoch; e < epochs.size(); e++) begin
@@ -168,7 +168,7 @@ module tlb_scoreboard
     return $sformatf("ppn %h perm %h", x.ppn, x.perm);
   endfunction
 
-  // Check one response against the reference; returns whether it came after a walk
+  // Check one response
   function automatic void check_response(int port, bit [8:0] tag, bit [47:0] va, bit store, bit [15:0] asid,
                                          bit [15:0] vmid, longint hs_cycle,
                                          int epoch, bit [1:0] status, bit [39:0] pa, bit [7:0] perm,
@@ -261,7 +261,7 @@ module tlb_scoreboard
     port_queue[port].insert(place, request);
   endfunction
 
-  // The one leaf response a walk got between its handshake and its answer, or zero
+  // Leaf response of a walk
   function automatic longint leaf_response(bit [39:0] leaf, longint hs_cycle);
     longint found;
     int count;
@@ -279,7 +279,7 @@ module tlb_scoreboard
     return (count == 1) ? found : 0;
   endfunction
 
-  // A walk in its slot at a switch, or at a matching invalidation, answers retry
+  // Walks met by a switch or invalidation
   function automatic void check_walk_end(int port, bit [8:0] tag, bit [47:0] va, bit [15:0] asid, bit [15:0] vmid,
                                          longint hs_cycle, bit [39:0] leaf_a, bit [39:0] leaf_b);
     longint leaf_cycle;
@@ -305,7 +305,7 @@ module tlb_scoreboard
                      port, tag, va, inv_now.start));
   endfunction
 
-  // A lookup whose row a switch cleared between its bank cycle and its response answers retry
+  // Lookups met by a switch
   function automatic void check_pipeline_clear(int port, bit [8:0] tag, longint hs_cycle, int latency);
     longint bank_cycle;
     bank_cycle = hs_cycle + latency - 4;
@@ -388,13 +388,13 @@ module tlb_scoreboard
     if (rob[tag].first_hs_cycle == 0) rob[tag].first_hs_cycle = cycle;
     rob[tag].epoch = first_epoch(cycle);
 
-    // Only this attempt's walk can log updates, so an earlier attempt's exemption does not carry over
+    // Start the exemption afresh, because only this attempt's walk can log updates.
     rob[tag].ad_exempt = 1'b0;
     if (inv_active && inv_matches(inv_now.kind, inv_now.vpn, inv_now.asid, inv_now.vmid, rob[tag].va[47:12],
                                   rob[tag].asid, rob[tag].vmid))
       rob[tag].ad_exempt = 1'b1;
 
-    // In A0 an entry staged from a voided chunk can be hit until the firmware flush has completed
+    // Exempt A0 lookups until the firmware flush, because a stale entry with a voided chunk can be hit.
     foreach (inv_history[i]) begin
       if (cycle <= inv_history[i].done &&
           inv_matches(inv_history[i].kind, inv_history[i].vpn, inv_history[i].asid, inv_history[i].vmid,
@@ -403,7 +403,7 @@ module tlb_scoreboard
     end
   endfunction
 
-  // Commit broadcast: every instruction older than tag is committed
+  // Commit broadcast
   function automatic void commit(bit [8:0] tag);
     bit [8:0] t;
     bit [67:0] key;
@@ -473,7 +473,7 @@ module tlb_scoreboard
     rob_tail = tag;
   endfunction
 
-  // Mark uncommitted lookups whose updates the invalidation or a domain change may drop
+  // Exempt dropped updates
   function automatic void exempt_uncommitted(bit all, bit [2:0] kind, bit [35:0] vpn, bit [15:0] asid,
                                             bit [15:0] vmid);
     bit [8:0] t;
@@ -485,13 +485,13 @@ module tlb_scoreboard
     end
   endfunction
 
-  // Accessed and dirty bits that a committed hit needs in memory
+  // Accessed and dirty bits written
   function automatic bit ad_written(committed_t entry);
     bit [63:0] word;
     bit [63:0] need;
     need = entry.store ? 64'hc0 : 64'h40;
 
-    // A PTE that the test replaced since the lookup no longer shows the bits of its old translation
+    // Accept a PTE that the test replaced after the lookup, since its old bits are gone.
     if (entry.leaf_a != 0 && rewritten.exists(entry.leaf_a[39:3]) && rewritten[entry.leaf_a[39:3]] >= entry.hs_cycle)
       return 1'b1;
     if (entry.leaf_a != 0) begin
@@ -591,7 +591,7 @@ module tlb_scoreboard
     if (inv_ack !== 1'b0) fail({"inv_ack not low ", when});
   endfunction
 
-  // Known control outputs, and known payloads with every valid
+  // Known outputs
   function automatic void check_known();
     if ($isunknown({lookup0_req_ready, lookup1_req_ready, lookup0_rsp_valid, lookup1_rsp_valid, l2_req_valid,
                     l2tlb_fill_valid, inv_ack}))
@@ -646,7 +646,7 @@ module tlb_scoreboard
     if (cycle % 64 == 0 && late.size() > 0) late_prune();
   end
 
-  // Forget squashed lookups whose response window has passed
+  // Forget closed windows
   function automatic void late_prune();
     late_t keep [$];
     foreach (late[i]) begin
@@ -727,7 +727,7 @@ module tlb_scoreboard
     return fill_counts.exists(key) ? fill_counts[key] : 0;
   endfunction
 
-  // Longest time from a walk's leaf response to its answer since the last call
+  // Walk answer delay
   function automatic void check_walk_responses(int bound);
     if (walk_response_delay > bound)
       fail($sformatf("a walk answered %0d cycles after its leaf response, more than %0d", walk_response_delay, bound));
@@ -737,7 +737,7 @@ module tlb_scoreboard
     walk_response_delay = 0;
   endfunction
 
-  // Firmware flush after an invalidation finished: stale translations may show no longer
+  // Firmware flush done
   function automatic void flush_complete();
     foreach (inv_history[i]) begin
       if (inv_history[i].done > cycle) inv_history[i].done = cycle;
@@ -758,7 +758,7 @@ module tlb_scoreboard
     return count;
   endfunction
 
-  // End of a run: every committed hit has its accessed/dirty bits in memory
+  // End-of-run checks
   function automatic void final_checks();
     int missing;
     missing = 0;

@@ -313,7 +313,7 @@ module tlb_stage_tb;
   bit [27:0] next_guest_data_ppn;
   int note_count;
 
-  // Clocks: pclk starts at an odd offset and stays asynchronous to clk
+  // Clocks, pclk at an odd offset
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8333;
     drive_delay = period_ns * 0.12;
@@ -333,7 +333,7 @@ module tlb_stage_tb;
     end
   end
 
-  // Advance to just after the next edge, before the agents drive
+  // Step past the next edge
   task automatic tick(int count = 1);
     repeat (count) @(posedge clk);
     #(drive_delay * 0.5);
@@ -345,7 +345,7 @@ module tlb_stage_tb;
     $display("[%0d] %s: %s", cycle, test, msg);
   endfunction
 
-  // Start values of every bench variable
+  // Bench start values
   function automatic void bench_init();
     domain_t none;
     cycle = 0;
@@ -443,12 +443,12 @@ module tlb_stage_tb;
     scan_in = '0;
   endfunction
 
-  // Address from a 2 MiB region number, a row and a bank
+  // Address from region, row, bank
   function automatic bit [47:0] make_va(bit [26:0] region, bit [6:0] row, bit [1:0] bank);
     return {region, row, bank, 12'h000} | {36'd0, row[4:0], 3'b000, bank, 2'b00};
   endfunction
 
-  // Data page aligned for a leaf at a level
+  // Aligned data page
   function automatic bit [27:0] data_page(int level);
     bit [27:0] ppn;
     bit [27:0] step;
@@ -458,7 +458,7 @@ module tlb_stage_tb;
     return ppn;
   endfunction
 
-  // Guest-physical data page aligned for a guest leaf at a level
+  // Aligned guest data page
   function automatic bit [27:0] guest_data_page(int level);
     bit [27:0] gppn;
     bit [27:0] step;
@@ -468,7 +468,7 @@ module tlb_stage_tb;
     return gppn;
   endfunction
 
-  // New domain with its own empty tables
+  // New domain
   function automatic domain_t new_domain(bit [15:0] asid, bit [15:0] vmid, bit two_stage);
     domain_t domain;
     domain = '0;
@@ -484,7 +484,7 @@ module tlb_stage_tb;
     return domain;
   endfunction
 
-  // Map va in a domain to a fresh page; returns the leaf PTE address the walk reads
+  // Map a fresh page
   function automatic bit [39:0] map_va(domain_t domain, bit [47:0] va, bit [7:0] perm, int level = 0);
     bit [27:0] gppn;
     bit [27:0] page;
@@ -495,7 +495,7 @@ module tlb_stage_tb;
     return map_guest_page(domain.guest_root, domain.host_root, va, level, gppn, perm);
   endfunction
 
-  // Host address of the guest PTE that maps va at a level
+  // Guest PTE address
   function automatic bit [39:0] find_guest_pte(bit [27:0] guest_root, bit [47:0] va, int target_level);
     bit [27:0] table_gppn;
     bit [63:0] word;
@@ -507,14 +507,14 @@ module tlb_stage_tb;
     return pte_addr(host_of_guest(table_gppn), level_index(va, target_level));
   endfunction
 
-  // Leaf PTE address of a mapped va
+  // Leaf PTE address
   function automatic bit [39:0] leaf_of(domain_t domain, bit [47:0] va);
     xlate_t x;
     x = translate(va, domain, 1'b0, cycle);
     return x.leaf_addr;
   endfunction
 
-  // Give a mapped page a new frame, keeping the old one until the next invalidation completes
+  // Move a page to a new frame
   function automatic bit [27:0] remap(domain_t domain, bit [47:0] va, bit [7:0] perm);
     bit [39:0] leaf;
     bit [27:0] ppn;
@@ -528,7 +528,7 @@ module tlb_stage_tb;
     return ppn;
   endfunction
 
-  // APB accesses of the test, carried out by one serving process
+  // APB serving process
   int apb_posted;
   int apb_served;
   bit apb_req_write;
@@ -549,7 +549,7 @@ module tlb_stage_tb;
     end
   end
 
-  // One APB access through the serving process
+  // One APB access
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
                             output bit [31:0] rdata, output bit error);
     int ticket;
@@ -564,14 +564,14 @@ module tlb_stage_tb;
     error = apb_rsp_error;
   endtask
 
-  // APB read with an expected error flag
+  // Checked APB read
   task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, input bit expect_error = 1'b0);
     bit error;
     apb_access(1'b0, addr, 32'h0, 4'h0, data, error);
     check_apb(addr, error, expect_error, data);
   endtask
 
-  // APB write with an expected error flag
+  // Checked APB write
   task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hf,
                            input bit expect_error = 1'b0);
     bit error;
@@ -580,7 +580,7 @@ module tlb_stage_tb;
     check_apb(addr, error, expect_error, 32'h0);
   endtask
 
-  // Error flag and read data of an access
+  // APB error and read data
   function automatic void check_apb(bit [11:0] addr, bit error, bit expect_error, bit [31:0] data);
     if (error != expect_error)
       fail($sformatf("APB access to %h answered pslverr %0d, expected %0d", addr, error, expect_error));
@@ -589,7 +589,7 @@ module tlb_stage_tb;
     if (error && data != 0) fail($sformatf("APB read of %h with PSLVERR returned %h, not zero", addr, data));
   endfunction
 
-  // Put a lookup into the ROB, waiting for room
+  // Allocate and queue a lookup
   task automatic issue(input int port, input bit [47:0] va, input bit store, output bit [8:0] tag,
                        input int group = 0, input longint not_before = 0);
     int waited;
@@ -602,18 +602,18 @@ module tlb_stage_tb;
     tag = rob_alloc(port, va, store, group, not_before);
   endtask
 
-  // Put a lookup in without waiting for its result
+  // Offer a lookup
   task automatic offer(input int port, input bit [47:0] va, input bit store = 1'b0, input int group = 0);
     bit [8:0] tag;
     issue(port, va, store, tag, group);
   endtask
 
-  // Whether an instruction is still waiting for its answer
+  // Lookup still unanswered
   function automatic bit pending(bit [8:0] tag, longint seq);
     return rob[tag].seq == seq && (rob[tag].state == I_QUEUED || rob[tag].state == I_ISSUED);
   endfunction
 
-  // Wait for one lookup's final answer
+  // Wait for an answer
   task automatic wait_answer(input bit [8:0] tag, input int limit = 5000);
     longint seq;
     int waited;
@@ -626,7 +626,7 @@ module tlb_stage_tb;
     if (pending(tag, seq)) fail($sformatf("tag %h va %h not answered in %0d cycles", tag, rob[tag].va, limit));
   endtask
 
-  // Wait for the lookup's handshake
+  // Wait for a handshake
   task automatic wait_handshake(input bit [8:0] tag, input int limit = 2000);
     longint seq;
     int waited;
@@ -638,7 +638,7 @@ module tlb_stage_tb;
     end
   endtask
 
-  // Number of instructions still waiting for an answer
+  // Count unanswered lookups
   function automatic int unanswered();
     bit [8:0] t;
     int count;
@@ -651,7 +651,7 @@ module tlb_stage_tb;
     return count;
   endfunction
 
-  // Wait until every lookup is answered
+  // Wait for every answer
   task automatic wait_all_answered(input int limit = 20000);
     int waited;
     waited = 0;
@@ -662,7 +662,7 @@ module tlb_stage_tb;
     if (unanswered() > 0) fail($sformatf("%0d lookups still unanswered after %0d cycles", unanswered(), limit));
   endtask
 
-  // Settling asked for by the test, carried out by one serving process
+  // Settling process
   int settle_posted;
   int settle_served;
   int settle_quiet_cycles;
@@ -699,7 +699,7 @@ module tlb_stage_tb;
     end
   end
 
-  // Commit everything and wait until nothing moves at any port
+  // Commit all and go quiet
   task automatic settle(input int quiet_cycles = 64, input int limit = 20000);
     int ticket;
     settle_quiet_cycles = quiet_cycles;
@@ -710,7 +710,7 @@ module tlb_stage_tb;
     tick();
   endtask
 
-  // Switch the domain and wait until the broadcast has acted
+  // Switch the domain
   task automatic switch_to(input domain_t domain);
     int count;
     count = epochs.size();
@@ -719,7 +719,7 @@ module tlb_stage_tb;
     tick(3);
   endtask
 
-  // Move the ROB to a new tag through instructions that are not lookups and finish at once
+  // Advance the ROB with non-lookup instructions
   task automatic rob_jump(input bit [8:0] tag);
     wait_all_answered();
     while (rob_tail != tag) begin
@@ -735,7 +735,7 @@ module tlb_stage_tb;
     tick(3);
   endtask
 
-  // Invalidate, wait for inv_ack, and on A0 run the firmware flush after it
+  // Invalidate and wait
   task automatic invalidate_wait(input bit [2:0] kind, input bit [35:0] vpn, input bit [15:0] asid,
                                  input bit [15:0] vmid, input bit firmware = 1'b1, input int limit = 5000);
     int done;
@@ -751,7 +751,7 @@ module tlb_stage_tb;
     if (!revision_b0 && firmware) firmware_flush();
   endtask
 
-  // Flush staging through FLUSH and wait for STATUS bit 0 to clear
+  // Flush staging
   task automatic flush_staging(input bit walk_cache = 1'b0);
     bit [31:0] status;
     int polls;
@@ -764,13 +764,13 @@ module tlb_stage_tb;
     if (status[0]) fail("STATUS bit 0 still set 200 reads after a flush");
   endtask
 
-  // The A0 firmware sequence after an invalidation
+  // A0 firmware sequence
   task automatic firmware_flush();
     flush_staging();
     u_sb.flush_complete();
   endtask
 
-  // Reset both domains and read the identity registers
+  // Reset and identify
   task automatic boot();
     bit [31:0] data;
     bit error;
@@ -808,7 +808,7 @@ module tlb_stage_tb;
     note($sformatf("revision %s, %0d walk slots", revision_b0 ? "B0" : "A0", walk_slots));
   endtask
 
-  // Print the summary and finish
+  // Summary and verdict
   function automatic void report_and_finish();
     $display("[%0d] %s: %0d lookups accepted, %0d responses (%0d hits, %0d from walks, %0d faults, %0d retries)",
              cycle, test, u_sb.handshakes, u_sb.responses, u_sb.fast_hits, u_sb.walked_hits, u_sb.faults,
@@ -821,49 +821,49 @@ module tlb_stage_tb;
     $finish;
   endfunction
 
-  // Wait until the walks of some lookups have read their leaf, and return the last leaf response cycle
+  // Leaf response cycle
   function automatic longint leaf_response_cycle(bit [39:0] leaf, longint after);
     if (!last_read.exists(leaf[39:3]) || last_read[leaf[39:3]] <= after) return 0;
     return last_read[leaf[39:3]] + u_l2.latency;
   endfunction
 
-  // Whether a lookup was answered by a hit straight from staging
+  // Hit from staging
   function automatic bit fast_hit(bit [8:0] tag);
     return rob[tag].state inside {I_DONE, I_COMMITTED} && rob[tag].hit &&
            rob[tag].done_cycle - rob[tag].hs_cycle <= HIT_LATENCY_MAX;
   endfunction
 
-  // Expect a lookup to have been answered by a walk, not from staging
+  // Expect a walk
   function automatic void expect_walked(bit [8:0] tag, string why);
     if (!(rob[tag].state inside {I_DONE, I_COMMITTED})) fail({"no answer for the lookup that ", why});
     else if (fast_hit(tag)) fail($sformatf("va %h hit from staging although %s", rob[tag].va, why));
     else pass();
   endfunction
 
-  // Expect a lookup to have hit from staging
+  // Expect a staging hit
   function automatic void expect_fast_hit(bit [8:0] tag, string why);
     if (!fast_hit(tag)) fail($sformatf("va %h did not hit from staging although %s", rob[tag].va, why));
     else pass();
   endfunction
 
-  // Let every request waiting at a port go now
+  // Release held requests
   function automatic void release_port(int port);
     for (int i = 0; i < port_queue[port].size(); i++) port_queue[port][i].not_before = 0;
   endfunction
 
-  // Issue one lookup and wait for its final answer
+  // Look up and wait
   task automatic lookup_wait(input int port, input bit [47:0] va, input bit store, output bit [8:0] tag);
     issue(port, va, store, tag);
     wait_answer(tag);
   endtask
 
-  // Warm a list of pages: walk each, commit, and wait for their promotions
+  // Warm pages
   task automatic warm(input bit [47:0] pages [$]);
     foreach (pages[i]) offer(i % 2, pages[i]);
     settle();
   endtask
 
-  // Random traffic over some pages with squashes, stores, delayed commits and invalidations of remapped pages
+  // Random traffic
   task automatic stress(input domain_t domain, input bit [47:0] pages [$], input int cycles, input int squash_every,
                         input int inv_every);
     int inv_count;
@@ -902,7 +902,7 @@ module tlb_stage_tb;
     settle();
   endtask
 
-  // Sustained traffic: two lookups a cycle, hit latency under load, and the walk interval
+  // Sustained workload
   task automatic test_workload();
     domain_t domain;
     bit [47:0] hot [2][$];
@@ -925,7 +925,7 @@ module tlb_stage_tb;
     domain = new_domain(16'h0011, 16'h0001, 1'b0);
     switch_to(domain);
 
-    // Map and warm 16 pages per port, port 0 in banks 0 and 1, port 1 in banks 2 and 3
+    // Warm pages per port
     for (int i = 0; i < 16; i++) begin
       for (int p = 0; p < 2; p++) begin
         bit [47:0] va;
@@ -938,7 +938,7 @@ module tlb_stage_tb;
     note("warming 32 pages");
     warm(all_hot);
 
-    // Offer hits on both ports every cycle and count transfers in a window
+    // Two lookups a cycle
     note("both ports offering hits in different banks");
     index[0] = 0;
     index[1] = 0;
@@ -963,7 +963,7 @@ module tlb_stage_tb;
     note($sformatf("%0d lookups accepted in %0d cycles", h1 - h0, c1 - c0));
     settle();
 
-    // Mixed traffic: same-bank hits, stores, new pages, faults, promotions and one sweep
+    // Mixed traffic
     note("hits with same-bank traffic, fills, promotions and a sweep");
     for (int k = 0; k < 1200; k++) begin
       for (int p = 0; p < 2; p++) begin
@@ -990,9 +990,9 @@ module tlb_stage_tb;
     end
     settle();
 
-    // Keep every walk slot busy with four-level walks that miss the walk cache; with the walk cache
-    // off a walk of a page with A and D set needs no log chunk, so only the tracker bounds the walks
-    // that wait for the ROB head
+    // Walk interval
+    // Turn the walk cache off so that walks of pages with A and D set need no log chunk, and only the
+    // tracker limits the finished walks that wait for the ROB head.
     note("every walk slot busy with four-level walks");
     apb_write(REG_CTRL, 32'h2);
     retry_delay_min = 1;
@@ -1054,7 +1054,7 @@ module tlb_stage_tb;
     else pass();
   endtask
 
-  // Addresses of the PTEs that a single-stage walk of va reads
+  // PTE addresses of a walk
   function automatic void walk_addresses(domain_t domain, bit [47:0] va, ref bit [36:0] addrs [$]);
     addrs.delete();
     for (int level = 3; level >= 0; level--) begin
@@ -1064,7 +1064,7 @@ module tlb_stage_tb;
     end
   endfunction
 
-  // A squashed walk issues no read after the squash has acted
+  // Squashed walk stops
   function automatic void expect_walk_stopped(bit [36:0] addrs [$], longint squash_cycle, string what);
     foreach (addrs[i]) begin
       if (read_log.exists(addrs[i])) begin
@@ -1080,7 +1080,7 @@ module tlb_stage_tb;
     pass();
   endfunction
 
-  // Squash at every cycle of a miss's lookup pipeline and of its hand-off to the fill buffer
+  // Squash timing
   task automatic test_squash_pipeline();
     domain_t domain;
     bit [47:0] hot [$];
@@ -1106,7 +1106,7 @@ module tlb_stage_tb;
     warm(hot);
     region = 27'h0001000;
 
-    // Squash d cycles after the handshake, then reuse the tag for a hit that commits at once
+    // Squash in the pipeline
     for (int d = 1; d <= 10; d++) begin
       bit [47:0] va;
       va = make_va(region + d, d, d % 4);
@@ -1131,7 +1131,7 @@ module tlb_stage_tb;
       settle(16);
     end
 
-    // Squash around the cycle the slot hands its walk to the fill buffer
+    // Squash at the hand-off
     for (int d = -3; d <= 6; d++) begin
       bit [47:0] va;
       va = make_va(region + 32 + d + 3, d + 3, (d + 3) % 4);
@@ -1159,7 +1159,7 @@ module tlb_stage_tb;
       settle(16);
     end
 
-    // Commit and squash in one cycle: the older walk's update drains, the younger one's never
+    // Commit with squash
     for (int d = 0; d < 4; d++) begin
       bit [47:0] va_old;
       bit [47:0] va_young;
@@ -1181,7 +1181,7 @@ module tlb_stage_tb;
       settle(16);
     end
 
-    // A lookup offered 0 to 3 cycles after the squash of its tag
+    // Squashed tag offered
     for (int k = 0; k < 4; k++) begin
       bit [47:0] va;
       longint start;
@@ -1205,7 +1205,7 @@ module tlb_stage_tb;
     end
     settle();
 
-    // Random traffic with squashes at any point of the ROB
+    // Random squashes
     note("random traffic with squashes");
     begin
       bit [47:0] pages [$];
@@ -1217,7 +1217,7 @@ module tlb_stage_tb;
     end
   endtask
 
-  // Two pages aliasing one staging row, with commit and squash in both orders
+  // Aliased staging row
   task automatic test_alias_row();
     domain_t domain;
     bit [47:0] page_a;
@@ -1313,7 +1313,7 @@ module tlb_stage_tb;
     settle();
   endtask
 
-  // Full ROB, tag wrap, and a commit with a squash in one cycle over committed, unpromoted stores
+  // ROB tag wrap
   task automatic test_tag_wrap();
     domain_t domain;
     bit [47:0] hot [$];
@@ -1332,7 +1332,7 @@ module tlb_stage_tb;
     rob_jump(9'h190);
     rob_jump(9'h1fc);
 
-    // Stores at 0x1fc to 0x005 walk clean pages, commit, and wait unpromoted
+    // Committed unpromoted stores
     note("stores at tags 0x1fc to 0x005 commit and wait for promotion");
     fill_ready_hold_low = 1'b1;
     u_l2.latency = 150;
@@ -1351,7 +1351,7 @@ module tlb_stage_tb;
     tick(10);
     if (rob_head != 9'h007) fail($sformatf("head at %h, expected 007", rob_head));
 
-    // Fill the ROB to 256 lookups and hold the head
+    // Full ROB
     note("filling the ROB to 256 lookups from head 0x007");
     rob_limit = 256;
     commit_hold = 1'b1;
@@ -1362,7 +1362,7 @@ module tlb_stage_tb;
     wait_all_answered();
     if (rob_tail != 9'h107) fail($sformatf("tail at %h, expected 107", rob_tail));
 
-    // Commit to 0x080 and squash 0x106 in one cycle
+    // Commit with squash
     note("commit to 0x080 and squash 0x106 in one cycle");
     commit_hold = 1'b0;
     auto_commit = 1'b0;
@@ -1382,7 +1382,7 @@ module tlb_stage_tb;
         pass();
     end
 
-    // Wrap again with squashes of tags that look older after the wrap
+    // Second wrap
     note("squashes across the wrap with committed entries waiting");
     fill_ready_hold_low = 1'b1;
     for (int i = 0; i < 6; i++) begin
@@ -1402,7 +1402,7 @@ module tlb_stage_tb;
     fill_ready_hold_low = 1'b0;
     settle();
 
-    // With every chunk taken by younger finished walks, the walk of the ROB head still gets the last one
+    // Last chunk for the head
     note("the last free log chunk goes to the walk of the ROB head");
     begin
       bit [47:0] head_va;
@@ -1434,7 +1434,7 @@ module tlb_stage_tb;
     end
   endtask
 
-  // Invalidations against slots, fill-buffer inputs, the held fill, drains, sweeps and dirty writes
+  // Invalidation hand-offs
   task automatic test_inv_handoff();
     domain_t domain;
     bit [47:0] hot [$];
@@ -1454,7 +1454,7 @@ module tlb_stage_tb;
     end
     warm(hot);
 
-    // Walks in their slots when the page gets a new frame and is invalidated
+    // Walks in their slots
     note("invalidation against walks in their slots");
     for (int i = 0; i < 4; i++) begin
       pages.push_back(make_va(27'h0004000 + i, 7'h40 + i, i));
@@ -1471,7 +1471,7 @@ module tlb_stage_tb;
     foreach (pages[i]) offer(i % 2, pages[i]);
     settle();
 
-    // An invalidation arriving around the hand-off of a finished walk to the fill buffer
+    // Fill-buffer hand-off
     note("invalidation around the slot-to-fill-buffer hand-off");
     for (int d = -4; d <= 5; d++) begin
       bit [47:0] va;
@@ -1494,7 +1494,7 @@ module tlb_stage_tb;
       settle(16);
     end
 
-    // A held L2 TLB fill withdrawn by a matching invalidation
+    // Held L2 TLB fill
     note("invalidation against the held L2 TLB fill");
     for (int k = 0; k < 3; k++) begin
       bit [47:0] va;
@@ -1519,7 +1519,7 @@ module tlb_stage_tb;
       settle(16);
     end
 
-    // A held L2 TLB fill whose row a domain switch clears
+    // Held fill and a switch
     note("domain switch against the held L2 TLB fill");
     for (int k = 0; k < 2; k++) begin
       bit [47:0] va;
@@ -1540,7 +1540,7 @@ module tlb_stage_tb;
     end
     warm(hot);
 
-    // Walk-cache drains against an invalidation of the whole VM, with the level-1 pointer moved
+    // Walk-cache drains
     note("invalidation against walk-cache fills draining at commit");
     for (int d = 0; d < 6; d++) begin
       bit [47:0] first;
@@ -1568,7 +1568,7 @@ module tlb_stage_tb;
       warm(hot);
     end
 
-    // A sweep while hits are in flight on pages that get new frames
+    // Sweep under lookups
     note("sweep while lookups are in flight");
     for (int i = 0; i < 8; i++) void'(remap(domain, hot[i], PERM_ALL));
     invalidate(INV_ASID, 36'h0, domain.asid, domain.vmid);
@@ -1583,7 +1583,7 @@ module tlb_stage_tb;
     for (int i = 0; i < 16; i++) offer(i % 2, hot[i]);
     settle();
 
-    // Committed dirty writes outstanding when a matching invalidation arrives
+    // Committed dirty writes
     note("committed dirty writes outstanding at an invalidation");
     pages.delete();
     for (int i = 0; i < 6; i++) begin
@@ -1600,7 +1600,7 @@ module tlb_stage_tb;
     u_l2.latency = 40;
     settle();
 
-    // Random traffic with squashes and invalidations of pages that get new frames
+    // Random invalidations
     note("random traffic with squashes and invalidations");
     pages.delete();
     for (int i = 0; i < 20; i++) begin
@@ -1610,7 +1610,7 @@ module tlb_stage_tb;
     stress(domain, pages, 3000, 60, 400);
   endtask
 
-  // A walk finishing during a continuous hit stream on its port, and fills against same-bank streams
+  // Walk responses
   task automatic test_walk_response();
     domain_t domain;
     bit [47:0] hot [$];
@@ -1632,7 +1632,7 @@ module tlb_stage_tb;
     warm(bank0);
     fresh = 0;
 
-    // Port 0 streams hits in banks 0 and 1, port 1 in banks 2 and 3, with misses on port 0
+    // Hit streams with walks
     note("walks finishing during continuous hit streams");
     for (int k = 0; k < 900; k++) begin
       for (int p = 0; p < 2; p++) begin
@@ -1654,7 +1654,7 @@ module tlb_stage_tb;
     settle();
     u_sb.check_walk_responses(30);
 
-    // Both ports stream hits into bank 0 while walks to bank 0 wait for a forced cycle
+    // Same-bank streams
     note("same-bank streams with waiting fills");
     for (int k = 0; k < 700; k++) begin
       for (int p = 0; p < 2; p++) begin
@@ -1676,7 +1676,7 @@ module tlb_stage_tb;
     u_sb.check_walk_responses(30);
   endtask
 
-  // An older load against a younger store's entry with a pending dirty write
+  // Entry owners
   task automatic test_owner_store();
     domain_t domain;
     bit [47:0] va;
@@ -1729,7 +1729,7 @@ module tlb_stage_tb;
       end
     end
 
-    // Younger hits on a store's pending entry, then everything commits
+    // Younger hits commit
     note("younger hits on a pending store entry, all commit");
     va = make_va(27'h0008100, 7'h18, 2);
     void'(map_va(domain, va, PERM_RW_CLEAN));
@@ -1741,7 +1741,7 @@ module tlb_stage_tb;
     settle();
   endtask
 
-  // Core reset alone in mid-traffic with L2 reads outstanding
+  // Core reset
   task automatic test_reset_core();
     domain_t domain;
     domain_t reset_domain;
@@ -1763,14 +1763,14 @@ module tlb_stage_tb;
     warm(hot);
     apb_write(REG_CTRL, 32'h2);
 
-    // After a reset the unit's domain registers hold zeros, a domain with its tables at PPN 0
+    // Map a page in the all-zero domain, because a core reset leaves the domain registers at zero.
     reset_domain = '0;
 
     for (int round = 0; round < 2; round++) begin
       reset_page = make_va(27'h0000801, 7'h05 + round, 1);
       void'(map_va(reset_domain, reset_page, PERM_ALL));
 
-      // Traffic with slow L2 reads and a held fill, and in the first round an invalidation in progress
+      // Traffic before the reset
       note(round == 0 ? "traffic with L2 reads outstanding, a held fill and an invalidation"
                       : "traffic with L2 reads outstanding");
       u_l2.latency = 200;
@@ -1791,7 +1791,7 @@ module tlb_stage_tb;
       end
       if (u_l2.outstanding() == 0) fail("no L2 read outstanding when the core reset starts");
 
-      // Reset the core alone; APB accesses to core registers fail, ID still answers
+      // Core reset with APB accesses
       note("rst_n asserted in mid-cycle");
       #(period_ns * 0.3);
       rst_n = 1'b0;
@@ -1820,7 +1820,7 @@ module tlb_stage_tb;
       u_l2.latency = 40;
       fill_ready_hold_low = 1'b0;
 
-      // Release, with a lookup offered at once
+      // Release
       #(period_ns * 0.41);
       rst_n = 1'b1;
       note("rst_n released");
@@ -1844,8 +1844,8 @@ module tlb_stage_tb;
       if (rob[tag].done_cycle < release_cycle + L2_QUIET_CYCLES)
         fail("walk after the core reset ended inside the quiet window");
 
-      // The invalidation held across the reset sweeps the walk cache, a legal retry; without it the first
-      // lookup allocates a slot at once
+      // Allow retries only in the first round, because the invalidation held across that reset sweeps
+      // the walk cache.
       if (round == 1 && rob[tag].retries != 0)
         fail($sformatf("lookup taken in the first cycle after the core reset answered retry %0d times",
                        rob[tag].retries));
@@ -1859,7 +1859,7 @@ module tlb_stage_tb;
       if (data != 32'h3) fail($sformatf("CTRL reads %h after the core reset, expected reset value 3", data));
       else pass();
 
-      // Traffic again
+      // Traffic after the reset
       note("traffic after the core reset");
       for (int k = 0; k < 300; k++) begin
         for (int p = 0; p < 2; p++) begin
@@ -1882,7 +1882,7 @@ module tlb_stage_tb;
     apb_write(REG_CTRL, 32'h3);
   endtask
 
-  // APB reset alone in mid-traffic
+  // APB reset
   task automatic test_reset_apb();
     domain_t domain;
     bit [47:0] hot [$];
@@ -1905,13 +1905,13 @@ module tlb_stage_tb;
     end
     warm(hot);
 
-    // Disable the walk cache and clear the lookup counter before the reset
+    // Registers before the reset
     apb_write(REG_CTRL, 32'h2);
     settle(16);
     apb_write(REG_LOOKUPS, 32'h0);
     base = u_sb.handshakes;
 
-    // presetn low in mid-traffic and in the middle of an access; the core keeps working
+    // APB reset in traffic
     note("presetn asserted during traffic and an APB access");
     fork
       begin
@@ -1965,7 +1965,7 @@ module tlb_stage_tb;
     join
     settle();
 
-    // The core kept the walk-cache disable: a walk in a walked region still reads its root PTE
+    // Walk cache still disabled
     top_pte = find_pte(domain.guest_root, region_pages[0], 3) >> 3;
     mark = last_read.exists(top_pte) ? last_read[top_pte] : 0;
     begin
@@ -1979,7 +1979,7 @@ module tlb_stage_tb;
     else
       pass();
 
-    // The lookup counter kept counting through the APB reset
+    // Counter through the reset
     settle(16);
     apb_read(REG_LOOKUPS, data);
     if (data != u_sb.handshakes - base)
@@ -1990,7 +1990,7 @@ module tlb_stage_tb;
     settle();
   endtask
 
-  // The A0 invalidation erratum, and its absence in B0
+  // Invalidation erratum
   task automatic test_erratum_a0();
     domain_t domain;
     bit [47:0] stream [$];
@@ -2014,8 +2014,8 @@ module tlb_stage_tb;
     stale = 0;
     cases = 0;
 
-    // A walk in bank 0 finishes while both ports keep bank 0 busy, and an invalidation of its page
-    // arrives just after the hand-off, so the finished walk waits in the fill buffer
+    // Keep bank 0 busy and invalidate the page just after the hand-off, so that the finished walk waits in
+    // the fill buffer.
     for (int d = -1; d <= 8; d++) begin
       for (int busy = 0; busy < 2; busy++) begin
         bit [47:0] va;
@@ -2052,7 +2052,7 @@ module tlb_stage_tb;
         while (inv_busy) tick();
         wait_all_answered();
 
-        // Look the page up between inv_ack and the firmware flush
+        // Lookup before the flush
         lookup_wait(0, va, 1'b0, probe);
         cases++;
         if (fast_hit(probe) && rob[probe].pa[39:12] == old_ppn) begin
@@ -2062,7 +2062,7 @@ module tlb_stage_tb;
         end
         if (!revision_b0) firmware_flush();
 
-        // After the flush every lookup sees the new frame
+        // Lookup after the flush
         lookup_wait(1, va, 1'b0, probe);
         auto_commit = 1'b1;
         settle(16);
@@ -2070,8 +2070,8 @@ module tlb_stage_tb;
     end
     note($sformatf("stale translation staged after inv_ack in %0d of %0d cases", stale, cases));
 
-    // A walk handed to the fill buffer while an invalidation of another page of its VM is active:
-    // A0 does not check fill-buffer entries and stages it, B0 flags the entry, drops it and answers retry
+    // Other page of the VM invalidated
+    // A0 stages a walk handed off during the invalidation, and B0 drops it and answers retry.
     for (int k = 0; k < 4; k++) begin
       bit [47:0] va;
       va = make_va(27'h000b100 + k, 7'h10 + k, k);
@@ -2103,7 +2103,7 @@ module tlb_stage_tb;
     settle();
   endtask
 
-  // Two-stage walks, faults, superpages, domain switches against walks and fills, and flushes
+  // Two-stage walks
   task automatic test_two_stage();
     domain_t guest;
     domain_t native;
@@ -2124,14 +2124,14 @@ module tlb_stage_tb;
     u_l2.jitter = 6;
     fill_ready_percent = 80;
 
-    // Guest 4 KiB pages with mixed guest permissions
+    // Guest 4 KiB pages
     note("two-stage walks of 4 KiB pages and superpages");
     for (int i = 0; i < 6; i++) begin
       pages.push_back(make_va(27'h000c000 + i, 7'h10 + i, i % 4));
       void'(map_va(guest, pages[i], i % 2 ? PERM_RW_CLEAN : PERM_RX_ACCESSED));
     end
 
-    // Guest 2 MiB superpage, and a guest page whose host mapping is a 2 MiB superpage with fewer rights
+    // 2 MiB superpages
     pages.push_back(make_va(27'h000c100, 7'h22, 2));
     void'(map_va(guest, pages[6], PERM_ALL, 1));
     pages.push_back(make_va(27'h000c100, 7'h23, 3));
@@ -2140,7 +2140,7 @@ module tlb_stage_tb;
     void'(map_guest_page(guest.guest_root, guest.host_root, make_va(27'h000c200, 7'h01, 1), 0, gppn | 28'h5, PERM_ALL));
     pages.push_back(make_va(27'h000c200, 7'h01, 1));
 
-    // Guest 1 GiB superpage, and a guest page whose host mapping is a 1 GiB superpage
+    // 1 GiB superpages
     pages.push_back(make_va(27'h0200000, 7'h31, 1));
     void'(map_va(guest, pages[9], PERM_ALL, 2));
     gppn = 28'h100_0000;
@@ -2157,7 +2157,7 @@ module tlb_stage_tb;
     end
     settle();
 
-    // Faults: no guest mapping, no host mapping of a guest table or of the page, W without R, L2 error
+    // Two-stage faults
     note("two-stage faults");
     faults.push_back(make_va(27'h000d000, 7'h01, 0));
     faults.push_back(make_va(27'h000d001, 7'h02, 1));
@@ -2179,7 +2179,7 @@ module tlb_stage_tb;
     end
     settle();
 
-    // Switch to a single-stage domain while two-stage walks are in their slots
+    // Switch against walks
     note("domain switch against two-stage walks in flight");
     tags.delete();
     for (int i = 0; i < 4; i++) begin
@@ -2205,7 +2205,7 @@ module tlb_stage_tb;
     foreach (native_pages[i]) offer(i % 2, native_pages[i]);
     settle();
 
-    // Back to the guest: nothing staged before the switches hits
+    // Back to the guest
     note("switch back: the guest's pages walk again");
     switch_to(guest);
     for (int i = 0; i < 4; i++) begin
@@ -2214,7 +2214,7 @@ module tlb_stage_tb;
     end
     settle();
 
-    // Switches against fills: a switch around the end of each walk
+    // Switch against fills
     note("domain switches around walk ends");
     for (int d = -2; d <= 6; d++) begin
       bit [47:0] va;
@@ -2236,7 +2236,7 @@ module tlb_stage_tb;
       settle(16);
     end
 
-    // Flush staging and the walk cache through FLUSH
+    // Flushes
     note("flush of staging and of the walk cache");
     foreach (pages[i]) offer(i % 2, pages[i]);
     settle();
@@ -2254,7 +2254,7 @@ module tlb_stage_tb;
       pass();
     settle();
 
-    // Single-stage superpages at levels 1, 2 and 3, two pages in each
+    // Single-stage superpages
     note("single-stage superpages");
     switch_to(native);
     native_pages.delete();
@@ -2276,7 +2276,7 @@ module tlb_stage_tb;
     u_l2.latency = 40;
   endtask
 
-  // Register map, counters and control bits
+  // Registers
   task automatic test_apb();
     domain_t domain;
     bit [47:0] hot [$];
@@ -2299,7 +2299,7 @@ module tlb_stage_tb;
     domain = new_domain(16'h00c1, 16'h000d, 1'b0);
     switch_to(domain);
 
-    // Identity, reset values and read-only registers
+    // Identity and reset values
     note("identity and reset values");
     apb_read(REG_ID, data);
     if (u_apb.last_wait_states != 0) fail("ID read with wait states");
@@ -2319,7 +2319,7 @@ module tlb_stage_tb;
     apb_read(REG_CONFIG, data);
     if (data != walk_slots) fail("CONFIG changed by a write");
 
-    // CTRL: write, strobes and unused bits
+    // CTRL and strobes
     note("CTRL writes and strobes");
     apb_write(REG_CTRL, 32'h0);
     apb_read(REG_CTRL, data);
@@ -2332,7 +2332,7 @@ module tlb_stage_tb;
     if (data != 32'h3) fail($sformatf("CTRL reads %h after writing all ones, expected 3", data));
     else pass();
 
-    // Unmapped and misaligned addresses
+    // Unmapped addresses
     note("unmapped offsets");
     unmapped = '{12'h014, 12'h018, 12'h01c, 12'h048, 12'h04c, 12'h100, 12'h7fc, 12'hffc, 12'h002, 12'h021};
     foreach (unmapped[i]) begin
@@ -2341,7 +2341,7 @@ module tlb_stage_tb;
       apb_write(unmapped[i], 32'h1234_5678, 4'hf, 1'b1);
     end
 
-    // Clear every counter
+    // Clear counters
     note("counters clear and count");
     for (int i = 0; i < 10; i++) begin
       apb_write(REG_LOOKUPS + 4 * i, 32'hdead_beef);
@@ -2357,7 +2357,7 @@ module tlb_stage_tb;
     base_switches = u_rob.switches;
     base_invalidations = inv_begun;
 
-    // Known traffic: walks, hits, faults, stores, a switch, an invalidation and a squash
+    // Counted traffic
     for (int i = 0; i < 12; i++) begin
       hot.push_back(make_va(27'h0000c00, i, i % 4));
       void'(map_va(domain, hot[i], i < 8 ? PERM_ALL : PERM_RW_CLEAN));
@@ -2409,7 +2409,7 @@ module tlb_stage_tb;
     if (counts[9] == 0) fail("squash drops counter did not count the squash of a walking lookup");
     else pass();
 
-    // Counters stop while CTRL bit 1 is clear
+    // Counters disabled
     note("counters hold while disabled");
     apb_write(REG_CTRL, 32'h1);
     for (int i = 0; i < 40; i++) offer(i % 2, hot[i % 8]);
@@ -2419,7 +2419,7 @@ module tlb_stage_tb;
     else pass();
     apb_write(REG_CTRL, 32'h3);
 
-    // Walk cache: a second walk in a committed region skips the upper levels, unless CTRL bit 0 is clear
+    // Walk-cache enable
     note("walk cache enable");
     for (int i = 0; i < 3; i++) begin
       region.push_back(make_va(27'h0010800, 7'h10 + i, i));
@@ -2441,7 +2441,7 @@ module tlb_stage_tb;
     apb_write(REG_CTRL, 32'h3);
     settle(16);
 
-    // STATUS while walks and an invalidation are in progress
+    // STATUS while busy
     note("STATUS during walks and an invalidation");
     u_l2.latency = 100;
     for (int i = 0; i < 4; i++) offer(i % 2, make_va(27'h0011000 + i, i, i));
@@ -2459,7 +2459,7 @@ module tlb_stage_tb;
     if (data != 0) fail($sformatf("STATUS reads %h when idle", data));
   endtask
 
-  // Boot, then the process of the named test runs; each test has its own process
+  // Boot and test processes
   bit booted;
 
   initial begin
@@ -2480,7 +2480,7 @@ module tlb_stage_tb;
     booted = 1'b1;
   end
 
-  // Final checks and the verdict
+  // End of a run
   task automatic end_run();
     settle();
     u_sb.final_checks();

@@ -51,10 +51,10 @@ package tlb_tb_pkg;
   localparam int HIT_LATENCY_MIN = 5;
   localparam int HIT_LATENCY_MAX = 6;
 
-  // A response of a squashed lookup may still leave this many cycles after the squash at the pins
+  // Squashed responses after the squash
   localparam int SQUASH_RSP_WINDOW = 2;
 
-  // Readies rise within this many cycles of a reset release
+  // Readies after a reset release
   localparam int READY_AFTER_RESET = 8;
 
   // Protection domain
@@ -121,7 +121,7 @@ package tlb_tb_pkg;
     longint not_before;
   } port_req_t;
 
-  // Response of a squashed lookup still allowed for a while
+  // Squashed lookup record
   typedef struct {
     int port;
     bit [8:0] tag;
@@ -135,7 +135,7 @@ package tlb_tb_pkg;
     longint hs_cycle;
   } late_t;
 
-  // Page-table word replaced by the test, kept until its invalidation completes
+  // Replaced page-table word
   typedef struct {
     bit [36:0] addr;
     bit [63:0] value;
@@ -156,7 +156,7 @@ package tlb_tb_pkg;
   string test_name;
   bit quiet;
 
-  // Page-table memory, 64-bit words by address bits 39:3
+  // Page-table memory
   bit [63:0] pt_mem [bit [36:0]];
   bit pt_error [bit [36:0]];
   overlay_t overlay [$];
@@ -177,7 +177,7 @@ package tlb_tb_pkg;
   longint last_squash_cycle;
   late_t late [$];
 
-  // ROB broadcasts asked for by the test, each driven for one cycle
+  // Requested ROB broadcasts
   bit cmd_commit;
   bit [8:0] cmd_commit_tag;
   bit cmd_squash;
@@ -201,7 +201,7 @@ package tlb_tb_pkg;
   int fill_ready_percent;
   bit fill_ready_hold_low;
 
-  // Invalidations asked for by the test, and the one in progress
+  // Requested invalidations
   typedef struct {
     bit [2:0] kind;
     bit [35:0] vpn;
@@ -215,7 +215,7 @@ package tlb_tb_pkg;
   int inv_done;
   int inv_begun;
 
-  // Port request queues, and the request each port shows now
+  // Port request queues
   port_req_t port_queue [2][$];
   bit presenting [2];
   port_req_t presented [2];
@@ -284,7 +284,7 @@ package tlb_tb_pkg;
     return 64'd0;
   endfunction
 
-  // Word as a result leaving at at_cycle may show it, old or current
+  // Old or current word
   function automatic bit [63:0] ref_read(bit [39:0] addr, bit use_old, longint at_cycle);
     if (use_old) begin
       foreach (overlay[i]) begin
@@ -294,7 +294,7 @@ package tlb_tb_pkg;
     return mem_read(addr);
   endfunction
 
-  // Whether any replaced word may still show in a result leaving at at_cycle
+  // Any old word visible
   function automatic bit overlay_open(longint at_cycle);
     foreach (overlay[i]) begin
       if (overlay[i].close_cycle >= at_cycle) return 1'b1;
@@ -302,12 +302,12 @@ package tlb_tb_pkg;
     return 1'b0;
   endfunction
 
-  // Write a page-table word while the bench builds tables, before any walk reads it
+  // Initial page-table word
   function automatic void mem_init(bit [39:0] addr, bit [63:0] value);
     pt_mem[addr[39:3]] = value;
   endfunction
 
-  // Replace a page-table word in use and keep the old value until the next invalidation completes
+  // Replace a page-table word
   function automatic void mem_change(bit [39:0] addr, bit [63:0] value);
     overlay_t entry;
     bit found;
@@ -325,7 +325,7 @@ package tlb_tb_pkg;
     rewritten[addr[39:3]] = cycle;
   endfunction
 
-  // Close every open overlay: lookups accepted from now on see only the new tables
+  // Close old words
   function automatic void overlays_close(longint at_cycle);
     foreach (overlay[i]) begin
       if (overlay[i].close_cycle > at_cycle) overlay[i].close_cycle = at_cycle;
@@ -357,12 +357,12 @@ package tlb_tb_pkg;
     return ppn;
   endfunction
 
-  // Host-physical address of a guest-physical page, as the bench places guest memory
+  // Host page of a guest page
   function automatic bit [27:0] host_of_guest(bit [27:0] gppn);
     return gppn ^ 28'h800_0000;
   endfunction
 
-  // Map va to ppn with a leaf at leaf_level in a single-stage table tree; returns the leaf PTE address
+  // Single-stage mapping
   function automatic bit [39:0] map_page(bit [27:0] root, bit [47:0] va, int leaf_level, bit [27:0] ppn,
                                          bit [7:0] perm);
     bit [27:0] table_ppn;
@@ -383,7 +383,7 @@ package tlb_tb_pkg;
     return addr;
   endfunction
 
-  // Address of the PTE that maps va at a level, following existing pointers; zero when absent
+  // PTE address at a level
   function automatic bit [39:0] find_pte(bit [27:0] root, bit [47:0] va, int target_level);
     bit [27:0] table_ppn;
     bit [39:0] addr;
@@ -398,13 +398,13 @@ package tlb_tb_pkg;
     return pte_addr(table_ppn, level_index(va, target_level));
   endfunction
 
-  // Map a guest-physical page in the host tables at its fixed host place
+  // Host mapping of a guest page
   function automatic void host_map_guest_page(bit [27:0] host_root, bit [27:0] gppn, bit [7:0] perm);
     bit [39:0] leaf;
     leaf = map_page(host_root, {8'd0, gppn, 12'd0}, 0, host_of_guest(gppn), perm);
   endfunction
 
-  // Allocate a guest table page, placed in host memory and mapped by the host tables
+  // Guest table page
   function automatic bit [27:0] guest_table_alloc(bit [27:0] host_root);
     bit [27:0] gppn;
     gppn = next_guest_ppn;
@@ -413,7 +413,7 @@ package tlb_tb_pkg;
     return gppn;
   endfunction
 
-  // Map a guest va to a guest-physical page; returns the host address of the guest leaf PTE
+  // Guest mapping
   function automatic bit [39:0] map_guest_page(bit [27:0] guest_root, bit [27:0] host_root, bit [47:0] va,
                                                int leaf_level, bit [27:0] gppn, bit [7:0] perm);
     bit [27:0] table_gppn;
@@ -439,7 +439,7 @@ package tlb_tb_pkg;
     return pt_error.exists(addr[39:3]);
   endfunction
 
-  // One PTE as the walk sees it; a fault ends the walk, a leaf gives the 4 KiB translation
+  // One walk step
   function automatic bit walk_step(bit [39:0] addr, bit [47:0] va, int level, bit use_old, longint at_cycle,
                                    ref xlate_t result, ref bit [27:0] table_ppn);
     bit [63:0] word;
@@ -468,7 +468,7 @@ package tlb_tb_pkg;
     return 1'b0;
   endfunction
 
-  // Single-stage walk, also the host stage of a two-stage walk
+  // Single-stage or host walk
   function automatic xlate_t walk_single(bit [27:0] root, bit [47:0] va, bit use_old, longint at_cycle);
     xlate_t result;
     bit [27:0] table_ppn;
@@ -482,7 +482,7 @@ package tlb_tb_pkg;
     return result;
   endfunction
 
-  // Guest stage of a two-stage walk: every guest table address goes through the host tables
+  // Guest walk
   function automatic xlate_t walk_guest(bit [27:0] root, bit [47:0] va, bit [27:0] host_root, bit use_old,
                                         longint at_cycle);
     xlate_t result;
@@ -504,7 +504,7 @@ package tlb_tb_pkg;
     return result;
   endfunction
 
-  // Reference translation of va in a domain, with old or current tables
+  // Reference translation
   function automatic xlate_t translate(bit [47:0] va, domain_t domain, bit use_old, longint at_cycle);
     xlate_t guest;
     xlate_t host;
@@ -548,7 +548,7 @@ package tlb_tb_pkg;
     bit format_ok;
   } entry_t;
 
-  // Decode a staged entry and check its parity and zero bits
+  // Decode a staged entry
   function automatic entry_t decode_entry(bit [127:0] data);
     entry_t entry;
     entry.vpn = data[35:0];
@@ -583,7 +583,7 @@ package tlb_tb_pkg;
     return 1'b1;
   endfunction
 
-  // Put a lookup into the ROB and its port queue; returns its tag
+  // Allocate a lookup
   function automatic bit [8:0] rob_alloc(int port, bit [47:0] va, bit store, int group, longint not_before);
     bit [8:0] tag;
     domain_t domain;
@@ -624,7 +624,7 @@ package tlb_tb_pkg;
     return tag;
   endfunction
 
-  // Ask for a squash of tag and every younger instruction
+  // Request a squash
   function automatic void rob_squash(bit [8:0] tag);
     if (cmd_squash && older(cmd_squash_tag, tag)) return;
     cmd_squash = 1'b1;
