@@ -104,13 +104,11 @@ module l2_arbiter #(
   logic        pin_take_high;
   logic [8:0]  pin_index;
 
-  logic [27:0] take_ppn;
-  logic        take_high;
-  logic [27:0] held_high;
+  logic [27:0] next_table;
   logic [8:0]  next_index;
   logic        fast_valid;
-  logic [27:0] port_take_ppn;
-  logic        port_take_high;
+  logic [27:0] pin_table;
+  logic [27:0] port_table;
   logic [8:0]  port_index;
   logic [3:0]  port_tag;
   logic        port_open;
@@ -214,6 +212,7 @@ module l2_arbiter #(
   // Prepare the next read: a pointer, a guest read after a host leaf, or a host root read
   assign pin_take_ppn = pin_root ? 28'd0 : (pin_leaf ? ~low_mask(pin_level) : {28{1'b1}});
   assign pin_take_high = pin_root | pin_leaf;
+  assign pin_table = (pin_ppn & pin_take_ppn) | (pin_high & {28{pin_take_high}});
 
   always_comb begin
     if (pin_root) begin
@@ -245,13 +244,11 @@ module l2_arbiter #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_take_ppn <= '0;
-      port_take_high <= 1'b0;
+      port_table <= '0;
       port_index <= '0;
       port_tag <= '0;
     end else begin
-      port_take_ppn <= port_open ? pin_take_ppn : 28'd0;
-      port_take_high <= port_open & pin_take_high;
+      port_table <= port_open ? pin_table : 28'd0;
       port_index <= port_open ? pin_index : 9'd0;
       port_tag <= port_open ? l2_rsp_tag[3:0] : 4'd0;
     end
@@ -264,16 +261,14 @@ module l2_arbiter #(
     step_code <= pin_code;
     step_fault <= pin_fault;
     step_leaf <= pin_leaf;
-    take_ppn <= pin_take_ppn;
-    take_high <= pin_take_high;
-    held_high <= pin_high;
+    next_table <= pin_table;
     next_index <= pin_index;
   end
 
   assign rsp_drain = rsp_valid & rsp_tag[4];
   assign rsp_drain_tag = rsp_tag[3:0];
 
-  assign next_addr = {(rsp_ppn & take_ppn) | (held_high & {28{take_high}}), next_index};
+  assign next_addr = {next_table, next_index};
   assign fast_taken = fast_valid;
 
   // Round robin over the slots and the drain
@@ -403,8 +398,7 @@ module l2_arbiter #(
   assign l2_req_valid = fast_valid | req_valid;
   assign l2_req_tag = {req_tag[4], req_tag[3:0] | port_tag};
   assign l2_req_op = req_op;
-  assign l2_req_addr = {(rsp_ppn & port_take_ppn) | (held_high & {28{port_take_high}}) | req_addr[39:12],
-                        port_index | req_addr[11:3]};
+  assign l2_req_addr = {port_table | req_addr[39:12], port_index | req_addr[11:3]};
   assign l2_req_mask = {56'd0, req_dirty, req_op, 6'd0};
 
 endmodule
