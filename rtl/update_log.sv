@@ -63,9 +63,9 @@ module update_log (
   logic [CHUNKS-1:0] committed;
   logic [CHUNKS-1:0] dropped;
   logic [CHUNKS-1:0] ready;
-  logic [CHUNKS-1:0] ad_todo;
+  logic [CHUNKS-1:0] ad_stored;
   logic [CHUNKS-1:0] ad_wait;
-  logic [CHUNKS-1:0] fill_todo;
+  logic [CHUNKS-1:0] fill_stored;
   logic [CHUNKS-1:0] fill_wait;
   logic [CHUNKS-1:0] fill_void;
   logic [CHUNKS-1:0][35:0] key_vpn;
@@ -211,7 +211,7 @@ module update_log (
       void_all <= '0;
       void_fill <= '0;
     end else begin
-      ad_match <= page_match & committed_now & (ad_todo | ad_wait);
+      ad_match <= page_match & committed_now & (ad_stored | ad_wait);
       inv_busy <= |ad_match;
       void_all <= page_match & ~committed_now;
       void_fill <= region_match;
@@ -324,8 +324,8 @@ module update_log (
   for (genvar c = 0; c < CHUNKS; c++) begin : g_eligible
     logic has_ad;
     logic has_fill;
-    assign has_ad = ad_todo[c];
-    assign has_fill = fill_todo[c] & ~fill_void[c];
+    assign has_ad = ad_stored[c];
+    assign has_fill = fill_stored[c] & ~fill_void[c];
     assign eligible[c] = busy[c] & committed[c] & ready[c] & (has_ad | has_fill) & (~has_ad | ~ad_wait[c ^ 16]);
   end
 
@@ -354,7 +354,7 @@ module update_log (
   end
 
   assign start = (drain_state == DRAIN_IDLE) & choice_valid & eligible[choice] &
-                 ~(ad_todo[choice] & ad_busy) & ~(fill_todo[choice] & ~fill_void[choice] & fill_busy);
+                 ~(ad_stored[choice] & ad_busy) & ~(fill_stored[choice] & ~fill_void[choice] & fill_busy);
 
   // Read the picked chunk when the macros are free of writes
   assign read_first = (drain_state == DRAIN_FIRST) &
@@ -397,8 +397,8 @@ module update_log (
   always_ff @(posedge clk) begin
     if (start) begin
       drain_chunk <= choice;
-      drain_ad <= ad_todo[choice];
-      drain_fill <= fill_todo[choice] & ~fill_void[choice];
+      drain_ad <= ad_stored[choice];
+      drain_fill <= fill_stored[choice] & ~fill_void[choice];
     end
   end
 
@@ -467,7 +467,7 @@ module update_log (
     assign picked = start & (choice == 5'(c));
     assign answered = rsp_valid & (rsp_tag == 4'(c % 16)) & ad_wait[c];
     assign written = record_done & (record_chunk[0] == 5'(c));
-    assign finished = ready[c] & ~ad_todo[c] & ~ad_wait[c] & ~(fill_todo[c] & ~fill_void[c]) &
+    assign finished = ready[c] & ~ad_stored[c] & ~ad_wait[c] & ~(fill_stored[c] & ~fill_void[c]) &
                       ~fill_wait[c] & (committed[c] | dropped[c]);
 
     always_ff @(posedge clk) begin
@@ -476,9 +476,9 @@ module update_log (
         committed[c] <= 1'b0;
         dropped[c] <= 1'b0;
         ready[c] <= 1'b0;
-        ad_todo[c] <= 1'b0;
+        ad_stored[c] <= 1'b0;
         ad_wait[c] <= 1'b0;
-        fill_todo[c] <= 1'b0;
+        fill_stored[c] <= 1'b0;
         fill_wait[c] <= 1'b0;
         fill_void[c] <= 1'b0;
       end else if (allocate) begin
@@ -486,9 +486,9 @@ module update_log (
         committed[c] <= alloc_committed;
         dropped[c] <= 1'b0;
         ready[c] <= 1'b0;
-        ad_todo[c] <= alloc_ad;
+        ad_stored[c] <= alloc_ad;
         ad_wait[c] <= 1'b0;
-        fill_todo[c] <= alloc_fill;
+        fill_stored[c] <= alloc_fill;
         fill_wait[c] <= 1'b0;
         fill_void[c] <= 1'b0;
       end else if (busy[c]) begin
@@ -498,20 +498,20 @@ module update_log (
         end
         if (drop) begin
           dropped[c] <= 1'b1;
-          ad_todo[c] <= 1'b0;
-          fill_todo[c] <= 1'b0;
+          ad_stored[c] <= 1'b0;
+          fill_stored[c] <= 1'b0;
         end
         if (void_all[c]) begin
-          ad_todo[c] <= 1'b0;
+          ad_stored[c] <= 1'b0;
         end
         if (void_fill[c]) begin
           fill_void[c] <= 1'b1;
         end
         if (picked) begin
-          ad_todo[c] <= 1'b0;
-          ad_wait[c] <= ad_todo[c];
-          fill_todo[c] <= 1'b0;
-          fill_wait[c] <= fill_todo[c] & ~fill_void[c];
+          ad_stored[c] <= 1'b0;
+          ad_wait[c] <= ad_stored[c];
+          fill_stored[c] <= 1'b0;
+          fill_wait[c] <= fill_stored[c] & ~fill_void[c];
         end
         if (answered) begin
           ad_wait[c] <= 1'b0;
