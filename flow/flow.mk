@@ -173,7 +173,7 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/synth/units.txt
 place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/synth/units.txt place_report
 cts: $(FLOW_DIR)/reports/4_cts_summary.txt
-route: $(FLOW_DIR)/5_route.def
+route: $(FLOW_DIR)/5_route.def $(FLOW_DIR)/reports/5_route_summary.txt
 
 # Judge the placement: slow-corner setup with ideal clocks, density, congestion and a picture
 place_report: $(FLOW_DIR)/reports/3_place.txt $(FLOW_DIR)/3_place.png
@@ -193,6 +193,14 @@ $(FLOW_DIR)/reports/4_cts_summary.txt: $(FLOW_DIR)/4_cts.odb flow/path_summary.p
 	@grep -E "^clock: " $(FLOW_DIR)/logs/4_1_cts.log >> $@
 	@cat $(FLOW_DIR)/reports/4_cts_skew.txt >> $@
 	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/4_cts_paths.txt --count 20 >> $@
+	@cat $@
+
+# Routed figures: slack on extracted wires, router violations and wire length
+$(FLOW_DIR)/reports/5_route_summary.txt: $(FLOW_DIR)/5_route.odb flow/5_3_report.tcl flow/path_summary.py
+	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/5_3_report.log flow/5_3_report.tcl > /dev/null
+	@cat $(FLOW_DIR)/reports/5_route.txt > $@
+	@grep -E "DRT-0199|DRT-9910|Total wire length =" $(FLOW_DIR)/logs/5_route.log | tail -3 >> $@
+	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/5_route_paths.txt --count 20 >> $@
 	@cat $@
 
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/image.tcl
