@@ -3,7 +3,7 @@
 module tlb_stage
   import tlb_pkg::*;
 #(
-  parameter int WALK_SLOTS = 12
+  parameter int WALK_SLOTS = 4
 ) (
   // Clocks and resets
   input  logic         clk,
