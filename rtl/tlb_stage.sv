@@ -767,7 +767,9 @@ module tlb_stage
   assign squash_drop = (|port_squash_drop) || (|check_squash_drop) || walk_squash_drop || fill_squash_drop;
 
   // Registers
-  apb_registers u_registers (
+  apb_registers #(
+    .WALK_SLOTS (WALK_SLOTS)
+  ) u_registers (
     .pclk              (pclk),
     .prst              (apb_rst),
     .psel              (psel),
