@@ -1,0 +1,43 @@
+# Project checks beside sign-off
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_THREADS ?= 4
+
+include tools/sim.mk
+
+.PHONY: checks scan-shift
+
+checks: scan-shift
+
+# Layout sessions of the checks stay within their thread share
+scan-shift: THREADS = $(CHECK_THREADS)
+
+# Kit cell models under the names of the cells in use; the kit's models carry the RVT names
+KIT_CELL_MODELS = $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
+CHECK_CELL_MODELS = $(foreach tag,$(VT_TAGS),$(CHECKS_DIR)/cells/cells_$(tag).v)
+CHECK_MACRO_MODELS = $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+
+$(CHECKS_DIR)/cells/cells_%.v: $(KIT_CELL_MODELS) checks/checks.mk
+	@mkdir -p $(@D)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "checks: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_CELL_MODELS) > $@
+
+# Scan shift on the final netlist, or on one written from the routed database when that is newer
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_CLOCKS ?= clk clk clk clk clk clk clk pclk
+ROUTED_DB = $(FLOW_DIR)/5_route.odb
+ROUTED_NETLIST = $(CHECKS_DIR)/5_route.v
+SCAN_NETLIST ?= $(if $(shell test -f $(FLOW_DIR)/6_final.v && test ! $(ROUTED_DB) -nt $(FLOW_DIR)/6_final.v && echo final),$(FLOW_DIR)/6_final.v,$(ROUTED_NETLIST))
+
+scan-shift: $(CHECK_CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@if [ "$(SCAN_NETLIST)" = "$(ROUTED_NETLIST)" ]; then \
+	  test -f $(ROUTED_DB) || { echo "scan: FAIL no final netlist and no $(ROUTED_DB)"; exit 1; }; \
+	  if [ ! -f $(ROUTED_NETLIST) ] || [ $(ROUTED_DB) -nt $(ROUTED_NETLIST) ]; then \
+	    echo "scan: writing $(ROUTED_NETLIST) from $(ROUTED_DB)"; \
+	    CHECK_DB=$(ROUTED_DB) CHECK_NETLIST=$(ROUTED_NETLIST) $(PNR) -log $(CHECKS_DIR)/netlist.log checks/netlist.tcl > /dev/null || exit 1; \
+	  fi; \
+	fi
+	@$(PYTHON) checks/scan_shift.py --netlist $(SCAN_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) --clocks $(SCAN_CLOCKS) \
+		--models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --bench checks/scan_shift_tb.sv --out $(SCAN_DIR) \
+		--sim "$(call check_sim_gates,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR))"
