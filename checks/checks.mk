@@ -5,9 +5,9 @@ CHECK_THREADS ?= 4
 
 include tools/sim.mk
 
-.PHONY: checks scan-shift
+.PHONY: checks scan-shift xprop
 
-checks: scan-shift
+checks: scan-shift xprop
 
 # Layout sessions of the checks stay within their thread share
 scan-shift: THREADS = $(CHECK_THREADS)
@@ -41,3 +41,32 @@ scan-shift: $(CHECK_CELL_MODELS)
 	@$(PYTHON) checks/scan_shift.py --netlist $(SCAN_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) --clocks $(SCAN_CLOCKS) \
 		--models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --bench checks/scan_shift_tb.sv --out $(SCAN_DIR) \
 		--sim "$(call check_sim_gates,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR))"
+
+# Unknown control outputs after reset, on the RTL and on the synthesized netlist
+XPROP_DIR = $(CHECKS_DIR)/xprop
+XPROP_RTL_FILES ?= $(RTL_FILES)
+XPROP_RTL_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+
+# Run one case of the bench, echo its lines and judge it by its verdict: $(call xprop_case,NAME,FILES,COMMAND)
+xprop_case = { \
+	echo "xprop: $(1) run, log in $(XPROP_DIR)/$(1).log"; \
+	printf '%s\n' $(2) checks/xprop_tb.sv > $(XPROP_DIR)/$(1).f; \
+	start=$$(date +%s); \
+	$(3) > $(XPROP_DIR)/$(1).log 2>&1; \
+	code=$$?; \
+	grep '^xprop:' $(XPROP_DIR)/$(1).log; \
+	grep -qx 'xprop: PASS' $(XPROP_DIR)/$(1).log && [ $$code -eq 0 ] && verdict=PASS || verdict=FAIL; \
+	echo "xprop: $(1) $$verdict after $$(( $$(date +%s) - start )) s"; \
+	[ $$verdict = PASS ]; }
+
+xprop: $(CHECK_CELL_MODELS)
+	@mkdir -p $(XPROP_DIR)
+	@status=0; \
+	$(call xprop_case,rtl,$(XPROP_RTL_FILES) $(XPROP_RTL_MODELS),$(call check_sim,$(XPROP_DIR)/rtl.f,xprop_tb)) || status=1; \
+	if [ -f $(XPROP_NETLIST) ]; then \
+	  $(call xprop_case,netlist,$(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(XPROP_NETLIST),$(call check_sim_gates,$(XPROP_DIR)/netlist.f,xprop_tb)) || status=1; \
+	else \
+	  echo "xprop: FAIL $(XPROP_NETLIST) is missing, synthesize first"; status=1; \
+	fi; \
+	exit $$status
