@@ -5,12 +5,12 @@ CHECK_THREADS ?= 4
 
 include tools/sim.mk
 
-.PHONY: checks scan-shift xprop
+.PHONY: checks scan-shift xprop clock-report
 
-checks: scan-shift xprop
+checks: scan-shift xprop clock-report
 
 # Layout sessions of the checks stay within their thread share
-scan-shift: THREADS = $(CHECK_THREADS)
+scan-shift clock-report: THREADS = $(CHECK_THREADS)
 
 # Kit cell models under the names of the cells in use; the kit's models carry the RVT names
 KIT_CELL_MODELS = $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
@@ -70,3 +70,24 @@ xprop: $(CHECK_CELL_MODELS)
 	  echo "xprop: FAIL $(XPROP_NETLIST) is missing, synthesize first"; status=1; \
 	fi; \
 	exit $$status
+
+# Layout database for the clock check: the final one, or the routed one when that is newer
+CHECK_STAGE ?= $(if $(shell test -f $(FLOW_DIR)/6_final.odb && test ! $(ROUTED_DB) -nt $(FLOW_DIR)/6_final.odb && echo final),6_final,5_route)
+CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(shell test -f $(VIEWS_DIR)/$(TOP)_slow.spef && test ! $(FLOW_DIR)/6_final.odb -nt $(VIEWS_DIR)/$(TOP)_slow.spef && echo $(VIEWS_DIR)/$(TOP)_slow.spef))
+CHECK_ENV = $(FLOW_ENV) VIEW_CORNER=slow CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF="$(CHECK_SPEF)"
+
+# Clock skew and insertion at the slow corner
+CLOCK_DIR = $(CHECKS_DIR)/clock
+CLOCK_SKEW_MAX ?= 30
+
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	@test -f $(FLOW_DIR)/$(CHECK_STAGE).odb || { echo "clock: FAIL $(FLOW_DIR)/$(CHECK_STAGE).odb is missing"; exit 1; }
+	@echo "clock: $(FLOW_DIR)/$(CHECK_STAGE).odb at the slow corner, log in $(CLOCK_DIR)/clock.log"
+	@start=$$(date +%s); \
+	$(CHECK_ENV) CHECK_DIR=$(CLOCK_DIR) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+		$(PNR) -log $(CLOCK_DIR)/clock.log checks/clock_report.tcl > /dev/null; \
+	code=$$?; \
+	grep '^clock:' $(CLOCK_DIR)/clock.log; \
+	echo "clock: finished after $$(( $$(date +%s) - start )) s"; \
+	[ $$code -eq 0 ] && grep -qx 'clock: PASS' $(CLOCK_DIR)/clock.log
