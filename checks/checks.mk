@@ -5,12 +5,12 @@ CHECK_THREADS ?= 4
 
 include tools/sim.mk
 
-.PHONY: checks scan-shift xprop clock-report
+.PHONY: checks scan-shift xprop clock-report macro-channels
 
-checks: scan-shift xprop clock-report
+checks: scan-shift xprop clock-report macro-channels
 
 # Layout sessions of the checks stay within their thread share
-scan-shift clock-report: THREADS = $(CHECK_THREADS)
+scan-shift clock-report macro-channels: THREADS = $(CHECK_THREADS)
 
 # Kit cell models under the names of the cells in use; the kit's models carry the RVT names
 KIT_CELL_MODELS = $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
@@ -71,7 +71,7 @@ xprop: $(CHECK_CELL_MODELS)
 	fi; \
 	exit $$status
 
-# Layout database for the clock check: the final one, or the routed one when that is newer
+# Layout database for the clock and channel checks: the final one, or the routed one when that is newer
 CHECK_STAGE ?= $(if $(shell test -f $(FLOW_DIR)/6_final.odb && test ! $(ROUTED_DB) -nt $(FLOW_DIR)/6_final.odb && echo final),6_final,5_route)
 CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(shell test -f $(VIEWS_DIR)/$(TOP)_slow.spef && test ! $(FLOW_DIR)/6_final.odb -nt $(VIEWS_DIR)/$(TOP)_slow.spef && echo $(VIEWS_DIR)/$(TOP)_slow.spef))
 CHECK_ENV = $(FLOW_ENV) VIEW_CORNER=slow CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF="$(CHECK_SPEF)"
@@ -91,3 +91,27 @@ clock-report:
 	grep '^clock:' $(CLOCK_DIR)/clock.log; \
 	echo "clock: finished after $$(( $$(date +%s) - start )) s"; \
 	[ $$code -eq 0 ] && grep -qx 'clock: PASS' $(CLOCK_DIR)/clock.log
+
+# Global-route overflow in the macro channels, and router access to every SRAM pin
+MACRO_DIR = $(CHECKS_DIR)/macro
+MACRO_CHANNEL_WIDTH ?= 30
+CHANNEL_OVERFLOW_MAX ?= 0
+PIN_ACCESS_MAX ?= 0
+PIN_MARKER_DISTANCE ?= 1.0
+ROUTE_DRC_REPORT ?= $(FLOW_DIR)/reports/5_2_route_drc.rpt
+
+macro-channels:
+	@mkdir -p $(MACRO_DIR)
+	@test -f $(FLOW_DIR)/$(CHECK_STAGE).odb || { echo "macro: FAIL $(FLOW_DIR)/$(CHECK_STAGE).odb is missing"; exit 1; }
+	@test -f $(ROUTE_DRC_REPORT) || { echo "macro: FAIL the router's report $(ROUTE_DRC_REPORT) is missing"; exit 1; }
+	@echo "macro: $(FLOW_DIR)/$(CHECK_STAGE).odb and $(ROUTE_DRC_REPORT), log in $(MACRO_DIR)/macro.log"
+	@rm -f $(MACRO_DIR)/congestion.rpt
+	@start=$$(date +%s); \
+	$(CHECK_ENV) CHECK_CONGESTION_REPORT=$(MACRO_DIR)/congestion.rpt CHECK_DRC_REPORT=$(ROUTE_DRC_REPORT) \
+		MACRO_CHANNEL_WIDTH=$(MACRO_CHANNEL_WIDTH) CHANNEL_OVERFLOW_MAX=$(CHANNEL_OVERFLOW_MAX) \
+		PIN_ACCESS_MAX=$(PIN_ACCESS_MAX) PIN_MARKER_DISTANCE=$(PIN_MARKER_DISTANCE) \
+		$(PNR) -log $(MACRO_DIR)/macro.log checks/macro_channels.tcl > /dev/null; \
+	code=$$?; \
+	grep '^macro:' $(MACRO_DIR)/macro.log; \
+	echo "macro: finished after $$(( $$(date +%s) - start )) s"; \
+	[ $$code -eq 0 ] && grep -qx 'macro: PASS' $(MACRO_DIR)/macro.log
