@@ -7,7 +7,16 @@ include tools/sim.mk
 
 .PHONY: checks scan-shift xprop clock-report macro-channels
 
-checks: scan-shift xprop clock-report macro-channels
+# Run every check, even after one fails, and name the ones that failed
+CHECK_TARGETS = scan-shift xprop clock-report macro-channels
+
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS"
 
 # Layout sessions of the checks stay within their thread share
 scan-shift clock-report macro-channels: THREADS = $(CHECK_THREADS)
