@@ -23,7 +23,8 @@ scan-shift clock-report macro-channels: THREADS = $(CHECK_THREADS)
 
 # Kit cell models under the names of the cells in use; the kit's models carry the RVT names
 KIT_CELL_MODELS = $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
-CHECK_CELL_MODELS = $(foreach tag,$(VT_TAGS),$(CHECKS_DIR)/cells/cells_$(tag).v)
+CHECK_VT_TAGS = $(patsubst %VT,%,$(subst LVT,L,$(subst SLVT,SL,$(VT_LIST))))
+CHECK_CELL_MODELS = $(foreach tag,$(CHECK_VT_TAGS),$(CHECKS_DIR)/cells/cells_$(tag).v)
 CHECK_MACRO_MODELS = $(foreach macro,$(MACROS),tb/models/$(macro).sv)
 
 $(CHECKS_DIR)/cells/cells_%.v: $(KIT_CELL_MODELS) checks/checks.mk
@@ -82,7 +83,8 @@ xprop: $(CHECK_CELL_MODELS)
 
 # Layout database for the clock and channel checks: the final one, or the routed one when that is newer
 CHECK_STAGE ?= $(if $(shell test -f $(FLOW_DIR)/6_final.odb && test ! $(ROUTED_DB) -nt $(FLOW_DIR)/6_final.odb && echo final),6_final,5_route)
-CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(shell test -f $(VIEWS_DIR)/$(TOP)_slow.spef && test ! $(FLOW_DIR)/6_final.odb -nt $(VIEWS_DIR)/$(TOP)_slow.spef && echo $(VIEWS_DIR)/$(TOP)_slow.spef))
+FINAL_SPEF = $(FLOW_DIR)/views/$(TOP)_slow.spef
+CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(shell test -f $(FINAL_SPEF) && test ! $(FLOW_DIR)/6_final.odb -nt $(FINAL_SPEF) && echo $(FINAL_SPEF)))
 CHECK_ENV = $(FLOW_ENV) VIEW_CORNER=slow CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF="$(CHECK_SPEF)"
 
 # Clock skew and insertion at the slow corner

@@ -73,7 +73,7 @@ foreach clock {clk pclk} {
 }
 
 # Show the earliest and latest sink of each clock
-report_clock_latency
+report_clock_latency -corner slow
 
 if {$failed} {
     puts "clock: FAIL"
