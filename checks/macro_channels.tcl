@@ -22,6 +22,7 @@ proc near {a b distance} {
     return [expr {hypot($dx, $dy) <= $distance}]
 }
 
+# Convert a database box to microns
 proc microns {box dbu} {
     return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
