@@ -14,6 +14,9 @@ THREADS ?= 8
 PNR = $(PNR_TOOL) -threads $(THREADS) -exit -no_init
 IMAGE = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash
 
+# Python with the layout database, for the target checks on a DEF
+ODB_PYTHON = $(IMAGE_TOOL) -python -exit
+
 # Tool-specific settings sourced by the layout stages
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 
@@ -34,7 +37,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synthesis: $(TOP) with $(SYNTH_PARAMETERS), log in $(SYNTH_DIR)/synth.log"
+	@echo "synthesis: $(TOP)$(if $(SYNTH_PARAMETERS), with $(SYNTH_PARAMETERS)), log in $(SYNTH_DIR)/synth.log"
 	@SYNTH_TOP=$(TOP) \
 	SYNTH_OUT=$(SYNTH_DIR) \
 	SYNTH_NETLIST=$@ \
@@ -49,3 +52,50 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk
 	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042|FLOW-044" $(SYNTH_DIR)/synth.log || true
+
+# Equivalence of the flow's last netlist with the RTL. The scan outputs come
+# off the reference and a copy of the netlist, and scan_en is held low, so the
+# functional mode is compared. The reference holds an x where a register read
+# passes the counter array for unused offsets, so an x may take any value.
+EQUIV_NETLIST ?= $(BUILD)/flow/6_final.v
+EQUIV_DIR = $(BUILD)/flow/eqcheck
+EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_VIEWS)
+EQUIV_CLOCKS ?= clk pclk
+EQUIV_REMOVED_PORTS ?= scan_out
+EQUIV_CONSTANTS ?= scan_en: 0
+EQUIV_WALL_S ?= 3600
+
+.PHONY: eqcheck
+eqcheck:
+	@test -f $(EQUIV_NETLIST) || { echo "eqcheck: $(EQUIV_NETLIST) is missing, run the flow first"; exit 1; }
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "eqcheck: reference of $(TOP) from the RTL$(if $(SYNTH_PARAMETERS), with $(SYNTH_PARAMETERS))"
+	@$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter)) \
+		$(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --findings $(EQUIV_DIR)/in/findings.txt \
+		-o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@$(PYTHON) tools/remove_ports.py $(EQUIV_NETLIST) --ports $(EQUIV_REMOVED_PORTS) --out $(EQUIV_DIR)/in/net.v
+	@cp -al $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages 2>/dev/null || cp -a $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(TOP)'"; \
+	   echo "verilog_design2_top: '$(TOP)'"; \
+	   echo "liberty_files: [$$(for lib in $(EQUIV_LIBS); do printf "'%s', " "$$(readlink -f $$lib)"; done | sed 's/, $$//')]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: dont_care"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$$(printf "'%s', " $(EQUIV_CLOCKS) | sed 's/, $$//')]"; \
+	   echo "constants: {$(EQUIV_CONSTANTS)}"; \
+	   echo "control_rule: off"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	@echo "eqcheck: $(EQUIV_NETLIST) against the reference, in $$(readlink -f $(EQUIV_DIR))"
+	@cd "$$(readlink -f $(EQUIV_DIR))" || exit 1; start=$$(date +%s); \
+		$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -h "Verdict" run.log || tail -20 run.log; \
+		echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
+		exit $$status
