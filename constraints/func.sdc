@@ -114,6 +114,11 @@ set_false_path -hold -from [get_ports presetn]
 # Hold the scan inputs low; with scan_en low they reach no register
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_in*]
+} else {
+    # The layout flow times the chain inputs at the clock edge, so that hold
+    # is repaired at the first flop of each chain as the shift mode needs
+    set_input_delay {*}$core 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set_input_delay {*}$apb 0 [get_ports {scan_in[7]}]
 }
 
 # Bound the scan outputs by one core period. In this mode they only copy the

@@ -40,7 +40,7 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # Chains 0 to 6 and every core-domain port
-set core_in [get_ports {lookup*_req_valid lookup*_req_va* lookup*_req_asid* lookup*_req_vmid* lookup*_req_rob_tag* lookup*_req_store rob_* l2_req_ready l2_rsp_* l2tlb_fill_ready inv_valid inv_kind* inv_vpn* inv_asid* inv_vmid* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_in [get_ports {lookup*_req_valid lookup*_req_va* lookup*_req_asid* lookup*_req_vmid* lookup*_req_rob_tag* lookup*_req_store rob_* l2_req_ready l2_rsp_* l2tlb_fill_ready inv_valid inv_kind* inv_vpn* inv_asid* inv_vmid* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_out [get_ports {lookup*_req_ready lookup*_rsp_* l2_req_valid l2_req_tag* l2_req_op l2_req_addr* l2_req_mask* l2tlb_fill_valid l2tlb_fill_data* inv_ack scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
@@ -48,7 +48,7 @@ set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Chain 7 and the APB ports
-set apb_in [get_ports {psel penable pwrite paddr* pwdata* pstrb* pprot* presetn scan_in[7]}]
+set apb_in [get_ports {psel penable pwrite paddr* pwdata* pstrb* pprot* scan_in[7]}]
 set apb_out [get_ports {prdata* pready pslverr scan_out[7]}]
 set_input_delay {*}$apb -max 4000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
@@ -71,3 +71,12 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 4833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_ports prdata*]
 # Held data of the crossing, with no hold requirement
 set_false_path -hold -from [get_clocks clk] -to [get_ports prdata*]
+
+# Bound the resets as in functional mode. Each asserts its synchronizer and the
+# handshake outputs asynchronously and is released through the synchronizer.
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n]
+# An asynchronous assertion has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports presetn]
+# An asynchronous assertion has no hold requirement
+set_false_path -hold -from [get_ports presetn]
