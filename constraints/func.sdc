@@ -24,8 +24,11 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Port electrical environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Port electrical environment. The block's timing models are written without
+# the drivers, which would otherwise add to every arc that the parent times.
+if {![info exists ::timing_model] || !$::timing_model} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Process variation
