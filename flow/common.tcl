@@ -6,13 +6,18 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 
-# Time the slow corner for setup and the fast one for hold; the macros have one view for both
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_VIEWS)] {
-    read_liberty -corner slow $lib
+# Time the slow corner for setup and the fast one for hold; the macros have one view for both.
+# A timing view is written in a session that holds its own corner alone, since
+# the model of one corner otherwise takes delays from the other.
+set corners {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners $::env(VIEW_CORNER)
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_VIEWS)] {
-    read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_VIEWS)] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Open a saved stage, or the synthesized netlist

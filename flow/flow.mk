@@ -24,7 +24,8 @@ LIB_GROUPS = SIMPLE_%_nldm_211120.lib.gz AO_%_nldm_211120.lib.gz OA_%_nldm_21112
 SLOW_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_SS,$(group))))
 FAST_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_FF,$(group))))
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
-CELL_LEFS = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(subst LVT,L,$(subst SLVT,SL,$(vt))))_1x_220121a.lef)
+VT_TAGS = $(foreach vt,$(VT_LIST),$(patsubst %VT,%,$(subst LVT,L,$(subst SLVT,SL,$(vt)))))
+CELL_LEFS = $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 # Macros and their timing views without power groups
 STAGING_MACRO ?= fakeram7_128x64
@@ -53,10 +54,12 @@ B0_DENSITY ?= 50
 LOG_MACROS ?= *log*
 FILL_BUFFER_CELLS ?= *fill_buffer*
 
-# Rows, taps, pins and layers
+# Rows, taps, fill, pins and layers
 PLACE_SITE ?= asap7sc7p5t
 TAP_CELL ?= TAPCELL_ASAP7_75t_L
 TAP_DISTANCE ?= 25
+FILL_CELLS ?= $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+PHYSICAL_CELLS ?= $(FILL_CELLS) $(TAP_CELL)
 PIN_LAYER_HORIZONTAL ?= M4
 PIN_LAYER_VERTICAL ?= M5
 SIGNAL_LAYERS ?= M2-M7
@@ -131,7 +134,7 @@ $(FLOW_DIR)/floorplan/pins.tcl: $(FLOW_DIR)/floorplan/floorplan.json $(FLOW_DIR)
 	$(PYTHON) flow/pins.py --floorplan $< --macros $(FLOW_DIR)/floorplan/macros.json --tcl $@
 
 # Layout stages, each saving its database
-STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_floorplan 3_1_scan 3_place 4_1_cts 4_cts 5_1_grt 5_route
+STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_floorplan 3_1_scan 3_place 4_1_cts 4_cts 5_1_grt 5_route 6_final
 STAGE_SCRIPT_2_1_floorplan = flow/2_1_floorplan.tcl flow/scan.tcl
 STAGE_SCRIPT_2_2_macros = flow/2_2_macros.tcl
 STAGE_SCRIPT_2_3_pins = flow/2_3_pins.tcl
@@ -152,28 +155,43 @@ STAGE_INPUT_4_1_cts = $(FLOW_DIR)/3_place.odb $(FUNC_SDC)
 STAGE_INPUT_4_cts = $(FLOW_DIR)/4_1_cts.odb $(FUNC_SDC)
 STAGE_INPUT_5_1_grt = $(FLOW_DIR)/4_cts.odb $(FUNC_SDC)
 STAGE_INPUT_5_route = $(FLOW_DIR)/5_1_grt.odb
+STAGE_SCRIPT_6_final = flow/6_1_final.tcl
+STAGE_INPUT_6_final = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan/floorplan.tcl
+STAGE_ENV_6_final = FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
 
 define stage_rules
 $(STAMP)/$(1).txt: FORCE $$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl
-	$$(call write_stamp,$$(FLOW_ENV),$$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl $$(wildcard $$(PNR_HOOKS)))
+	$$(call write_stamp,$$(FLOW_ENV) $$(STAGE_ENV_$(1)),$$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl $$(wildcard $$(PNR_HOOKS)))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP)/$(1).txt
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@echo "stage: $(1)"
-	@$$(FLOW_ENV) $$(PNR) -log $(FLOW_DIR)/logs/$(1).log $$(firstword $$(STAGE_SCRIPT_$(1))) > /dev/null || \
+	@$$(FLOW_ENV) $$(STAGE_ENV_$(1)) $$(PNR) -log $(FLOW_DIR)/logs/$(1).log $$(firstword $$(STAGE_SCRIPT_$(1))) > /dev/null || \
 		{ tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+
+# Hand-off views: abstract, netlist, constraints, and a timing model and parasitics for each corner
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow fast
+HANDOFF_VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 # Stage groups
-.PHONY: floorplan place place_report cts route
+FINAL_MODES = func shift
+FINAL_REPORTS = $(foreach mode,$(FINAL_MODES),$(FLOW_DIR)/reports/6_final_$(mode).txt)
+
+.PHONY: floorplan place place_report cts route final views
 floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/synth/units.txt
 place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/synth/units.txt place_report
 cts: $(FLOW_DIR)/reports/4_cts_summary.txt
 route: $(FLOW_DIR)/5_route.def $(FLOW_DIR)/reports/5_route_summary.txt
+final: cts route $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FINAL_REPORTS) $(FLOW_DIR)/6_final.png
+views: $(HANDOFF_VIEWS)
 
 # Judge the placement: slow-corner setup with ideal clocks, density, congestion and a picture
 place_report: $(FLOW_DIR)/reports/3_place.txt $(FLOW_DIR)/3_place.png
@@ -204,4 +222,51 @@ $(FLOW_DIR)/reports/5_route_summary.txt: $(FLOW_DIR)/5_route.odb flow/5_3_report
 	@cat $@
 
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/image.tcl
-	@$(FLOW_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+	@$(FLOW_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=2400 $(IMAGE) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+
+# Final figures of each mode as sign-off reads it, at both corners
+$(FLOW_DIR)/reports/6_final_%.txt: $(FLOW_DIR)/6_final.odb flow/6_2_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@$(FLOW_ENV) REPORT_MODE=$* $(PNR) -log $(FLOW_DIR)/logs/6_2_report_$*.log flow/6_2_report.tcl > /dev/null || \
+		{ tail -30 $(FLOW_DIR)/logs/6_2_report_$*.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/6_final_checks.txt $@
+
+# Stream the final layout with the kit's cells kept as instances; the
+# SRAMs have no layout in the kit and stay empty cells
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+		--technology $(LAYER_MAP) --top $(TOP) --empty $(MACROS) --out $@
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/image.tcl
+	@$(FLOW_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1200 $(IMAGE) flow/image.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1
+
+# Timing model and parasitics of each corner, in a session of that corner alone
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb flow/6_3_views.tcl $(FUNC_SDC)
+	@echo "views: $* corner"
+	@$(FLOW_ENV) VIEW_CORNER=$* $(PNR) -log $(FLOW_DIR)/logs/6_3_views_$*.log flow/6_3_views.tcl > /dev/null || \
+		{ tail -30 $(FLOW_DIR)/logs/6_3_views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(FLOW_DIR)/6_final.odb flow/6_4_abstract.tcl $(FUNC_SDC)
+	@echo "views: abstract and constraints"
+	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/6_4_abstract.log flow/6_4_abstract.tcl > /dev/null || \
+		{ tail -30 $(FLOW_DIR)/logs/6_4_abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.v
+	@cp $< $@
+
+# Checks after the flow: the final reports against the pending rows, the
+# placed layout against the floorplan and scan targets, and the early sign-off
+.PHONY: flow-check check-targets signoff-early
+flow-check:
+	$(PYTHON) flow/flow_check.py --flow-dir $(FLOW_DIR) --modes $(FINAL_MODES) --pending signoff/pending --top $(TOP)
+
+check-targets:
+	$(ODB_PYTHON) flow/check_targets.py --def $(FLOW_DIR)/3_place.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--flow-settings UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) KEEPOUT=$(KEEPOUT) KEEPOUT_HALO=$(KEEPOUT_HALO) \
+		KEEPOUT_X=$(KEEPOUT_X) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+
+signoff-early:
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
