@@ -15,6 +15,52 @@ report_clock_skew -setup > $::env(FLOW_DIR)/reports/4_cts_skew.txt
 report_clock_skew -hold >> $::env(FLOW_DIR)/reports/4_cts_skew.txt
 report_clock_min_period >> $::env(FLOW_DIR)/reports/4_cts_skew.txt
 
+# Measure the arrival at each clock's register and SRAM clock pins, and how far
+# the registers on port paths lie from that mean, from which port budgets count
+proc arrivals {pins} {
+    set values {}
+    foreach pin $pins {
+        lappend values [get_property $pin arrival_max_rise]
+    }
+    return $values
+}
+set inputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk|pclk|rst_n|presetn|scan_en|scan_in.*)$} [get_full_name $port]]} {
+        lappend inputs $port
+    }
+}
+set port_pins {}
+foreach pin [get_fanout -from $inputs -endpoints_only] {
+    lappend port_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"]
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+        lappend port_pins $pin
+    }
+}
+set port_pins [lsort -unique $port_pins]
+set tree [open $::env(FLOW_DIR)/reports/4_cts_tree.txt w]
+foreach clock {clk pclk} {
+    set values [arrivals [all_registers -clock $clock -edge_triggered -clock_pins]]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    puts $tree [format "clock %s: %d register and SRAM clock pins, arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $clock [llength $values] $low $high $mean [expr {$high - $low}]]
+    set ports {}
+    foreach pin $port_pins {
+        if {$clock in [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+            lappend ports $pin
+        }
+    }
+    set far 0.0
+    foreach value [arrivals $ports] {
+        set far [expr {max($far, abs($value - $mean))}]
+    }
+    puts $tree [format "clock %s: %d registers on port paths, at most %.1f ps from the mean" $clock [llength $ports] $far]
+}
+close $tree
+
 # Repair setup at the slow corner, then hold at both
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

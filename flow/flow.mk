@@ -206,7 +206,7 @@ $(FLOW_DIR)/reports/3_place.txt: $(FLOW_DIR)/3_place.odb flow/3_3_report.tcl flo
 
 # Tree figures: insertion and skew from the tree builder, then slack behind the tree
 $(FLOW_DIR)/reports/4_cts_summary.txt: $(FLOW_DIR)/4_cts.odb flow/path_summary.py
-	@cat $(FLOW_DIR)/reports/4_cts.txt > $@
+	@cat $(FLOW_DIR)/reports/4_cts.txt $(FLOW_DIR)/reports/4_cts_tree.txt > $@
 	@grep -E "CTS-0098|CTS-0099|CTS-0100|CTS-0901" $(FLOW_DIR)/logs/4_1_cts.log >> $@
 	@grep -E "^clock: " $(FLOW_DIR)/logs/4_1_cts.log >> $@
 	@cat $(FLOW_DIR)/reports/4_cts_skew.txt >> $@
