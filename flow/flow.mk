@@ -14,9 +14,10 @@ RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
-# Walk slots: the fewest, 4, comes nearest the planned 80,000 synthesized instances
-WALK_SLOTS ?= 4
-SYNTH_PARAMETERS ?= WALK_SLOTS=$(WALK_SLOTS)
+# Walk slots: the top's own default, so that the netlist matches the RTL as it stands.
+# A value given on the command line is passed to synthesis as a parameter.
+WALK_SLOTS ?= $(shell sed -n 's/^ *parameter int WALK_SLOTS *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+SYNTH_PARAMETERS ?= $(if $(filter-out file,$(origin WALK_SLOTS)),WALK_SLOTS=$(WALK_SLOTS))
 
 # Cells: LVT first, SLVT where a path needs it, at the slow and fast corners
 VT_LIST ?= LVT SLVT
