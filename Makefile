@@ -1,0 +1,38 @@
+# Cluny-TLB staging unit
+
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG ?= signoff/tlb_stage.toml
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+include checks/checks.mk
+
+.PHONY: help check signoff-bench signoff-mutants signoff
+
+help:
+	@echo "make check          the checks that run on every landing"
+	@echo "make sim            every bench run in the simulator"
+	@echo "make model          the reference-model tests and the protocol models"
+	@echo "make synth          synthesis at full size"
+	@echo "make place          floorplan, power grid, scan and placement"
+	@echo "make route          clock tree and routing"
+	@echo "make final          fill, final netlist and GDS"
+	@echo "make signoff        every level from a clean tree to GDS, then the whole sign-off"
+
+# Bench, coverage and mutants on the RTL
+signoff-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# Checks on every landing
+check: model-test signoff-bench route flow-check check-targets signoff-early eqcheck
+
+# Whole sign-off from a clean build
+signoff: final views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
