@@ -252,7 +252,8 @@ class StagingUnit:
         self.epoch = [0] * STAGING_ENTRIES
         self.walk_cache = WalkCache()
         self.walk_cache_enable = True
-        self.head = None
+        # Take tag 0 as the ROB head until the first commit broadcast
+        self.head = 0
         self.seq = 0
         self.open_lookups = []
         self.walks = []
