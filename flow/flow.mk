@@ -172,9 +172,14 @@ $(FLOW_DIR)/$(1).odb: $(STAMP)/$(1).txt
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
+# Files that a stage writes beside its database. The recipe makes make read
+# their new times, so that the steps after them run again.
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+	@test -f $@
 $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb
+	@test -f $@
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+	@test -f $@
 
 # Hand-off views: abstract, netlist, constraints, and a timing model and parasitics for each corner
 VIEWS_DIR = $(FLOW_DIR)/views
