@@ -36,9 +36,10 @@ SYNTH_CLOCK_GATE ?= clock_gate
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk
-	@mkdir -p $(SYNTH_DIR)
+	@mkdir -p $(SYNTH_DIR) $(BUILD)/flow/reports
 	@echo "synthesis: $(TOP)$(if $(SYNTH_PARAMETERS), with $(SYNTH_PARAMETERS)), log in $(SYNTH_DIR)/synth.log"
-	@SYNTH_TOP=$(TOP) \
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(TOP) \
 	SYNTH_OUT=$(SYNTH_DIR) \
 	SYNTH_NETLIST=$@ \
 	SYNTH_THREADS=$(THREADS) \
@@ -50,7 +51,8 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk
 	SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_SYNCHRONIZER=$(SYNTH_SYNCHRONIZER) \
 	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
-	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/flow/reports/stage_times.txt
 	@grep -E "FLOW-040|FLOW-042|FLOW-044" $(SYNTH_DIR)/synth.log || true
 
 # Equivalence of the flow's last netlist with the RTL. The scan outputs come
