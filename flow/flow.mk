@@ -167,8 +167,10 @@ $(STAMP)/$(1).txt: FORCE $$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.
 $(FLOW_DIR)/$(1).odb: $(STAMP)/$(1).txt
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@echo "stage: $(1)"
-	@$$(FLOW_ENV) $$(STAGE_ENV_$(1)) $$(PNR) -log $(FLOW_DIR)/logs/$(1).log $$(firstword $$(STAGE_SCRIPT_$(1))) > /dev/null || \
-		{ tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@start=$$$$(date +%s); \
+		$$(FLOW_ENV) $$(STAGE_ENV_$(1)) $$(PNR) -log $(FLOW_DIR)/logs/$(1).log $$(firstword $$(STAGE_SCRIPT_$(1))) > /dev/null || \
+		{ tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+		echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/stage_times.txt
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
