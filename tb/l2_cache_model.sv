@@ -26,6 +26,7 @@ module l2_cache_model
     bit [36:0] addr;
     bit [63:0] mask;
     bit error;
+    longint write_id;
   } pending_t;
 
   // Settings a test may change
@@ -107,6 +108,8 @@ module l2_cache_model
       if (l2_req_tag >= 16 || l2_req_tag >= walk_slots)
         fail($sformatf("L2 read with tag %0d, outside the walk slots", l2_req_tag));
       if (l2_req_mask != 64'd0) fail($sformatf("L2 read with mask %h, not zero", l2_req_mask));
+      if (!table_page.exists(addr[36:9]))
+        fail($sformatf("L2 read of %h, outside every page table", {addr, 3'b000}));
       if (!read_log.exists(addr)) read_log[addr] = {};
       read_log[addr].push_back(cycle);
       if (read_log[addr].size() > 4) void'(read_log[addr].pop_front());
@@ -122,6 +125,8 @@ module l2_cache_model
       else
         pass();
       write_log.push_back('{cycle, addr, l2_req_mask});
+      l2_write_seq++;
+      l2_write_open[l2_write_seq] = addr;
     end
     entry.due = cycle + latency - 1 + ((jitter > 0) ? $urandom_range(jitter) : 0);
     entry.tag = l2_req_tag;
@@ -129,6 +134,7 @@ module l2_cache_model
     entry.addr = addr;
     entry.mask = l2_req_mask;
     entry.error = read_error({addr, 3'b000}) && l2_req_op == 1'b0;
+    entry.write_id = l2_req_op ? l2_write_seq : 0;
     pending.push_back(entry);
     tag_busy[l2_req_tag] = 1'b1;
   endfunction
@@ -159,6 +165,11 @@ module l2_cache_model
     end
   end
 
+  // No request may rise while the core is in reset
+  always @(posedge l2_req_valid) begin
+    if (rst_n === 1'b0) fail("l2_req_valid rose while rst_n is low");
+  end
+
   // Ready and responses
   always @(posedge clk) begin
     int pick;
@@ -179,6 +190,7 @@ module l2_cache_model
       l2_rsp_tag <= entry.tag;
       l2_rsp_error <= entry.error;
       if (entry.op) begin
+        l2_write_open.delete(entry.write_id);
         l2_rsp_data <= mem_read({entry.addr, 3'b000});
         pt_mem[entry.addr] = mem_read({entry.addr, 3'b000}) | entry.mask;
       end else begin

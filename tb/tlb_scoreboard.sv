@@ -106,6 +106,28 @@ module tlb_scoreboard
   int fill_counts [bit [67:0]];
   int walk_response_delay;
 
+  // Attempts on watched pages
+  typedef struct {
+    bit [35:0] vpn;
+    int port;
+    longint hs_cycle;
+    longint rsp_cycle;
+    bit [1:0] status;
+    bit [27:0] ppn;
+  } attempt_t;
+  bit watched [bit [35:0]];
+  attempt_t attempts [$];
+
+  // Committed accessed/dirty writes outstanding when the invalidation began
+  longint inv_write_ids [$];
+  int inv_writes_waited;
+
+  // Promotion delays of committed walks
+  bit promotion_watch;
+  longint promotion_due [bit [67:0]];
+  int promotion_max_delay;
+  int promotions_timed;
+
   // Reset state
   bit in_reset;
   longint reset_release_cycle;
@@ -134,6 +156,10 @@ module tlb_scoreboard
     inv_active = 1'b0;
     ack_seen = 1'b0;
     ack_high_after_drop = 0;
+    inv_writes_waited = 0;
+    promotion_watch = 1'b0;
+    promotion_max_delay = 0;
+    promotions_timed = 0;
     in_reset = 1'b1;
     reset_release_cycle = 0;
     checks_armed = 1'b0;
@@ -323,6 +349,8 @@ module tlb_scoreboard
     bit [39:0] leaf_b;
     responses++;
     if (rob[tag].state == I_ISSUED && rob[tag].port == port && !rob[tag].zombie) begin
+      if (watched.exists(rob[tag].va[47:12]))
+        attempts.push_back('{rob[tag].va[47:12], port, rob[tag].hs_cycle, cycle, status, pa[39:12]});
       check_response(port, tag, rob[tag].va, rob[tag].store, rob[tag].asid, rob[tag].vmid, rob[tag].hs_cycle,
                      rob[tag].epoch, status, pa, perm,
                      walked, leaf_a, leaf_b);
@@ -430,6 +458,7 @@ module tlb_scoreboard
         end
         key = translation_key(rob[t].vmid, rob[t].asid, rob[t].va[47:12]);
         if (!commit_key.exists(key) || commit_key[key] < rob[t].hs_cycle) commit_key[key] = rob[t].hs_cycle;
+        if (promotion_watch && rob[t].walked && !promotion_due.exists(key)) promotion_due[key] = cycle;
         entry.seq = rob[t].seq;
         entry.va = rob[t].va;
         entry.store = rob[t].store;
@@ -520,6 +549,14 @@ module tlb_scoreboard
       else
         pass();
     end
+    foreach (inv_write_ids[i]) begin
+      if (l2_write_open.exists(inv_write_ids[i]))
+        fail($sformatf("inv_ack while the L2 atomic write to PTE %h of a committed matching page is still outstanding",
+                       {l2_write_open[inv_write_ids[i]], 3'b000}));
+      else
+        pass();
+    end
+    inv_writes_waited += inv_write_ids.size();
     inv_now.ack = cycle;
     if (revision_b0) begin
       inv_now.done = cycle;
@@ -527,6 +564,89 @@ module tlb_scoreboard
     end
     inv_history.push_back(inv_now);
     inv_ack_cycle = cycle;
+  endfunction
+
+  // Committed accessed/dirty writes in flight that the new invalidation must wait for.
+  // A leaf shared with a committed translation that the invalidation does not match is left out, because
+  // its write may belong to that translation.
+  function automatic void open_matching_writes();
+    inv_write_ids.delete();
+    foreach (l2_write_open[id]) begin
+      int matching;
+      int other;
+      matching = 0;
+      other = 0;
+      foreach (committed[i]) begin
+        if (committed[i].leaf_a[39:3] != l2_write_open[id] && committed[i].leaf_b[39:3] != l2_write_open[id]) continue;
+        if (inv_matches(inv_now.kind, inv_now.vpn, inv_now.asid, inv_now.vmid, committed[i].va[47:12],
+                        committed[i].asid, committed[i].vmid))
+          matching++;
+        else
+          other++;
+      end
+      if (matching > 0 && other == 0) inv_write_ids.push_back(id);
+    end
+  endfunction
+
+  // Order of a sweep clear against lookups of one page.
+  // A hit on the old translation leaves 4 cycles after its bank cycle, and any clear of the row from its bank
+  // cycle on turns it into retry, so the clear came at least 4 cycles after that bank cycle. A lookup that answered
+  // retry from the pipeline saw a clear or an invalid row by its own bank cycle plus 3, and a lookup that walked
+  // saw the row invalid in its bank cycle, at most 2 cycles after its handshake. Either must therefore come
+  // after the stale hit's bank cycle, plus 4 for a walk.
+  function automatic void check_clear_order(bit [35:0] vpn, bit [27:0] old_ppn, longint ack_cycle, output int stale,
+                                            output int cleared);
+    stale = 0;
+    cleared = 0;
+    foreach (attempts[i]) begin
+      longint stale_bank;
+      if (attempts[i].vpn != vpn) continue;
+      if (attempts[i].status != STATUS_HIT || attempts[i].ppn != old_ppn ||
+          attempts[i].rsp_cycle - attempts[i].hs_cycle > HIT_LATENCY_MAX) begin
+        cleared++;
+        continue;
+      end
+      stale++;
+      stale_bank = attempts[i].rsp_cycle - 4;
+      if (attempts[i].rsp_cycle >= ack_cycle)
+        fail($sformatf("port %0d hit the old translation of vpn %h in cycle %0d, not before inv_ack in cycle %0d",
+                       attempts[i].port, vpn, attempts[i].rsp_cycle, ack_cycle));
+      else
+        pass();
+      foreach (attempts[j]) begin
+        longint latency;
+        if (attempts[j].vpn != vpn) continue;
+        latency = attempts[j].rsp_cycle - attempts[j].hs_cycle;
+        if (latency <= HIT_LATENCY_MAX && attempts[j].status == STATUS_RETRY && attempts[j].rsp_cycle - 4 <= stale_bank)
+          fail($sformatf("port %0d hit the old translation of vpn %h from bank cycle %0d, after a lookup in bank cycle %0d answered retry",
+                         attempts[i].port, vpn, stale_bank, attempts[j].rsp_cycle - 4));
+        else if (latency > HIT_LATENCY_MAX && attempts[j].hs_cycle + 2 <= stale_bank + 4)
+          fail($sformatf("port %0d hit the old translation of vpn %h from bank cycle %0d, although a lookup accepted in cycle %0d found the row invalid",
+                         attempts[i].port, vpn, stale_bank, attempts[j].hs_cycle));
+        else
+          pass();
+      end
+    end
+  endfunction
+
+  // Promotion delays after commit
+  function automatic void check_promotion_delays(int bound);
+    foreach (promotion_due[key]) begin
+      if (cycle - promotion_due[key] > bound)
+        fail($sformatf("committed walk of vpn %h not promoted %0d cycles after its commit", key[35:0],
+                       cycle - promotion_due[key]));
+    end
+    if (promotion_max_delay > bound)
+      fail($sformatf("a committed walk was promoted %0d cycles after its commit, more than %0d", promotion_max_delay, bound));
+    else if (promotions_timed == 0)
+      fail("no committed walk was promoted while promotion delays were measured");
+    else
+      pass();
+    $display("[%0d] %s: %0d promotions, longest commit-to-promotion time %0d cycles", cycle, test_name,
+             promotions_timed, promotion_max_delay);
+    promotion_due.delete();
+    promotion_max_delay = 0;
+    promotions_timed = 0;
   endfunction
 
   // One fill to the L2 TLB
@@ -540,6 +660,11 @@ module tlb_scoreboard
     if (!entry.format_ok)
       fail($sformatf("L2 TLB fill %h has bad parity or non-zero bits 126:116", data));
     key = translation_key(entry.vmid, entry.asid, entry.vpn);
+    if (promotion_due.exists(key)) begin
+      if (cycle - promotion_due[key] > promotion_max_delay) promotion_max_delay = cycle - promotion_due[key];
+      promotions_timed++;
+      promotion_due.delete(key);
+    end
     if (!fill_counts.exists(key)) fill_counts[key] = 0;
     fill_counts[key]++;
     if (!commit_key.exists(key)) begin
@@ -716,6 +841,7 @@ module tlb_scoreboard
         inv_now = '{inv_kind, inv_vpn, inv_asid, inv_vmid, cycle, 0, 64'h7fff_ffff_ffff_ffff};
         inv_start_cycle = cycle;
         exempt_uncommitted(1'b0, inv_kind, inv_vpn, inv_asid, inv_vmid);
+        open_matching_writes();
       end
     end
   end

@@ -305,6 +305,10 @@ module tlb_stage_tb;
   localparam bit [7:0] PERM_RX_ACCESSED = 8'h4b;
   localparam bit [7:0] PERM_HOST = 8'hdf;
 
+  // Commit-to-promotion bound under same-bank streams: the fill and the promotion read each wait at most 8
+  // cycles plus a 3-cycle ready bubble for their bank, and the rest is pipeline and port delay.
+  localparam int PROMOTION_BOUND = 100;
+
   // Run settings
   string test;
   bit invalidating;
@@ -356,7 +360,10 @@ module tlb_stage_tb;
     next_guest_data_ppn = 28'h008_0000;
     next_data_ppn = 28'h020_0000;
     pt_mem.delete();
+    table_page.delete();
     pt_error.delete();
+    l2_write_seq = 0;
+    l2_write_open.delete();
     overlay.delete();
     rewritten.delete();
     invalidating = 1'b0;
@@ -636,6 +643,11 @@ module tlb_stage_tb;
       tick();
       waited++;
     end
+  endtask
+
+  // Wait for the answers of some lookups
+  task automatic wait_tags(input bit [8:0] tags [$], input int limit = 5000);
+    foreach (tags[i]) wait_answer(tags[i], limit);
   endtask
 
   // Count unanswered lookups
@@ -1311,6 +1323,52 @@ module tlb_stage_tb;
       endcase
     end
     settle();
+
+    // Squash clears of every row
+    // Batches of 28 loads walk pages with A clear in one 2 MiB region, so each stages its row with a pending
+    // update and its own chunk. The batch is squashed before commit, and a second lookup of every page must
+    // then walk, because each squash cleared its row.
+    note("squashed walks with pending updates clear each of the 512 staging rows");
+    u_l2.ready_percent = 100;
+    u_l2.latency = 4;
+    fill_ready_percent = 100;
+    begin
+      bit [47:0] pages [$];
+      bit [47:0] first;
+      bit [8:0] probe;
+      first = make_va(27'h0002400, 7'h00, 0);
+      void'(map_va(domain, first, PERM_ALL));
+      lookup_wait(0, first, 1'b0, probe);
+      settle(16);
+      for (int i = 0; i < 512; i++) begin
+        pages.push_back(make_va(27'h0002400, 7'(i / 4), 2'(i)));
+        if (i > 0) void'(map_va(domain, pages[i], PERM_RW_CLEAN));
+      end
+      for (int base = 1; base < 512; base += 28) begin
+        bit [8:0] walks [$];
+        bit [8:0] probes [$];
+        auto_commit = 1'b0;
+        for (int i = base; i < base + 28 && i < 512; i++) begin
+          bit [8:0] tag;
+          issue(i % 2, pages[i], 1'b0, tag);
+          walks.push_back(tag);
+        end
+        wait_tags(walks);
+        rob_squash(walks[0]);
+        tick(6);
+        for (int i = base; i < base + 28 && i < 512; i++) begin
+          bit [8:0] tag;
+          issue((i + 1) % 2, pages[i], 1'b0, tag);
+          probes.push_back(tag);
+        end
+        wait_tags(probes);
+        foreach (probes[k]) expect_walked(probes[k], "the squash of its pending owner cleared the row");
+        auto_commit = 1'b1;
+        settle(16);
+      end
+    end
+    u_l2.latency = 40;
+    settle();
   endtask
 
   // ROB tag wrap
@@ -1319,8 +1377,9 @@ module tlb_stage_tb;
     bit [47:0] hot [$];
     bit [47:0] stores [$];
     bit [8:0] tag;
+    bit [8:0] tags [$];
     int fills_before [$];
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     domain = new_domain(16'h0041, 16'h0004, 1'b0);
     switch_to(domain);
     for (int i = 0; i < 16; i++) begin
@@ -1414,13 +1473,25 @@ module tlb_stage_tb;
       head_va = make_va(27'h0003200, 7'h01, 1);
       void'(map_va(domain, head_va, PERM_RW_CLEAN));
       issue(0, head_va, 1'b0, head_tag, 0, cycle + 100000);
+      retries_before = u_sb.walk_retries;
       for (int i = 0; i < 48; i++) begin
         bit [47:0] va;
+        bit [8:0] tag;
         va = make_va(27'h0003201 + i, 7'h02 + i, i % 4);
         void'(map_va(domain, va, PERM_RW_CLEAN));
-        offer(1, va);
+        issue(1, va, 1'b0, tag);
+
+        // Let 31 walks finish first, since each of them must find a chunk of the 31 left for other walks
+        if (i < 31) tags.push_back(tag);
+        if (i == 30) begin
+          wait_tags(tags);
+          if (u_sb.walk_retries != retries_before)
+            fail($sformatf("%0d of 31 walks answered retry while chunks other than the last were free",
+                           u_sb.walk_retries - retries_before));
+          else
+            pass();
+        end
       end
-      retries_before = u_sb.walk_retries;
       start = cycle;
       while (u_sb.walk_retries == retries_before && cycle < start + 3000) tick();
       if (u_sb.walk_retries == retries_before) fail("no finished walk answered retry with every chunk taken");
@@ -1431,6 +1502,62 @@ module tlb_stage_tb;
       else pass();
       auto_commit = 1'b1;
       settle();
+    end
+
+    // Every tracker entry
+    // With the walk cache off and A and D set, no walk needs a chunk, so 95 walks behind a held ROB head
+    // take every tracker entry but the last. The 96th answers retry and is squashed, and the head's walk takes
+    // the last entry. Each committed walk must then reach the L2 TLB exactly once.
+    note("95 walks fill the tracker behind the ROB head, the next answers retry, the head takes the last entry");
+    begin
+      bit [47:0] pages [$];
+      bit [8:0] head_tag;
+      bit [8:0] extra_tag;
+      int retries_before;
+      int fills [$];
+      longint start;
+      apb_write(REG_CTRL, 32'h2);
+      u_l2.latency = 6;
+      rob_limit = 200;
+      tags.delete();
+      for (int i = 0; i < 97; i++) begin
+        pages.push_back(make_va(27'h0003400, 7'(i / 4), 2'(i)));
+        void'(map_va(domain, pages[i], PERM_ALL));
+        fills.push_back(u_sb.fill_count(pages[i], domain));
+      end
+      issue(0, pages[96], 1'b0, head_tag, 0, cycle + 100000);
+      retries_before = u_sb.walk_retries;
+      for (int i = 0; i < 95; i++) begin
+        issue(1, pages[i], 1'b0, tag);
+        tags.push_back(tag);
+      end
+      wait_tags(tags);
+      if (u_sb.walk_retries != retries_before)
+        fail($sformatf("%0d of 95 walks answered retry while tracker entries other than the last were free",
+                       u_sb.walk_retries - retries_before));
+      else
+        pass();
+      issue(1, pages[95], 1'b0, extra_tag);
+      start = cycle;
+      while (u_sb.walk_retries == retries_before && cycle < start + 500) tick();
+      if (u_sb.walk_retries == retries_before) fail("a walk other than the head's took the last tracker entry");
+      else pass();
+      rob_squash(extra_tag);
+      tick(6);
+      release_port(0);
+      wait_answer(head_tag);
+      if (!rob[head_tag].hit) fail("the walk of the ROB head did not get the last tracker entry");
+      else pass();
+      settle();
+      for (int i = 0; i < 97; i++) begin
+        if (u_sb.fill_count(pages[i], domain) != fills[i] + (i == 95 ? 0 : 1))
+          fail($sformatf("page %0d of the full tracker, va %h, reached the L2 TLB %0d times, expected %0d", i, pages[i],
+                         u_sb.fill_count(pages[i], domain) - fills[i], i == 95 ? 0 : 1));
+        else
+          pass();
+      end
+      apb_write(REG_CTRL, 32'h3);
+      u_l2.latency = 40;
     end
   endtask
 
@@ -1445,6 +1572,7 @@ module tlb_stage_tb;
     longint handshake;
     longint leaf_cycle;
     longint start;
+    int waited;
     watchdog_cycles = 40000;
     domain = new_domain(16'h0051, 16'h0005, 1'b0);
     switch_to(domain);
@@ -1583,20 +1711,71 @@ module tlb_stage_tb;
     for (int i = 0; i < 16; i++) offer(i % 2, hot[i]);
     settle();
 
+    // Sweep against lookups of one page
+    // Round 0 streams the page on port 0 every cycle, round 1 on both ports with gaps, round 2 on both ports
+    // every cycle, while an invalidation of that page sweeps its row.
+    note("sweep clearing a row while lookups of it are in flight");
+    for (int round = 0; round < 3; round++) begin
+      bit [47:0] target;
+      bit [27:0] old_ppn;
+      int stale;
+      int cleared;
+      int done;
+      int after_ack;
+      target = make_va(27'h0004300 + round, 7'h02 + round, round);
+      void'(map_va(domain, target, PERM_ALL));
+      lookup_wait(0, target, 1'b0, tag);
+      settle(16);
+      old_ppn = translate(target, domain, 1'b0, cycle).ppn;
+      void'(remap(domain, target, PERM_ALL));
+      u_sb.watched[target[47:12]] = 1'b1;
+      port_gap_percent[0] = (round == 1) ? 50 : 0;
+      port_gap_percent[1] = (round == 1) ? 50 : 0;
+      done = inv_done;
+      invalidate(INV_ASID_VPN, target[47:12], domain.asid, domain.vmid);
+      after_ack = 0;
+      while (after_ack < 40) begin
+        if (inv_done != done) after_ack++;
+        if (port_queue[0].size() < 2 && rob_can_alloc()) offer(0, target);
+        if (port_queue[1].size() < 2 && rob_can_alloc())
+          offer(1, round == 0 ? hot[4 * $urandom_range(3) + 1 + $urandom_range(2)] : target);
+        tick();
+      end
+      port_gap_percent[0] = 0;
+      port_gap_percent[1] = 0;
+      if (!revision_b0) firmware_flush();
+      settle();
+      u_sb.check_clear_order(target[47:12], old_ppn, inv_ack_cycle, stale, cleared);
+      u_sb.watched.delete(target[47:12]);
+      note($sformatf("%0d hits on the old translation, then %0d retries or walks", stale, cleared));
+      if (stale == 0 || cleared == 0)
+        fail($sformatf("the lookups of va %h did not see the row both before and after its clear", target));
+    end
+
     // Committed dirty writes
     note("committed dirty writes outstanding at an invalidation");
     pages.delete();
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 20; i++) begin
       pages.push_back(make_va(27'h0006000, 7'h10 + i, i % 4));
       void'(map_va(domain, pages[i], PERM_RW_ACCESSED));
     end
     warm(pages);
     u_l2.latency = 200;
+    auto_commit = 1'b0;
     foreach (pages[i]) offer(i % 2, pages[i], 1'b1);
     wait_all_answered();
-    tick(8);
-    invalidate_wait(INV_VPN, pages[0][47:12], 16'h0, domain.vmid);
+    auto_commit = 1'b1;
+    start = cycle;
+    while (l2_write_open.size() < 16 && cycle < start + 200) tick();
+    if (l2_write_open.size() < 16)
+      fail($sformatf("only %0d of the 16 drain writes that may be outstanding reached the L2 within 200 cycles of their commit",
+                     l2_write_open.size()));
+    waited = u_sb.inv_writes_waited;
     invalidate_wait(INV_ASID, 36'h0, domain.asid, domain.vmid);
+    invalidate_wait(INV_VPN, pages[0][47:12], 16'h0, domain.vmid);
+    if (u_sb.inv_writes_waited == waited)
+      fail("no committed dirty write was outstanding when the invalidations began");
+    note($sformatf("inv_ack waited for %0d committed dirty writes in flight", u_sb.inv_writes_waited - waited));
     u_l2.latency = 40;
     settle();
 
@@ -1618,6 +1797,7 @@ module tlb_stage_tb;
     bit [8:0] tag;
     bit [8:0] misses [$];
     bit [39:0] leaves [$];
+    bit fresh_due [2];
     int fresh;
     watchdog_cycles = 20000;
     domain = new_domain(16'h0061, 16'h0006, 1'b0);
@@ -1631,14 +1811,19 @@ module tlb_stage_tb;
     warm(hot);
     warm(bank0);
     fresh = 0;
+    fresh_due = '{1'b0, 1'b0};
 
     // Hit streams with walks
+    // A short L2 round trip keeps each walk at the ROB head brief, so the streams never stop for a full ROB.
     note("walks finishing during continuous hit streams");
+    u_l2.latency = 10;
     for (int k = 0; k < 900; k++) begin
+      if (k % 60 == 0) fresh_due[0] = 1'b1;
       for (int p = 0; p < 2; p++) begin
         while (port_queue[p].size() < 4 && rob_can_alloc()) begin
-          if (p == 0 && k % 60 == 0 && port_queue[p].size() == 0) begin
+          if (p == 0 && fresh_due[0]) begin
             bit [47:0] va;
+            fresh_due[0] = 1'b0;
             va = make_va(27'h0007000 + fresh, 7'h30 + fresh, fresh % 2);
             leaves.push_back(map_va(domain, va, PERM_ALL));
             fresh++;
@@ -1655,12 +1840,17 @@ module tlb_stage_tb;
     u_sb.check_walk_responses(30);
 
     // Same-bank streams
+    // Every walk here stages its own row, so each committed walk must reach the L2 TLB while the streams
+    // still run: its fill and its promotion read each get a forced bank cycle.
     note("same-bank streams with waiting fills");
+    u_sb.promotion_watch = 1'b1;
     for (int k = 0; k < 700; k++) begin
+      if (k % 50 == 0) fresh_due = '{1'b1, 1'b1};
       for (int p = 0; p < 2; p++) begin
         while (port_queue[p].size() < 4 && rob_can_alloc()) begin
-          if (k % 50 == 0 && port_queue[p].size() == 0) begin
+          if (fresh_due[p]) begin
             bit [47:0] va;
+            fresh_due[p] = 1'b0;
             va = make_va(27'h0007100 + fresh, 7'h40 + fresh % 64, 0);
             void'(map_va(domain, va, PERM_RW_CLEAN));
             fresh++;
@@ -1672,8 +1862,11 @@ module tlb_stage_tb;
       end
       tick();
     end
+    u_sb.promotion_watch = 1'b0;
+    u_sb.check_promotion_delays(PROMOTION_BOUND);
     settle();
     u_sb.check_walk_responses(30);
+    u_l2.latency = 40;
   endtask
 
   // Entry owners
@@ -1684,8 +1877,11 @@ module tlb_stage_tb;
     bit [8:0] store_tag;
     bit [8:0] young_tag;
     bit [8:0] owner_tag;
+    bit [47:0] stream [$];
+    bit [63:0] word;
     int fills;
-    watchdog_cycles = 20000;
+    int kept;
+    watchdog_cycles = 30000;
     domain = new_domain(16'h0071, 16'h0007, 1'b0);
     switch_to(domain);
     u_l2.ready_percent = 70;
@@ -1710,6 +1906,10 @@ module tlb_stage_tb;
         rob_squash(store_tag);
         tick(6);
         settle();
+        word = mem_read(leaf_of(domain, va));
+        if (word[PERM_D]) fail($sformatf("the squashed store's dirty bit was written to the PTE of va %h", va));
+        else if (!word[PERM_A]) fail($sformatf("the committed older load did not set the accessed bit of va %h", va));
+        else pass();
       end else begin
         note("older load takes ownership of a younger load's clean entry, then the younger is squashed");
         issue(0, va, 1'b0, owner_tag, 0, cycle + 100000);
@@ -1739,6 +1939,161 @@ module tlb_stage_tb;
     for (int i = 0; i < 4; i++) offer(i % 2, va, i == 3);
     wait_all_answered();
     settle();
+
+    // Ownership in every tracker entry
+    // Younger loads on 90 clean pages fill tracker entries 0 to 89 behind their held older loads. The older
+    // loads then hit on one port, take ownership, and survive the squash of every younger load, so each page
+    // must reach the L2 TLB exactly once. The second pass uses the other port.
+    for (int pass_port = 0; pass_port < 2; pass_port++) begin
+      bit [47:0] pages [$];
+      bit [8:0] older_tags [$];
+      bit [8:0] younger_tags [$];
+      int fills_before [$];
+      note($sformatf("older loads on port %0d take ownership of 90 entries from squashed younger loads", pass_port));
+      apb_write(REG_CTRL, 32'h2);
+      u_l2.ready_percent = 100;
+      u_l2.jitter = 0;
+      u_l2.latency = 6;
+      auto_commit = 1'b1;
+      for (int i = 0; i < 90; i++) begin
+        bit [8:0] tag;
+        pages.push_back(make_va(27'h0008400 + pass_port, 7'(i / 4), 2'(i)));
+        void'(map_va(domain, pages[i], PERM_ALL));
+        fills_before.push_back(u_sb.fill_count(pages[i], domain));
+        issue(pass_port, pages[i], 1'b0, tag, 0, cycle + 100000);
+        older_tags.push_back(tag);
+      end
+      for (int i = 0; i < 90; i++) begin
+        bit [8:0] tag;
+        issue(1 - pass_port, pages[i], 1'b0, tag);
+        younger_tags.push_back(tag);
+      end
+      commit_hold = 1'b1;
+      commit_hold_tag = older_tags[0];
+      wait_tags(younger_tags);
+      release_port(pass_port);
+      wait_tags(older_tags);
+      foreach (older_tags[i]) expect_fast_hit(older_tags[i], "the younger owner's entry has no pending updates");
+      rob_squash(younger_tags[0]);
+      tick(6);
+      commit_hold = 1'b0;
+      settle();
+      foreach (pages[i]) begin
+        if (u_sb.fill_count(pages[i], domain) != fills_before[i] + 1)
+          fail($sformatf("va %h, owned by an older load on port %0d after its younger walker was squashed, reached the L2 TLB %0d times",
+                         pages[i], pass_port, u_sb.fill_count(pages[i], domain) - fills_before[i]));
+        else
+          pass();
+      end
+      apb_write(REG_CTRL, 32'h3);
+      u_l2.latency = 40;
+    end
+
+    // Older walk into a row held by a younger load
+    // The younger load B stages the row and stays uncommitted. The older load A walks another page of the same
+    // row while bank 1 streams hits, so that its finished walk waits for the bank. In rounds 0 to 7 an
+    // invalidation of A's page meets that wait at a different offset, and in rounds 8 and 9 A commits before
+    // its late write. A's commit must never promote B's row.
+    note("older load's fill is suppressed or late while a younger uncommitted load holds the row");
+    u_l2.ready_percent = 100;
+    u_l2.jitter = 0;
+    for (int i = 0; i < 8; i++) begin
+      stream.push_back(make_va(27'h0008300, 7'h50 + i, 1));
+      void'(map_va(domain, stream[i], PERM_ALL));
+    end
+    warm(stream);
+    kept = 0;
+    for (int round = 0; round < 10; round++) begin
+      bit [47:0] page_a;
+      bit [47:0] page_b;
+      bit [8:0] tag_a;
+      bit [8:0] tag_b;
+      bit [8:0] probe;
+      bit [39:0] leaf;
+      bit suppress;
+      int offset;
+      int fills_a;
+      int fills_b;
+      longint handshake;
+      longint leaf_cycle;
+      suppress = round < 8;
+      offset = suppress ? round - 1 : 0;
+      page_a = make_va(27'h0008200 + 2 * round, 7'h30 + round, 1);
+      page_b = make_va(27'h0008201 + 2 * round, 7'h30 + round, 1);
+      leaf = map_va(domain, page_a, PERM_ALL);
+      void'(map_va(domain, page_b, PERM_RW_CLEAN));
+      fills_a = u_sb.fill_count(page_a, domain);
+      fills_b = u_sb.fill_count(page_b, domain);
+      auto_commit = 1'b1;
+      issue(0, page_a, 1'b0, tag_a, 0, cycle + 100000);
+      issue(1, page_b, 1'b0, tag_b);
+      commit_hold = 1'b1;
+      commit_hold_tag = tag_b;
+      wait_answer(tag_b);
+      if (!rob[tag_b].hit) fail($sformatf("the younger load of va %h did not translate", page_b));
+
+      // Walk A with the bank busy around its hand-off
+      release_port(0);
+      wait_handshake(tag_a);
+      handshake = rob[tag_a].hs_cycle;
+      leaf_cycle = 0;
+      while (leaf_cycle == 0 || cycle < leaf_cycle + offset - 1) begin
+        if (leaf_cycle != 0 && cycle > leaf_cycle - 12 && port_queue[1].size() < 3 && rob_can_alloc())
+          offer(1, stream[$urandom_range(7)]);
+        tick();
+        if (leaf_cycle == 0) leaf_cycle = leaf_response_cycle(leaf, handshake);
+        if (cycle > handshake + 3000) break;
+      end
+      if (suppress) begin
+        void'(remap(domain, page_a, PERM_ALL));
+        invalidate(INV_ASID_VPN, page_a[47:12], domain.asid, domain.vmid);
+      end
+      for (int k = 0; k < 40; k++) begin
+        if (port_queue[1].size() < 3 && rob_can_alloc()) offer(1, stream[$urandom_range(7)]);
+        tick();
+      end
+      while (inv_busy) tick();
+      wait_answer(tag_a);
+
+      // Give a wrong promotion time to show while B is uncommitted
+      tick(200);
+      if (u_sb.fill_count(page_b, domain) != fills_b)
+        fail($sformatf("the commit of older va %h promoted the row of younger uncommitted va %h", page_a, page_b));
+      else
+        pass();
+
+      // See whether A's write left B's row in place
+      if (suppress) begin
+        lookup_wait(1, page_b, 1'b0, probe);
+        if (fast_hit(probe)) begin
+          kept++;
+          note($sformatf("offset %0d: A answered after %0d retries and B's row was kept", offset, rob[tag_a].retries));
+        end else begin
+          note($sformatf("offset %0d: A answered after %0d retries and B's row was overwritten", offset,
+                         rob[tag_a].retries));
+        end
+      end
+      if (suppress && !revision_b0) firmware_flush();
+      rob_squash(tag_b);
+      tick(6);
+      commit_hold = 1'b0;
+      settle(16);
+      if (u_sb.fill_count(page_b, domain) != fills_b)
+        fail($sformatf("the squashed load of va %h was promoted", page_b));
+      else
+        pass();
+      if (!suppress) begin
+        if (u_sb.fill_count(page_a, domain) != fills_a + 1)
+          fail($sformatf("the committed load of va %h was not promoted once after its late write", page_a));
+        else
+          pass();
+        lookup_wait(0, page_a, 1'b0, probe);
+        expect_fast_hit(probe, "the squash of an unlinked younger load must not clear the row");
+        settle(16);
+      end
+    end
+    if (kept == 0) fail("no invalidation suppressed the older load's write, so no commit met another load's row");
+    else pass();
   endtask
 
   // Core reset
@@ -1766,9 +2121,27 @@ module tlb_stage_tb;
     // Map a page in the all-zero domain, because a core reset leaves the domain registers at zero.
     reset_domain = '0;
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
+      int writes_before;
       reset_page = make_va(27'h0000801, 7'h05 + round, 1);
       void'(map_va(reset_domain, reset_page, PERM_ALL));
+
+      // Committed dirty writes into a slow L2
+      // Rounds 2 and 3 commit stores that set D, then slow the L2 so that their atomic writes wait at its port
+      // or are outstanding when the reset comes.
+      writes_before = u_l2.writes;
+      if (round >= 2) begin
+        bit [47:0] dirty [$];
+        note("stores commit dirty writes into a slow L2");
+        for (int i = 0; i < 6; i++) begin
+          dirty.push_back(make_va(27'h0009800 + 8 * round + i, 7'h60 + i, i % 4));
+          void'(map_va(domain, dirty[i], PERM_RW_ACCESSED));
+        end
+        warm(dirty);
+        foreach (dirty[i]) offer(i % 2, dirty[i], 1'b1);
+        wait_all_answered();
+        u_l2.ready_percent = 25;
+      end
 
       // Traffic before the reset
       note(round == 0 ? "traffic with L2 reads outstanding, a held fill and an invalidation"
@@ -1790,10 +2163,11 @@ module tlb_stage_tb;
         tick();
       end
       if (u_l2.outstanding() == 0) fail("no L2 read outstanding when the core reset starts");
+      if (round >= 2 && u_l2.writes == writes_before) fail("no dirty write reached the L2 before the core reset");
 
       // Core reset with APB accesses
-      note("rst_n asserted in mid-cycle");
-      #(period_ns * 0.3);
+      note($sformatf("rst_n asserted in mid-cycle%s", l2_req_valid === 1'b1 ? " with an L2 request waiting" : ""));
+      #(period_ns * (round < 2 ? 0.3 : 0.05 + 0.25 * round));
       rst_n = 1'b0;
       fork
         begin
@@ -1818,6 +2192,7 @@ module tlb_stage_tb;
         end
       join
       u_l2.latency = 40;
+      u_l2.ready_percent = 100;
       fill_ready_hold_low = 1'b0;
 
       // Release
@@ -1846,7 +2221,7 @@ module tlb_stage_tb;
 
       // Allow retries only in the first round, because the invalidation held across that reset sweeps
       // the walk cache.
-      if (round == 1 && rob[tag].retries != 0)
+      if (round != 0 && rob[tag].retries != 0)
         fail($sformatf("lookup taken in the first cycle after the core reset answered retry %0d times",
                        rob[tag].retries));
       if (round == 0) begin

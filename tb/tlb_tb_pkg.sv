@@ -156,8 +156,9 @@ package tlb_tb_pkg;
   string test_name;
   bit quiet;
 
-  // Page-table memory
+  // Page-table memory and the pages that hold tables
   bit [63:0] pt_mem [bit [36:0]];
+  bit table_page [bit [27:0]];
   bit pt_error [bit [36:0]];
   overlay_t overlay [$];
   longint rewritten [bit [36:0]];
@@ -222,6 +223,10 @@ package tlb_tb_pkg;
   bit port_enable [2];
   int port_gap_percent [2];
 
+  // Accessed/dirty writes accepted by the L2 and not yet answered, by sequence number
+  longint l2_write_seq;
+  bit [36:0] l2_write_open [longint];
+
   // Reads and committed leaf users
   longint last_read [bit [36:0]];
   typedef longint cycle_list_t [$];
@@ -278,6 +283,12 @@ package tlb_tb_pkg;
     return va[12 + 9 * level +: 9];
   endfunction
 
+  // Write a page-table word
+  function automatic void mem_write(bit [39:0] addr, bit [63:0] value);
+    pt_mem[addr[39:3]] = value;
+    table_page[addr[39:12]] = 1'b1;
+  endfunction
+
   // Current memory word
   function automatic bit [63:0] mem_read(bit [39:0] addr);
     if (pt_mem.exists(addr[39:3])) return pt_mem[addr[39:3]];
@@ -304,7 +315,7 @@ package tlb_tb_pkg;
 
   // Initial page-table word
   function automatic void mem_init(bit [39:0] addr, bit [63:0] value);
-    pt_mem[addr[39:3]] = value;
+    mem_write(addr, value);
   endfunction
 
   // Replace a page-table word
@@ -321,7 +332,7 @@ package tlb_tb_pkg;
       entry.close_cycle = 64'h7fff_ffff_ffff_ffff;
       overlay.push_back(entry);
     end
-    pt_mem[addr[39:3]] = value;
+    mem_write(addr, value);
     rewritten[addr[39:3]] = cycle;
   endfunction
 
@@ -374,12 +385,12 @@ package tlb_tb_pkg;
       word = mem_read(addr);
       if (!word[PERM_V] || word[PERM_R] || word[PERM_X]) begin
         word = pointer_pte(table_alloc());
-        pt_mem[addr[39:3]] = word;
+        mem_write(addr, word);
       end
       table_ppn = word[37:10];
     end
     addr = pte_addr(table_ppn, level_index(va, leaf_level));
-    pt_mem[addr[39:3]] = pte(ppn, perm);
+    mem_write(addr, pte(ppn, perm));
     return addr;
   endfunction
 
@@ -425,12 +436,12 @@ package tlb_tb_pkg;
       word = mem_read(addr);
       if (!word[PERM_V] || word[PERM_R] || word[PERM_X]) begin
         word = pointer_pte(guest_table_alloc(host_root));
-        pt_mem[addr[39:3]] = word;
+        mem_write(addr, word);
       end
       table_gppn = word[37:10];
     end
     addr = pte_addr(host_of_guest(table_gppn), level_index(va, leaf_level));
-    pt_mem[addr[39:3]] = pte(gppn, perm);
+    mem_write(addr, pte(gppn, perm));
     return addr;
   endfunction
 
