@@ -2,6 +2,7 @@
 """Protocol model runs"""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -155,12 +156,18 @@ def states(log):
     return int(match.group(1)) if match else 0
 
 
-def run_one(run, build, threads, limit):
+def build_one(run, build, threads):
+    """Generate and compile the checker of one run; return the run's name."""
     source = write_variant(run, build)
     program = os.path.join(build, run.name)
     subprocess.run(["rumur", "--quiet", "--threads", str(threads), "--deadlock-detection", "off",
                     "--colour", "off", "--output", program + ".c", source], check=True)
     subprocess.run(["cc", "-O2", "-mcx16", "-o", program, program + ".c", "-lpthread"], check=True)
+    return run.name
+
+
+def run_one(run, build, limit):
+    program = os.path.join(build, run.name)
     start = time.monotonic()
     try:
         result = subprocess.run([program], capture_output=True, text=True, timeout=limit)
@@ -193,13 +200,19 @@ def main():
         return 1
     os.makedirs(args.build, exist_ok=True)
 
+    # Compile the checkers side by side, one per thread
+    print("compiling %d checkers" % len(runs), flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        for name in pool.map(lambda run: build_one(run, args.build, args.threads), runs):
+            print("       compiled " + name, flush=True)
+
     misses = []
     summary = []
     for number, run in enumerate(runs, 1):
         expected = " or ".join(text or "no error" for text in run.expected)
         print("[%d/%d] %s: %s, expect %s" % (number, len(runs), run.name, run.what, expected),
               flush=True)
-        found, seconds, count = run_one(run, args.build, args.threads, args.limit)
+        found, seconds, count = run_one(run, args.build, args.limit)
         found_text = found or "no error"
         verdict = "ok" if found in run.expected else "MISS"
         print("       %s: %s after %.1f s and %d states" % (verdict, found_text, seconds, count),
