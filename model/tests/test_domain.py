@@ -1,6 +1,6 @@
 # Domain switch, flush, reset and two-stage lookups
 
-from conftest import ASID, LEAF, VMID, Bench
+from conftest import ASID, LEAF, VMID
 from tlb_model import (A, D, FillEntry, PageTableMemory, R, StagingUnit, Status, TwoStageBuilder,
                        U, V, Walk, X)
 

@@ -15,7 +15,6 @@ RWXU = R | W | X | U
 
 PPN_MASK = (1 << 28) - 1
 LEVELS = 4
-READ_OP = 0
 SET_BITS_OP = 1
 
 

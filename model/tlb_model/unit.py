@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 from enum import IntEnum
 
 from . import tags
-from .pagetable import A, D, SET_BITS_OP, Walker
+from .pagetable import D, SET_BITS_OP, Walker
 from .walk_cache import WalkCache
 
 STAGING_ENTRIES = 512
