@@ -274,8 +274,8 @@ Offset          Name     Access  Reset        Content
 0x00C           STATUS   RO      0x0000_0000  Bit 0 flush in progress, bit 1
                                               invalidation active, bits [15:8] busy
                                               walk slots
-0x010           CONFIG   RO      WALK_SLOTS   Bits [4:0] ``WALK_SLOTS`` (0x0000_000C
-                                              for 12)
+0x010           CONFIG   RO      WALK_SLOTS   Bits [4:0] ``WALK_SLOTS`` (0x0000_0004
+                                              at the default of 4)
 0x020 to 0x044  Counter  RO, WC  0x0000_0000  Event counts, any write clears the one
                                               counter written
 ==============  =======  ======  ===========  =========================================

@@ -16,11 +16,28 @@ and 4) and *ReViCe: Reusing Victim Cache to Prevent Speculative Cache Leakage*
 (section II).
 
 The top module is ``tlb_stage``. It is built in ASAP7 for a 1.2 GHz core clock
-as one flat level with 18 SRAM macros, about 80,000 instances at the planned
-size of 12 walk slots. The parameter ``WALK_SLOTS`` sets the number of slots
-(4 to 16, default 12). Revision A0 ships with the invalidation erratum
-described under rule 7, and revision B0 removes it by a functional ECO on the
-A0 database. Both revisions ship.
+as one flat level with 18 SRAM macros. The parameter ``WALK_SLOTS`` sets the
+number of walk slots (4 to 16, default 4). Revision A0 ships with the
+invalidation erratum described under rule 7, and revision B0 removes it by a
+functional ECO on the A0 database. Both revisions ship.
+
+The plan put the unit at about 80,000 instances with 12 walk slots. The first
+full synthesis gave more at every slot count, so the default is the count
+that comes nearest the plan.
+
+==========  =====================
+Walk slots  Cells after synthesis
+==========  =====================
+4           84,133
+6           88,588
+8           90,629
+12          97,645
+==========  =====================
+
+Most of the area does not depend on the slot count. In the netlist of the
+placed run (see `Floorplan`_), which has 85,192 cells with four slots, the
+96-entry promotion tracker has 32,211 cells and the deferred-update log
+12,864.
 
 This document is the specification that the reference model, the RTL and the
 testbench follow. What you see at the ports and registers is specified in
@@ -137,8 +154,10 @@ that port waits for its bank leaves response cycle r+5 empty. The fill buffer
 asks its port for such a bubble, and the walk's response cycle is reserved only
 after the delayed lookups on that port have been counted, so no hit can land
 in it. A bubble taken by a waiting lookup does not count, and the fill buffer
-asks again. Walks finishing every 13.9 cycles then cost one lookup cycle in
-fourteen on the ports they answer, and nothing while only hits run.
+asks again. Each finished walk costs one lookup cycle on the port it answers.
+With four slots busy on long walks, walks finish every 41.75 cycles (see
+`Walks`_), so they cost about one lookup cycle in 42, and nothing while only
+hits run.
 
 Walks
 -----
@@ -164,11 +183,15 @@ The last PTE goes from the response register straight into the fill buffer and
 the log, and the slot can be allocated again in that same cycle. A
 single-stage four-level walk that misses the walk cache holds its slot for
 
-   3 + 4 x 41 = 167 cycles,
+   3 + 4 x 41 = 167 cycles.
 
-so 12 slots finish one walk every 167 / 12 = 13.9 cycles, against the
-specification's 14. The margin is one cycle per walk, so the figure holds only
-with no L2 back-pressure. With W slots the interval is 167 / W.
+The goal is that 12 slots finish such a walk every 14 cycles, which allows a
+slot 12 x 14 = 168 cycles per walk. With W slots the interval is 167 / W, and
+it is held to the goal after scaling by W / 12. The planned 12 slots finish
+one walk every 167 / 12 = 13.92 cycles. The default of 4 slots finishes one
+every 167 / 4 = 41.75 cycles, which is 41.75 x 4 / 12 = 13.92 scaled. The
+margin is one cycle per walk at every slot count, so the figure holds only
+with no L2 back-pressure.
 
 A walk-cache hit lets a single-stage walk start at level 0 with one L2 read. A
 two-stage walk (the domain's two-stage bit set) translates the guest root and
