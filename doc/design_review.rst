@@ -120,9 +120,11 @@ planned.
      - A first outline of 230 x 115 um did not give 62% utilization by the
        plan's own definition.
      - low
-     - The outline is derived step by step (227.34 x 113.67 um, 61.9%) and
-       recomputed from the first synthesis.
-     - Utilization figure of the floorplan script (planned)
+     - The outline is derived step by step, and the flow derives it again
+       from each synthesis (223.56 x 111.78 um die, 62.0% planned, 64.2% as
+       placed in the placed run on commit 9194592).
+     - Utilization figure of the floorplan script, and the target check on
+       the placed layout (planned)
    * - R2-1
      - A hit or promotion already being read survives the clearing of its row
        by a sweep or squash, so ``inv_ack`` can rise while a stale translation

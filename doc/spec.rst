@@ -507,19 +507,20 @@ its request until after its acknowledge, and its data paths are bounded to one
 That bound is the only timing exception between the clocks, apart from
 declaring them asynchronous.
 
-The ``clk`` tree is built by the tree builder with the SRAM clock pins hung on
-the register tree, not on a separate macro tree. Clock gates (ICG cells behind
+The ``clk`` tree is one tree over the register clock pins and the SRAM clock
+pins together, so that each SRAM is balanced with the registers of its
+branch. There is no separate macro tree. Clock gates (ICG cells behind
 ``clock_gate``) enable the slot, tracker and counter registers. ``scan_en``
 drives every gate's test enable, so that shift clocks every register.
 
 Scan replaces every flop except the reset-synchronizer flops and the
 ``sync_cell`` stages. Of its eight chains, chains 0 to 6 are in ``clk`` and
-chain 7 in ``pclk``, all stitched by location after the first global placement. With
-about 13,000 flops in ``clk``, chains 0 to 6 hold about 1,860 flops each, and
-chain 7 holds the few hundred ``pclk`` flops. The ASAP7 scan flop has only a
-QN output, so every stage inverts. A bit emerges at ``scan_out`` after n shifts
-inverted n times, and flop k of a chain holds the scan-in bit inverted k-1
-times. In shift mode both clock ports run at 100 MHz. The RTL ties
+chain 7 in ``pclk``, all stitched by location after the first global
+placement. In the final netlist of the placed run, 13,508 scan flops in
+``clk`` make six chains of 1,930 flops and one of 1,928, and chain 7 holds the
+15 ``pclk`` flops. The ASAP7 scan flop has only a QN output, so every stage
+inverts. A bit emerges at ``scan_out`` after n shifts inverted n times, and
+flop k of a chain holds the scan-in bit inverted k-1 times. In shift mode both clock ports run at 100 MHz. The RTL ties
 ``scan_out`` low, and the chains exist only in the layout.
 
 Power
@@ -547,50 +548,58 @@ Floorplan
 Utilization is standard-cell area (taps included, fill and decap excluded)
 over the core minus the macros, their 1 um halos and the keep-out with its
 halo. No two halos overlap, so the halo area is exact. The outline is a
-rectangle 2:1 wide at 62% utilization. The figures below use the estimate of
-12,500 um2 of cells (11,000 um2 from synthesis, grown about 14% by scan, the
-clock tree and repair). The outline is recomputed from the first synthesis,
-with its area in place of the estimate, and frozen at RTL freeze. If you
-change the cell area, repeat the steps below with the new figure.
+rectangle 2:1 wide at 62% utilization. The flow derives it from the
+synthesized cell area, grown by 14% for scan, the clock tree and repair, and
+then places the macros and pins from the outline. The figures in this section
+are those of the placed run of the flow on commit 9194592, built with four
+walk slots. When the cell area changes, the flow repeats the same steps.
 
 =========================================================  ============
 Item                                                       Area (um2)
 =========================================================  ============
-Cells at 62%: 12,500 / 0.62                                20,161
+Synthesized standard cells (85,174)                        9,732.4
+Grown by 14%                                               11,094.9
+Taps (about 4,314)                                         125.8
+Free area at 62%: (11,094.9 + 125.8) / 0.62                18,097.9
 Staging and log macros: 10 x 16.72 x 21.6                  3,611.5
 Walk-cache macros: 8 x 6.08 x 11.2                         544.8
-Staging and log halos: 10 x (2 x 16.72 + 2 x 21.6 + 4)     806.4
-Walk-cache halos: 8 x (2 x 6.08 + 2 x 11.2 + 4)            308.5
+Staging and log halos: 10 x (18.72 x 23.6 - 16.72 x 21.6)  806.4
+Walk-cache halos: 8 x (8.08 x 13.2 - 6.08 x 11.2)          308.5
 Keep-out with its halo: (15 + 4) x (15 + 4)                361.0
-Core                                                       25,793
+Core                                                       23,730.1
 =========================================================  ============
 
-A 2:1 core of 25,793 um2 has a height of sqrt(25,793 / 2) = 113.56 um.
-Rounded up to whole rows of 0.27 um, that is 421 rows, or 113.67 um, and the
-width is twice that, 227.34 um (4,210 sites of 0.054 um). The core fills the
-outline. As a check, 227.34 x 113.67 = 25,842 um2, and after 5,632 um2 of
-macros, halos and keep-out, 20,210 um2 remain, so 12,500 um2 of cells give
-61.9%. Rounding down instead, to 226 x 113 um, would give 62.8%, above the
-target.
+The core sits inside the die with margins of 1.296 um east and west and
+2.16 um north and south. Both are whole sites and rows, and multiples of the
+0.048 um M4 pitch, so that macros placed on row boundaries have their pins on
+M4 tracks. A 2:1 die around a core of 23,730 um2 with these margins is
+111.75 um high. The core is rounded to 398 rows of 0.27 um, 107.46 um, so the
+die is 107.46 + 2 x 2.16 = 111.78 um high and 223.56 um wide, and the core is
+4,092 sites of 0.054 um, 220.968 um wide.
+
+As a check, 220.968 x 107.46 = 23,745 um2, and after 5,632 um2 of macros,
+halos and keep-out, 18,113 um2 remain. The grown cells and taps fill 62.0% of
+that, and the synthesized cells alone 54.4%. After scan insertion, placement
+and repair the run measured 11,636.9 um2 of cells and taps, 64.2%.
 
 Macro orientation is R0 or MY only, because the macro pins are on M4 along the
-west edge in R0 and may not turn. Every macro sits on the
-manufacturing grid with its pin edge facing the logic it serves. Coordinates
-below are from the south-west corner, in um, and are macro edges (the halos
-lie outside them).
+west edge in R0 and may not turn. Every macro sits on a row boundary that is
+also on the M4 track grid, which puts its y on a multiple of 2.16 um, with its
+pin edge facing the logic it serves. Coordinates below are from the
+south-west corner of the die, in um, and are macro edges (the halos lie
+outside them).
 
-=====================================  ================  ===============  ===============
-Object                                 x                 y                Orientation
-=====================================  ================  ===============  ===============
-Keep-out hole                          72.07 to 87.07    49.34 to 64.34
-Keep-out halo                          70.07 to 89.07    47.34 to 66.34
-Staging row A (banks 0, 1, S0 to S3)   112.00 to 212.88  86.07 to 107.67  MY, R0, MY, R0
-Staging row B (banks 2, 3, S4 to S7)   112.00 to 212.88  44.47 to 66.07   MY, R0, MY, R0
-Channel between the rows               112.00 to 212.88  66.07 to 86.07
-B0 region                              152.44 to 172.44  72.07 to 80.07
-Walk cache W0 to W7                    136.70 to 223.34  2.00 to 13.20    MY, R0 per pair
-Log L0, L1                             4.00 to 53.44     2.00 to 23.60    MY, R0
-=====================================  ================  ===============  ===============
+=====================================  ==================  ===============  ===============
+Object                                 x                   y                Orientation
+=====================================  ==================  ===============  ===============
+Keep-out hole                          70.746 to 85.746    48.39 to 63.39
+Keep-out halo                          68.746 to 87.746    46.39 to 65.39
+Staging row A (banks 0 and 1)          95.796 to 196.698   86.4 to 108.0    MY, R0, MY, R0
+Staging row B (banks 2 and 3)          95.796 to 196.698   43.2 to 64.8     MY, R0, MY, R0
+Fill-buffer region                     95.796 to 196.698   65.8 to 85.4
+Walk cache, ways 0 to 3                135.486 to 222.228  2.16 to 13.36    MY, R0 per pair
+Log, even and odd words                1.296 to 50.736     2.16 to 23.76    MY, R0
+=====================================  ==================  ===============  ===============
 
 The main sizes follow from the data flow.
 
@@ -600,76 +609,82 @@ Staging pair
    16.72 = 49.44 um wide. The channel holds the bank's write-data and read
    registers with its address and control (128 + 128 + 9 = 265 scan flops of
    0.3645 um2, 96.6 um2) and the hold buffers of the 146 macro inputs (about
-   53 um2), about 150 um2 in all. Between the two halos, 14 x 21.6 = 302 um2
-   can be placed, so the channel is 50% full and keeps 37 um2 below 62% for
-   the clock tree and repair. A 10 um channel would leave 173 um2, 87% full
-   before the tree.
+   53 um2), about 150 um2 in all, an estimate. Between the two halos,
+   14 x 21.6 = 302 um2 can be placed, so the channel is about 50% full before
+   the clock tree and repair.
 
 Staging rows
-   Two pairs side by side, 2 um apart so that their halos touch, make a row
-   2 x 49.44 + 2 = 100.88 um wide. Row A holds banks 0 and 1 and row B banks 2
-   and 3. The array's west edge is at x = 112.00, which leaves a 21.93 um
-   channel between the keep-out halo and the array halo for the broadcast
-   registers and the tracker's east side, and a 14.46 um strip along the east
-   edge for the L2 TLB and invalidation registers.
+   Two pairs side by side, with their halos touching (2.022 um apart after
+   rounding to sites), make a row 100.902 um wide. Row A holds banks 0 and 1
+   and row B banks 2 and 3. Row A is placed as high as the core allows,
+   109.62 - 21.6 = 88.02 um, taken down to the grid at 86.4 um. Row B is
+   planned 20 um below it and taken down to 43.2 um, so the channel between
+   the rows is 21.6 um. The array starts 8 um east of the keep-out halo,
+   rounded up to a site at x = 95.796, and ends at 196.698, which leaves
+   25.566 um of core along the east edge for the L2 TLB and invalidation
+   registers.
 
 Channel between the rows
-   The crossbar, both hit checks, the fill buffer and the four bank
-   write-enable terms sit between the rows, where the four pair channels open.
-   They hold about 660 flops (two 128-bit check registers, two response
-   registers, two fill-buffer entries), about 1,000 um2 with their logic, an
-   estimate. A 20 um channel gives 18 x 100.88 = 1,816 um2 between the halos,
-   55% full. The north strip above row A is 6 um for the lookup port queues.
+   The fill buffer is fenced into the channel between the rows, 100.902 x
+   19.6 um between the halos, beside the four bank write-enable terms. The
+   crossbar and the hit checks are not fenced.
 
 Keep-out
-   The 15 x 15 um hole is centred 0.35 x 227.34 = 79.57 um from the west edge
-   and at 113.67 / 2 = 56.84 um, with its 2 um halo around it. It narrows the
-   west channel between the tracker and the staging array.
+   The 15 x 15 um hole is centred 0.35 x 223.56 = 78.246 um from the west edge
+   of the die and at 111.78 / 2 = 55.89 um, with its 2 um halo around it. The
+   rows are cut around the halo, which is blocked for placement and on every
+   routing layer.
 
 Walk cache
    The eight 32x46 macros sit along the south edge beside the L2 pins, in four
    mirrored pairs (one per way) whose pin edges face an 8 um channel that
-   opens north onto the walk slots. A pair is 6.08 + 8 + 6.08 = 20.16 um wide,
-   and four pairs 2 um apart span 86.64 um, from x = 136.70 to 223.34. Each
-   channel holds the hold buffers of 106 macro inputs, about 38 um2 in 67 um2,
-   57% full. The band between the walk cache and row B, 43.47 - 14.20 = 29.27
-   um high, holds the walk slots, the L2 arbiter and the invalidation engine.
+   opens north onto the walk slots. A pair is 6.08 + 8 + 6.08 = 20.16 um wide.
+   The pairs are placed from the south-east corner westwards with their halos
+   touching, so the four span 135.486 to 222.228 um. Each channel holds the
+   hold buffers of 106 macro inputs, about 38 um2 in 67 um2. The band between
+   the walk cache and row B, 43.2 - 13.36 = 29.84 um high, is left for the
+   walk slots, the L2 arbiter and the invalidation engine.
 
 Log
-   The log pair sits in the south-west corner, 4 um from the west edge and
-   2 um from the south edge, laid out like a staging pair, between the slots
-   and the commit logic.
+   The log pair sits in the south-west corner of the core, laid out like a
+   staging pair with a 16 um channel, between the slots and the commit logic.
 
-Macro channels get partial placement blockages at their mouths, so that global
-routing has no overflow there.
+Every pair channel carries a soft placement blockage that holds its density to
+60%, so that global routing has no overflow there. The blockages are soft
+because the taps must stand inside them.
 
 The pins are placed by side from the data flow. North and south pins are on
-M5, east and west pins on M4.
+M5, east and west pins on M4. The table gives each group's span along its
+edge, in um from the west or south corner.
 
 =====  =====================================================  ==================
 Side   Pins                                                   Count
 =====  =====================================================  ==================
-North  ROB broadcasts above the tracker (x 20 to 100),        110 + 2 + 2 x 152
-       ``clk`` and ``rst_n`` at the middle, ``lookup0``
-       above the west pair of row A, ``lookup1`` above the
-       east pair
+North  ROB broadcasts above the tracker (23.65 to 107.78),    110 + 2 + 2 x 152
+       ``rst_n`` (108.78 to 110.78) and ``clk`` (111.78) at
+       the middle, ``lookup0`` above the west half of the
+       staging array (113.78 to 146.25), ``lookup1`` east
+       of it (147.25 to 220.26)
 South  L2 request and response between the log and the        108 + 72
-       walk cache (x 60 to 130)
-East   ``l2tlb_fill`` in the north half, invalidation in      130 + 73
-       the south half
-West   APB, ``pclk`` and ``presetn`` at mid-height, scan      88 + 2 + 17
-       above them
+       walk cache (54.74 to 131.49)
+East   ``l2tlb_fill`` in the north half (55.89 to 107.62),    130 + 73
+       invalidation in the south half (15.36 to 54.89)
+West   APB, ``pclk`` and ``presetn`` in the north half        88 + 2 + 17
+       (55.89 to 107.62), scan below them (25.76 to 53.89)
 =====  =====================================================  ==================
 
 B0 design-in region
-   The fill buffer sits in the channel between the rows, beside the four
-   write-enable terms, which is where the B0 cells must go. A region of 20 x 8
-   um around it (see the table above) is capped at 50% density by a partial
-   placement blockage, so at least 80 um2 stay free against about 6 um2 of B0
-   cells (about 60 gates and two flops). The ECO may then move or resize at
-   most 300 existing instances. The clock leaf buffers of the region keep
-   spare fanout for two flops, and the chains are ordered by location so that
-   the new flops join the nearest chain.
+   The fill buffer and the four write-enable terms are where the B0 cells
+   must go. The fill buffer's region between the rows is held to 50% density
+   by a soft blockage, so about 990 um2 of its 1,978 um2 may hold cells. The
+   synthesized fill buffer has 466 cells of 102 um2, which leaves room for
+   about 6 um2 of B0 cells (about 60 gates and two flops). The ECO may then
+   move or resize at most 300 existing instances. The chains are ordered by
+   location, in strips, so the new flops can join the nearest chain. The flow
+   does not reserve spare fanout on the region's clock leaf buffers.
+
+Timing on paths through the SRAMs in this run rests on the macros'
+typical-only view, and is an estimate (see `Memories`_).
 
 Timing budgets
 --------------
