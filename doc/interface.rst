@@ -409,7 +409,11 @@ broadcast or an invalidation at the pins in cycle q.
        drain and promote.
    * - The last free tracker entry or chunk
      - Given only to a walk whose ROB tag is the current head, and committed
-       at once. Any other walk that finds none answers retry.
+       at once. Any other walk that finds none answers retry. After a core
+       reset, tag 0 is the head until the first commit broadcast.
+   * - Squash of the head's tag after its walk took the last entry or chunk
+     - The walk was committed at once, so its accessed/dirty write is sent and
+       its translation is promoted.
    * - Domain switch or flush against lookups in flight
      - Every lookup between its bank cycle and its response answers retry,
        whether it would hit or miss.
@@ -442,32 +446,42 @@ broadcast or an invalidation at the pins in cycle q.
      - Not checked (the A0 erratum). If the entry is written while the
        invalidation is active, the write enable compares it and suppresses a
        match. If it is written after ``inv_ack``, the stale translation is
-       staged, and a response that has not yet left is hit.
+       staged, a response that has not yet left is hit, and the owner's
+       commit can promote it to the L2 TLB.
    * - Invalidation against an entry already waiting in the fill buffer (B0)
      - Any active cycle of an invalidation that matches the entry's VMID, or
-       of kind 0 or 5 to 7, sets the entry's flag. A flagged entry writes
-       nothing and answers retry if its response has not left.
+       of kind 0 or 5 to 7, sets the entry's flag, the first active cycle and
+       an entry handed off in it included. A flagged entry writes nothing and
+       answers retry if its response has not left.
    * - Invalidation and a fill at one bank in one cycle
      - Resolved in that cycle at the bank write enable. A matching fill is not
        written and its tracker entry stays unlinked.
    * - Invalidation against the held L2 TLB fill
      - A fill that transfers by cycle q+1 stands. From cycle q+2 a matching
        held fill is withdrawn and its entry promotes nothing.
-   * - Invalidation against walk-cache drains
-     - A matching walk-cache drain word is dropped.
+   * - Invalidation against walk-cache fills in the log
+     - Matching walk-cache fill words are voided in every chunk, committed or
+       not. A matching word in the drain register is dropped in any cycle of
+       the invalidation, before it is written.
    * - Invalidation against committed accessed/dirty writes
      - They are sent, and ``inv_ack`` waits for the L2 response of every one
-       whose page matches.
+       whose page matches. A write whose commit was broadcast at the pins no
+       later than ``inv_valid`` counts as committed.
    * - Invalidation against uncommitted chunks
-     - A matching chunk's words are voided. It stays allocated until its owner
-       commits (nothing drains) or is squashed.
+     - The accessed/dirty words of a matching chunk whose owner is still
+       uncommitted three cycles after the invalidation is registered are
+       voided. The chunk stays allocated until its owner commits (nothing
+       drains) or is squashed. The owner can still commit, having used a
+       translation that showed A or D set, and its PTE keeps its old bits.
    * - Invalidation against lookups in flight
      - A lookup whose row is cleared by the sweep after its bank cycle and
        before its response answers retry, and ``inv_ack`` waits for it. A
        lookup that hits before the sweep reaches its row returns the
        translation, before ``inv_ack``.
-   * - Sweep against a fill written between the sweep's read and its clear
-     - Whether the new row is cleared is free.
+   * - Sweep against a fill written between the sweep's read and its clear,
+       or in the clear cycle
+     - The fill was compared at its own write enable. A matching fill is not
+       written, and a fill that does not match stays valid.
    * - Invalidation during a core reset
      - ``inv_ack`` stays low. If ``inv_valid`` is still high after the reset,
        the invalidation is done then.

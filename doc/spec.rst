@@ -267,9 +267,18 @@ data are ignored.
 
 An invalidation that matches an uncommitted chunk voids its words and leaves
 it allocated until the tracker commits it (nothing drains) or drops it. A
-committed chunk that matches keeps draining its accessed/dirty words, and
-``inv_ack`` waits for their L2 responses (rule 10). A matching walk-cache drain
-word is dropped.
+commit still in the broadcast stages counts as done here. The invalidation
+voids only the chunks whose owners are still uncommitted three cycles after it
+is registered, so a commit broadcast at the pins no later than ``inv_valid``
+always counts. A committed chunk that matches keeps draining its
+accessed/dirty words, and ``inv_ack`` waits for their L2 responses (rule 10).
+A load whose words were voided can still commit after having used a
+translation that showed A (and D) set, and its PTE then keeps its old bits.
+
+Walk-cache fill words that match are voided in every chunk, committed or not.
+A matching word already in the drain register is dropped in any cycle in
+which the invalidation is active, not only in the cycle in which it would be
+written.
 
 Promotion
 ---------
@@ -288,12 +297,16 @@ cycle), loads the row into the held L2 TLB fill register, and offers it on
 entry frees. A promotion read that finds the row's valid bit clear, or its
 parity bad, promotes nothing. An unlinked entry promotes nothing and frees
 once its chunk is done. A promotion waits for the link or for the fill to be
-dropped. The L2 TLB fill and the drain of the same entry are independent, so
-their order at the ports is free.
+dropped, also when its entry was committed at once as the head's. The L2 TLB
+fill and the drain of the same entry are independent, so their order at the
+ports is free.
 
 No speculative structure may block the ROB head. The last free tracker entry
 and the last free chunk are given only to a walk whose ROB tag equals the
-current head, and such an entry and chunk are committed at once. Any other
+current head, and such an entry and chunk are committed at once. A later
+squash of that tag (an exception or interrupt taken at the head) therefore
+drops neither the walk's accessed/dirty write nor its promotion. After a core
+reset, tag 0 is taken as the head until the first commit broadcast. Any other
 finished walk that finds no tracker entry or no chunk answers retry and frees
 its slot.
 
@@ -314,6 +327,12 @@ The meaning of the commit and squash tags, and the age compare on 9-bit ROB
 tags, are given under ROB broadcasts in *Staging unit interface*. In one cycle
 the commit is applied before the squash.
 
+Because a squash at the pins in cycle q acts at the end of cycle q+2, a
+response in cycle q+1 or q+2 can still carry a squashed tag, and the L1
+discards it. A lookup offered in cycles q to q+2 with a squashed tag is
+dropped with the old one, so the core reuses a squashed tag only from cycle
+q+3 on. Both are integration limits (see *Integration notes*).
+
 Invalidation
 ------------
 
@@ -323,11 +342,23 @@ listed in *Staging unit interface*.
 
 While it is active, the invalidation is matched in every cycle against the
 slots (the hand-off cycle included), the fill-buffer inputs, the log chunks,
-the held L2 TLB fill and the drain register. It sweeps the 128 rows of all
-four banks in parallel, one row per bank cycle, and the 32 walk-cache sets. A
-sweep row reads the bank, compares the entry two cycles later and clears the
-row's valid bit on a match. A matching slot writes nothing and its lookup
-answers retry. A matching held L2 TLB fill is withdrawn.
+the held L2 TLB fill and the drain register. A matching slot writes nothing
+and its lookup answers retry. A matching held L2 TLB fill is withdrawn.
+
+Two sweeps run from the first active cycle.
+
+* The staging sweep reads the 128 rows of all four banks in parallel. Each
+  bank reads one row in every cycle in which it is idle or grants the sweep
+  its forced cycle, so the sweep takes at least 128 cycles, and longer while
+  lookups keep the banks busy. A sweep row is compared two cycles after its
+  read, and its valid bit is cleared the cycle after on a match.
+* The walk-cache sweep reads one of the 32 sets a cycle and holds the
+  walk-cache port for those 32 cycles.
+
+A fill written to a row between the sweep's read of it and its clear, or in
+the clear cycle, was already compared with the invalidation at its own write
+enable. A matching fill is not written, and a fill that does not match is
+kept, because the sweep does not clear it.
 
 ``inv_ack`` rises when all of these hold:
 
@@ -339,8 +370,8 @@ answers retry. A matching held L2 TLB fill is withdrawn.
 * every committed accessed/dirty write whose page matches has had its L2
   response.
 
-Walks are not waited for, because the slot match covers them. Since a bank
-sweeps one row a cycle, an invalidation takes at least 128 cycles.
+Walks are not waited for, because the slot match covers them. As the staging
+sweep takes at least 128 cycles, so does every invalidation.
 
 Domain switch and flush
 -----------------------
@@ -352,8 +383,9 @@ outcome at the ports, because every lookup is matched on its own ASID and
 VMID. A valid bit written by a fill in the clear cycle is cleared. Fills of an
 older generation are dropped at the bank write enable.
 
-The clear also unlinks every tracker entry, so nothing staged before the switch
-is promoted after it. A committed chunk still drains, and an uncommitted one
+The clear also unlinks every tracker entry and withdraws a held L2 TLB fill,
+so nothing staged before the switch is promoted after it. A committed chunk
+still drains, and an uncommitted one
 drains or is dropped when its owner commits or is squashed, as it would without
 the switch. The walk cache is not cleared, since its entries carry ASID and
 VMID. A walk in flight at a switch may stop issuing or finish its reads, and
@@ -364,14 +396,15 @@ domain. It clears every valid bit, unlinks every tracker entry and increments
 the generation so that fills in flight are dropped. STATUS bit 0 stays set
 until every lookup and promotion that read a row before the clear has left.
 
-The generation is 8 bits, so a walk result is recognized as old only while
-fewer than 256 switches and flushes occur during its walk.
+The generation is 8 bits, so a walk result is recognized as old only while at
+most 255 switches and flushes occur during its walk. The core must keep to
+that as an integration limit (see *Integration notes*).
 
 Ordering rules
 --------------
 
-These rules are the protocol that the Murphi models check before the RTL is
-written. Rules 1 to 7 are the base protocol, and rules 8 to 13 settle the cases
+These rules are the protocol that the Murphi models check (see `Protocol
+models`_). Rules 1 to 7 are the base protocol, and rules 8 to 13 settle the cases
 in which requests meet that rules 1 to 7 leave open.
 
 1. The owner of an unpromoted staged entry is its oldest uncommitted user. A
@@ -396,23 +429,36 @@ in which requests meet that rules 1 to 7 leave open.
 5. No speculative structure may block the ROB head. A finished walk that finds
    no tracker entry or chunk answers retry and frees its slot, unless its ROB
    tag is the current head, in which case it takes the last entry and chunk,
-   committed at once.
+   committed at once. A later squash of the head's tag drops neither. After
+   a core reset, tag 0 is the head until the first commit broadcast.
 6. A domain switch clears all valid bits in the cycle after it is registered
    and increments the generation. Fills of an older generation are dropped at
-   the bank write enable. Committed chunks still drain, and entries staged
-   before the switch are never promoted.
+   the bank write enable. The switch withdraws a held L2 TLB fill. Committed
+   chunks still drain, and entries staged before the switch are never
+   promoted. A FLUSH of staging does the same.
 7. A fill written to a bank while an invalidation is active is compared with it
    at the bank write enable, in that cycle, and suppressed if it matches. A
    slot that matches an active invalidation drops its result, also in the cycle
-   in which it would hand off to the fill buffer. A held L2 TLB fill that
-   matches is withdrawn, and a matching walk-cache drain word is dropped.
+   in which it would hand off to the fill buffer, the first active cycle
+   included. A held L2 TLB fill that matches is withdrawn, and a matching
+   walk-cache drain word is dropped, in any active cycle and not only when the
+   fill would be taken or the word written.
+
    In A0, a finished walk already waiting in the two-entry fill buffer is not
-   checked against an invalidation, so if it is written after ``inv_ack`` it
-   stages a stale translation. This is the A0 erratum, and A0 firmware flushes
-   staging through FLUSH after every broadcast invalidation. B0 adds one flag
-   per fill-buffer entry, set in any cycle of an active invalidation that
-   matches the entry's VMID or targets all VMIDs. The flag drops the entry
-   (retry, no write) and joins the write-enable term.
+   checked against an invalidation, so if it is written after ``inv_ack`` has
+   risen it stages a stale translation. This is the A0 erratum. At full size
+   the waiting fill must go without its bank cycle through both sweeps, and
+   the round-robin forced cycle makes that unlikely, so the window is narrow.
+   A stale translation staged this way links its committed owner's tracker
+   entry and can be promoted to the L2 TLB before any flush. The A0
+   workaround is therefore a staging flush through FLUSH after every
+   broadcast invalidation and a local invalidation of the L2 TLB, given in
+   *Integration notes*.
+
+   B0 adds one flag per fill-buffer entry, set in any active cycle of an
+   invalidation, the first included, that matches the entry's VMID or targets
+   all VMIDs. A flagged entry writes nothing, and it still gives its response,
+   as retry, if that has not left. The flag joins the write-enable term.
 8. A lookup or promotion whose row has its valid bit cleared (sweep, squash,
    domain switch, flush, or an overwrite by a fill) in its bank cycle or in any
    later cycle before its result leaves answers retry (lookup, hit or miss) or
@@ -425,7 +471,9 @@ in which requests meet that rules 1 to 7 leave open.
    promotes nothing.
 10. ``inv_ack`` waits for every committed accessed/dirty write whose page
     matches the invalidation until its L2 response has returned. An
-    invalidation drops only uncommitted updates.
+    invalidation drops only uncommitted updates, and a commit still in the
+    broadcast stages counts as committed (see `Deferred-update log and its
+    drain`_).
 11. A forced bank cycle holds both readies low until the waiting fill, sweep
     row or promotion has had its bank cycle. A walk's response cycle is
     reserved only after the delayed lookups on that port have been counted, so
@@ -463,7 +511,8 @@ Core reset alone (``rst_n`` low)
    L2's longest response time is an integration limit of 250 cycles, so a
    response to a request accepted before the reset arrives inside the window.
    Lookups are accepted from the end of the reset. A miss in the window
-   allocates its slot, whose first read waits for the window to end.
+   allocates its slot, whose first read waits for the window to end. Tag 0 is
+   taken as the ROB head until the first commit broadcast.
 
 APB reset alone (``presetn`` low)
    The APB slave is idle with ``pready`` low. The core keeps working with its
@@ -726,22 +775,129 @@ derated, which is why they have hold buffers.
 Protocol models
 ---------------
 
-Two Murphi models check rules 1 to 13 before the RTL is written, each at the
-smallest size at which requests collide:
-
-* a message model of lookups, fills, commits, squashes, switches and
-  invalidations, in which a message that a state does not expect is an error,
-* a pipeline model of the fill buffer, the bank write enable and the broadcast
-  stages, cycle by cycle, in an A0 and a B0 variant, in which the A0 variant
-  must show the erratum and the B0 variant must not.
-
-They check ownership (rules 1, 2 and 12), data (no stale or foreign
-translation is staged, promoted or returned after ``inv_ack``), order
+Two Murphi models check the ordering rules at the smallest size at which
+requests collide. They check ownership (rules 1, 2 and 12), data (no stale or
+foreign translation is staged, promoted or returned after ``inv_ack``), order
 (rules 8 to 11) and deadlock (the ROB head always makes progress). Each
-counterexample becomes a directed test. The models have not been run yet.
-What they find, and each choice their writer had to make, will be recorded
-in this section, together with what a model leaves out if it has to be cut
-down to run within five minutes.
+counterexample is kept as a scenario under ``tests/cases`` that the reference
+model replays for both revisions, and becomes a directed case of the
+testbench. The models, their runs and their traces are described in
+*Reference and protocol models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Model
+     - Covers
+     - Size
+     - Leaves out
+   * - Message model
+     - Lookups, walks, the fill buffer, one staging row, the promotion
+       tracker, the log and its drain, the walk cache, commit, squash and
+       switch broadcasts, and an invalidation. A message that a state does
+       not expect is an error.
+     - A ROB of 2 entries with 4 tags (one index bit and the wrap bit), 2
+       pages on one staging row, 1 slot, 1 fill-buffer entry, 2 tracker
+       entries, 2 chunks (1 in the head runs), one cycle of broadcast delay,
+       3 loads, 1 switch and 1 invalidation.
+     - Stores (the dirty bit takes the accessed bit's path), faults, the
+       second port, more slots and fill-buffer entries, and the promotion
+       read's own pipeline. Memory holds only each page's accessed bit. The
+       ownership runs leave out the invalidation and the walk cache, and the
+       invalidation runs have two loads and no switch.
+   * - Fill pipeline model
+     - Cycle by cycle: the two fill-buffer entries and their response
+       count-down, the bank write register and write enable, the sweep's read
+       and later clear, the round-robin forced cycle among fill, sweep and
+       promotion, and the aging that lowers both readies, in an A0 and a B0
+       variant.
+     - One bank of two rows, two pages and two VMIDs, an aging limit of 2 in
+       place of 8, the response four cycles after the ready bubble.
+     - Squash, domain switch, the walk slots behind the fill buffer, the
+       other banks, and the wait of ``inv_ack`` for lookups accepted before
+       the invalidation, which only delays it.
+
+``make model`` runs the reference-model tests and 23 model runs outside CI, in
+about six minutes on four threads, and checks that every run ends exactly as
+expected. Five runs must pass: the B0 fill pipeline (29 s), the message model's
+ownership runs (81 s) and head runs (23 s), its invalidation runs (65 s), and
+A0 with the erratum excused (32 s). Three must show the A0 erratum, in the
+fill pipeline, in staging and in the L2 TLB. Each of the other 15 turns one
+rule off and must fail on the property that the rule protects, which shows
+that each rule is needed and each property can fail. No run takes more than
+81 s, so no model had to be cut down further.
+
+The runs found the points below, and each is settled as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Finding
+     - Settlement
+   * - The A0 erratum is reachable. A fill waiting in the fill buffer when the
+       invalidation starts can get its bank in the ``inv_ack`` cycle and be
+       written unmatched.
+     - Rule 7. At full size the fill must wait through both sweeps, whose
+       lengths are given under `Invalidation`_, so the A0 window is narrow.
+   * - In A0 the late write links the committed owner's entry, which
+       promotes the stale translation.
+     - The A0 workaround flushes staging and also invalidates the L2 TLB
+       locally (rule 7, *Integration notes*).
+   * - A walk that hands off in the invalidation's first cycle would be a
+       second escape.
+     - The hand-off compare catches it in A0, and the B0 flag is set from the
+       first active cycle (rule 7).
+   * - A held L2 TLB fill and a walk-cache word in the drain register can
+       wait past ``inv_ack``.
+     - Both are dropped in any active cycle, not when used (rule 7).
+   * - A load committed at the pins just before an invalidation is still
+       uncommitted at the log's compare stage, and would lose its
+       accessed/dirty write.
+     - A commit in the broadcast stages counts as done, and ``inv_ack`` waits
+       for its write (rule 10).
+   * - A load whose updates an invalidation voided can still retire, having
+       used a translation that showed A or D set.
+     - Stated under `Deferred-update log and its drain`_.
+   * - After reset the head is unknown until a commit, and younger walks can
+       take every chunk but the last for good.
+     - Tag 0 is the head until the first commit broadcast (rule 5).
+   * - A walk at the head is committed at once, so a later squash of that tag
+       keeps its update and promotion.
+     - Stated in rule 5 and under `Promotion`_.
+   * - Without the head reservation the head retries for ever.
+     - Rule 5 stands.
+   * - A response can leave up to two cycles after its tag was squashed, and
+       a reused tag can be dropped with the old one.
+     - The L1 discards such responses and reuses a squashed tag from the third
+       cycle on, as integration limits (`Broadcast pipeline`_).
+   * - A commit in flight compares ages correctly only while no tag 256 ahead
+       of it reaches an allocation.
+     - Holds because live tags stay within 256 of each other (ROB broadcasts
+       in *Staging unit interface*).
+   * - The 8-bit generation aliases after 256 switches during one walk.
+     - At most 255 switches and flushes during one walk, an integration
+       limit (`Domain switch and flush`_).
+   * - A switch or staging flush must withdraw a held L2 TLB fill.
+     - Rule 6.
+   * - A promotion must wait for its own fill, a head entry's included.
+     - Rule 9 and `Promotion`_.
+   * - A lookup whose row was overwritten after its read must retry.
+     - Rule 8.
+   * - Commit must be applied before a same-cycle squash, and committed
+       entries must leave every age compare.
+     - Rule 2.
+   * - A sweep clears a row a cycle after comparing it, and a fill can land
+       in between.
+     - The fill was compared at its own write enable. A matching fill is not
+       written, and one that does not match stays (`Invalidation`_).
+   * - The models needed a form of the ``inv_valid`` and ``inv_ack``
+       handshake.
+     - The four-phase handshake of *Staging unit interface* holds. The models
+       use a shorter form, with ``inv_ack`` high for one cycle.
+   * - The B0 flag must not leave its lookup without a response.
+     - The flagged entry answers retry (rule 7).
 
 Verification needs
 ------------------
