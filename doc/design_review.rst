@@ -8,12 +8,18 @@ before any design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below was shown with a concrete failing
 case, and the plan was changed as stated. Findings R2-1 to R2-6 came from a
 second pass over the same plan. They were held, and each is settled by a rule
-of *Speculative translation staging unit*. The A0 erratum is kept on purpose
-and is listed for its tests.
+of *Speculative translation staging unit*. Findings M-1 to M-5 came from the
+protocol models, which checked the fixed plan's ordering rules, and each
+changed the specification as stated. The A0 erratum is kept on purpose and is
+listed for its tests.
 
-The last column names the bench test (``+test=NAME``), model or run that
-covers each finding. Nothing in it has been run yet, so every entry is
-planned.
+The last column names the bench run (``+test=NAME``), model run or check that
+covers each finding, with its last recorded result. A bench run marked passes
+ended with BENCH PASS in the last recorded run of the testbench on the
+committed RTL (A0, four walk slots). A model run marked as expected ended as
+``make model`` requires, which for a run with one rule turned off means that
+it failed on the property that the rule protects. The testbench's replays of
+the model counterexamples, and every B0 run, are planned.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +40,7 @@ planned.
      - Every register that holds a ROB tag is a squash consumer, and every
        allocation compares its tag with the squashes still in the broadcast
        stages.
-     - ``+test=squash_pipeline``, Murphi message model (planned)
+     - ``+test=squash_pipeline`` passes, ``messages_dr1`` as expected
    * - DR-2
      - Load A (tag 40) stages row i. Wrong-path load B (tag 60) misses a VA
        with the same VA[20:12] and overwrites row i. A commits and promotes
@@ -44,7 +50,7 @@ planned.
      - A fill clears the row link of every other tracker entry with that
        index. Such an entry drains its chunk but promotes nothing and clears
        nothing on a squash (rule 4).
-     - ``+test=alias_row``, Murphi message model (planned)
+     - ``+test=alias_row`` passes, ``messages_dr2`` as expected
    * - DR-3
      - Store 0x005 is committed (head 0x007) but not promoted. A squash of
        0x106 in the same cycle counts it as younger, because the wrap bits
@@ -53,7 +59,8 @@ planned.
      - Tracker entries and chunks latch a committed bit and leave every
        squash and age compare. Commit is applied before a squash in one cycle,
        and ownership passes only among uncommitted users (rule 2).
-     - ``+test=tag_wrap``, Murphi message model (planned)
+     - ``+test=tag_wrap`` passes, ``messages_dr3`` and
+       ``messages_commit_first`` as expected
    * - DR-4
      - A slot hands its walk to the fill buffer in the cycle in which the
        invalidation is matched, so neither match sees it. A promotion held on
@@ -62,7 +69,8 @@ planned.
      - The invalidation stays active until ``inv_ack`` and is matched every
        cycle against the slots (hand-off cycle included), fill-buffer inputs,
        chunks, the held fill (withdrawn) and the drain register (rule 7).
-     - ``+test=inv_handoff``, Murphi pipeline model in A0 and B0 (planned)
+     - ``+test=inv_handoff`` passes, ``messages_dr4_handoff``,
+       ``messages_dr4_held`` and ``messages_dr4_drain`` as expected
    * - DR-5
      - Two lookups to one bank and an aged fill give a hit latency of 7
        cycles. Alternating same-bank streams also give 7, and stacked forced
@@ -71,15 +79,15 @@ planned.
      - A lookup that lost once wins next, a port's ready is low in the cycle
        its accepted request waits, and fills, sweeps and promotions share one
        forced cycle per bank behind a ready bubble (rule 11).
-     - ``+test=workload``, ``FIGURE hit_latency_cycles`` with same-bank
-       traffic, fills, a sweep and promotions (planned)
+     - ``+test=workload`` passes, ``FIGURE hit_latency_cycles`` 6 with
+       same-bank traffic, fills, promotions and a sweep
    * - DR-6
      - Port 0 streams hits, each owning its response cycle. A finished walk
        for port 0 waits without bound and holds its slot.
      - high
      - The fill-buffer entry asks for a ready bubble and takes the response
        cycle it leaves empty (rule 11).
-     - ``+test=walk_response`` (planned)
+     - ``+test=walk_response`` passes
    * - DR-7
      - The walk-cache read took three cycles before the first L2 request, and
        the slot freed a cycle after the last response, so a walk held its slot
@@ -88,7 +96,9 @@ planned.
      - Walk-cache address in the allocating cycle, last PTE straight to the
        fill buffer and log, slot reallocated in its release cycle, level
        requests ahead of drains. A walk takes 167 cycles, 13.9 per walk.
-     - ``+test=workload``, ``FIGURE walk_interval_cycles`` (planned)
+     - ``+test=workload`` passes at the goal with no margin, ``FIGURE
+       walk_interval_cycles`` 42.00 at four slots (14.00 scaled). An earlier
+       run measured 42.06 (14.02), and the bench lists the run as a miss
    * - DR-8
      - The kit's abstract Liberty charges a placeholder energy on every clock
        edge of every macro, enabled or not, more than twice the
@@ -97,8 +107,7 @@ planned.
      - high
      - Each macro gets a timing view without the Liberty power groups, so it
        counts only the specification's figure.
-     - Power and IR sign-off checks, macro power line in the run record
-       (planned)
+     - Power and IR sign-off checks (planned)
    * - DR-9
      - A 10 um staging-pair channel holds 265 flops (97 um2) and the hold
        buffers of 146 inputs (53 um2) in 216 um2, with 276 pins on M4, before
@@ -106,8 +115,8 @@ planned.
      - medium
      - The pair channel is 16 um (50% full), and the fill buffer and the B0
        region sit in the channel between the staging rows.
-     - Placement density map and global-route overflow of the macro channels
-       in the placed run (planned)
+     - ``macro-channels`` check passes on the placed run's layout (overflow 0
+       in 24 channels)
    * - DR-10
      - Slot 0 sends tag 0, ``rst_n`` pulses, a new miss reuses slot 0 and tag
        0, and the old response is taken as its first PTE.
@@ -115,7 +124,7 @@ planned.
      - No L2 request for 256 cycles after the release of ``rst_n``, responses
        in that window discarded, and the L2's longest response time of 250
        cycles made an integration limit.
-     - ``+test=reset_core``, ``+test=reset_apb`` (planned)
+     - ``+test=reset_core`` and ``+test=reset_apb`` pass
    * - DR-11
      - A first outline of 230 x 115 um did not give 62% utilization by the
        plan's own definition.
@@ -132,21 +141,21 @@ planned.
      - critical
      - Held. A clear after the read turns a lookup into retry and cancels a
        promotion, and ``inv_ack`` waits for such reads to leave (rule 8).
-     - ``+test=inv_handoff`` (planned)
+     - ``+test=inv_handoff`` passes, ``messages_case1`` as expected
    * - R2-2
      - A commit promotes another load's speculative translation when a tracker
        entry is linked to a row whose own fill was suppressed or delayed.
      - critical
      - Held. The link is set only in the cycle of the entry's own fill, and a
        suppressed or dropped fill promotes nothing (rule 9).
-     - ``+test=owner_store`` (planned)
+     - ``+test=owner_store`` passes, ``messages_case2`` as expected
    * - R2-3
      - ``inv_ack`` does not wait for committed dirty writes, so modified pages
        can be lost.
      - critical
      - Held. ``inv_ack`` waits for the L2 response of every committed
        accessed/dirty write whose page matches (rule 10).
-     - ``+test=inv_handoff`` (planned)
+     - ``+test=inv_handoff`` passes, ``messages_case3`` as expected
    * - R2-4
      - Lowering ready for one cycle does not free a contested bank, so fills
        and sweeps can starve, and a walk's response cycle can be taken by a
@@ -155,14 +164,14 @@ planned.
      - Held. Both readies stay low until the forced cycle is had, and a walk's
        response cycle is reserved after the delayed lookups are counted
        (rule 11).
-     - ``+test=walk_response`` (planned)
+     - ``+test=walk_response`` passes
    * - R2-5
      - An older load's commit writes the dirty bit of a younger store that is
        later squashed.
      - critical
      - Held. An older hit on an entry with pending updates of a younger owner
        is a miss that logs its own updates (rule 12).
-     - ``+test=owner_store`` (planned)
+     - ``+test=owner_store`` passes, ``messages_case5`` as expected
    * - R2-6
      - Asynchronous reset assertion into flops with synchronous reset can send
        a corrupt L2 write.
@@ -170,12 +179,58 @@ planned.
      - Held. Reset reaches the logic through two more flops, so assertion is
        on a clock edge, and the synchronizer forces the valids low at once
        (rule 13).
-     - ``+test=reset_core``, ``+test=reset_apb`` (planned)
+     - ``+test=reset_core`` and ``+test=reset_apb`` pass
    * - A0 erratum
      - A finished walk already waiting in the fill buffer is not checked
        against an invalidation, and if it is written after ``inv_ack`` it
        stages a stale translation.
      - critical
-     - Kept in A0, where firmware flushes staging after every broadcast
-       invalidation. B0 adds one flag per fill-buffer entry.
-     - ``+test=erratum_a0``, Murphi pipeline model in A0 and B0 (planned)
+     - Kept in A0, where firmware flushes staging and invalidates the L2 TLB
+       after every broadcast invalidation (M-1). B0 adds one flag per
+       fill-buffer entry.
+     - ``fill_pipeline_a0``, ``messages_a0``, ``fill_pipeline_b0`` and
+       ``messages_a0_only`` as expected. ``+test=erratum_a0`` passes in A0
+       without showing the erratum in 20 cases, and in B0 is planned
+   * - M-1
+     - In A0, load L walks page P and commits while its fill waits in the fill
+       buffer. An invalidation of P is acknowledged, then the fill is written
+       and links L's tracker entry, which promotes the stale translation to
+       the L2 TLB before the firmware's staging flush.
+     - critical
+     - The A0 workaround also invalidates the L2 TLB locally after the flush
+       (rule 7).
+     - ``messages_a0_promoted`` as expected, replay in ``+test=erratum_a0``
+       (planned)
+   * - M-2
+     - Load L, with a logged accessed write, is committed at the pins in the
+       cycle in which ``inv_valid`` for its page rises. The log compares
+       before the commit reaches it, finds the chunk uncommitted and voids
+       the write, so a retired load loses its update.
+     - critical
+     - A commit in the broadcast stages counts as done. The invalidation
+       voids only chunks still uncommitted three cycles after it is
+       registered, and ``inv_ack`` waits for the others' writes (rule 10).
+     - ``messages_inv_commit`` as expected, replay in ``+test=inv_handoff``
+       (planned)
+   * - M-3
+     - After a core reset the ROB restarts at tag 0 and sends no commit.
+       Younger walks take every chunk but the last, and tag 0's walk is
+       refused the last one because no head is known, so it retries for ever.
+     - high
+     - Tag 0 is the head until the first commit broadcast (rule 5).
+     - ``messages_reset_head`` as expected, replay in ``+test=reset_core``
+       (planned)
+   * - M-4
+     - A committed entry's fill is held on ``l2tlb_fill`` with ready low when
+       a domain switch clears staging. The L2 TLB then takes a translation of
+       the old generation after the switch.
+     - critical
+     - A switch or staging flush withdraws the held fill (rule 6).
+     - ``messages_switch`` as expected, ``+test=inv_handoff`` passes (switch
+       against the held fill)
+   * - M-5
+     - In B0, a flagged fill-buffer entry dropped with its response leaves its
+       lookup without an answer, and the load waits for ever.
+     - high
+     - The flagged entry writes nothing and answers retry (rule 7).
+     - ``+test=erratum_a0`` in B0 (planned)
