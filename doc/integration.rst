@@ -44,20 +44,33 @@ The unit's outcomes hold only while the core keeps these limits.
   up to the second cycle after ``inv_valid`` rose. From then on, the unit
   offers no fill that the invalidation matches.
 * The ROB never moves the head backwards, never squashes a tag older than the
-  head, and reuses a squashed tag for a new lookup no earlier than three
-  cycles after the squash. It keeps at most one lookup outstanding per tag.
-* Fewer than 256 domain switches and FLUSH writes fall within the life of one
-  walk. A two-stage walk at the L2's longest response time lasts up to
-  3 + 24 x 251 = 6,027 cycles.
+  head, and keeps at most one lookup outstanding per tag.
+* The ROB reuses a squashed tag for a new lookup no earlier than three cycles
+  after ``rob_squash_valid``. An earlier lookup with that tag is dropped with
+  the squashed one and gets no response.
+* The L1 TLBs discard a lookup response whose tag they have squashed. Such a
+  response can still leave in the two cycles after ``rob_squash_valid``.
+* After ``rst_n`` is released, the unit takes tag 0 as the ROB head until the
+  first commit broadcast, so the ROB restarts at tag 0.
+* At most 255 domain switches and FLUSH writes fall within the life of one
+  walk, because the domain generation is 8 bits. A two-stage walk at the L2's
+  longest response time lasts up to 3 + 24 x 251 = 6,027 cycles.
+
+A squash of the head's tag, for an exception or interrupt, does not undo a
+walk that the head made with the last free tracker entry or chunk. Such a walk
+is committed at once, so its accessed/dirty write is sent and its translation
+can reach the L2 TLB.
 
 Broadcast invalidation in A0 and B0
 -----------------------------------
 
 In A0, a finished walk that waits in the fill buffer during an invalidation is
 not checked against it, and if it is written after ``inv_ack`` it stages a
-stale translation. A lookup can return that translation, and its owner's
-commit can promote it to the L2 TLB, until staging is flushed. The A0 firmware
-therefore follows every broadcast invalidation with this sequence.
+stale translation. The window is narrow, since the fill must go without its
+bank cycle through the whole staging sweep, but it exists. A lookup can return
+that translation until staging is flushed, and its owner's commit can promote
+it to the L2 TLB before the flush. The A0 firmware therefore follows every
+broadcast invalidation with this sequence.
 
 1. Wait for ``inv_ack``.
 2. Write FLUSH with bit 0 set (and ``pstrb[0]`` set).
@@ -67,9 +80,10 @@ therefore follows every broadcast invalidation with this sequence.
    translation can have left the unit between steps 1 and 3.
 
 The flush clears every staged translation, so the lookups that follow walk
-again. In B0, each fill-buffer entry has a flag that any active invalidation
-matching its VMID, or targeting all VMIDs, sets, and a flagged entry is
-dropped and answered retry. ID reads 0x5453_00B0 instead of 0x5453_00A0, and
+again. Step 4 is needed because the flush cannot reach a translation that was
+already promoted. In B0, each fill-buffer entry has a flag that any active
+invalidation matching its VMID, or targeting all VMIDs, sets, and a flagged
+entry writes nothing and answers retry. ID reads 0x5453_00B0 instead of 0x5453_00A0, and
 firmware that reads it may skip the sequence above. The flush still works in
 B0 and is harmless there. Pins, macros, clock tree, power grid, timing budgets
 and the abstract are the same in both revisions.
@@ -77,20 +91,37 @@ and the abstract are the same in both revisions.
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision from the routed database.
-A0 comes from the frozen design and B0 from the ECO applied to it.
+``make final`` ends the layout with the GDS and the final netlist, and
+``make views`` writes the other views from the final database into
+``build/flow/views``. A0 comes from the frozen design and B0 will come from
+the ECO applied to its database.
 
-=========  ==================================================================  =============
-View       Content                                                             A0 and B0
-=========  ==================================================================  =============
-GDS        Full layout with the macros merged                                  Differ
-LEF        Outline, pins, routing obstructions on M1 to M7, power pins on      Same
-           M8 and M9
-Liberty    Timing model at the slow and fast corners, functional mode          Differ
-Netlist    Verilog gate netlist with the scan chains and macro instances       Differ
-SPEF       Extracted parasitics at each corner                                 Differ
-SDC        Constraints by mode (``func``, ``shift``), with the port delays     Same
-=========  ==================================================================  =============
+=========  ================================  ==========================================  =========
+View       File                              Content                                     A0 and B0
+=========  ================================  ==========================================  =========
+GDS        ``6_final.gds``                   The final layout, with the kit's cells as   Differ
+                                             instances of the kit's layouts. The SRAMs
+                                             are empty cells, since the kit has no
+                                             layout for them.
+LEF        ``tlb_stage.lef``                 Abstract with the outline and pins, and     Same
+                                             every layer that the block uses blocked
+                                             over it
+Liberty    ``tlb_stage_slow.lib``,           Timing model of the functional mode at      Differ
+           ``tlb_stage_fast.lib``            each corner, timed on the extracted wires,
+                                             without the port drivers, which the
+                                             parent times itself
+Netlist    ``tlb_stage.v``                   The final gate netlist with the scan        Differ
+                                             chains and macro instances
+SPEF       ``tlb_stage_slow.spef``,          Extracted parasitics, one file per corner   Differ
+           ``tlb_stage_fast.spef``
+SDC        ``tlb_stage.sdc``                 The functional constraints with the port    Same
+                                             delays, as they stand after the clock tree
+=========  ================================  ==========================================  =========
+
+Shift mode has no view of its own. Its constraints are the project's
+shift-mode constraints, with both clocks at 10 ns and ``scan_en`` high. In the placed run of the flow on commit 9194592 the final stage wrote
+the GDS and the netlist, and the other views were not written yet. B0 has no
+views until its ECO is built.
 
 Every figure that rests on the macros' typical-only timing view is an estimate,
 and the timing model carries the macros' 10% derate. A revision's views are
