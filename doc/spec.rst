@@ -903,36 +903,124 @@ Verification needs
 ------------------
 
 The testbench is written from this specification and *Staging unit interface*
-alone. It needs the following, each stated once here.
+alone. Its runs are chosen with ``+test=NAME``, each in A0 or B0 as the ID
+register reads and with the slot count that CONFIG reads. The project's own
+checks cover the layout and the scan chains, and the protocol models the
+ordering rules. Each need is stated once here, with the run or check that
+covers it.
 
-1. With both ports offering hits in different banks, at least 2.0 lookups are
-   accepted per cycle (``FIGURE lookups_per_cycle``).
-2. No hit returns later than 6 cycles after its handshake, with same-bank
-   traffic, fills, a sweep and promotions running (``FIGURE
-   hit_latency_cycles``).
-3. With every slot busy on single-stage four-level walks that miss the walk
-   cache, against an L2 model with a 40-cycle round trip, the mean interval
-   between walk completions times ``WALK_SLOTS`` / 12 is at most 14 cycles
-   (``FIGURE walk_interval_cycles`` and ``FIGURE walk_slots``).
-4. A squash at the pins in cycle q leaves no response carrying a squashed tag
-   from cycle q+3 on, and nothing staged, logged or promoted for it. Every slot
-   it squashes stays busy until its outstanding L2 response returns.
-5. A lookup presented in cycles q to q+2 with a tag squashed in cycle q is
-   dropped without a response.
-6. No L2 request is issued in the quiet window after ``rst_n`` is released,
-   and responses in it are discarded (see `Reset`_). The L2 model never
-   exceeds the L2's longest response time.
-7. ``inv_ack`` rises only when the four conditions of `Invalidation`_ hold,
-   and no lookup response after it carries a translation that the
-   invalidation matched, in B0 and in A0 outside the erratum.
-8. In A0, a finished walk waiting in the fill buffer during an invalidation and
-   written after ``inv_ack`` stages the stale translation. In B0 it does not.
-9. A committed entry is never dropped by a squash after the ROB tags wrap.
-10. Each reset, applied alone in mid-traffic, gives the outcomes of `Reset`_,
-    the readies rise within the stated bound after its release, and an access
-    in the first cycle with ready high completes normally.
-11. No control output is unknown after reset in a four-state simulation.
-12. A shift through every chain returns the shifted pattern, inverted once per
-    flop.
-13. Every case in the section Requests that meet of *Staging unit interface*
-    gives its stated outcome.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Need
+     - Run or check
+   * - 1
+     - With both ports offering hits in different banks, at least 2.0 lookups
+       are accepted per cycle (``FIGURE lookups_per_cycle``).
+     - ``+test=workload``
+   * - 2
+     - No hit returns later than 6 cycles after its handshake, with same-bank
+       traffic, fills, a sweep and promotions running (``FIGURE
+       hit_latency_cycles``).
+     - ``+test=workload``, ``+test=walk_response``
+   * - 3
+     - With every slot busy on single-stage four-level walks that miss the
+       walk cache, against an L2 model with a 40-cycle round trip, the mean
+       interval between walk completions times ``WALK_SLOTS`` / 12 is at most
+       14 cycles (``FIGURE walk_interval_cycles`` and ``FIGURE walk_slots``).
+     - ``+test=workload``
+   * - 4
+     - A squash at the pins in cycle q leaves no response carrying a squashed
+       tag from cycle q+3 on, and nothing staged, logged or promoted for it.
+       Every slot it squashes stays busy until its outstanding L2 response
+       returns.
+     - ``+test=squash_pipeline``, ``+test=alias_row``
+   * - 5
+     - A lookup presented in cycles q to q+2 with a tag squashed in cycle q is
+       dropped without a response.
+     - ``+test=squash_pipeline``
+   * - 6
+     - A fill that overwrites a row unlinks every other entry of that index,
+       and a promotion carries only the translation that its own fill wrote.
+     - ``+test=alias_row``, ``+test=owner_store``
+   * - 7
+     - Ownership passes as rules 1 and 12 say, and no accessed/dirty write of
+       a squashed owner reaches the L2.
+     - ``+test=owner_store``
+   * - 8
+     - A committed entry is never dropped by a squash after the ROB tags wrap,
+       and the last free tracker entry and chunk go to the ROB head.
+     - ``+test=tag_wrap``
+   * - 9
+     - ``inv_ack`` rises only when the four conditions of `Invalidation`_
+       hold, and no lookup response or L2 TLB fill after it carries a
+       translation that the invalidation matched, in B0 and in A0 outside
+       the erratum.
+     - ``+test=inv_handoff``
+   * - 10
+     - In B0, no fill-buffer entry that a matching invalidation met is
+       written or promoted, and it answers retry. In A0 the testbench tries
+       to keep a finished walk in the fill buffer through an invalidation and
+       reports whether the stale translation showed. Its window at full size
+       is narrow (rule 7), so A0 need not show it there, and the fill
+       pipeline model shows it.
+     - ``+test=erratum_a0``, ``fill_pipeline_a0`` and ``fill_pipeline_b0``
+   * - 11
+     - Two-stage walks, superpages at every level and faults give the
+       translations and permissions of `Walks`_, and a domain switch or flush
+       stages nothing from the walks and fills in flight.
+     - ``+test=two_stage``
+   * - 12
+     - Every register, strobe, unmapped offset and counter behaves as
+       *Staging unit interface* says.
+     - ``+test=apb``
+   * - 13
+     - No L2 request is issued in the quiet window after ``rst_n`` is
+       released, and responses in it are discarded (see `Reset`_). The L2
+       model never exceeds the L2's longest response time.
+     - ``+test=reset_core``
+   * - 14
+     - Each reset, applied alone in mid-traffic, gives the outcomes of
+       `Reset`_, the readies rise within the stated bound after its release,
+       and an access in the first cycle with ready high completes normally.
+     - ``+test=reset_core``, ``+test=reset_apb``
+   * - 15
+     - Every case in the section Requests that meet of *Staging unit
+       interface* gives its stated outcome.
+     - The runs above, each on the cases of its area
+   * - 16
+     - Each counterexample of the protocol models gives its settled outcome,
+       in the reference model for both revisions and as a directed case of
+       the testbench.
+     - ``make model-test``, and the run that covers the counterexample's
+       rule
+   * - 17
+     - Every protocol model run ends as expected (see `Protocol models`_).
+     - ``make model``
+   * - 18
+     - No control output is unknown after reset in a four-state simulation,
+       of the RTL and of the synthesized netlist.
+     - ``xprop`` check
+   * - 19
+     - A shift through every chain of the final netlist returns the shifted
+       pattern, inverted once per flop, after exactly the chain's length.
+     - ``scan-shift`` check
+   * - 20
+     - The skew of each clock over its registers and SRAM clock pins is at
+       most 30 ps at the slow corner.
+     - ``clock-report`` check
+   * - 21
+     - The macro channels have no global-route overflow, and every SRAM pin
+       is reached by the router without a violation near it.
+     - ``macro-channels`` check
+   * - 22
+     - The placed layout and the flow's settings meet the floorplan and scan
+       targets. The die is 2:1, utilization is 62% within 4 points, the
+       keep-out is blocked on every layer and holds no cell or supply shape,
+       every pin is on its side, the 18 macros are on the grid inside the
+       core with their pins facing a channel, signals stay on M1 to M7 and
+       supplies use M8 and M9, and every flop outside the synchronizers is on
+       one of seven ``clk`` chains and one ``pclk`` chain.
+     - ``make check-targets``
