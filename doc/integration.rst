@@ -83,8 +83,8 @@ The flush clears every staged translation, so the lookups that follow walk
 again. Step 4 is needed because the flush cannot reach a translation that was
 already promoted. In B0, each fill-buffer entry has a flag that any active
 invalidation matching its VMID, or targeting all VMIDs, sets, and a flagged
-entry writes nothing and answers retry. ID reads 0x5453_00B0 instead of 0x5453_00A0, and
-firmware that reads it may skip the sequence above. The flush still works in
+entry writes nothing and answers retry. ID reads 0x5453_00B0 instead of
+0x5453_00A0, and firmware that reads it may skip the sequence above. The flush still works in
 B0 and is harmless there. Pins, macros, clock tree, power grid, timing budgets
 and the abstract are the same in both revisions.
 

@@ -265,9 +265,9 @@ L2 port only when no level-to-level request wants it. At most 16 drain writes
 are outstanding. The L2 response completes the write, and its error bit and
 data are ignored.
 
-An invalidation that matches an uncommitted chunk voids its words and leaves
-it allocated until the tracker commits it (nothing drains) or drops it. A
-commit still in the broadcast stages counts as done here. The invalidation
+An invalidation that matches an uncommitted chunk voids its accessed/dirty
+words and leaves it allocated until the tracker commits it (nothing drains)
+or drops it. A commit still in the broadcast stages counts as done here. The invalidation
 voids only the chunks whose owners are still uncommitted three cycles after it
 is registered, so a commit broadcast at the pins no later than ``inv_valid``
 always counts. A committed chunk that matches keeps draining its
@@ -385,9 +385,8 @@ older generation are dropped at the bank write enable.
 
 The clear also unlinks every tracker entry and withdraws a held L2 TLB fill,
 so nothing staged before the switch is promoted after it. A committed chunk
-still drains, and an uncommitted one
-drains or is dropped when its owner commits or is squashed, as it would without
-the switch. The walk cache is not cleared, since its entries carry ASID and
+still drains, and an uncommitted one drains or is dropped when its owner
+commits or is squashed, as it would without the switch. The walk cache is not cleared, since its entries carry ASID and
 VMID. A walk in flight at a switch may stop issuing or finish its reads, and
 either way it stages nothing and answers retry.
 
@@ -820,9 +819,9 @@ testbench. The models, their runs and their traces are described in
 
 ``make model`` runs the reference-model tests and 23 model runs outside CI, in
 about six minutes on four threads, and checks that every run ends exactly as
-expected. Five runs must pass: the B0 fill pipeline (29 s), the message model's
-ownership runs (81 s) and head runs (23 s), its invalidation runs (65 s), and
-A0 with the erratum excused (32 s). Three must show the A0 erratum, in the
+expected. Five runs must pass: the B0 fill pipeline (29 s), the message
+model's ownership, head and invalidation runs (81, 23 and 65 s), and its A0
+run with the erratum excused (32 s). Three must show the A0 erratum, in the
 fill pipeline, in staging and in the L2 TLB. Each of the other 15 turns one
 rule off and must fail on the property that the rule protects, which shows
 that each rule is needed and each property can fail. No run takes more than
