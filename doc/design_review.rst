@@ -95,7 +95,7 @@ the model counterexamples, and every B0 run, are planned.
      - high
      - Walk-cache address in the allocating cycle, last PTE straight to the
        fill buffer and log, slot reallocated in its release cycle, level
-       requests ahead of drains. A walk takes 167 cycles, 13.9 per walk.
+       requests ahead of drains. A walk takes 167 cycles, 13.92 per walk.
      - ``+test=workload`` passes at the goal with no margin, ``FIGURE
        walk_interval_cycles`` 42.00 at four slots (14.00 scaled). An earlier
        run measured 42.06 (14.02), and the bench lists the run as a miss
