@@ -87,9 +87,11 @@ module rob_broadcast #(
   end
 
   // Follow the head
+  // Take tag 0 as the head from reset, so that the head's walk can take the
+  // last chunk and tracker entry before the first commit broadcast.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
+      head_valid <= 1'b1;
       head_tag <= '0;
     end else if (commit0_valid) begin
       head_valid <= 1'b1;
