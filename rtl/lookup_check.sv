@@ -253,15 +253,24 @@ module lookup_check
     end
   end
 
+  // Reset the status too, since it is a control output even while valid is low
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_status <= STATUS_HIT;
+    end else if (respond) begin
+      rsp_status <= status;
+    end else if (walk_rsp_valid) begin
+      rsp_status <= walk_rsp_status;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (respond) begin
       rsp_rob_tag <= stage4_req.rob_tag;
-      rsp_status <= status;
       rsp_pa <= (status == STATUS_HIT) ? {stage4_data.ppn, stage4_req.va[11:0]} : '0;
       rsp_perm <= (status == STATUS_HIT) ? stage4_data.perm : '0;
     end else if (walk_rsp_valid) begin
       rsp_rob_tag <= walk_rsp_tag;
-      rsp_status <= walk_rsp_status;
       rsp_pa <= walk_rsp_pa;
       rsp_perm <= walk_rsp_perm;
     end
