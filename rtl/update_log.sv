@@ -51,6 +51,7 @@ module update_log (
 );
 
   localparam int CHUNKS = 32;
+  localparam logic [2:0] VOID_DELAY = 3'd6;
 
   typedef enum logic [1:0] {
     DRAIN_IDLE,
@@ -80,6 +81,8 @@ module update_log (
   logic [CHUNKS-1:0] void_fill;
   logic [CHUNKS-1:0] free_first;
   logic              match_active;
+  logic [2:0]        match_age;
+  logic              void_allowed;
   logic [2:0]        match_kind;
   logic [35:0]       match_vpn;
   logic [15:0]       match_asid;
@@ -181,8 +184,10 @@ module update_log (
   always_ff @(posedge clk) begin
     if (rst) begin
       match_active <= 1'b0;
+      match_age <= '0;
     end else begin
       match_active <= inv_active;
+      match_age <= !inv_active ? 3'd0 : (match_age == 3'd7) ? match_age : match_age + 3'd1;
     end
   end
 
@@ -195,6 +200,11 @@ module update_log (
 
   // Match the invalidation and the commits
   assign committed_now = committed | chunk_commit;
+
+  // Void uncommitted chunks only once every commit that reached the ROB pins
+  // before the invalidation has passed the broadcast stages and the tracker;
+  // such a chunk is committed by then and its write completes before inv_ack.
+  assign void_allowed = (match_age >= VOID_DELAY);
 
   for (genvar c = 0; c < CHUNKS; c++) begin : g_match
     logic [1:0] hits;
@@ -213,7 +223,7 @@ module update_log (
     end else begin
       ad_match <= page_match & committed_now & (ad_stored | ad_wait);
       inv_busy <= |ad_match;
-      void_all <= page_match & ~committed_now;
+      void_all <= page_match & ~committed_now & {CHUNKS{void_allowed}};
       void_fill <= region_match;
     end
   end
