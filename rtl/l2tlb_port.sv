@@ -30,6 +30,7 @@ module l2tlb_port
   // Accepted promotion
   output logic              promote_valid,
   output logic [8:0]        promote_idx,
+  output logic              fill_sent,
 
   // Fill pins
   output logic              fill_valid,
@@ -192,5 +193,8 @@ module l2tlb_port
   // rewritten since the read is left alone.
   assign promote_valid = state == SENT && !disturbed && !cleared_now;
   assign promote_idx = idx;
+
+  // Report every transfer, also one whose row is not marked promoted
+  assign fill_sent = state == SENT;
 
 endmodule

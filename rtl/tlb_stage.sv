@@ -254,6 +254,7 @@ module tlb_stage
   logic                    promotion_row_valid;
   logic                    promote_valid;
   logic [8:0]              promote_idx;
+  logic                    fill_sent;
   logic                    held_valid;
   logic [1:0]              port_squash_drop;
   logic [1:0]              check_squash_drop;
@@ -734,6 +735,7 @@ module tlb_stage
     .cancel          (promotion_cancel),
     .promote_valid   (promote_valid),
     .promote_idx     (promote_idx),
+    .fill_sent       (fill_sent),
     .fill_valid      (held_valid),
     .fill_data       (l2tlb_fill_data),
     .fill_ready      (l2tlb_fill_ready)
@@ -799,7 +801,7 @@ module tlb_stage
     .ev_faults         (ev_faults),
     .ev_walk_start     (ev_walk_start),
     .ev_walk_done      (ev_walk_done),
-    .ev_promotion      (promote_valid),
+    .ev_promotion      (fill_sent),
     .ev_invalidation   (inv_start),
     .ev_switch         (switch0_valid),
     .ev_squash_drop    (squash_drop)
