@@ -3,7 +3,7 @@
 module walk_request_table
   import tlb_pkg::*;
 #(
-  parameter int SLOTS = 12
+  parameter int WALKS = 14
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -37,29 +37,29 @@ module walk_request_table
   output logic                 squash_drop
 );
 
-  localparam int SLOT_BITS = index_bits(SLOTS);
+  localparam int WALK_BITS = index_bits(WALKS);
 
-  logic [SLOTS-1:0]       live;
-  logic [SLOTS-1:0][8:0]  rob_tag;
-  logic [SLOTS-1:0]       port;
-  logic [SLOTS-1:0][11:0] offset;
-  logic [SLOTS-1:0]       kill;
-  logic [SLOTS-1:0]       superseded;
-  logic [SLOTS-1:0]       done_hit;
+  logic [WALKS-1:0]       live;
+  logic [WALKS-1:0][8:0]  rob_tag;
+  logic [WALKS-1:0]       port;
+  logic [WALKS-1:0][11:0] offset;
+  logic [WALKS-1:0]       kill;
+  logic [WALKS-1:0]       superseded;
+  logic [WALKS-1:0]       done_hit;
   logic                   last_port;
   logic                   chosen;
   logic                   table_free;
-  logic [SLOT_BITS-1:0] free_slot;
+  logic [WALK_BITS-1:0]   free_row;
   logic                   alloc_squashed;
 
   // Find a free row
   always_comb begin
     table_free = 1'b0;
-    free_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!live[s]) begin
+    free_row = '0;
+    for (int r = WALKS - 1; r >= 0; r--) begin
+      if (!live[r]) begin
         table_free = 1'b1;
-        free_slot = SLOT_BITS'(s);
+        free_row = WALK_BITS'(r);
       end
     end
   end
@@ -84,31 +84,31 @@ module walk_request_table
   // Keep the page offset of every walk until its result arrives.
   // The walk engine returns only the VPN, and the response needs VA[11:0].
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      kill[s] = rob_squashed(squash1_valid, squash1_tag, rob_tag[s]);
-      superseded[s] = alloc_valid && rob_tag[s] == alloc_lookup.rob_tag;
-      done_hit[s] = live[s] && done_valid && rob_tag[s] == done_rob_tag && port[s] == done_port;
+    for (int r = 0; r < WALKS; r++) begin
+      kill[r] = rob_squashed(squash1_valid, squash1_tag, rob_tag[r]);
+      superseded[r] = alloc_valid && rob_tag[r] == alloc_lookup.rob_tag;
+      done_hit[r] = live[r] && done_valid && rob_tag[r] == done_rob_tag && port[r] == done_port;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
+    for (int r = 0; r < WALKS; r++) begin
       if (rst) begin
-        live[s] <= 1'b0;
-      end else if (alloc_valid && free_slot == SLOT_BITS'(s)) begin
-        live[s] <= 1'b1;
-      end else if (kill[s] || superseded[s] || (done_take && done_hit[s])) begin
-        live[s] <= 1'b0;
+        live[r] <= 1'b0;
+      end else if (alloc_valid && free_row == WALK_BITS'(r)) begin
+        live[r] <= 1'b1;
+      end else if (kill[r] || superseded[r] || (done_take && done_hit[r])) begin
+        live[r] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (alloc_valid && free_slot == SLOT_BITS'(s)) begin
-        rob_tag[s] <= alloc_lookup.rob_tag;
-        port[s] <= alloc_port;
-        offset[s] <= alloc_lookup.va[11:0];
+    for (int r = 0; r < WALKS; r++) begin
+      if (alloc_valid && free_row == WALK_BITS'(r)) begin
+        rob_tag[r] <= alloc_lookup.rob_tag;
+        port[r] <= alloc_port;
+        offset[r] <= alloc_lookup.va[11:0];
       end
     end
   end
@@ -119,10 +119,10 @@ module walk_request_table
   always_comb begin
     done_found = 1'b0;
     done_offset = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (done_hit[s]) begin
+    for (int r = 0; r < WALKS; r++) begin
+      if (done_hit[r]) begin
         done_found = 1'b1;
-        done_offset = done_offset | offset[s];
+        done_offset = done_offset | offset[r];
       end
     end
   end
