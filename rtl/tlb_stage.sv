@@ -511,7 +511,7 @@ module tlb_stage
   // Allocate walks and keep their page offsets.
   // A row frees only in the cycle after the fill buffer takes its walk, while the
   // slot frees in the cycle of its last PTE. Two rows beyond the slots cover the
-  // walk waiting in the engine's holding register and the walk taken this cycle, so
+  // walk in the engine's output register and the walk taken this cycle, so
   // a slot is never refused for want of a row.
   walk_request_table #(
     .WALKS (WALK_SLOTS + 2)

@@ -94,9 +94,6 @@ module walk_engine #(
   logic [8:0] quiet_count;
   logic       quiet;
 
-  // Squash of the parked walk
-  logic skid_squash_hit;
-
   // Allocation
   logic                  alloc_fire;
   logic                  alloc_squashed;
@@ -109,6 +106,7 @@ module walk_engine #(
   logic [WALK_SLOTS-1:0] predicted_target;
   logic                  free_next;
   logic                  predicted;
+  logic                  handoff_sure;
   logic                  maint_next;
 
   // Slot outputs
@@ -219,28 +217,16 @@ module walk_engine #(
   logic [1:0]  final_status;
   logic        bundle_go;
   logic        leave;
-  logic        to_skid;
 
-  // Skid register
-  logic        skid_valid;
-  logic        skid_next_valid;
-  logic        skid_port;
-  logic [8:0]  skid_rob_tag;
-  logic [35:0] skid_vpn;
-  logic [15:0] skid_asid;
-  logic [15:0] skid_vmid;
-  logic [7:0]  skid_gen;
-  logic [1:0]  skid_status;
-  logic [27:0] skid_ppn;
-  logic [7:0]  skid_perm;
-  logic        skid_chunk_valid;
-  logic [4:0]  skid_chunk;
-  logic        skid_pending;
-  logic        skid_inv;
-  logic        skid_squash_now;
-  logic        skid_inv_now;
-  logic        skid_retry;
-  logic        skid_leaving;
+  // Output register
+  logic        out_valid;
+  logic        out_valid_next;
+  logic        out_stays;
+  logic        bundle_squashed;
+  logic        out_squashed;
+  logic        out_inv_now;
+  logic        release_next;
+  logic        release_pending;
 
   function automatic logic older(input logic [8:0] a, input logic [8:0] b);
     older = (a[7:0] < b[7:0]) != (a[8] != b[8]);
@@ -492,104 +478,67 @@ module walk_engine #(
   assign chunk_take = leave & needs_chunk & chunk_ok;
   assign final_status = (needs_chunk & ~chunk_ok) ? STATUS_RETRY : bundle_status;
 
-  // Hand off straight from the slot, or park the walk in the skid register
-  assign skid_squash_now = skid_squash_hit;
-  assign skid_retry = skid_inv | skid_inv_now;
-  assign skid_leaving = skid_valid & (done_ready | skid_squash_now);
+  // Move the chosen walk into the output register when it is empty or its walk is taken
   // A walk whose log record finds the record queue full stays in its slot a cycle longer
   assign bundle_go = bundle_valid & (~(needs_chunk & chunk_ok) | record_space);
-  assign leave = bundle_go & (~skid_valid | skid_leaving);
-  assign to_skid = leave & (skid_valid | ~done_ready);
-  assign skid_next_valid = (skid_valid & ~skid_leaving) | to_skid;
+  assign leave = bundle_go & (~out_valid | done_ready);
+  assign out_stays = out_valid & ~done_ready;
   assign finish_leave = chosen & {WALK_SLOTS{leave}};
 
+  // Compare the walk held next cycle with the stage-0 squash and drop it on a match
+  assign bundle_squashed = squash0_valid & ~older(bundle_rob_tag, squash0_tag);
+  assign out_squashed = squash0_valid & ~older(done_rob_tag, squash0_tag);
+  assign out_valid_next = leave ? ~bundle_squashed : (out_stays & ~out_squashed);
+
+  // Free the chunk of a dropped walk a cycle later, from the output register
+  assign release_next = leave ? (bundle_squashed & chunk_take) : (out_stays & out_squashed & done_chunk_valid);
+
+  // Match a waiting walk with the invalidation
+  // The slot checks the cycle in which the walk leaves it, and the fill buffer the cycle in which it takes the walk.
   always_comb begin
     case (inv_kind)
-      3'd1:    skid_inv_now = skid_vmid == inv_vmid;
-      3'd2:    skid_inv_now = (skid_vmid == inv_vmid) & (skid_asid == inv_asid);
-      3'd3:    skid_inv_now = (skid_vmid == inv_vmid) & (skid_vpn == inv_vpn);
-      3'd4:    skid_inv_now = (skid_vmid == inv_vmid) & (skid_asid == inv_asid) & (skid_vpn == inv_vpn);
-      default: skid_inv_now = 1'b1;
+      3'd1:    out_inv_now = done_vmid == inv_vmid;
+      3'd2:    out_inv_now = (done_vmid == inv_vmid) & (done_asid == inv_asid);
+      3'd3:    out_inv_now = (done_vmid == inv_vmid) & (done_vpn == inv_vpn);
+      3'd4:    out_inv_now = (done_vmid == inv_vmid) & (done_asid == inv_asid) & (done_vpn == inv_vpn);
+      default: out_inv_now = 1'b1;
     endcase
-    skid_inv_now = skid_inv_now & inv_active & skid_valid;
-  end
-
-  always_comb begin
-    if (skid_valid) begin
-      done_valid = ~skid_squash_now;
-      done_port = skid_port;
-      done_rob_tag = skid_rob_tag;
-      done_vpn = skid_vpn;
-      done_asid = skid_asid;
-      done_vmid = skid_vmid;
-      done_gen = skid_gen;
-      done_status = skid_retry ? STATUS_RETRY : skid_status;
-      done_ppn = skid_ppn;
-      done_perm = skid_perm;
-      done_chunk_valid = skid_chunk_valid & ~skid_retry;
-      done_chunk = skid_chunk;
-      done_pending = skid_pending & ~skid_retry;
-    end else begin
-      done_valid = bundle_go;
-      done_port = bundle_port;
-      done_rob_tag = bundle_rob_tag;
-      done_vpn = bundle_vpn;
-      done_asid = bundle_asid;
-      done_vmid = bundle_vmid;
-      done_gen = bundle_gen;
-      done_status = final_status;
-      done_ppn = bundle_ppn;
-      done_perm = bundle_perm;
-      done_chunk_valid = chunk_take;
-      done_chunk = free_chunk;
-      done_pending = chunk_take & bundle_ad;
-    end
-  end
-
-  // Compare the stage-0 squash with the walk held in the next cycle
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_squash_hit <= 1'b0;
-    end else if (to_skid) begin
-      skid_squash_hit <= squash0_valid & ~older(bundle_rob_tag, squash0_tag);
-    end else begin
-      skid_squash_hit <= skid_valid & squash0_valid & ~older(skid_rob_tag, squash0_tag);
-    end
+    out_inv_now = out_inv_now & inv_active & out_stays;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid <= 1'b0;
-      skid_inv <= 1'b0;
+      out_valid <= 1'b0;
+      release_pending <= 1'b0;
     end else begin
-      skid_valid <= skid_next_valid;
-      if (to_skid) begin
-        skid_inv <= 1'b0;
-      end else begin
-        skid_inv <= skid_inv | skid_inv_now;
-      end
+      out_valid <= out_valid_next;
+      release_pending <= release_next;
     end
   end
 
+  // Load the walk, or turn a matched waiting walk into a retry
+  // A retry keeps its chunk, which the fill buffer drops as it does for every walk that it does not stage.
   always_ff @(posedge clk) begin
-    if (to_skid) begin
-      skid_port <= bundle_port;
-      skid_rob_tag <= bundle_rob_tag;
-      skid_vpn <= bundle_vpn;
-      skid_asid <= bundle_asid;
-      skid_vmid <= bundle_vmid;
-      skid_gen <= bundle_gen;
-      skid_status <= final_status;
-      skid_ppn <= bundle_ppn;
-      skid_perm <= bundle_perm;
-      skid_chunk_valid <= chunk_take;
-      skid_chunk <= free_chunk;
-      skid_pending <= chunk_take & bundle_ad;
+    if (leave) begin
+      done_port <= bundle_port;
+      done_rob_tag <= bundle_rob_tag;
+      done_vpn <= bundle_vpn;
+      done_asid <= bundle_asid;
+      done_vmid <= bundle_vmid;
+      done_gen <= bundle_gen;
+      done_status <= final_status;
+      done_ppn <= bundle_ppn;
+      done_perm <= bundle_perm;
+      done_chunk_valid <= chunk_take;
+      done_chunk <= free_chunk;
+      done_pending <= chunk_take & bundle_ad;
+    end else if (out_inv_now) begin
+      done_status <= STATUS_RETRY;
     end
   end
 
-  // Free the chunk of a parked walk that will not reach the tracker
-  assign release_valid = skid_valid & skid_chunk_valid & (skid_squash_now | (done_ready & skid_retry));
+  assign done_valid = out_valid;
+  assign release_valid = release_pending;
 
   // Deferred-update log
   update_log u_update_log (
@@ -613,7 +562,7 @@ module walk_engine #(
     .chunk_commit    (chunk_commit),
     .chunk_drop      (chunk_drop),
     .release_valid   (release_valid),
-    .release_chunk   (skid_chunk),
+    .release_chunk   (done_chunk),
     .inv_active      (inv_active),
     .inv_kind        (inv_kind),
     .inv_vpn         (inv_vpn),
@@ -635,7 +584,11 @@ module walk_engine #(
   assign inv_busy = inv_start | sweep_busy | log_inv_busy;
 
   // Predict the slot that frees with the response now at the pins
-  assign predicted = rsp_ends & ~skid_next_valid & ~(|slot_hold_next) & record_space_next;
+  // Its walk is sure to leave if the output register will be empty, or will hold a walk that the fill buffer
+  // is sure to take. The fill buffer's ready falls only after it takes a walk, so a ready with no walk offered
+  // holds into the next cycle.
+  assign handoff_sure = ~out_valid_next | (done_ready & ~out_valid);
+  assign predicted = rsp_ends & handoff_sure & ~(|slot_hold_next) & record_space_next;
 
   for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_predict
     assign predicted_target[s] = l2_rsp_tag[3:0] == 4'(s);
@@ -683,5 +636,8 @@ module walk_engine #(
       busy_slots <= busy_count;
     end
   end
+
+  // Check that the fill buffer's ready holds while no walk is offered
+  a_ready_holds: assert property (@(posedge clk) disable iff (rst) done_ready && !done_valid |=> done_ready);
 
 endmodule
