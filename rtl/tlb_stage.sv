@@ -277,14 +277,19 @@ module tlb_stage
   // Walk engine and registers
   logic                    walk_l2_req_valid;
   logic                    wc_enable;
-  logic                    counters_enable;
   logic                    flush_staging;
   logic                    flush_wc;
   logic                    ev_walk_start;
   logic                    ev_walk_done;
-  logic                    ev_walk_fault;
   logic [4:0]              busy_slots;
   logic                    apb_pready;
+
+  // The register block gates its own counters with CTRL bit 1. Faults are counted as responses by the
+  // hit checks, because a walk that ends in a fault can still be squashed or answer retry after it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                    counters_enable;
+  logic                    ev_walk_fault;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Synchronize the resets
   reset_sync u_core_reset (
