@@ -278,7 +278,7 @@ def through_buffers(net, depth=0):
         master = iterm.getInst().getMaster().getName()
         if iterm.getMTerm().getName() == "SI":
             found.append(("flop", iterm.getInst()))
-        elif re.match(r"^(BUF|HB|INV)", master) and depth < 8:
+        elif re.match(r"^(BUF|HB|INV|CKINV)", master) and depth < 8:
             output = next(term for term in iterm.getInst().getITerms() if term.isOutputSignal())
             if output.getNet() is not None:
                 found.extend(through_buffers(output.getNet(), depth + 1))
