@@ -317,8 +317,9 @@ module tlb_scoreboard
         fail($sformatf("port %0d tag %h va %h hit from a walk that was in its slot at the switch of cycle %0d",
                        port, tag, va, epoch_cycle[e]));
     end
+    // Take the later allocation cycle, 5 after the handshake, since a walked lookup may have waited for its bank.
     foreach (inv_history[i]) begin
-      if (hs_cycle + 4 < inv_history[i].ack - 1 && leaf_cycle > inv_history[i].start + 2 &&
+      if (hs_cycle + 5 < inv_history[i].ack - 1 && leaf_cycle > inv_history[i].start + 2 &&
           inv_matches(inv_history[i].kind, inv_history[i].vpn, inv_history[i].asid, inv_history[i].vmid,
                       va[47:12], asid, vmid))
         fail($sformatf("port %0d tag %h va %h hit from a walk that was in its slot during the invalidation of cycle %0d",
@@ -356,6 +357,7 @@ module tlb_scoreboard
                      walked, leaf_a, leaf_b);
       if (status == STATUS_RETRY) begin
         int delay;
+        if (slot_watch && cycle - rob[tag].hs_cycle <= HIT_LATENCY_MAX) retry_compare[cycle - 1] = 1'b1;
         rob[tag].retries++;
         if (rob[tag].retries > max_retries) max_retries = rob[tag].retries;
         if (rob[tag].retries == retry_limit)
@@ -514,6 +516,13 @@ module tlb_scoreboard
     end
   endfunction
 
+  // Exempt the committed translations of a page from the accessed/dirty checks
+  function automatic void exempt_va(bit [47:0] va);
+    foreach (committed[i]) begin
+      if (committed[i].va[47:12] == va[47:12]) committed[i].ad_exempt = 1'b1;
+    end
+  endfunction
+
   // Accessed and dirty bits written
   function automatic bit ad_written(committed_t entry);
     bit [63:0] word;
@@ -540,7 +549,8 @@ module tlb_scoreboard
       fail($sformatf("inv_ack %0d cycles after the invalidation began, before a sweep of 128 rows could end",
                      cycle - inv_now.start));
     foreach (committed[i]) begin
-      if (committed[i].ad_exempt || committed[i].commit_cycle > inv_now.start - 3) continue;
+      // A commit at the pins up to the invalidation's first cycle is kept, even while still in the broadcast stages.
+      if (committed[i].ad_exempt || committed[i].commit_cycle > inv_now.start) continue;
       if (!inv_matches(inv_now.kind, inv_now.vpn, inv_now.asid, inv_now.vmid, committed[i].va[47:12],
                        committed[i].asid, committed[i].vmid)) continue;
       if (!ad_written(committed[i]))

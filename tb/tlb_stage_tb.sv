@@ -329,6 +329,53 @@ module tlb_stage_tb;
     forever #5.0 pclk = ~pclk;
   end
 
+  // Slot reuse watch
+  // A slot whose last PTE arrives in cycle t takes a miss from the compare stage in cycle t+1, and the new
+  // walk's first read, of the root table, is accepted three cycles after that.
+  longint slot_free [$];
+  bit walk_start [longint];
+  bit [27:0] watch_root;
+
+  // A pointer PTE is answered by the next level's read in the very next cycle.
+  bit level_due [16];
+  int level_steps;
+
+  always @(posedge clk) begin
+    if (slot_watch && rst_n) begin
+      for (int t = 0; t < 16; t++) begin
+        if (level_due[t] && !(l2_req_valid === 1'b1 && l2_req_tag == t && !l2_req_op))
+          fail($sformatf("slot %0d did not issue its next level's read in the cycle after its PTE arrived", t));
+        else if (level_due[t])
+          level_steps++;
+        level_due[t] = 1'b0;
+      end
+      if (l2_rsp_valid && l2_rsp_tag < 16 && (l2_rsp_data[PERM_R] || l2_rsp_data[PERM_X])) slot_free.push_back(cycle + 1);
+      if (l2_rsp_valid && l2_rsp_tag < 16 && !l2_rsp_error && l2_rsp_data[PERM_V] && !l2_rsp_data[PERM_R] &&
+          !l2_rsp_data[PERM_W] && !l2_rsp_data[PERM_X])
+        level_due[l2_rsp_tag[3:0]] = 1'b1;
+      if (l2_req_valid && l2_req_ready && !l2_req_op && l2_req_addr[39:12] == watch_root) walk_start[cycle - 3] = 1'b1;
+    end else begin
+      for (int t = 0; t < 16; t++) level_due[t] = 1'b0;
+    end
+  end
+
+  // Misses refused in a cycle in which a slot was free and no walk started
+  function automatic int slot_refusals();
+    int count;
+    count = 0;
+    foreach (slot_free[i]) begin
+      if (retry_compare.exists(slot_free[i]) && !walk_start.exists(slot_free[i])) begin
+        count++;
+        if (count <= 3)
+          fail($sformatf("a miss answered retry from the compare stage in cycle %0d, although a slot's last PTE arrived in the cycle before and no walk started",
+                         slot_free[i]));
+      end else begin
+        pass();
+      end
+    end
+    return count;
+  endfunction
+
   // Watchdog
   always @(posedge clk) begin
     if (cycle > watchdog_cycles && watchdog_cycles > 0) begin
@@ -423,6 +470,7 @@ module tlb_stage_tb;
     retry_delay_max = 4;
     retry_limit = 3000;
     revision_b0 = 1'b0;
+    slot_watch = 1'b0;
     fill_ready_percent = 100;
     fill_ready_hold_low = 1'b0;
     inv_queue.delete();
@@ -933,6 +981,7 @@ module tlb_stage_tb;
     int retries_before;
     longint busy_samples;
     longint busy_sum;
+    int refused;
     watchdog_cycles = 14000;
     domain = new_domain(16'h0011, 16'h0001, 1'b0);
     switch_to(domain);
@@ -1013,6 +1062,12 @@ module tlb_stage_tb;
     walks = 8 * walk_slots;
     base = u_sb.walk_done_cycles.size();
     retries_before = u_sb.walk_retries;
+    watch_root = domain.guest_root;
+    slot_free.delete();
+    walk_start.delete();
+    retry_compare.delete();
+    level_steps = 0;
+    slot_watch = 1'b1;
     fork
       begin
         for (int k = 0; k < walks; k++) begin
@@ -1034,6 +1089,12 @@ module tlb_stage_tb;
         end
       end
     join
+    slot_watch = 1'b0;
+    refused = slot_refusals();
+    note($sformatf("%0d walks ended, and after %0d of them a miss was refused with the slot free", slot_free.size(),
+                   refused));
+    note($sformatf("%0d level-to-level reads followed their PTE by one cycle", level_steps));
+    if (level_steps == 0) fail("no level-to-level read was seen while the walk interval was measured");
     settle();
     apb_write(REG_CTRL, 32'h3);
     note($sformatf("%0.2f L2 reads outstanding on average while measuring",
@@ -1119,26 +1180,30 @@ module tlb_stage_tb;
     region = 27'h0001000;
 
     // Squash in the pipeline
-    for (int d = 1; d <= 10; d++) begin
+    // Offsets 11 to 18 repeat offsets 1 to 4 on both ports with tags whose wrap bit is set.
+    for (int d = 1; d <= 18; d++) begin
       bit [47:0] va;
+      int port;
+      port = (d <= 10) ? d % 2 : (d - 11) / 4;
+      if (d == 11) rob_jump(9'h140);
       va = make_va(region + d, d, d % 4);
       void'(map_va(domain, va, PERM_RW_CLEAN));
       walk_addresses(domain, va, addrs);
-      issue(d % 2, va, 1'b0, tag);
+      issue(port, va, 1'b0, tag);
       wait_handshake(tag);
       handshake = rob[tag].hs_cycle;
-      while (cycle < handshake + d - 1) tick();
+      while (cycle < handshake + ((d <= 10) ? d : (d - 11) % 4 + 1) - 1) tick();
       rob_squash(tag);
       tick(4);
       squash_cycle = rob[tag].squash_cycle;
-      note($sformatf("squash %0d cycles after the handshake of tag %h", squash_cycle - handshake, tag));
-      issue(d % 2, hot[d % 8], 1'b0, reuse);
+      note($sformatf("squash %0d cycles after the handshake of tag %h on port %0d", squash_cycle - handshake, tag, port));
+      issue(port, hot[d % 8], 1'b0, reuse);
       if (reuse != tag) fail($sformatf("the ROB did not reuse tag %h", tag));
       wait_answer(reuse);
       tick(250);
       expect_walk_stopped(addrs, squash_cycle, $sformatf("pipeline squash at +%0d", d));
       settle(16);
-      lookup_wait(1 - d % 2, va, 1'b0, probe);
+      lookup_wait(1 - port, va, 1'b0, probe);
       expect_walked(probe, "a squashed walk stages nothing");
       settle(16);
     end
@@ -1216,6 +1281,8 @@ module tlb_stage_tb;
       settle(16);
     end
     settle();
+
+    case_squash_in_flight(domain);
 
     // Random squashes
     note("random traffic with squashes");
@@ -1336,6 +1403,7 @@ module tlb_stage_tb;
       bit [47:0] pages [$];
       bit [47:0] first;
       bit [8:0] probe;
+      bit [8:0] walks_all [$];
       first = make_va(27'h0002400, 7'h00, 0);
       void'(map_va(domain, first, PERM_ALL));
       lookup_wait(0, first, 1'b0, probe);
@@ -1366,9 +1434,23 @@ module tlb_stage_tb;
         auto_commit = 1'b1;
         settle(16);
       end
+
+      // Every row staged by a committed second lookup must have kept it through the later squashes
+      note("each row cleared by a squash leaves every other row staged");
+      for (int i = 1; i < 512; i++) begin
+        bit [8:0] tag;
+        issue(i % 2, pages[i], 1'b0, tag);
+        walks_all.push_back(tag);
+      end
+      wait_tags(walks_all);
+      foreach (walks_all[k]) expect_fast_hit(walks_all[k], "only the squashed owners' rows were cleared");
+      settle(16);
     end
     u_l2.latency = 40;
     settle();
+    u_l2.ready_percent = 80;
+    case_row_cleared(domain);
+    case_row_overwrite(domain);
   endtask
 
   // ROB tag wrap
@@ -1422,7 +1504,7 @@ module tlb_stage_tb;
     if (rob_tail != 9'h107) fail($sformatf("tail at %h, expected 107", rob_tail));
 
     // Commit with squash
-    note("commit to 0x080 and squash 0x106 in one cycle");
+    note("commit to 0x080 and squash 0x106 in one cycle, as in model cases murphi_commit_before_squash and murphi_dr3_committed_wrap");
     commit_hold = 1'b0;
     auto_commit = 1'b0;
     cmd_commit = 1'b1;
@@ -1437,6 +1519,10 @@ module tlb_stage_tb;
     foreach (stores[i]) begin
       if (u_sb.fill_count(stores[i], domain) != fills_before[i] + 1)
         fail($sformatf("committed store page %h was not promoted after the wrap", stores[i]));
+      else
+        pass();
+      if (ad_bits(domain, stores[i]) != 2'b11)
+        fail($sformatf("committed store page %h lost its accessed or dirty write to the squash after the wrap", stores[i]));
       else
         pass();
     end
@@ -1462,22 +1548,24 @@ module tlb_stage_tb;
     settle();
 
     // Last chunk for the head
-    note("the last free log chunk goes to the walk of the ROB head");
-    begin
+    // The second round finds the same 31 chunks again, so no chunk may stay taken after its drain.
+    for (int round = 0; round < 2; round++) begin
       bit [47:0] head_va;
       bit [8:0] head_tag;
       int retries_before;
       longint start;
+      note("the last free log chunk goes to the walk of the ROB head, as in model case murphi_head_reserve");
       auto_commit = 1'b0;
       rob_limit = 200;
-      head_va = make_va(27'h0003200, 7'h01, 1);
+      tags.delete();
+      head_va = make_va(27'h0003200 + 27'h80 * round, 7'h01, 1);
       void'(map_va(domain, head_va, PERM_RW_CLEAN));
       issue(0, head_va, 1'b0, head_tag, 0, cycle + 100000);
       retries_before = u_sb.walk_retries;
       for (int i = 0; i < 48; i++) begin
         bit [47:0] va;
         bit [8:0] tag;
-        va = make_va(27'h0003201 + i, 7'h02 + i, i % 4);
+        va = make_va(27'h0003201 + 27'h80 * round + i, 7'h02 + i, i % 4);
         void'(map_va(domain, va, PERM_RW_CLEAN));
         issue(1, va, 1'b0, tag);
 
@@ -1600,7 +1688,7 @@ module tlb_stage_tb;
     settle();
 
     // Fill-buffer hand-off
-    note("invalidation around the slot-to-fill-buffer hand-off");
+    note("invalidation around the slot-to-fill-buffer hand-off, as in model case murphi_dr4_handoff");
     for (int d = -4; d <= 5; d++) begin
       bit [47:0] va;
       va = make_va(27'h0004100 + d + 4, 7'h50 + d + 4, (d + 4) % 4);
@@ -1623,7 +1711,7 @@ module tlb_stage_tb;
     end
 
     // Held L2 TLB fill
-    note("invalidation against the held L2 TLB fill");
+    note("invalidation against the held L2 TLB fill, as in model case murphi_dr4_held_fill");
     for (int k = 0; k < 3; k++) begin
       bit [47:0] va;
       va = make_va(27'h0004200 + k, 7'h60 + k, k);
@@ -1648,7 +1736,7 @@ module tlb_stage_tb;
     end
 
     // Held fill and a switch
-    note("domain switch against the held L2 TLB fill");
+    note("domain switch against the held L2 TLB fill, as in model case murphi_switch_held_fill");
     for (int k = 0; k < 2; k++) begin
       bit [47:0] va;
       va = make_va(27'h0004280 + k, 7'h68 + k, k);
@@ -1778,6 +1866,10 @@ module tlb_stage_tb;
     note($sformatf("inv_ack waited for %0d committed dirty writes in flight", u_sb.inv_writes_waited - waited));
     u_l2.latency = 40;
     settle();
+
+    case_ack_waits(domain);
+    case_inv_commit_in_flight(domain);
+    case_drain_word(domain);
 
     // Random invalidations
     note("random traffic with squashes and invalidations");
@@ -2094,6 +2186,8 @@ module tlb_stage_tb;
     end
     if (kept == 0) fail("no invalidation suppressed the older load's write, so no commit met another load's row");
     else pass();
+    case_own_link(domain, stream);
+    case_older_hit(domain);
   endtask
 
   // Core reset
@@ -2255,6 +2349,29 @@ module tlb_stage_tb;
       apb_write(REG_CTRL, 32'h2);
     end
     apb_write(REG_CTRL, 32'h3);
+
+    // Reset with the head unnamed
+    // The ROB restarts at tag 0 and sends no commit, as a core does after its reset.
+    begin
+      bit [47:0] occupiers [$];
+      bit [47:0] p0;
+      note("core reset, then walks from tag 0 before any commit names the head");
+      p0 = make_va(27'h0000a20, 7'h7f, 3);
+      void'(map_va(reset_domain, p0, 8'h1f));
+      for (int i = 0; i < 30; i++) begin
+        occupiers.push_back(make_va(27'h0000a21, 7'(i), 2'(i)));
+        void'(map_va(reset_domain, occupiers[i], 8'h1f));
+      end
+      settle();
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      repeat (20) @(posedge clk);
+      head_announced = 1'b1;
+      #(period_ns * 0.41);
+      rst_n = 1'b1;
+      tick(10);
+      case_reset_head(occupiers, p0);
+    end
   endtask
 
   // APB reset
@@ -2390,7 +2507,8 @@ module tlb_stage_tb;
     cases = 0;
 
     // Keep bank 0 busy and invalidate the page just after the hand-off, so that the finished walk waits in
-    // the fill buffer.
+    // the fill buffer. Odd offsets with a busy bank invalidate the whole VM, as the model's trace does.
+    note("walks waiting in the fill buffer meet invalidations, as in model case murphi_erratum_a0");
     for (int d = -1; d <= 8; d++) begin
       for (int busy = 0; busy < 2; busy++) begin
         bit [47:0] va;
@@ -2415,7 +2533,7 @@ module tlb_stage_tb;
           if (cycle > handshake + 3000) break;
         end
         void'(remap(domain, va, PERM_ALL));
-        invalidate(INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
+        invalidate((d % 2 == 1 && busy == 1) ? INV_VMID : INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
         for (int k = 0; k < 40; k++) begin
           if (streaming) begin
             for (int p = 0; p < 2; p++) begin
@@ -2476,6 +2594,7 @@ module tlb_stage_tb;
     if (!revision_b0 && stale == 0)
       note("A0: no case kept a finished walk in the fill buffer past inv_ack, so the erratum did not show");
     settle();
+    case_erratum_promoted(domain, stream);
   endtask
 
   // Two-stage walks
@@ -2832,6 +2951,425 @@ module tlb_stage_tb;
     settle();
     apb_read(REG_STATUS, data);
     if (data != 0) fail($sformatf("STATUS reads %h when idle", data));
+  endtask
+
+  // Model cases
+  // Each task below replays one counterexample of the protocol models, kept in tests/cases under the name that
+  // its progress line gives.
+
+  // Accessed and dirty bits of a page's leaf PTE, as {D, A}
+  function automatic bit [1:0] ad_bits(domain_t domain, bit [47:0] va);
+    bit [63:0] word;
+    word = mem_read(leaf_of(domain, va));
+    return {word[PERM_D], word[PERM_A]};
+  endfunction
+
+  // Expect a number of L2 TLB fills of a page since a mark
+  function automatic void expect_fills(bit [47:0] va, domain_t domain, int mark, int count, string what);
+    if (u_sb.fill_count(va, domain) != mark + count)
+      fail($sformatf("%s: va %h reached the L2 TLB %0d times, expected %0d", what, va,
+                     u_sb.fill_count(va, domain) - mark, count));
+    else
+      pass();
+  endfunction
+
+  // Expect the accessed bit of a page
+  function automatic void expect_accessed(domain_t domain, bit [47:0] va, bit value, string what);
+    bit [1:0] bits;
+    bits = ad_bits(domain, va);
+    if (bits[0] != value)
+      fail($sformatf("%s: accessed bit of va %h is %0d, expected %0d", what, va, bits[0], value));
+    else
+      pass();
+  endfunction
+
+  // Wait for a walk's leaf response
+  task automatic wait_leaf(input bit [39:0] leaf, input longint after, output longint leaf_cycle);
+    leaf_cycle = 0;
+    while (leaf_cycle == 0 && cycle < after + 3000) begin
+      tick();
+      leaf_cycle = leaf_response_cycle(leaf, after);
+    end
+  endtask
+
+  // murphi_case1_row_cleared
+  // A younger load stages P0, and the older load X reads the row while B's fill of P1 overwrites it. X must
+  // retry rather than hit or take ownership, walk again after B's squash, and only P0 may be promoted.
+  task automatic case_row_cleared(input domain_t domain);
+    int retried;
+    retried = 0;
+    note("model case murphi_case1_row_cleared: a fill overwrites the row between an older lookup's read and its result");
+    for (int d = -4; d <= 4; d++) begin
+      bit [47:0] p0;
+      bit [47:0] p1;
+      bit [8:0] tag_x;
+      bit [8:0] tag_a;
+      bit [8:0] tag_b;
+      bit [39:0] leaf_b;
+      longint leaf_cycle;
+      int fills0;
+      int fills1;
+      p0 = make_va(27'h0002600 + 2 * (d + 4), 7'h01, 1);
+      p1 = make_va(27'h0002601 + 2 * (d + 4), 7'h01, 1);
+      void'(map_va(domain, p0, PERM_ALL));
+      leaf_b = map_va(domain, p1, PERM_ALL);
+      fills0 = u_sb.fill_count(p0, domain);
+      fills1 = u_sb.fill_count(p1, domain);
+      auto_commit = 1'b1;
+      issue(0, p0, 1'b0, tag_x, 0, cycle + 100000);
+      commit_hold = 1'b1;
+      commit_hold_tag = tag_x;
+      issue(1, p0, 1'b0, tag_a);
+      wait_answer(tag_a);
+      issue(1, p1, 1'b0, tag_b);
+      wait_handshake(tag_b);
+      wait_leaf(leaf_b, rob[tag_b].hs_cycle, leaf_cycle);
+      while (cycle < leaf_cycle + d) tick();
+      release_port(0);
+      wait_answer(tag_b);
+      wait_answer(tag_x);
+      if (rob[tag_x].retries > 0) retried++;
+      rob_squash(tag_b);
+      tick(6);
+      commit_hold = 1'b0;
+      settle(16);
+      expect_fills(p1, domain, fills1, 0, "the squashed wrong-path load's page");
+      if (rob[tag_x].retries > 0) expect_fills(p0, domain, fills0, 1, "the retried older load's own walk");
+      else if (u_sb.fill_count(p0, domain) > fills0 + 1) fail($sformatf("va %h promoted twice", p0));
+    end
+    note($sformatf("%0d of 9 older lookups met the overwrite in flight and answered retry", retried));
+    if (retried == 0) fail("no older lookup met the overwrite of its row in flight");
+  endtask
+
+  // murphi_case2_own_link
+  // The head H and the younger Y walk pages of one row. Y's fill lands first, and H commits before its own
+  // fill, which waits for its bank. H's entry may only promote after its own fill, so P0 and never P1.
+  task automatic case_own_link(input domain_t domain, input bit [47:0] stream [$]);
+    note("model case murphi_case2_own_link: the head commits before its own fill while a younger fill of the row lands");
+    for (int d = 0; d < 4; d++) begin
+      bit [47:0] p0;
+      bit [47:0] p1;
+      bit [8:0] tag_h;
+      bit [8:0] tag_y;
+      bit [39:0] leaf_h;
+      longint leaf_cycle;
+      int fills0;
+      int fills1;
+      p0 = make_va(27'h0008600 + 2 * d, 7'h40 + d, 1);
+      p1 = make_va(27'h0008601 + 2 * d, 7'h40 + d, 1);
+      leaf_h = map_va(domain, p0, PERM_ALL);
+      void'(map_va(domain, p1, PERM_ALL));
+      fills0 = u_sb.fill_count(p0, domain);
+      fills1 = u_sb.fill_count(p1, domain);
+      auto_commit = 1'b1;
+      issue(0, p0, 1'b0, tag_h, 0, cycle + 2 + 3 * d);
+      issue(1, p1, 1'b0, tag_y);
+      commit_hold = 1'b1;
+      commit_hold_tag = tag_y;
+      wait_handshake(tag_h);
+      wait_leaf(leaf_h, rob[tag_h].hs_cycle, leaf_cycle);
+      while (cycle < leaf_cycle + 30) begin
+        if (cycle > leaf_cycle - 14 && port_queue[1].size() < 3 && rob_can_alloc()) offer(1, stream[$urandom_range(7)]);
+        tick();
+      end
+      wait_answer(tag_h);
+      wait_answer(tag_y);
+      tick(150);
+      expect_fills(p1, domain, fills1, 0, "the younger uncommitted load's page after the head's commit");
+      expect_fills(p0, domain, fills0, 1, "the committed head's own page");
+      rob_squash(tag_y);
+      tick(6);
+      commit_hold = 1'b0;
+      settle(16);
+      expect_fills(p1, domain, fills1, 0, "the squashed younger load's page");
+    end
+  endtask
+
+  // murphi_case5_older_hit
+  // Y stages P0 with a pending accessed write, and the older X must walk and log its own write, which sets
+  // accessed after Y's squash.
+  task automatic case_older_hit(input domain_t domain);
+    bit [47:0] p0;
+    bit [8:0] tag_x;
+    bit [8:0] tag_y;
+    int fills0;
+    note("model case murphi_case5_older_hit: an older load meets a younger load's pending entry");
+    p0 = make_va(27'h0008700, 7'h48, 2);
+    void'(map_va(domain, p0, PERM_RW_CLEAN | 8'h08));
+    fills0 = u_sb.fill_count(p0, domain);
+    auto_commit = 1'b0;
+    issue(0, p0, 1'b0, tag_x, 0, cycle + 100000);
+    issue(1, p0, 1'b0, tag_y);
+    wait_answer(tag_y);
+    release_port(0);
+    wait_answer(tag_x);
+    expect_walked(tag_x, "a younger owner's pending update turns the older hit into a miss");
+    rob_squash(tag_y);
+    tick(6);
+    settle();
+    expect_accessed(domain, p0, 1'b1, "the older load's own accessed write");
+    expect_fills(p0, domain, fills0, 1, "the older load's own walk");
+  endtask
+
+  // murphi_dr1_squash_in_flight
+  // The ROB head's miss allocates while its squash is still in the broadcast stages. The slot must drop
+  // itself, and the tag reused for P1 must see P1 only.
+  task automatic case_squash_in_flight(input domain_t domain);
+    note("model case murphi_dr1_squash_in_flight: the head's miss allocates while its squash is in the broadcast stages");
+    for (int d = 1; d <= 4; d++) begin
+      bit [47:0] p0;
+      bit [47:0] p1;
+      bit [8:0] tag;
+      bit [8:0] reuse;
+      bit [36:0] addrs [$];
+      bit [39:0] leaf;
+      longint handshake;
+      longint squash_cycle;
+      int fills0;
+      int fills1;
+      p0 = make_va(27'h0001400 + 2 * d, 7'h50 + d, d % 4);
+      p1 = make_va(27'h0001401 + 2 * d, 7'h58 + d, d % 4);
+      leaf = map_va(domain, p0, 8'h1f);
+      void'(map_va(domain, p1, 8'h1f));
+
+      // Watch only the leaf, since the new walk reads the same upper tables
+      addrs.delete();
+      addrs.push_back(leaf[39:3]);
+      fills0 = u_sb.fill_count(p0, domain);
+      fills1 = u_sb.fill_count(p1, domain);
+      settle(16);
+      auto_commit = 1'b1;
+      issue(0, p0, 1'b0, tag);
+      if (tag != rob_head) fail("the miss of the squash case is not the ROB head");
+      wait_handshake(tag);
+      handshake = rob[tag].hs_cycle;
+      while (cycle < handshake + d) tick();
+      rob_squash(tag);
+      tick(4);
+      squash_cycle = rob[tag].squash_cycle;
+      note($sformatf("squash at the pins %0d cycles after the handshake of the head %h", squash_cycle - handshake, tag));
+      issue(1, p1, 1'b0, reuse);
+      if (reuse != tag) fail($sformatf("the ROB did not reuse tag %h", tag));
+      wait_answer(reuse);
+      settle();
+      expect_walk_stopped(addrs, squash_cycle, "squash of the head's miss");
+      expect_accessed(domain, p0, 1'b0, "the squashed miss");
+      expect_accessed(domain, p1, 1'b1, "the new lookup with the reused tag");
+      expect_fills(p0, domain, fills0, 0, "the squashed miss");
+      expect_fills(p1, domain, fills1, 1, "the new lookup with the reused tag");
+    end
+  endtask
+
+  // murphi_dr2_row_overwrite
+  // A stages P0 with a pending write, and wrong-path B overwrites the row with P1. One cycle commits A and
+  // squashes B: A's write drains, nothing is promoted, and B's clean fill stays staged.
+  task automatic case_row_overwrite(input domain_t domain);
+    bit [47:0] p0;
+    bit [47:0] p1;
+    bit [8:0] tag_a;
+    bit [8:0] tag_b;
+    bit [8:0] probe;
+    int fills0;
+    int fills1;
+    note("model case murphi_dr2_row_overwrite: a wrong-path fill overwrites an unpromoted row");
+    p0 = make_va(27'h0002700, 7'h02, 2);
+    p1 = make_va(27'h0002701, 7'h02, 2);
+    void'(map_va(domain, p0, 8'h1f));
+    void'(map_va(domain, p1, PERM_ALL));
+    fills0 = u_sb.fill_count(p0, domain);
+    fills1 = u_sb.fill_count(p1, domain);
+    auto_commit = 1'b0;
+    issue(0, p0, 1'b0, tag_a);
+    wait_answer(tag_a);
+    issue(1, p1, 1'b0, tag_b);
+    wait_answer(tag_b);
+    cmd_commit = 1'b1;
+    cmd_commit_tag = tag_b;
+    rob_squash(tag_b);
+    tick(6);
+    settle();
+    expect_accessed(domain, p0, 1'b1, "the committed load whose row was overwritten");
+    expect_fills(p0, domain, fills0, 0, "the unlinked committed load");
+    expect_fills(p1, domain, fills1, 0, "the squashed wrong-path load");
+    lookup_wait(0, p1, 1'b0, probe);
+    expect_fast_hit(probe, "the squashed load's clean fill stays staged");
+    settle(16);
+  endtask
+
+  // murphi_case3_ack_waits
+  // A committed load's accessed write is still at the L2 when an invalidation of its page arrives, and
+  // inv_ack must wait for its response.
+  task automatic case_ack_waits(input domain_t domain);
+    bit [47:0] p0;
+    bit [8:0] tag;
+    longint start;
+    int waited;
+    note("model case murphi_case3_ack_waits: inv_ack waits for a committed accessed write");
+    p0 = make_va(27'h0006200, 7'h21, 1);
+    void'(map_va(domain, p0, 8'h1f));
+    auto_commit = 1'b1;
+    lookup_wait(0, p0, 1'b0, tag);
+    u_l2.latency = 200;
+    start = cycle;
+    while (l2_write_open.size() == 0 && cycle < start + 100) tick();
+    if (l2_write_open.size() == 0) fail("the committed load's accessed write did not reach the L2");
+    waited = u_sb.inv_writes_waited;
+    invalidate_wait(INV_ASID_VPN, p0[47:12], domain.asid, domain.vmid);
+    if (u_sb.inv_writes_waited == waited) fail("the invalidation began with no committed write in flight");
+    else pass();
+    expect_accessed(domain, p0, 1'b1, "the write that inv_ack waited for");
+    u_l2.latency = 40;
+    settle();
+  endtask
+
+  // murphi_inv_commit_in_flight
+  // The commit of a load with a logged write and the invalidation of its page meet at the pins in one cycle.
+  // The write is committed, so it must be sent and inv_ack must wait for its response.
+  task automatic case_inv_commit_in_flight(input domain_t domain);
+    note("model case murphi_inv_commit_in_flight: an invalidation meets a commit still in the broadcast stages");
+    for (int d = 0; d < 2; d++) begin
+      bit [47:0] p0;
+      bit [8:0] tag;
+      bit [63:0] word;
+      longint acked;
+      p0 = make_va(27'h0006300 + d, 7'h22 + d, d);
+      void'(map_va(domain, p0, 8'h1f));
+      auto_commit = 1'b0;
+      issue(0, p0, 1'b0, tag);
+      wait_answer(tag);
+      u_l2.latency = 200;
+      acked = inv_ack_cycle;
+      cmd_commit = 1'b1;
+      cmd_commit_tag = tag + 9'd1;
+      if (d == 1) tick();
+      invalidate(INV_ASID_VPN, p0[47:12], domain.asid, domain.vmid);
+      while (inv_ack_cycle == acked) tick();
+      note($sformatf("commit at the pins in cycle %0d, invalidation from cycle %0d", rob[tag].commit_cycle,
+                     inv_start_cycle));
+      expect_accessed(domain, p0, 1'b1, "the committed write at inv_ack");
+
+      // Stop later checks from counting a lost write again
+      word = mem_read(leaf_of(domain, p0));
+      if (!word[PERM_A]) u_sb.exempt_va(p0);
+      while (inv_busy) tick();
+      if (!revision_b0) firmware_flush();
+      auto_commit = 1'b1;
+      u_l2.latency = 40;
+      settle();
+    end
+  endtask
+
+  // murphi_dr4_drain_word
+  // A committed walk's walk-cache fill is on its way from the log when an invalidation of its 2 MiB region
+  // arrives. After inv_ack the walk cache must hold nothing for the region.
+  task automatic case_drain_word(input domain_t domain);
+    note("model case murphi_dr4_drain_word: an invalidation of a region meets its walk-cache fill in the drain");
+    for (int d = 0; d < 6; d++) begin
+      bit [47:0] p0;
+      bit [47:0] q;
+      bit [8:0] tag;
+      bit [36:0] root_pte;
+      longint mark;
+      p0 = make_va(27'h0006400 + 27'h40 * d, 7'h03, 3);
+      q = make_va(27'h0006400 + 27'h40 * d, 7'h04, 0);
+      void'(map_va(domain, p0, PERM_ALL));
+      void'(map_va(domain, q, PERM_ALL));
+      root_pte = find_pte(domain.guest_root, q, 3) >> 3;
+      auto_commit = 1'b1;
+      lookup_wait(0, p0, 1'b0, tag);
+      tick(d);
+      invalidate_wait(INV_VPN, p0[47:12], 16'h0, domain.vmid);
+      mark = last_read.exists(root_pte) ? last_read[root_pte] : 0;
+      lookup_wait(1, q, 1'b0, tag);
+      if (!last_read.exists(root_pte) || last_read[root_pte] <= mark)
+        fail($sformatf("offset %0d: a walk in the invalidated region skipped the root table", d));
+      else
+        pass();
+      settle(16);
+    end
+  endtask
+
+  // murphi_erratum_promoted
+  // The load that walked P0 commits while its fill waits for a busy bank, and an invalidation of P0 is
+  // acknowledged before the write. A0 may then promote the old translation, and B0 must not.
+  task automatic case_erratum_promoted(input domain_t domain, input bit [47:0] stream [$]);
+    int promoted;
+    promoted = 0;
+    note("model case murphi_erratum_promoted: the erratum's late write reaches the L2 TLB");
+    for (int d = 0; d < 6; d++) begin
+      bit [47:0] va;
+      bit [8:0] tag;
+      bit [39:0] leaf;
+      longint leaf_cycle;
+      int fills;
+      va = make_va(27'h000b200 + d, 7'h00, 0);
+      leaf = map_va(domain, va, PERM_ALL);
+      fills = u_sb.fill_count(va, domain);
+      auto_commit = 1'b1;
+      issue(1, va, 1'b0, tag);
+      wait_handshake(tag);
+      wait_leaf(leaf, rob[tag].hs_cycle, leaf_cycle);
+      while (cycle < leaf_cycle + d - 1) begin
+        for (int p = 0; p < 2; p++) begin
+          if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(15)]);
+        end
+        tick();
+      end
+      void'(remap(domain, va, PERM_ALL));
+      invalidate(INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
+      for (int k = 0; k < 40; k++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(15)]);
+        end
+        tick();
+      end
+      while (inv_busy) tick();
+      wait_all_answered();
+      tick(100);
+      if (u_sb.fill_count(va, domain) != fills) promoted++;
+      if (!revision_b0) firmware_flush();
+      settle(16);
+    end
+    note($sformatf("the old translation reached the L2 TLB in %0d of 6 cases", promoted));
+    if (revision_b0 && promoted > 0) fail("B0 promoted a translation that an acknowledged invalidation matched");
+  endtask
+
+  // murphi_reset_head
+  // After a core reset no commit has named the head. Tag 0's walk must still get the last chunk, because
+  // younger load 1 holds the last but one with a pending write to the same page, and 30 younger walks hold
+  // the rest.
+  task automatic case_reset_head(input bit [47:0] pages [$], input bit [47:0] p0);
+    bit [8:0] tag_h;
+    bit [8:0] tag_y;
+    bit [8:0] tags [$];
+    note("model case murphi_reset_head: tag 0 is the ROB head from reset");
+    rob_head = 9'd0;
+    rob_tail = 9'd0;
+    head_announced = 1'b1;
+    auto_commit = 1'b0;
+    issue(0, p0, 1'b0, tag_h, 0, cycle + 100000);
+    issue(1, p0, 1'b0, tag_y, 0, cycle + 100000);
+    if (tag_h != 9'd0) fail($sformatf("the head after the reset has tag %h, not 0", tag_h));
+    foreach (pages[i]) begin
+      bit [8:0] tag;
+      issue(i % 2, pages[i], 1'b0, tag);
+      tags.push_back(tag);
+    end
+    wait_tags(tags);
+    release_port(1);
+    wait_answer(tag_y);
+    release_port(0);
+    wait_answer(tag_h, 2000);
+    expect_walked(tag_h, "the head must walk past the younger load's pending entry with the last chunk");
+
+    // Name the head by a commit if its walk is still refused, so that the run can go on
+    if (!(rob[tag_h].state inside {I_DONE, I_COMMITTED})) begin
+      cmd_commit = 1'b1;
+      cmd_commit_tag = rob_head;
+      wait_answer(tag_h);
+    end
+    auto_commit = 1'b1;
+    settle();
   endtask
 
   // Boot and test processes
