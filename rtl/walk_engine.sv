@@ -107,6 +107,9 @@ module walk_engine #(
   logic                  free_next;
   logic                  predicted;
   logic                  handoff_sure;
+  logic [WALK_SLOTS-1:0] ending;
+  logic                  leave_sure;
+  logic [WALK_SLOTS-1:0] left_vector;
   logic                  maint_next;
 
   // Slot outputs
@@ -594,9 +597,22 @@ module walk_engine #(
     assign predicted_target[s] = l2_rsp_tag[3:0] == 4'(s);
   end
 
+  // Register the slot whose walk ends in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ending <= '0;
+    end else begin
+      ending <= rsp_ends ? predicted_target : '0;
+    end
+  end
+
+  // Offer next cycle a slot whose walk ends now and is sure to leave, when the prediction could not offer it now
+  assign leave_sure = ~(|finish_held) & record_space & (~out_valid | done_ready);
+  assign left_vector = ending & {WALK_SLOTS{leave_sure}};
+
   // Register the allocation readiness and its slot; a slot offered and not taken stays free
-  assign offered_vector = slot_idle | (alloc_ready ? alloc_target : '0);
-  assign keep_vector = slot_idle & ~alloc_target;
+  assign offered_vector = slot_idle | left_vector | (alloc_ready ? alloc_target : '0);
+  assign keep_vector = (slot_idle | left_vector) & ~alloc_target;
   assign keep_first = lowest(keep_vector);
   assign idle_first = lowest(offered_vector);
   assign free_next = alloc_fire ? (|keep_vector) : (|offered_vector);
