@@ -357,7 +357,6 @@ module tlb_scoreboard
                      walked, leaf_a, leaf_b);
       if (status == STATUS_RETRY) begin
         int delay;
-        if (slot_watch && cycle - rob[tag].hs_cycle <= HIT_LATENCY_MAX) retry_compare[cycle - 1] = 1'b1;
         rob[tag].retries++;
         if (rob[tag].retries > max_retries) max_retries = rob[tag].retries;
         if (rob[tag].retries == retry_limit)

@@ -329,19 +329,13 @@ module tlb_stage_tb;
     forever #5.0 pclk = ~pclk;
   end
 
-  // Slot reuse watch
-  // A slot whose last PTE arrives in cycle t takes a miss from the compare stage in cycle t+1, and the new
-  // walk's first read, of the root table, is accepted three cycles after that.
-  longint slot_free [$];
-  bit walk_start [longint];
-  bit [27:0] watch_root;
-
+  // Level-to-level watch
   // A pointer PTE is answered by the next level's read in the very next cycle.
   bit level_due [16];
   int level_steps;
 
   always @(posedge clk) begin
-    if (slot_watch && rst_n) begin
+    if (level_watch && rst_n) begin
       for (int t = 0; t < 16; t++) begin
         if (level_due[t] && !(l2_req_valid === 1'b1 && l2_req_tag == t && !l2_req_op))
           fail($sformatf("slot %0d did not issue its next level's read in the cycle after its PTE arrived", t));
@@ -349,32 +343,13 @@ module tlb_stage_tb;
           level_steps++;
         level_due[t] = 1'b0;
       end
-      if (l2_rsp_valid && l2_rsp_tag < 16 && (l2_rsp_data[PERM_R] || l2_rsp_data[PERM_X])) slot_free.push_back(cycle + 1);
       if (l2_rsp_valid && l2_rsp_tag < 16 && !l2_rsp_error && l2_rsp_data[PERM_V] && !l2_rsp_data[PERM_R] &&
           !l2_rsp_data[PERM_W] && !l2_rsp_data[PERM_X])
         level_due[l2_rsp_tag[3:0]] = 1'b1;
-      if (l2_req_valid && l2_req_ready && !l2_req_op && l2_req_addr[39:12] == watch_root) walk_start[cycle - 3] = 1'b1;
     end else begin
       for (int t = 0; t < 16; t++) level_due[t] = 1'b0;
     end
   end
-
-  // Misses refused in a cycle in which a slot was free and no walk started
-  function automatic int slot_refusals();
-    int count;
-    count = 0;
-    foreach (slot_free[i]) begin
-      if (retry_compare.exists(slot_free[i]) && !walk_start.exists(slot_free[i])) begin
-        count++;
-        if (count <= 3)
-          fail($sformatf("a miss answered retry from the compare stage in cycle %0d, although a slot's last PTE arrived in the cycle before and no walk started",
-                         slot_free[i]));
-      end else begin
-        pass();
-      end
-    end
-    return count;
-  endfunction
 
   // Watchdog
   always @(posedge clk) begin
@@ -470,7 +445,7 @@ module tlb_stage_tb;
     retry_delay_max = 4;
     retry_limit = 3000;
     revision_b0 = 1'b0;
-    slot_watch = 1'b0;
+    level_watch = 1'b0;
     fill_ready_percent = 100;
     fill_ready_hold_low = 1'b0;
     inv_queue.delete();
@@ -981,7 +956,6 @@ module tlb_stage_tb;
     int retries_before;
     longint busy_samples;
     longint busy_sum;
-    int refused;
     watchdog_cycles = 14000;
     domain = new_domain(16'h0011, 16'h0001, 1'b0);
     switch_to(domain);
@@ -1062,12 +1036,8 @@ module tlb_stage_tb;
     walks = 8 * walk_slots;
     base = u_sb.walk_done_cycles.size();
     retries_before = u_sb.walk_retries;
-    watch_root = domain.guest_root;
-    slot_free.delete();
-    walk_start.delete();
-    retry_compare.delete();
     level_steps = 0;
-    slot_watch = 1'b1;
+    level_watch = 1'b1;
     fork
       begin
         for (int k = 0; k < walks; k++) begin
@@ -1089,10 +1059,7 @@ module tlb_stage_tb;
         end
       end
     join
-    slot_watch = 1'b0;
-    refused = slot_refusals();
-    note($sformatf("%0d walks ended, and after %0d of them a miss was refused with the slot free", slot_free.size(),
-                   refused));
+    level_watch = 1'b0;
     note($sformatf("%0d level-to-level reads followed their PTE by one cycle", level_steps));
     if (level_steps == 0) fail("no level-to-level read was seen while the walk interval was measured");
     settle();

@@ -227,9 +227,8 @@ package tlb_tb_pkg;
   longint l2_write_seq;
   bit [36:0] l2_write_open [longint];
 
-  // Misses refused from the compare stage, by cycle, while slot reuse is watched
-  bit slot_watch;
-  bit retry_compare [longint];
+  // Level-to-level reads are watched while the walk interval is measured
+  bit level_watch;
 
   // Reads and committed leaf users
   longint last_read [bit [36:0]];
