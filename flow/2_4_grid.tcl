@@ -39,7 +39,23 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offs
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# Keep the straps a wide-wire spacing away from the keep-out. pdngen stops a strap
+# at an obstruction but can leave less than the 0.072 um that wide M5 wires need,
+# so the straps are cut at copies of the obstructions grown by 0.1 um, which go
+# after. The rails on M1 and M2 end with their rows and keep the plain obstructions.
+set block [ord::get_db_block]
+set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set grown {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getRoutingLevel] <= 2} continue
+    lappend grown [odb::dbObstruction_create $block [$box getTechLayer] \
+        [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
 pdngen
+foreach obstruction $grown {
+    odb::dbObstruction_destroy $obstruction
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
