@@ -15,6 +15,27 @@ set_wire_rc -clock -layer M5
 # the tree they are balanced with the registers of their branch.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
 
+# Size up each clock gate whose branch starts far from it. The ICGx1 of the
+# clock_gate wrapper drove 23 um of wire into the root buffer of bank 0's read
+# registers, and that branch came about 30 ps after the mean.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set reach [expr {$::env(CTS_GATE_REACH) * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set far 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far > $reach} {
+        $inst swapMaster $gate_master
+        puts [format "clock: gate %s drives %.1f um, sized to %s" [$inst getName] [expr {$far / double([$block getDbUnitsPerMicron])}] $::env(CTS_GATE_CELL)]
+    }
+}
+detailed_placement
+
 # Report the net and leaf driver of each SRAM clock pin
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
