@@ -1226,23 +1226,27 @@ module tlb_stage_tb;
     end
 
     // Squashed tag offered
-    for (int k = 0; k < 4; k++) begin
+    // Each port gets offsets 0 to 3, once with the tag's wrap bit clear and once with it set.
+    for (int k = 0; k < 16; k++) begin
       bit [47:0] va;
       longint start;
-      va = make_va(region + 96 + k, k, k);
+      if (k == 8) rob_jump(rob_tail[8] ? 9'h000 : 9'h100);
+      va = make_va(region + 96 + k, k, k % 4);
       void'(map_va(domain, va, PERM_RW_CLEAN));
       settle(8);
       start = cycle + 6;
-      issue(0, va, 1'b0, tag, 0, start);
+      issue(k / 4 % 2, va, 1'b0, tag, 0, start);
       rob[tag].force_present = 1'b1;
-      while (cycle < start - k) tick();
+      while (cycle < start - k % 4) tick();
       rob_squash(tag);
       u_sb.squashed_offer_delay = -1;
       tick(12);
       if (rob[tag].hs_cycle != 0)
-        note($sformatf("lookup of tag %h taken %0d cycles after its squash", tag, rob[tag].hs_cycle - rob[tag].squash_cycle));
+        note($sformatf("lookup of tag %h on port %0d taken %0d cycles after its squash", tag, k / 4 % 2,
+                       rob[tag].hs_cycle - rob[tag].squash_cycle));
       else if (u_sb.squashed_offer_delay >= 0)
-        note($sformatf("lookup of tag %h taken %0d cycles after its squash", tag, u_sb.squashed_offer_delay));
+        note($sformatf("lookup of tag %h on port %0d taken %0d cycles after its squash", tag, k / 4 % 2,
+                       u_sb.squashed_offer_delay));
       else
         fail($sformatf("lookup of tag %h offered after its squash was never taken", tag));
       settle(16);
