@@ -9,6 +9,9 @@ set_layers
 # Place again for timing, from the first placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_place
 
+# Buffer every port, so that the outside driver and load meet one known cell
+buffer_ports -inputs -outputs
+
 # Buffer long and heavy nets, the scan enable among them
 estimate_parasitics -placement
 repair_design
