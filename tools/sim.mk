@@ -10,3 +10,7 @@ check_sim = $(CHECK_SIM) -f $(1) --top $(2) $(foreach folder,$(3),-I $(folder))
 
 # A netlist runs on the kit's cell models with their specify blocks left out, so in zero delay
 check_sim_gates = $(call check_sim,$(1),$(2),$(3)) -nospecify
+
+# Bench run of a file list: $(call bench_sim,FILE_LIST,TOP)
+BENCH_THREADS ?= 2
+bench_sim = $(SIM_TOOL) sim --threads $(BENCH_THREADS) -f $(1) --top $(2)
