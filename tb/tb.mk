@@ -14,8 +14,8 @@ TB_RTL_FILES ?= rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(sort $(wildcard rtl
 TB_MODEL_FILES ?= $(sort $(wildcard tb/models/*.sv)) $(TB_EXTRA_MODELS)
 TB_ALL_FILES = $(TB_FILES) $(TB_RTL_FILES) $(TB_MODEL_FILES)
 
-# Simulator command that compiles a file list and runs it
-SIM_RUN ?= $(SIM_TOOL) sim
+# The simulator's command for a file list stands in the tool include
+include tools/sim.mk
 
 # Verilator build, as sign-off builds the bench
 TB_VERILATOR_DIR = $(TB_BUILD)/verilator
@@ -39,7 +39,7 @@ sim: $(TB_BUILD)/files.f
 	@mkdir -p $(TB_BUILD)/logs
 	@failed=0; \
 	for t in $(TB_TESTS); do \
-	  $(SIM_RUN) -f $(TB_BUILD)/files.f --top $(TB_TOP) +test=$$t +period_ns=$(TB_PERIOD_NS) \
+	  $(call bench_sim,$(TB_BUILD)/files.f,$(TB_TOP)) +test=$$t +period_ns=$(TB_PERIOD_NS) \
 	    > $(TB_BUILD)/logs/sim_$$t.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(TB_BUILD)/logs/sim_$$t.log | tail -n 1); \
 	  echo "test=$$t: $${verdict:-no verdict}"; \
@@ -69,7 +69,7 @@ sim-one: $(TB_BUILD)/files.f $(if $(filter verilator,$(TB_SIM)),$(TB_VERILATOR_B
 ifeq ($(TB_SIM),verilator)
 	$(TB_VERILATOR_BIN) +test=$(TEST) +period_ns=$(TB_PERIOD_NS) 2>&1 | tee $(TB_BUILD)/logs/verilator_$(TEST).log
 else
-	$(SIM_RUN) -f $(TB_BUILD)/files.f --top $(TB_TOP) +test=$(TEST) +period_ns=$(TB_PERIOD_NS) 2>&1 \
+	$(call bench_sim,$(TB_BUILD)/files.f,$(TB_TOP)) +test=$(TEST) +period_ns=$(TB_PERIOD_NS) 2>&1 \
 	  | tee $(TB_BUILD)/logs/sim_$(TEST).log
 endif
 	@test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(TB_BUILD)/logs/$(if $(filter verilator,$(TB_SIM)),verilator,sim)_$(TEST).log | tail -n 1)" = "BENCH PASS"
