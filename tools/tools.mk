@@ -67,8 +67,8 @@ EQUIV_REMOVED_PORTS ?= scan_out
 EQUIV_CONSTANTS ?= scan_en: 0
 EQUIV_WALL_S ?= 3600
 
-.PHONY: eqcheck
-eqcheck:
+.PHONY: equivalence
+equivalence:
 	@test -f $(EQUIV_NETLIST) || { echo "eqcheck: $(EQUIV_NETLIST) is missing, run the flow first"; exit 1; }
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
