@@ -17,14 +17,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Macros: the kit's views, with own simulation models
+# Macros: the kit's LEF, own simulation models, and timing views built from
+# the kit's typical Liberty without its power groups, so that each macro counts
+# only the specification's power figure (power.macro_mw)
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib = "build/flow/views/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
+lib = "build/flow/views/fakeram_32x46.lib"
 
 # Scan chains are stitched in the layout flow
 [[inserted]]
