@@ -21,9 +21,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,12 +32,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro grid: M5 straps across each macro's M4 supply pins
+# Macro grid: M5 straps across each macro's M4 supply pins, then M6 and M7 straps over
+# the macro up to the core M8 straps. A macro that relied on the core M6 straps alone got
+# one thin M6 strap across it, fed from an M7 strap up to 20 um away.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $::env(STAGING_MACRO) $::env(WALK_CACHE_MACRO)] \
     -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.6 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.6 -pitch 3.04 -offset 0.4
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 # Keep the straps a wide-wire spacing away from the keep-out. pdngen stops a strap
 # at an obstruction but can leave less than the 0.072 um that wide M5 wires need,
