@@ -31,7 +31,7 @@ signoff-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # Checks on every landing
-check: model-test signoff-bench final flow-check check-targets signoff-early equivalence
+check: model-test signoff-bench place final flow-check check-targets signoff-early equivalence
 
 # Whole sign-off from a clean build
 signoff: final views
