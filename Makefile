@@ -36,3 +36,7 @@ check: model-test signoff-bench place final flow-check check-targets signoff-ear
 # Whole sign-off from a clean build
 signoff: final views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+# Picture for the README, scaled down from the final layout picture
+runs/layout_a0.png: $(FLOW_DIR)/6_final.png
+	convert $< -resize 800x -colors 32 PNG8:$@
