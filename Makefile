@@ -26,9 +26,9 @@ help:
 	@echo "make final          fill, final netlist and GDS"
 	@echo "make signoff        every level from a clean tree to GDS, then the whole sign-off"
 
-# Bench, coverage and mutants on the RTL
+# Bench, coverage and mutants on the RTL; coverage joined at RTL freeze
 signoff-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # Checks on every landing
 check: model-test signoff-bench place final flow-check check-targets signoff-early equivalence

@@ -48,7 +48,11 @@ The bench passes all twelve runs with 99.5% line and 98.9% branch coverage,
 and the mutants pass. The layout is equivalent to the RTL. The B0 ECO has not
 been started.
 
-RTL freeze: not declared yet.
+RTL freeze is declared at commit 89e51c9, the last RTL change, after the
+first whole sign-off run, coverage, mutants and the four-state reset check had
+called for their changes. From here an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message, and coverage
+runs in the landing checks.
 
 ## Using the repository
 
