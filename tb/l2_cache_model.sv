@@ -41,6 +41,7 @@ module l2_cache_model
   bit tag_busy [32];
   longint release_cycle;
   bit was_in_reset;
+  bit reset_applied;
   bit held_valid;
   bit [4:0] held_tag;
   bit held_op;
@@ -69,6 +70,7 @@ module l2_cache_model
     walk_slots = 16;
     release_cycle = 0;
     was_in_reset = 1'b1;
+    reset_applied = 1'b0;
     held_valid = 1'b0;
     held_tag = '0;
     held_op = 1'b0;
@@ -87,10 +89,23 @@ module l2_cache_model
   end
 
   // Committed users of a leaf PTE address
+  // A lookup that was the ROB head while in flight counts as committed, because its walk takes a chunk that
+  // is committed at once and may write before the commit broadcast or after a squash of its tag.
   function automatic bit committed_user(bit [36:0] addr, bit store);
-    if (!leaf_use.exists(addr)) return 1'b0;
-    if (store) return leaf_use[addr].stores > 0;
-    return leaf_use[addr].loads + leaf_use[addr].stores > 0;
+    int loads;
+    int stores;
+    loads = 0;
+    stores = 0;
+    if (leaf_use.exists(addr)) begin
+      loads += leaf_use[addr].loads;
+      stores += leaf_use[addr].stores;
+    end
+    if (head_use.exists(addr)) begin
+      loads += head_use[addr].loads;
+      stores += head_use[addr].stores;
+    end
+    if (store) return stores > 0;
+    return loads + stores > 0;
   endfunction
 
   // Check and take one request
@@ -121,7 +136,7 @@ module l2_cache_model
         fail($sformatf("L2 atomic write mask %h, not the accessed or accessed and dirty bits", l2_req_mask));
       else if (!committed_user(addr, l2_req_mask[PERM_D]))
         fail($sformatf("L2 atomic write mask %h to PTE %h with no committed %s using it", l2_req_mask,
-                       {addr, 3'b000}, l2_req_mask[PERM_D] ? "store" : "lookup"));
+                       {addr, 3'b000}, l2_req_mask[PERM_D] ? "store or head store" : "lookup or head lookup"));
       else
         pass();
       write_log.push_back('{cycle, addr, l2_req_mask});
@@ -143,6 +158,7 @@ module l2_cache_model
   always @(posedge clk) begin
     if (!rst_n) begin
       was_in_reset = 1'b1;
+      reset_applied = 1'b1;
       held_valid = 1'b0;
       if (l2_req_valid === 1'b1 && l2_req_ready)
         fail("L2 request accepted while the core is in reset");
@@ -166,8 +182,9 @@ module l2_cache_model
   end
 
   // No request may rise while the core is in reset
+  // Start at the first clock edge in reset, since a random start state may raise the request at time 0.
   always @(posedge l2_req_valid) begin
-    if (rst_n === 1'b0) fail("l2_req_valid rose while rst_n is low");
+    if (rst_n === 1'b0 && reset_applied) fail("l2_req_valid rose while rst_n is low");
   end
 
   // Ready and responses

@@ -430,6 +430,24 @@ module tlb_scoreboard
                       rob[tag].va[47:12], rob[tag].asid, rob[tag].vmid))
         rob[tag].ad_exempt = 1'b1;
     end
+
+    // Count a lookup issued at the head
+    head_user(tag);
+  endfunction
+
+  // Record the head's lookup in flight as a user of its leaf PTEs
+  function automatic void head_user(bit [8:0] tag);
+    xlate_t list [$];
+    bit [36:0] addr;
+    if (rob_count() == 0 || tag != rob_head || rob[tag].state != I_ISSUED) return;
+    candidates(rob[tag].va, rob[tag].epoch, list);
+    foreach (list[i]) begin
+      if (list[i].fault) continue;
+      addr = list[i].leaf_addr[39:3];
+      if (!head_use.exists(addr)) head_use[addr] = '{0, 0};
+      if (rob[tag].store) head_use[addr].stores++;
+      else head_use[addr].loads++;
+    end
   endfunction
 
   // Commit broadcast
@@ -475,6 +493,7 @@ module tlb_scoreboard
       t++;
     end
     rob_head = tag;
+    head_user(tag);
   endfunction
 
   // Squash broadcast: tag and every younger instruction

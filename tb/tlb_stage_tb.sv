@@ -465,6 +465,7 @@ module tlb_stage_tb;
     read_log.delete();
     response_log.delete();
     leaf_use.delete();
+    head_use.delete();
     store_page.delete();
     watchdog_cycles = 40000;
     walk_slots = 12;
@@ -813,6 +814,7 @@ module tlb_stage_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (16) @(posedge clk);
+    $asserton;
     #(period_ns * 0.37);
     rst_n = 1'b1;
     rise = 0;
@@ -3346,7 +3348,10 @@ module tlb_stage_tb;
   // Boot and test processes
   bit booted;
 
+  // Hold the design's assertions off until the reset has been applied, because the run may start from
+  // random register states.
   initial begin
+    $assertoff;
     booted = 1'b0;
     bench_init();
     clk = 1'b0;

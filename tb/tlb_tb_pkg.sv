@@ -230,12 +230,13 @@ package tlb_tb_pkg;
   // Level-to-level reads are watched while the walk interval is measured
   bit level_watch;
 
-  // Reads and committed leaf users
+  // Reads, committed leaf users and leaf users at the ROB head
   longint last_read [bit [36:0]];
   typedef longint cycle_list_t [$];
   cycle_list_t read_log [bit [36:0]];
   cycle_list_t response_log [bit [36:0]];
   leaf_use_t leaf_use [bit [36:0]];
+  leaf_use_t head_use [bit [36:0]];
   bit store_page [bit [35:0]];
 
   // Report a failed check
