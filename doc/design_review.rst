@@ -96,9 +96,9 @@ the model counterexamples, and every B0 run, are planned.
      - Walk-cache address in the allocating cycle, last PTE straight to the
        fill buffer and log, slot reallocated in its release cycle, level
        requests ahead of drains. A walk takes 167 cycles, 13.92 per walk.
-     - ``+test=workload`` passes at the goal with no margin, ``FIGURE
-       walk_interval_cycles`` 42.00 at four slots (14.00 scaled). An earlier
-       run measured 42.06 (14.02), and the bench lists the run as a miss
+     - ``+test=workload`` passes, ``FIGURE walk_interval_cycles`` 41.62 at
+       four slots (13.87 scaled) after the walk request table was given two
+       rows beyond the slots. An earlier run measured 42.06 (14.02)
    * - DR-8
      - The kit's abstract Liberty charges a placeholder energy on every clock
        edge of every macro, enabled or not, more than twice the
@@ -107,7 +107,9 @@ the model counterexamples, and every B0 run, are planned.
      - high
      - Each macro gets a timing view without the Liberty power groups, so it
        counts only the specification's figure.
-     - Power and IR sign-off checks (planned)
+     - Power and IR sign-off checks with the views without power groups:
+       power passes, and IR drop is 1.8% on VDD and 2.1% on VSS on the grid
+       that straps every macro up to M8 (``--only`` runs)
    * - DR-9
      - A 10 um staging-pair channel holds 265 flops (97 um2) and the hold
        buffers of 146 inputs (53 um2) in 216 um2, with 276 pins on M4, before
@@ -133,7 +135,7 @@ the model counterexamples, and every B0 run, are planned.
        from each synthesis (223.56 x 111.78 um die, 62.0% planned, 64.2% as
        placed in the placed run on commit 9194592).
      - Utilization figure of the floorplan script, and the target check on
-       the placed layout (planned)
+       the placed layout passes (63.3% at commit 4ca45eb)
    * - R2-1
      - A hit or promotion already being read survives the clearing of its row
        by a sweep or squash, so ``inv_ack`` can rise while a stale translation
@@ -211,7 +213,7 @@ the model counterexamples, and every B0 run, are planned.
        voids only chunks still uncommitted three cycles after it is
        registered, and ``inv_ack`` waits for the others' writes (rule 10).
      - ``messages_inv_commit`` as expected, replay in ``+test=inv_handoff``
-       (planned)
+       passes
    * - M-3
      - After a core reset the ROB restarts at tag 0 and sends no commit.
        Younger walks take every chunk but the last, and tag 0's walk is
@@ -219,7 +221,7 @@ the model counterexamples, and every B0 run, are planned.
      - high
      - Tag 0 is the head until the first commit broadcast (rule 5).
      - ``messages_reset_head`` as expected, replay in ``+test=reset_core``
-       (planned)
+       passes
    * - M-4
      - A committed entry's fill is held on ``l2tlb_fill`` with ready low when
        a domain switch clears staging. The L2 TLB then takes a translation of
