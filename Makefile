@@ -33,9 +33,13 @@ signoff-bench:
 # Checks on every landing
 check: model-test signoff-bench place final flow-check check-targets signoff-early equivalence
 
-# Whole sign-off from a clean build
+# Whole sign-off from a clean build, then the project's own checks; every
+# failure is reported before the target fails
 signoff: final views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks check-targets || status=1; \
+	exit $$status
 
 # Picture for the README, scaled down from the final layout picture
 runs/layout_a0.png: $(FLOW_DIR)/6_final.png
