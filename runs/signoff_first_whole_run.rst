@@ -59,20 +59,27 @@ Diagnosis and fixes
   of 86.9 mW is 60.5 mW over the 26.4 mW that the specification gives for the
   18 macros. The configuration now gives sign-off the timing views without
   power groups that the flow already uses.
-* IR drop. The extra macro power above fed the drop at the walk-cache macros,
-  which also reach the grid through too little metal. The grid is being
-  reworked; until then the drop stays in ``signoff/pending``.
+* IR drop. The walk-cache macros reached the grid through one thin M6 strap
+  each, fed from an M7 strap up to 20 um away, and the M8 and M9 straps
+  stopped short of the east macro. The extra macro power above made it worse.
+  Commit 4e2741c straps every macro up to M8 on M6 and M7 and halves the M7 to
+  M9 pitch. The drop fell from 25.4% to 1.8% on VDD and from 6.3% to 2.1% on
+  VSS (``--only power,ir,grid`` on that grid). On the older grid, the macro
+  views alone took VDD from 25.4% to 5.1%.
 * Gate-level simulation. The failure is not in the netlists. The bench seed
   that sign-off passes (``+verilator+seed+3``) also changes the bench's own
   random traffic, and the RTL fails the same way from a zero start. The ROB
   head's walk takes the last log chunk committed at once, as the specification
   states, so its accessed write can reach the L2 before the head's commit
   broadcast. The bench's L2 model counted that write as having no committed
-  user. The bench is being corrected.
+  user. Commit 26c76d3 corrects the bench, and ``--only gatesim`` then passed
+  all 26 items on both netlists.
 
 What was not run
 ----------------
 
-No whole run has been repeated since these fixes. The fixes to structure,
-crossings, electrical, power and IR were judged again with ``--only``; see the
-runs table.
+No whole run has been repeated since these fixes. Structure (7 of 7),
+crossings (8 of 8), electrical (13 of 13) and power passed again with
+``--only`` on the layout of commit 4ca45eb, and gate-level simulation with the
+bench of 26c76d3. DRC, LVS and routing have not yet seen the reworked grid of
+4e2741c.

@@ -39,14 +39,17 @@ except where a later run is named. Records are in [runs/](runs/README.rst).
 
 Revision A0 is **not signed off**. The first whole sign-off run ended
 `SIGNOFF FAIL` on structure, crossings, electrical, IR drop, gate-level
-simulation and the missing run record. Structure, crossings and electrical were
-mended and pass again under `--only`; the IR drop was mended in the grid and
-passes under `--only power,ir,grid`. No whole run has been repeated since. The
-open items stand in [signoff/pending](signoff/pending) with their figures.
+simulation and the missing run record. Each was mended and judged again with
+`--only` on the next layout: structure, crossings, electrical, power and
+gate-level simulation pass, and the IR drop passes on the reworked grid
+(1.8% VDD, 2.1% VSS). No whole run has been repeated since, so the run record
+(`runs/signoff.csv`) is still missing. The open items stand in
+[signoff/pending](signoff/pending) with their figures.
 
 The bench passes all twelve runs with 99.5% line and 98.9% branch coverage,
-and the mutants pass. The layout is equivalent to the RTL. The B0 ECO has not
-been started.
+and the mutants pass. The final netlist is proved equivalent to the RTL. The
+landing checks (`make check`) took 19 minutes on a clean clone. The B0 ECO has
+not been started.
 
 RTL freeze is declared at commit 89e51c9, the last RTL change, after the
 first whole sign-off run, coverage, mutants and the four-state reset check had
