@@ -113,3 +113,14 @@ max = 6
 figure = "walk_interval_at_12_slots_cycles"
 value = "bench_walk_interval_cycles * bench_walk_slots / 12"
 max = 14.0
+
+# Outline, fixed at RTL freeze: a rectangle 2:1 wide at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25000.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
