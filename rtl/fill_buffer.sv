@@ -130,7 +130,6 @@ module fill_buffer
   logic [1:0]        rsp_send;
   logic [1:0]        write_drop;
   logic [1:0]        write_end;
-  logic              write_inv_hit;
   logic              load;
   logic              load_index;
   logic              older;
@@ -240,8 +239,8 @@ module fill_buffer
 
   // Drop terms of a waiting entry.
   // A squash removes the entry. An older generation voids it, so it writes nothing
-  // and answers retry if it has not answered yet. In A0 a waiting entry is not
-  // matched against an invalidation, and only its write cycle is.
+  // and answers retry if it has not answered yet. An entry that was already waiting
+  // when an invalidation became active is never compared with it (the A0 erratum).
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       entry_kill[i] = valid[i] && rob_squashed(squash1_valid, squash1_tag, rob_tag[i]);
@@ -340,10 +339,9 @@ module fill_buffer
   assign fill_pending = pending[write_index];
 
   // Staging write-enable term.
-  // The write is suppressed when its entry is squashed or void, or when it
-  // matches the active invalidation in this very cycle.
-  assign write_inv_hit = inv.active && inv_match(inv, vpn[write_index], asid[write_index], vmid[write_index]);
-  assign fill_write_enable = fill_grant && !entry_kill[write_index] && !entry_void[write_index] && !write_inv_hit;
+  // The write is suppressed when its entry is squashed or void. Entries that entered
+  // while an invalidation is active passed the hand-off compare, so none is compared here.
+  assign fill_write_enable = fill_grant && !entry_kill[write_index] && !entry_void[write_index];
 
   // End granted writes and those dropped while waiting
   always_comb begin
