@@ -105,7 +105,6 @@ type
     g: ghost_t;
     fresh: boolean;
     page: page_t;
-    before_inv: boolean;
     inv_hit: boolean;
     gen_ok: boolean;
     mark: mark_t;
@@ -126,7 +125,6 @@ type
     responded: boolean;
     written: boolean;
     flag: boolean;
-    before_inv: boolean;
     gen_ok: boolean;
     mark: mark_t;
     erratum: boolean;
@@ -658,14 +656,6 @@ begin
       end;
     end;
   end;
-  if REVISION_B0 then
-    for f: fb_t do
-      if fb[f].valid then
-        fb[f].flag := true;
-      end;
-    end;
-  end;
-
   -- Drop a matching held L2 TLB fill and drain word, which could otherwise wait past inv_ack
   if FIX_HELD_WITHDRAW & held_valid then
     if inv_matches(held_page) then
@@ -1002,7 +992,6 @@ begin
       slot[s].g := lk.g;
       slot[s].fresh := true;
       slot[s].page := lk.page;
-      slot[s].before_inv := lk.before_inv;
       slot[s].inv_hit := inv_matches(lk.page);
       slot[s].gen_ok := true;
       slot[s].mark := M_CLEAN;
@@ -1130,8 +1119,7 @@ begin
   fb[f].pending := slot[s].need_a & !is_head;
   fb[f].responded := false;
   fb[f].written := false;
-  fb[f].flag := REVISION_B0 & inv_active;
-  fb[f].before_inv := slot[s].before_inv;
+  fb[f].flag := false;
   fb[f].gen_ok := slot[s].gen_ok;
   fb[f].mark := slot[s].mark;
   fb[f].erratum := false;
@@ -1147,9 +1135,12 @@ rule "fill-buffer entry responds"
   fb[f].valid & !fb[f].responded
 ==>
 begin
-  respond(fb[f].tag, fb[f].g, fb[f].page, RSP_HIT, fb[f].pending & chunk_a_live(fb[f].trk));
+  if REVISION_B0 & fb[f].flag then
+    respond(fb[f].tag, fb[f].g, fb[f].page, RSP_RETRY, false);
+  else
+    respond(fb[f].tag, fb[f].g, fb[f].page, RSP_HIT, fb[f].pending & chunk_a_live(fb[f].trk));
+  end;
   fb[f].responded := true;
-  fb[f].before_inv := false;
   if fb[f].written then
     clear_fb(f);
   end;
@@ -1164,7 +1155,8 @@ var
   t: trk_t;
 begin
   t := fb[f].trk;
-  we := fb[f].gen_ok & !inv_matches(fb[f].page) & !(REVISION_B0 & fb[f].flag);
+  -- An entry waiting when the invalidation arrived is never compared with it in A0
+  we := fb[f].gen_ok & !(REVISION_B0 & fb[f].flag);
   if we then
     clear_row();
     row_valid := true;
@@ -1316,19 +1308,9 @@ begin
   inv_target := target;
   inv_swept := false;
 
-  -- Lookups accepted before it must answer before inv_ack
+  -- A lookup still in the lookup pipeline must answer before inv_ack
   if lk.valid then
     lk.before_inv := true;
-  end;
-  for s: slot_t do
-    if slot[s].state = S_WALK | slot[s].state = S_DONE then
-      slot[s].before_inv := true;
-    end;
-  end;
-  for f: fb_t do
-    if fb[f].valid & !fb[f].responded then
-      fb[f].before_inv := true;
-    end;
   end;
 
   -- Uncommitted loads of a matching page no longer need their updates
@@ -1362,6 +1344,15 @@ begin
       if inv_matches(fb[f].page) then
         mark_stale(fb[f].mark);
         fb[f].erratum := !REVISION_B0;
+      end;
+    end;
+  end;
+
+  -- Flag the entries waiting now (B0); every page here shares the VMID
+  if REVISION_B0 then
+    for f: fb_t do
+      if fb[f].valid then
+        fb[f].flag := true;
       end;
     end;
   end;
@@ -1425,23 +1416,10 @@ begin
   if inv_first | !inv_swept then
     return true;
   end;
+  -- Walks are not waited for, since the slot and hand-off compares cover them
   if lk.valid then
     if lk.before_inv then
       return true;
-    end;
-  end;
-  for s: slot_t do
-    if slot[s].state = S_WALK | slot[s].state = S_DONE then
-      if slot[s].before_inv then
-        return true;
-      end;
-    end;
-  end;
-  for f: fb_t do
-    if fb[f].valid then
-      if fb[f].before_inv then
-        return true;
-      end;
     end;
   end;
   if FIX_ACK_WAITS_AD then

@@ -16,6 +16,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 OWNERSHIP = {"WITH_INVALIDATION": "false", "WITH_WALK_CACHE": "false"}
 INVALIDATION = {"LOADS": "2", "SWITCHES": "0"}
 A0 = {"REVISION_B0": "false"}
+FILL_A0 = {"REVISION_B0": "false"}
+FILL_B0 = {"REVISION_B0": "true"}
 A0_EXCUSED = {"REVISION_B0": "false", "EXCUSE_ERRATUM_STAGED": "true",
               "EXCUSE_ERRATUM_PROMOTED": "true"}
 
@@ -23,6 +25,7 @@ STAGED_STALE = 'invariant "no stale translation after inv_ack"'
 AD_KEPT = 'invariant "committed accessed/dirty write kept"'
 AD_AFTER_ACK = 'invariant "no accessed/dirty write after inv_ack"'
 HEAD_PROGRESS = 'liveness "ROB head progresses"'
+PASSED_FLAGGED = 'invariant "no walk that passed the hand-off compare is flagged"'
 
 
 def assertion(message):
@@ -53,11 +56,31 @@ class Run:
 
 
 RUNS = [
-    # Fill buffer and bank write enable, cycle by cycle
+    # Fill buffer and bank write enable, cycle by cycle, at the full sweep length
     Run("fill_pipeline_a0", "fill_pipeline.m", "A0 fill buffer: the erratum",
-        {"REVISION_B0": "false"}, expect='invariant "no stale translation after inv_ack"'),
-    Run("fill_pipeline_b0", "fill_pipeline.m", "B0 fill buffer with one flag per entry",
-        {"REVISION_B0": "true"}),
+        FILL_A0, expect=STAGED_STALE),
+    Run("fill_pipeline_a0_only", "fill_pipeline.m", "A0 with the erratum excused: no other escape",
+        {**FILL_A0, "EXCUSE_ERRATUM": "true"}),
+    Run("fill_pipeline_b0", "fill_pipeline.m", "B0 fill buffer with one flag per entry", FILL_B0),
+    Run("fill_pipeline_b0_wait", "fill_pipeline.m", "B0 with one walk: the fill's wait is bounded",
+        {**FILL_B0, "WALKS": "1", "CHECK_FILL_WAIT": "true"}),
+    Run("fill_pipeline_b0_unfair", "fill_pipeline.m",
+        "B0 with one walk and no aging: a fill can wait without bound",
+        {**FILL_B0, "WALKS": "1", "CHECK_FILL_WAIT": "true", **mutant("AGING")},
+        expect='invariant "fill waits for a bounded time"'),
+    Run("fill_pipeline_b0_every_cycle", "fill_pipeline.m",
+        "B0 flag set by VMID in every active cycle (DR-13)",
+        {**FILL_B0, **mutant("FLAG_FIRST_CYCLE")}, expect=PASSED_FLAGGED),
+    Run("fill_pipeline_b0_no_cancel", "fill_pipeline.m",
+        "sweep clear not cancelled by a fill after the read (DR-15)",
+        {**FILL_B0, **mutant("SWEEP_CANCEL")},
+        expect=assertion("sweep clears a translation that the invalidation does not match")),
+    Run("fill_pipeline_b0_armed", "fill_pipeline.m",
+        "B0 flag outside the write-enable term: an armed write goes ahead",
+        {**FILL_B0, **mutant("FLAG_AT_WRITE_ENABLE")}, expect=STAGED_STALE),
+    Run("fill_pipeline_b0_no_handoff", "fill_pipeline.m",
+        "B0 without the hand-off compare",
+        {**FILL_B0, **mutant("HANDOFF_MATCH")}, expect=STAGED_STALE),
 
     # Messages without invalidation: squash, commit, wrap, rows, switch
     Run("messages_ownership", "messages.m", "ownership configuration", OWNERSHIP),
@@ -91,7 +114,11 @@ RUNS = [
         {**OWNERSHIP, "OTHER_AT_HEAD": "false", "HEAD_KNOWN": "false"}, expect=HEAD_PROGRESS),
 
     # Messages with invalidation and the walk cache
-    Run("messages_invalidation", "messages.m", "invalidation configuration", INVALIDATION),
+    Run("messages_invalidation", "messages.m", "invalidation configuration (no liveness)",
+        INVALIDATION, liveness=False),
+    Run("messages_invalidation_progress", "messages.m",
+        "invalidation configuration without the walk cache: the ROB head progresses",
+        {**INVALIDATION, "WITH_WALK_CACHE": "false"}),
     Run("messages_dr4_held", "messages.m", "a held L2 TLB fill is not withdrawn (DR-4)",
         {**INVALIDATION, **mutant("HELD_WITHDRAW")},
         expect=assertion("L2 TLB fill of an invalidated translation")),
