@@ -23,11 +23,11 @@ def test_generation_wraps_at_256(bench):
     assert bench.unit.generation == 1
 
 
-def test_fill_of_older_generation_is_dropped_at_the_bank(bench):
+def test_fill_of_older_generation_is_dropped_and_answers_retry(bench):
     bench.map(VA)
     entry = bench.unit.hand_off(bench.lookup(VA, 1))
     bench.unit.switch(ASID, VMID, bench.root, 0)
-    assert bench.unit.respond(entry).status == Status.HIT
+    assert bench.unit.respond(entry).status == Status.RETRY
     assert not bench.unit.write_fill(entry)
     assert bench.unit.staged(VA) is None
     assert entry.tracker.fill_state == "unlinked"

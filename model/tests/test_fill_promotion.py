@@ -47,7 +47,8 @@ def test_promotion_waits_for_the_fill(bench):
     assert len(bench.unit.promote_all()) == 1
 
 
-def test_suppressed_fill_leaves_entry_unlinked(bench):
+def test_suppressed_fill_leaves_entry_unlinked():
+    bench = Bench("B0")
     bench.map(VA, 0x123)
     entry = bench.unit.hand_off(bench.lookup(VA, 0x010))
     bench.unit.respond(entry)

@@ -1,13 +1,15 @@
-# Invalidation, inv_ack and the fill-buffer erratum
+# Invalidation, inv_ack, the sweep and the fill-buffer erratum
 
 import pytest
 
 from conftest import ASID, LEAF, VMID, Bench
-from tlb_model import A, D, FillEntry, InvKind, ModelError, Status, Walk, vpn_of
+from tlb_model import (BANKS, SWEEP_ROWS, A, D, FillEntry, InvKind, ModelError, Status, Walk,
+                       bank_of, row_of, staging_index, vpn_of)
 
 VA = 0x0000_4000_1000
 OTHER_PAGE = VA + (1 << 12)
 SAME_WALK_CACHE_PAGE = VA + (5 << 12)
+ALIAS = VA ^ (1 << 30)
 KIND_CASES = [
     # kind, vpn, asid, vmid, staged entry dropped
     (InvKind.ALL, 0, 0, 0, True),
@@ -59,20 +61,22 @@ def test_walking_slot_that_matches_answers_retry(bench):
     bench.map(VA)
     walk = bench.lookup(VA, 1)
     bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID)
-    assert not bench.unit.ack_ready()
     assert bench.unit.finish_walk(walk).status == Status.RETRY
     assert bench.unit.staged(VA) is None
     assert not bench.unit.trackers
-    assert bench.unit.ack_ready()
 
 
-def test_walk_that_does_not_match_still_holds_ack_until_it_responds(bench):
+def test_ack_does_not_wait_for_walks(bench):
+    bench.map(VA)
     bench.map(OTHER_PAGE)
-    walk = bench.lookup(OTHER_PAGE, 1)
+    matching = bench.lookup(VA, 1)
+    other = bench.lookup(OTHER_PAGE, 2)
     bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID)
-    assert not bench.unit.ack_ready()
-    assert bench.unit.finish_walk(walk).status == Status.HIT
     assert bench.unit.ack_ready()
+    bench.unit.acknowledge()
+    assert bench.unit.finish_walk(matching).status == Status.RETRY
+    assert bench.unit.finish_walk(other).status == Status.HIT
+    assert bench.unit.staged(VA) is None
 
 
 def test_walk_started_during_invalidation_is_matched_at_hand_off(bench):
@@ -172,49 +176,106 @@ def test_walk_cache_fill_of_another_region_is_kept(bench):
     assert not result.chunk.words[0].voided
 
 
-def erratum_setup(revision, kind=InvKind.VMID_VPN):
-    """A finished walk waits in the fill buffer when the invalidation arrives."""
+def test_ack_waits_for_the_staging_sweep(any_bench):
+    any_bench.map(VA)
+    any_bench.access(VA, 1)
+    any_bench.unit.invalidate(InvKind.ALL, 0, 0, 0, sweep=False)
+    assert any_bench.unit.ack_blockers() == ["staging sweep has not ended"]
+    for bank in range(BANKS):
+        any_bench.unit.sweep_read(bank, SWEEP_ROWS)
+    assert not any_bench.unit.ack_ready()
+    for bank in range(BANKS):
+        any_bench.unit.sweep_clear(bank)
+    assert any_bench.unit.ack_ready()
+
+
+def waiting_fill(revision, va=VA):
+    """A finished walk waits in the fill buffer when the invalidation becomes active."""
     bench = Bench(revision)
-    bench.map(VA, 0x123)
-    entry = bench.unit.hand_off(bench.lookup(VA, 1))
+    bench.map(va, 0x123)
+    entry = bench.unit.hand_off(bench.lookup(va, 1))
     assert isinstance(entry, FillEntry)
-    bench.unit.invalidate(kind, vpn_of(VA), 0, VMID)
-    assert bench.unit.respond(entry).status == Status.HIT
-    assert bench.unit.ack_ready()
-    bench.unit.acknowledge()
+    bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID, sweep=False)
     return bench, entry
 
 
-def test_a0_fill_written_after_ack_stages_a_stale_translation():
-    bench, entry = erratum_setup("A0")
+def sweep_through(bench, va):
+    """Read and clear the rows of va's bank up to and including its row."""
+    index = staging_index(va)
+    bench.unit.sweep_read(bank_of(index), row_of(index) + 1)
+    bench.unit.sweep_clear(bank_of(index))
+
+
+def test_a0_waiting_fill_written_behind_the_sweep_stays_after_ack():
+    bench, entry = waiting_fill("A0")
+    sweep_through(bench, VA)
     assert bench.unit.write_fill(entry)
+    bench.unit.sweep()
+    assert bench.unit.respond(entry).status == Status.HIT
+    bench.unit.acknowledge()
     assert bench.unit.staged(VA) is not None
     assert bench.lookup(VA, 2).status == Status.HIT
 
 
-def test_a0_fill_written_before_ack_is_suppressed_at_the_write_enable():
-    bench = Bench("A0")
-    bench.map(VA, 0x123)
-    entry = bench.unit.hand_off(bench.lookup(VA, 1))
-    bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID)
-    bench.unit.respond(entry)
-    assert not bench.unit.write_fill(entry)
+def test_a0_waiting_fill_written_ahead_of_the_sweep_is_cleared():
+    bench, entry = waiting_fill("A0")
+    assert bench.unit.write_fill(entry)
+    sweep_through(bench, VA)
     assert bench.unit.staged(VA) is None
 
 
-def test_a0_firmware_flush_removes_the_stale_translation():
-    bench, entry = erratum_setup("A0")
+def test_a0_waiting_fill_written_after_ack_stages_a_stale_translation():
+    bench, entry = waiting_fill("A0")
+    bench.unit.sweep()
+    bench.unit.acknowledge()
+    assert bench.unit.write_fill(entry)
+    assert bench.unit.respond(entry).status == Status.HIT
+    assert bench.lookup(VA, 2).status == Status.HIT
+
+
+def test_a0_stale_fill_links_and_promotes_after_ack():
+    bench, entry = waiting_fill("A0")
+    bench.unit.respond(entry)
+    bench.unit.commit(2)
+    bench.unit.drain_all()
+    bench.unit.sweep()
+    bench.unit.acknowledge()
+    assert bench.unit.write_fill(entry)
+    assert entry.tracker.fill_state == "linked"
+    assert [sent.vpn for sent in bench.unit.promote_all()] == [vpn_of(VA)]
+
+
+def test_a0_workaround_removes_the_stale_translation():
+    bench, entry = waiting_fill("A0")
+    sweep_through(bench, VA)
     bench.unit.write_fill(entry)
+    bench.unit.sweep()
+    bench.unit.acknowledge()
     bench.unit.flush_staging()
+    assert bench.unit.staged(VA) is None
     assert isinstance(bench.lookup(VA, 2), Walk)
 
 
-def test_b0_flag_drops_the_waiting_fill():
-    bench, entry = erratum_setup("B0")
+def test_b0_flag_drops_the_waiting_fill_and_answers_retry():
+    bench, entry = waiting_fill("B0")
     assert entry.flagged
+    sweep_through(bench, VA)
     assert not bench.unit.write_fill(entry)
+    assert bench.unit.respond(entry).status == Status.RETRY
+    bench.unit.sweep()
+    bench.unit.acknowledge()
     assert bench.unit.staged(VA) is None
     assert entry.tracker.fill_state == "unlinked"
+
+
+def test_b0_flagged_entry_answers_retry_after_its_write():
+    bench = Bench("B0")
+    bench.map(VA, 0x123)
+    entry = bench.unit.hand_off(bench.lookup(VA, 1))
+    assert bench.unit.write_fill(entry)
+    bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID)
+    assert bench.unit.respond(entry).status == Status.RETRY
+    assert bench.unit.staged(VA) is None
 
 
 @pytest.mark.parametrize("kind,vmid,flagged", [
@@ -231,24 +292,63 @@ def test_b0_flag_matches_vmid_or_all(kind, vmid, flagged):
     assert entry.flagged == flagged
 
 
-def test_b0_flag_drops_a_fill_that_only_shares_the_vmid():
+def test_b0_flag_drops_a_waiting_fill_that_only_shares_the_vmid():
     bench = Bench("B0")
     bench.map(VA, 0x123)
     entry = bench.unit.hand_off(bench.lookup(VA, 1))
     bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(OTHER_PAGE), 0, VMID)
-    assert bench.unit.respond(entry).status == Status.HIT
+    assert bench.unit.respond(entry).status == Status.RETRY
     bench.unit.acknowledge()
     assert not bench.unit.write_fill(entry)
     assert entry.tracker.fill_state == "unlinked"
 
 
-def test_b0_entry_that_arrives_during_the_invalidation_is_flagged():
-    bench = Bench("B0")
+@pytest.mark.parametrize("revision", ["A0", "B0"])
+def test_walk_of_another_page_handed_off_during_the_invalidation_is_staged(revision):
+    bench = Bench(revision)
     bench.map(OTHER_PAGE, 0x123)
     walk = bench.lookup(OTHER_PAGE, 1)
-    bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID)
+    bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID, sweep=False)
     entry = bench.unit.hand_off(walk)
-    assert entry.flagged
+    assert isinstance(entry, FillEntry)
+    assert not entry.flagged
+    assert bench.unit.respond(entry).status == Status.HIT
+    assert bench.unit.write_fill(entry)
+    bench.unit.sweep()
+    bench.unit.acknowledge()
+    assert bench.unit.staged(OTHER_PAGE) is not None
+
+
+@pytest.mark.parametrize("revision", ["A0", "B0"])
+def test_fill_between_the_sweep_read_and_its_clear_keeps_its_row(revision):
+    bench = Bench(revision)
+    bench.map(VA, 0x123)
+    bench.map(ALIAS, 0x456)
+    assert staging_index(ALIAS) == staging_index(VA)
+    bench.access(VA, 1)
+    bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID, sweep=False)
+    entry = bench.unit.hand_off(bench.lookup(ALIAS, 2))
+    index = staging_index(VA)
+    bench.unit.sweep_read(bank_of(index), row_of(index) + 1)
+    assert bench.unit.write_fill(entry)
+    bench.unit.sweep_clear(bank_of(index))
+    bench.unit.sweep()
+    bench.unit.respond(entry)
+    bench.unit.acknowledge()
+    assert bench.unit.staged(ALIAS) is entry.translation
+
+
+@pytest.mark.parametrize("revision", ["A0", "B0"])
+def test_clear_without_a_fill_after_the_read_drops_the_row(revision):
+    bench = Bench(revision)
+    bench.map(VA, 0x123)
+    bench.access(VA, 1)
+    bench.unit.invalidate(InvKind.VMID_VPN, vpn_of(VA), 0, VMID, sweep=False)
+    index = staging_index(VA)
+    bench.unit.sweep_read(bank_of(index), row_of(index) + 1)
+    assert bench.unit.staged(VA) is not None
+    bench.unit.sweep_clear(bank_of(index))
+    assert bench.unit.staged(VA) is None
 
 
 def test_second_invalidation_waits_for_ack(bench):

@@ -3,7 +3,8 @@
 import shlex
 
 from .pagetable import A, D, R, U, V, W, X, PageTableMemory, TableBuilder
-from .unit import FillEntry, ModelError, Response, StagingUnit, Status, Walk, vpn_of
+from .unit import (FillEntry, ModelError, Response, StagingUnit, Status, Walk, bank_of, row_of,
+                   staging_index, vpn_of)
 
 FLAG_LETTERS = {"V": V, "R": R, "W": W, "X": X, "U": U, "A": A, "D": D}
 STATUS_NAMES = {Status.HIT: "hit", Status.FAULT: "fault", Status.RETRY: "retry"}
@@ -152,7 +153,21 @@ class Scenario:
         if event == "invalidate":
             va = self.va(fields["va"]) if "va" in fields else 0
             unit.invalidate(number(fields["kind"]), vpn_of(va), unit.domain.asid,
-                            unit.domain.vmid)
+                            unit.domain.vmid, sweep=fields.get("sweep", "yes") == "yes")
+            return
+        if event == "sweep_read":
+            index = staging_index(self.va(fields["va"]))
+            rows = row_of(index) + 1 - unit.inv.rows_read[bank_of(index)]
+            unit.sweep_read(bank_of(index), rows)
+            return
+        if event == "sweep_clear":
+            unit.sweep_clear(bank_of(staging_index(self.va(fields["va"]))))
+            return
+        if event == "sweep":
+            unit.sweep()
+            return
+        if event == "flagged":
+            self.check(fields, "yes" if self.fills[fields["id"]].flagged else "no")
             return
         if event == "ack":
             ready = unit.ack_ready()

@@ -8,6 +8,8 @@ from .pagetable import D, SET_BITS_OP, Walker
 from .walk_cache import WalkCache
 
 STAGING_ENTRIES = 512
+BANKS = 4
+SWEEP_ROWS = STAGING_ENTRIES // BANKS
 TRACKER_ENTRIES = 96
 LOG_CHUNKS = 32
 FILL_BUFFER_ENTRIES = 2
@@ -37,6 +39,14 @@ def staging_index(va):
     return (va >> 12) & 0x1FF
 
 
+def bank_of(index):
+    return index % BANKS
+
+
+def row_of(index):
+    return index // BANKS
+
+
 def vpn_of(va):
     return (va >> 12) & ((1 << 36) - 1)
 
@@ -57,6 +67,8 @@ class Invalidation:
     asid: int
     vmid: int
     start_seq: int = 0
+    rows_read: list = field(default_factory=lambda: [0] * BANKS)
+    clears: set = field(default_factory=set)
 
     @property
     def effective_kind(self):
@@ -99,6 +111,14 @@ class Invalidation:
     def matches_vmid(self, vmid):
         """Match used by the fill-buffer flags of revision B0."""
         return self.targets_all_vmids or vmid == self.vmid
+
+    def swept(self, index):
+        """Whether the staging sweep has read this row."""
+        return row_of(index) < self.rows_read[bank_of(index)]
+
+    @property
+    def sweep_done(self):
+        return all(rows == SWEEP_ROWS for rows in self.rows_read) and not self.clears
 
 
 @dataclass
@@ -453,9 +473,9 @@ class StagingUnit:
         translation = Translation(lookup.vpn, lookup.asid, lookup.vmid, walk.generation,
                                   outcome.ppn, outcome.perm)
         translation.pending = chunk is not None and chunk.ad_word is not None and not is_head
+        # Walks handed off while an invalidation is active passed the exact compare
+        # above, so B0 does not flag them
         entry = FillEntry(walk, translation, tracker, chunk)
-        if self.revision == "B0" and self.inv is not None and self.inv.matches_vmid(lookup.vmid):
-            entry.flagged = True
         self.fill_buffer.append(entry)
         return entry
 
@@ -485,6 +505,10 @@ class StagingUnit:
                 return ident
         raise ModelError("no free entry")
 
+    def _void(self, entry):
+        """An entry of an older generation, or flagged in B0, writes nothing and answers retry."""
+        return entry.translation.generation != self.generation or entry.flagged
+
     def respond(self, entry):
         """The fill-buffer entry's response cycle."""
         if entry.dropped:
@@ -494,7 +518,11 @@ class StagingUnit:
         entry.responded = True
         lookup = entry.lookup
         translation = entry.translation
-        response = self._respond(lookup, Status.HIT, translation.pa(lookup.va), translation.perm)
+        if self._void(entry):
+            response = self._respond(lookup, Status.RETRY)
+        else:
+            response = self._respond(lookup, Status.HIT, translation.pa(lookup.va),
+                                     translation.perm)
         self._retire_fill(entry)
         return response
 
@@ -507,16 +535,18 @@ class StagingUnit:
         entry.written = True
         translation = entry.translation
         index = entry.index
-        write = translation.generation == self.generation
-        if write and self.inv is not None and self.inv.matches(
-                translation.vpn, translation.asid, translation.vmid):
-            write = False
-        if write and entry.flagged:
-            write = False
+
+        # The write enable checks the generation and the B0 flag only. An entry
+        # that waited through the start of an invalidation is never compared with
+        # it in A0 (the erratum), and later walks passed the hand-off compare.
+        write = not self._void(entry)
 
         if write:
             if self.valid[index]:
                 self.epoch[index] += 1
+            # Cancel a sweep clear decided on the row's old contents
+            if self.inv is not None:
+                self.inv.clears.discard(index)
             for tracker in self.trackers.values():
                 if tracker.index == index and tracker.fill_state == "linked":
                     tracker.fill_state = "unlinked"
@@ -726,18 +756,24 @@ class StagingUnit:
 
     # Invalidation
 
-    def invalidate(self, kind, vpn, asid, vmid):
-        """Take an invalidation request; it stays active until acknowledge()."""
+    def invalidate(self, kind, vpn, asid, vmid, sweep=True):
+        """Take an invalidation request; it stays active until acknowledge().
+
+        With sweep false the staging sweep is left to sweep_read(),
+        sweep_clear() and sweep(), so that fills can meet it row by row.
+        """
         if self.inv is not None:
             raise ModelError("invalidation already active")
         inv = Invalidation(kind, vpn, asid, vmid, self.seq)
         self.inv = inv
 
-        # Sweep staging and the walk cache
-        for index in range(STAGING_ENTRIES):
-            entry = self.rows[index]
-            if self.valid[index] and inv.matches(entry.vpn, entry.asid, entry.vmid):
-                self._clear_row(index)
+        # Flag fill-buffer entries waiting in the first active cycle (B0); A0 leaves them unchecked
+        if self.revision == "B0":
+            for entry in self.fill_buffer:
+                if inv.matches_vmid(entry.translation.vmid):
+                    entry.flagged = True
+
+        # Sweep the walk cache
         self.walk_cache.invalidate(
             lambda entry, va_page: inv.matches_walk_cache(va_page, entry.asid, entry.vmid))
 
@@ -765,12 +801,45 @@ class StagingUnit:
                 tracker.held = None
         self._free_trackers()
 
-        # Flag fill-buffer entries (B0); A0 leaves them unchecked
-        if self.revision == "B0":
-            for entry in self.fill_buffer:
-                if inv.matches_vmid(entry.translation.vmid):
-                    entry.flagged = True
+        if sweep:
+            self.sweep()
         return inv
+
+    def _active(self):
+        if self.inv is None:
+            raise ModelError("no invalidation active")
+        return self.inv
+
+    def sweep_read(self, bank, rows=1):
+        """The staging sweep reads the next rows of one bank.
+
+        Each read decides the row's clear on its contents now; the clear
+        itself waits for sweep_clear().
+        """
+        inv = self._active()
+        if inv.rows_read[bank] + rows > SWEEP_ROWS:
+            raise ModelError("sweep of bank %d has ended" % bank)
+        for row in range(inv.rows_read[bank], inv.rows_read[bank] + rows):
+            index = row * BANKS + bank
+            entry = self.rows[index]
+            if self.valid[index] and inv.matches(entry.vpn, entry.asid, entry.vmid):
+                inv.clears.add(index)
+        inv.rows_read[bank] += rows
+
+    def sweep_clear(self, bank):
+        """Clear the rows of one bank whose reads matched, unless a fill has written them since."""
+        inv = self._active()
+        for index in sorted(inv.clears):
+            if bank_of(index) == bank:
+                self._clear_row(index)
+                inv.clears.discard(index)
+
+    def sweep(self):
+        """Read and clear every row that the staging sweep has not reached."""
+        inv = self._active()
+        for bank in range(BANKS):
+            self.sweep_read(bank, SWEEP_ROWS - inv.rows_read[bank])
+            self.sweep_clear(bank)
 
     def ack_blockers(self):
         """Return the reasons that hold inv_ack low now."""
@@ -778,8 +847,11 @@ class StagingUnit:
         if inv is None:
             return ["no invalidation active"]
         blockers = []
+        if not inv.sweep_done:
+            blockers.append("staging sweep has not ended")
+        # Walks are not waited for, since the slot and hand-off compares cover them
         for lookup in self.open_lookups:
-            if lookup.seq < inv.start_seq:
+            if lookup.seq < inv.start_seq and lookup.walk is None:
                 blockers.append("lookup of tag 0x%03x has not responded" % lookup.rob_tag)
         for chunk in self.chunks.values():
             word = chunk.ad_word
