@@ -42,7 +42,8 @@ The unit's outcomes hold only while the core keeps these limits.
   for every walk, the ROB head included.
 * The L2 TLB applies a broadcast invalidation to every fill that it accepted
   up to the second cycle after ``inv_valid`` rose. From then on, the unit
-  offers no fill that the invalidation matches.
+  offers no fill that the invalidation matches, except in A0 through the
+  erratum (see below).
 * The ROB never moves the head backwards, never squashes a tag older than the
   head, and keeps at most one lookup outstanding per tag.
 * The ROB reuses a squashed tag for a new lookup no earlier than three cycles
@@ -64,29 +65,40 @@ can reach the L2 TLB.
 Broadcast invalidation in A0 and B0
 -----------------------------------
 
-In A0, a finished walk that waits in the fill buffer during an invalidation is
-not checked against it, and if it is written after ``inv_ack`` it stages a
-stale translation. The window is narrow, since the fill must go without its
-bank cycle through the whole staging sweep, but it exists. A lookup can return
-that translation until staging is flushed, and its owner's commit can promote
-it to the L2 TLB before the flush. The A0 firmware therefore follows every
-broadcast invalidation with this sequence.
+In A0, a finished walk that is already waiting in the fill buffer when a
+broadcast invalidation becomes active is never compared with it. If the walk
+is written after the staging sweep has read its row, the stale translation
+stays staged after ``inv_ack``. This needs no unusual timing. When the sweep
+reads row 0 of a bank in the first active cycle, a waiting walk for that row
+that is written a few cycles later stays. Until staging is flushed, lookups
+can hit the stale translation, the walk's own response carries it, and its
+owner's commit can promote it to the L2 TLB. The A0 firmware therefore follows every
+broadcast invalidation with this sequence, in exactly this order.
 
 1. Wait for ``inv_ack``.
 2. Write FLUSH with bit 0 set (and ``pstrb[0]`` set).
 3. Read STATUS until bit 0 is clear.
 4. Invalidate the same entries again in the core's L1 TLBs and in the L2 TLB,
-   without sending the invalidation to this unit again, since a stale
-   translation can have left the unit between steps 1 and 3.
+   locally, without sending the invalidation to this unit again.
 
+Step 4 must come after step 3. Until the FLUSH write has crossed from
+``pclk`` and every lookup that read staging before the clear has left, a
+lookup can still hit the stale row, and an L1 TLB that had already applied the
+broadcast would install the stale translation again. The flush cannot reach a
+translation that was already promoted, so step 4 covers the L2 TLB as well.
 The flush clears every staged translation, so the lookups that follow walk
-again. Step 4 is needed because the flush cannot reach a translation that was
-already promoted. In B0, each fill-buffer entry has a flag that any active
-invalidation matching its VMID, or targeting all VMIDs, sets, and a flagged
-entry writes nothing and answers retry. ID reads 0x5453_00B0 instead of
-0x5453_00A0, and firmware that reads it may skip the sequence above. The flush still works in
-B0 and is harmless there. Pins, macros, clock tree, power grid, timing budgets
-and the abstract are the same in both revisions.
+again.
+
+B0 adds a flag to each fill-buffer entry, set in the invalidation's first
+active cycle for each entry then waiting whose VMID equals ``inv_vmid``, or
+for every waiting entry when the kind targets all VMIDs. A flagged entry
+writes nothing and answers retry in place of hit, so the L1 TLB offers the
+lookup again and it walks. Walks that finish later were compared exactly at the hand-off and are
+staged as usual. ID reads 0x5453_00B0 instead of 0x5453_00A0, and firmware
+that reads it may skip the sequence above. The flush still works in B0 and is
+harmless there. Pins, macros, clock tree, power grid, timing budgets and the
+abstract are the same in both revisions, and the ports differ only as
+*Staging unit interface* lists under Revisions A0 and B0.
 
 Hand-off views
 --------------

@@ -140,7 +140,10 @@ fault or retry when its walk ends. A retry comes from any of these:
 * the lookup's row cleared while it was in flight (rule 8),
 * no free tracker entry or chunk when its walk ends (rule 5),
 * an invalidation that matched its walk, or a domain switch or flush during its
-  walk (rules 6 and 7).
+  walk (rules 6 and 7),
+* in B0, an invalidation that became active while the finished walk waited in
+  the fill buffer, with the walk's VMID or with a kind that targets every VMID
+  (rule 7).
 
 A store that hits an entry with D clear, and an older lookup that hits an entry
 with pending updates owned by a younger instruction (rule 12), are misses.
@@ -304,6 +307,42 @@ Offset  Counter             Counts
                             fill-buffer entry
 ======  ==================  =========================================================
 
+Revisions A0 and B0
+-------------------
+
+Both revisions have the same ports, handshakes, timing, registers and
+counters. They differ only in the ID value and in what an invalidation does to
+a finished walk that is already waiting in the fill buffer when the
+invalidation becomes active (rule 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - A0
+     - B0
+   * - ID register
+     - 0x5453_00A0
+     - 0x5453_00B0
+   * - Walk waiting in the fill buffer in the invalidation's first active
+       cycle
+     - Not compared with the invalidation. It is written when it gets its
+       bank, and its response is hit.
+     - Flagged when its VMID equals ``inv_vmid`` or the kind is 0 or 5 to 7.
+       A flagged walk writes nothing, and its response is retry in place of
+       hit.
+   * - Its translation, when the invalidation matches it and the write
+       follows the sweep's read of its row
+     - Staged after ``inv_ack`` (the A0 erratum). Lookups can hit it and its
+       owner can promote it to the L2 TLB.
+     - Never staged
+   * - Walks that hand off in the first active cycle or later
+     - Matched exactly at the hand-off, retry on a match
+     - The same, and never flagged
+
+The A0 firmware workaround is in *Integration notes*.
+
 Scan
 ----
 
@@ -440,22 +479,32 @@ broadcast or an invalidation at the pins in cycle q.
        nothing and its lookup answers retry. Whether it stops issuing early is
        free.
    * - Invalidation against the slot-to-fill-buffer hand-off
-     - A walk handed off in a cycle in which the invalidation is active is
-       matched at the fill-buffer input, dropped, and answered retry.
+     - A walk handed off in a cycle in which the invalidation is active, the
+       first active cycle included, is matched at the fill-buffer input. On a
+       match it writes nothing and answers retry. Otherwise it is staged, in
+       B0 too.
    * - Invalidation against an entry already waiting in the fill buffer (A0)
-     - Not checked (the A0 erratum). If the entry is written while the
-       invalidation is active, the write enable compares it and suppresses a
-       match. If it is written after ``inv_ack``, the stale translation is
-       staged, a response that has not yet left is hit, and the owner's
-       commit can promote it to the L2 TLB.
+     - Never compared (the A0 erratum). If the entry is written before the
+       sweep reads its row, the sweep clears it on a match. If it is written
+       after that read, during the invalidation or after ``inv_ack``, the
+       stale translation stays staged after ``inv_ack``, and a lookup can hit
+       it. Its own response is hit whenever it leaves, and its write links the
+       owner's tracker entry, so a committed owner can promote it to the L2
+       TLB.
    * - Invalidation against an entry already waiting in the fill buffer (B0)
-     - Any active cycle of an invalidation that matches the entry's VMID, or
-       of kind 0 or 5 to 7, sets the entry's flag, the first active cycle and
-       an entry handed off in it included. A flagged entry writes nothing and
-       answers retry if its response has not left.
+     - The first active cycle sets the flag of every entry then waiting whose
+       VMID equals ``inv_vmid``, or of every waiting entry for kinds 0 and 5 to
+       7. A flagged entry writes nothing, so it neither sets a valid bit nor
+       links or unlinks a tracker entry, and it answers retry in place of hit
+       if its response has not left. A write granted in the first active cycle goes ahead and
+       is compared by the sweep, which reads that row later.
    * - Invalidation and a fill at one bank in one cycle
-     - Resolved in that cycle at the bank write enable. A matching fill is not
-       written and its tracker entry stays unlinked.
+     - In B0 resolved in that cycle at the bank write enable, where a flagged
+       entry's write is dropped as an older generation's is. A fill that
+       handed off while the invalidation was active passed the hand-off
+       compare and is written. In A0 an entry that was waiting when the
+       invalidation became active is written without a compare (the
+       erratum).
    * - Invalidation against the held L2 TLB fill
      - A fill that transfers by cycle q+1 stands. From cycle q+2 a matching
        held fill is withdrawn and its entry promotes nothing.
@@ -480,8 +529,11 @@ broadcast or an invalidation at the pins in cycle q.
        translation, before ``inv_ack``.
    * - Sweep against a fill written between the sweep's read and its clear,
        or in the clear cycle
-     - The fill was compared at its own write enable. A matching fill is not
-       written, and a fill that does not match stays valid.
+     - The fill keeps the row and stays valid after ``inv_ack``. The clear,
+       decided on the row's old contents, is cancelled for that row. In B0
+       only fills that the invalidation does not match can reach the row
+       then. In A0 a matching entry that was waiting when the invalidation
+       became active can, which is the erratum.
    * - Invalidation during a core reset
      - ``inv_ack`` stays low. If ``inv_valid`` is still high after the reset,
        the invalidation is done then.

@@ -223,14 +223,15 @@ row and a reserved response cycle on its port. The two are independent, and
 their order is free. A walk that finds the fill buffer full
 stays in its slot until an entry frees.
 
-An entry is dropped without a response when its ROB tag is squashed. An
-entry whose walk an invalidation matched in its slot or in the hand-off cycle
-writes nothing and answers retry (rule 7). The generation is checked twice. A
-write is dropped when the entry's generation is older than the current one in
-its bank cycle, and a response is retry when the generation is older in its
-response cycle. The write-enable term of each bank also compares the fill with
-an active invalidation in the write cycle and suppresses the write if it
-matches.
+An entry is dropped without a response when its ROB tag is squashed. A walk
+that an invalidation matched in its slot or in the hand-off cycle takes an
+entry that writes nothing and answers retry (rule 7). The generation is
+checked twice. A write is dropped when the entry's generation is older than
+the current one in its bank cycle, and a response is retry when the
+generation is older in its response cycle. The write-enable term does not
+compare a fill with an active invalidation. In B0 each entry also has an
+invalidation flag, which acts at both points exactly as an older generation
+does (rule 7).
 
 Walk cache
 ----------
@@ -343,7 +344,10 @@ listed in *Staging unit interface*.
 While it is active, the invalidation is matched in every cycle against the
 slots (the hand-off cycle included), the fill-buffer inputs, the log chunks,
 the held L2 TLB fill and the drain register. A matching slot writes nothing
-and its lookup answers retry. A matching held L2 TLB fill is withdrawn.
+and its lookup answers retry. A matching held L2 TLB fill is withdrawn. The
+entries already waiting in the fill buffer when the invalidation becomes
+active are not matched in A0, which is the erratum, and are flagged by VMID in
+B0 (rule 7).
 
 Two sweeps run from the first active cycle.
 
@@ -355,10 +359,14 @@ Two sweeps run from the first active cycle.
 * The walk-cache sweep reads one of the 32 sets a cycle and holds the
   walk-cache port for those 32 cycles.
 
-A fill written to a row between the sweep's read of it and its clear, or in
-the clear cycle, was already compared with the invalidation at its own write
-enable. A matching fill is not written, and a fill that does not match is
-kept, because the sweep does not clear it.
+A fill written to a row in any cycle after the sweep's read of that row, up
+to and including its clear cycle, keeps the row. The clear was decided on the
+row's old contents, so a fill in the two cycles after the read cancels the
+compare of that row, and a fill in the clear cycle wins over the clear at the
+valid flop. The sweep does not read the row again, so the fill stays after
+``inv_ack``. In B0 every fill written to a row after the sweep has read it is
+one that the invalidation does not match. In A0 a waiting entry that it
+matches can be written this way, which is the erratum (rule 7).
 
 ``inv_ack`` rises when all of these hold:
 
@@ -435,29 +443,46 @@ in which requests meet that rules 1 to 7 leave open.
    the bank write enable. The switch withdraws a held L2 TLB fill. Committed
    chunks still drain, and entries staged before the switch are never
    promoted. A FLUSH of staging does the same.
-7. A fill written to a bank while an invalidation is active is compared with it
-   at the bank write enable, in that cycle, and suppressed if it matches. A
-   slot that matches an active invalidation drops its result, also in the cycle
-   in which it would hand off to the fill buffer, the first active cycle
-   included. A held L2 TLB fill that matches is withdrawn, and a matching
+7. A slot that matches an active invalidation drops its result in every
+   active cycle, and so does the hand-off to the fill buffer, the first active
+   cycle included. No walk that finishes while an invalidation is active
+   enters the fill buffer with a result that it matches, and such a walk
+   answers retry. A held L2 TLB fill that matches is withdrawn, and a matching
    walk-cache drain word is dropped, in any active cycle and not only when the
-   fill would be taken or the word written.
+   fill would be taken or the word written. A fill written to a row at any
+   time between the sweep's read of that row and its clear keeps the row,
+   because the clear, decided on the row's old contents, is cancelled for that
+   row.
 
-   In A0, a finished walk already waiting in the two-entry fill buffer is not
-   checked against an invalidation, so if it is written after ``inv_ack`` has
-   risen it stages a stale translation. This is the A0 erratum. At full size
-   the waiting fill must go without its bank cycle through both sweeps, and
-   the round-robin forced cycle makes that unlikely, so the window is narrow.
-   A stale translation staged this way links its committed owner's tracker
-   entry and can be promoted to the L2 TLB before any flush. The A0
-   workaround is therefore a staging flush through FLUSH after every
-   broadcast invalidation and a local invalidation of the L2 TLB, given in
-   *Integration notes*.
+   In A0 a finished walk that is already waiting in the two-entry fill buffer
+   when an invalidation becomes active is never compared with it. Written
+   before the sweep reads its row, it is cleared by the sweep if the
+   invalidation matches it. Written after the sweep has read its row, in the
+   read-to-clear window or later, it keeps the row, and the stale translation
+   stays staged after ``inv_ack``. This is the A0 erratum. At full size it
+   needs nothing unusual. The sweep reads row 0 of each bank in the first
+   active cycle unless a lookup or another forced requester holds the bank,
+   so an entry for row 0 that gets its bank in a later cycle stays. The
+   entry's response is a hit with the stale translation whenever it leaves,
+   and its write links the owner's tracker entry, so a committed owner can
+   promote the stale translation to the L2 TLB. The A0 firmware workaround is
+   given in *Integration notes*. It waits for ``inv_ack``, writes FLUSH,
+   waits for STATUS bit 0 to clear, and then invalidates the L1 TLBs and the
+   L2 TLB locally, in that order.
 
-   B0 adds one flag per fill-buffer entry, set in any active cycle of an
-   invalidation, the first included, that matches the entry's VMID or targets
-   all VMIDs. A flagged entry writes nothing, and it still gives its response,
-   as retry, if that has not left. The flag joins the write-enable term.
+   B0 adds one flag per fill-buffer entry, set in the invalidation's first
+   active cycle for each entry then waiting whose VMID equals ``inv_vmid``,
+   or for every waiting entry when the kind targets all VMIDs (kinds 0 and 5
+   to 7). Entries that hand off in the first active cycle or later have
+   passed the exact slot and hand-off compare and are not flagged. A flagged
+   entry writes nothing, and answers retry in place of hit if its response
+   has not left, also when the invalidation would not have matched its page.
+   The flag joins the write-enable term at the same point as the generation
+   check, so it blocks the valid-bit set, the tracker link (rule 9) and the
+   unlink of other entries (rule 4) as well as the macro write. The flag
+   takes effect from the second active cycle. A write granted in the first
+   active cycle goes ahead, and the sweep, which reads that bank's rows only
+   in later cycles, compares it.
 8. A lookup or promotion whose row has its valid bit cleared (sweep, squash,
    domain switch, flush, or an overwrite by a fill) in its bank cycle or in any
    later cycle before its result leaves answers retry (lookup, hit or miss) or
@@ -803,29 +828,38 @@ testbench. The models, their runs and their traces are described in
      - Stores (the dirty bit takes the accessed bit's path), faults, the
        second port, more slots and fill-buffer entries, and the promotion
        read's own pipeline. Memory holds only each page's accessed bit. The
-       ownership runs leave out the invalidation and the walk cache, and the
-       invalidation runs have two loads and no switch.
+       staging sweep is one step. The ownership runs leave out the
+       invalidation and the walk cache, and the invalidation runs have two
+       loads and no switch. Progress with an invalidation is checked without
+       the walk cache.
    * - Fill pipeline model
-     - Cycle by cycle: the two fill-buffer entries and their response
-       count-down, the bank write register and write enable, the sweep's read
-       and later clear, the round-robin forced cycle among fill, sweep and
-       promotion, and the aging that lowers both readies, in an A0 and a B0
-       variant.
-     - One bank of two rows, two pages and two VMIDs, an aging limit of 2 in
-       place of 8, the response four cycles after the ready bubble.
-     - Squash, domain switch, the walk slots behind the fill buffer, the
-       other banks, and the wait of ``inv_ack`` for lookups accepted before
-       the invalidation, which only delays it.
+     - Cycle by cycle for one bank: the two fill-buffer entries, the load
+       into the bank's write register and the write enable, the round-robin
+       forced cycle among fill, sweep and promotion, the aging that lowers
+       the readies, the states of the invalidation engine, and the sweep of
+       all 128 rows with its read, compare and clear stages and the cancel
+       by a fill, in an A0 and a B0 variant.
+     - One bank of 128 rows, of which only the first and the last that the
+       sweep reads can hold a translation, two pages and two VMIDs, each of
+       the two rows empty or filled at the start, at most two walks and one
+       invalidation, and an aging limit of 2 in place of 8.
+     - Squash, domain switch, the walk slots behind the fill buffer (the
+       hand-off compare stands for both compares), the other banks and the
+       second port, response contents, and what else can delay ``inv_ack``
+       (the walk-cache sweep, which ends first, and committed
+       accessed/dirty writes).
 
-``make model`` runs the reference-model tests and 23 model runs outside CI, in
-about six minutes on four threads, and checks that every run ends exactly as
-expected. Five runs must pass: the B0 fill pipeline (29 s), the message
-model's ownership, head and invalidation runs (81, 23 and 65 s), and its A0
-run with the erratum excused (32 s). Three must show the A0 erratum, in the
-fill pipeline, in staging and in the L2 TLB. Each of the other 15 turns one
-rule off and must fail on the property that the rule protects, which shows
-that each rule is needed and each property can fail. No run takes more than
-81 s, so no model had to be cut down further.
+``make model`` runs the reference-model tests and 31 model runs outside CI, in
+about 15 minutes on four threads, and checks that every run ends exactly as
+expected. Eight runs must pass: the fill pipeline in B0 (86 s), in B0 with the
+bound on a fill's wait (14 s) and in A0 with the erratum excused (84 s), and
+the message model's ownership, head, invalidation and invalidation progress
+runs (98, 26, 104 and 49 s) and its A0 run with the erratum excused (32 s).
+Three must show the A0 erratum, in the fill pipeline at the full sweep length
+(77 s) and in the message model in staging and in the L2 TLB. Each of the
+other 20 turns one rule off and must fail on the property that the rule
+protects, which shows that each rule is needed and each property can fail. No
+run takes more than 115 s, under the limit of five minutes.
 
 The runs found the points below, and each is settled as shown.
 
@@ -835,19 +869,28 @@ The runs found the points below, and each is settled as shown.
 
    * - Finding
      - Settlement
-   * - The A0 erratum is reachable. A fill waiting in the fill buffer when the
-       invalidation starts can get its bank in the ``inv_ack`` cycle and be
-       written unmatched.
-     - Rule 7. At full size the fill must wait through both sweeps, whose
-       lengths are given under `Invalidation`_, so the A0 window is narrow.
+   * - The A0 erratum shows at the full sweep length. A fill waiting in the
+       fill buffer when the invalidation becomes active is written in the
+       cycle after the sweep reads its row and is still staged at
+       ``inv_ack``.
+     - Rule 7. This is the erratum that B0 removes.
    * - In A0 the late write links the committed owner's entry, which
        promotes the stale translation.
      - The A0 workaround flushes staging and also invalidates the L2 TLB
        locally (rule 7, *Integration notes*).
-   * - A walk that hands off in the invalidation's first cycle would be a
-       second escape.
-     - The hand-off compare catches it in A0, and the B0 flag is set from the
-       first active cycle (rule 7).
+   * - A walk that hands off in the invalidation's first cycle or later would
+       be a second escape.
+     - The hand-off compare catches it in both revisions, from the first
+       active cycle on, and B0 does not flag it (rule 7).
+   * - A B0 flag set by VMID in every active cycle drops walks that passed
+       the exact hand-off compare.
+     - The flag is set in the first active cycle only (rule 7).
+   * - A B0 flag kept out of the bank write-enable term lets a write that is
+       already loaded beside the bank through, behind the sweep.
+     - The flag joins the write-enable term (rule 7).
+   * - Without the aging, same-bank lookups keep a waiting fill from its bank
+       without bound.
+     - Rule 11.
    * - A held L2 TLB fill and a walk-cache word in the drain register can
        wait past ``inv_ack``.
      - Both are dropped in any active cycle, not when used (rule 7).
@@ -887,14 +930,15 @@ The runs found the points below, and each is settled as shown.
    * - Commit must be applied before a same-cycle squash, and committed
        entries must leave every age compare.
      - Rule 2.
-   * - A sweep clears a row a cycle after comparing it, and a fill can land
+   * - A sweep clears a row three cycles after reading it, and a fill can land
        in between.
-     - The fill was compared at its own write enable. A matching fill is not
-       written, and one that does not match stays (`Invalidation`_).
+     - The fill cancels the clear, which was decided on the row's old
+       contents, and keeps the row (rule 7).
    * - The models needed a form of the ``inv_valid`` and ``inv_ack``
        handshake.
-     - The four-phase handshake of *Staging unit interface* holds. The models
-       use a shorter form, with ``inv_ack`` high for one cycle.
+     - The four-phase handshake of *Staging unit interface* holds. The fill
+       pipeline model follows it, and the message model takes ``inv_ack`` as
+       one step.
    * - The B0 flag must not leave its lookup without a response.
      - The flagged entry answers retry (rule 7).
 
@@ -959,62 +1003,70 @@ covers it.
        the erratum.
      - ``+test=inv_handoff``
    * - 10
-     - In B0, no fill-buffer entry that a matching invalidation met is
-       written or promoted, and it answers retry. In A0 the testbench tries
-       to keep a finished walk in the fill buffer through an invalidation and
-       reports whether the stale translation showed. Its window at full size
-       is narrow (rule 7), so A0 need not show it there, and the fill
-       pipeline model shows it.
+     - In A0, a finished walk that waits in the fill buffer when a matching
+       invalidation becomes active, and is written after the sweep has read
+       its row, stays staged after ``inv_ack``, and the A0 workaround in the
+       order of *Integration notes* removes it. In B0 no such walk is written,
+       its lookup answers retry, a walk of another page in the same VMID
+       that finishes while the invalidation is active is staged and answers
+       hit, and the ROB head makes progress under back-to-back
+       invalidations. The fill-pipeline model shows the A0 erratum and
+       passes in B0 at the full sweep length.
      - ``+test=erratum_a0``, ``fill_pipeline_a0`` and ``fill_pipeline_b0``
    * - 11
+     - A fill written to a row in each cycle of its sweep read-to-clear
+       window, from the cycle after the read to the clear cycle, keeps the
+       row and stays after ``inv_ack``.
+     - ``+test=sweep_window``, ``fill_pipeline_b0_no_cancel``
+   * - 12
      - Two-stage walks, superpages at every level and faults give the
        translations and permissions of `Walks`_, and a domain switch or flush
        stages nothing from the walks and fills in flight.
      - ``+test=two_stage``
-   * - 12
+   * - 13
      - Every register, strobe, unmapped offset and counter behaves as
        *Staging unit interface* says.
      - ``+test=apb``
-   * - 13
+   * - 14
      - No L2 request is issued in the quiet window after ``rst_n`` is
        released, and responses in it are discarded (see `Reset`_). The L2
        model never exceeds the L2's longest response time.
      - ``+test=reset_core``
-   * - 14
+   * - 15
      - Each reset, applied alone in mid-traffic, gives the outcomes of
        `Reset`_, the readies rise within the stated bound after its release,
        and an access in the first cycle with ready high completes normally.
      - ``+test=reset_core``, ``+test=reset_apb``
-   * - 15
+   * - 16
      - Every case in the section Requests that meet of *Staging unit
        interface* gives its stated outcome.
      - The runs above, each on the cases of its area
-   * - 16
+   * - 17
      - Each counterexample of the protocol models gives its settled outcome,
        in the reference model for both revisions and as a directed case of
        the testbench.
      - ``make model-test``, and the run that covers the counterexample's
        rule
-   * - 17
+   * - 18
      - Every protocol model run ends as expected (see `Protocol models`_).
      - ``make model``
-   * - 18
+   * - 19
      - No control output is unknown after reset in a four-state simulation,
        of the RTL and of the synthesized netlist.
      - ``xprop`` check
-   * - 19
+   * - 20
      - A shift through every chain of the final netlist returns the shifted
        pattern, inverted once per flop, after exactly the chain's length.
      - ``scan-shift`` check
-   * - 20
+   * - 21
      - The skew of each clock over its registers and SRAM clock pins is at
        most 30 ps at the slow corner.
      - ``clock-report`` check
-   * - 21
+   * - 22
      - The macro channels have no global-route overflow, and every SRAM pin
        is reached by the router without a violation near it.
      - ``macro-channels`` check
-   * - 22
+   * - 23
      - The placed layout and the flow's settings meet the floorplan and scan
        targets. The die is 2:1, utilization is 62% within 4 points, the
        keep-out is blocked on every layer and holds no cell or supply shape,
