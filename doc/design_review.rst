@@ -11,15 +11,16 @@ second pass over the same plan. They were held, and each is settled by a rule
 of *Speculative translation staging unit*. Findings M-1 to M-5 came from the
 protocol models, which checked the fixed plan's ordering rules, and each
 changed the specification as stated. The A0 erratum is kept on purpose and is
-listed for its tests.
+listed for its tests. Findings DR-12 to DR-15 came from a later change of
+rule 7 and are listed at the end.
 
 The last column names the bench run (``+test=NAME``), model run or check that
 covers each finding, with its last recorded result. A bench run marked passes
-ended with BENCH PASS in the last recorded run of the testbench on the
-committed RTL (A0, four walk slots). A model run marked as expected ended as
+ended with BENCH PASS in the last recorded run of the testbench on the RTL
+before the change for DR-12 (A0, four walk slots). A model run marked as expected ended as
 ``make model`` requires, which for a run with one rule turned off means that
-it failed on the property that the rule protects. The testbench's replays of
-the model counterexamples, and every B0 run, are planned.
+it failed on the property that the rule protects. A bench run named without a
+result has no recorded run yet on the RTL as changed for DR-12.
 
 .. list-table::
    :header-rows: 1
@@ -183,16 +184,17 @@ the model counterexamples, and every B0 run, are planned.
        (rule 13).
      - ``+test=reset_core`` and ``+test=reset_apb`` pass
    * - A0 erratum
-     - A finished walk already waiting in the fill buffer is not checked
-       against an invalidation, and if it is written after ``inv_ack`` it
-       stages a stale translation.
+     - A finished walk already waiting in the fill buffer when an
+       invalidation becomes active is never compared with it, and if it is
+       written after the sweep has read its row it stays staged after
+       ``inv_ack``.
      - critical
-     - Kept in A0, where firmware flushes staging and invalidates the L2 TLB
-       after every broadcast invalidation (M-1). B0 adds one flag per
-       fill-buffer entry.
-     - ``fill_pipeline_a0``, ``messages_a0``, ``fill_pipeline_b0`` and
-       ``messages_a0_only`` as expected. ``+test=erratum_a0`` passes in A0
-       without showing the erratum in 20 cases, and in B0 is planned
+     - Kept in A0, where firmware flushes staging and then invalidates the L1
+       TLBs and the L2 TLB locally after every broadcast invalidation (M-1,
+       DR-14). B0 adds one flag per fill-buffer entry (DR-12, DR-13).
+     - ``fill_pipeline_a0``, ``messages_a0``, ``fill_pipeline_a0_only``,
+       ``fill_pipeline_b0`` and ``messages_a0_only`` as expected, and the
+       runs of DR-12
    * - M-1
      - In A0, load L walks page P and commits while its fill waits in the fill
        buffer. An invalidation of P is acknowledged, then the fill is written
@@ -202,7 +204,6 @@ the model counterexamples, and every B0 run, are planned.
      - The A0 workaround also invalidates the L2 TLB locally after the flush
        (rule 7).
      - ``messages_a0_promoted`` as expected, replay in ``+test=erratum_a0``
-       (planned)
    * - M-2
      - Load L, with a logged accessed write, is committed at the pins in the
        cycle in which ``inv_valid`` for its page rises. The log compares
@@ -235,4 +236,79 @@ the model counterexamples, and every B0 run, are planned.
        lookup without an answer, and the load waits for ever.
      - high
      - The flagged entry writes nothing and answers retry (rule 7).
-     - ``+test=erratum_a0`` in B0 (planned)
+     - ``make model-test`` (replays of ``murphi_erratum_a0`` and
+       ``murphi_b0_armed_write`` answer retry in B0)
+
+Later change of the plan
+------------------------
+
+DR-12 changed rule 7. A review of the changed rule against the requirements,
+the plan and the specification as it stood then found DR-13 to DR-15, and
+rule 7 was changed again as stated. The model runs are those of ``make
+model`` on the changed rule, with the full sweep of 128 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-12
+     - A finished walk waits in the fill buffer for its bank when a matching
+       invalidation arrives. It is written about 11 cycles later, inside the
+       128-cycle sweep, and the write-enable compare with the active
+       invalidation suppresses it. The erratum then needs a fill written
+       after ``inv_ack``, so A0 does not stage the stale translation that the
+       requirements describe, and the B0 ECO fixes nothing that A0 shows.
+     - high
+     - The write-enable compare is removed. In A0 an entry already waiting in
+       the fill buffer when an invalidation becomes active is never compared
+       with it, walks that finish while it is active are still dropped at the
+       slot and hand-off compare, and a fill written between the sweep's read
+       of its row and the clear keeps the row (DR-15). B0's flag applies the
+       invalidation to the entries waiting when it becomes active (rule 7).
+     - ``+test=erratum_a0`` (A0 stages the stale translation and the
+       workaround removes it). ``fill_pipeline_a0`` as expected, with the
+       stale translation written in the cycle after the sweep read its row
+       and still staged at ``inv_ack``, and ``fill_pipeline_b0`` passes
+   * - DR-13
+     - The B0 flag, set in every active cycle by VMID, drops walks that the
+       exact hand-off compare passed. A page invalidation in VMID 5 is
+       active, and a walk of another page in VMID 5 hands off 20 cycles
+       later, is flagged and answers retry. Back-to-back invalidations from
+       other cores then retry the ROB head's miss without end (rule 5), and on
+       a single-VM machine every walk that finishes during any invalidation
+       is repeated.
+     - serious
+     - The flag is set only in the invalidation's first active cycle, for
+       the entries waiting then (rule 7).
+     - ``fill_pipeline_b0_every_cycle`` as expected (a walk that passed the
+       hand-off compare is flagged), ``fill_pipeline_b0`` passes, and the
+       replay of ``murphi_dr13_same_vmid_walk`` in ``make model-test``
+   * - DR-14
+     - The A0 workaround (FLUSH, then a local L2 TLB invalidation) leaves the
+       stale translation in an L1 TLB. After ``inv_ack``, a lookup hits the
+       stale row before the FLUSH write has crossed from ``pclk``, and the L1
+       installs it after it has applied the broadcast.
+     - serious
+     - The workaround's order is fixed. Wait for ``inv_ack``, write FLUSH,
+       wait for STATUS bit 0 to clear, then invalidate the L1 TLBs and the
+       L2 TLB locally (*Integration notes*).
+     - *Integration notes*, and ``+test=erratum_a0``, which applies the
+       workaround in this order
+   * - DR-15
+     - A fill that does not match, written between the sweep's read of its
+       row and the clear, is lost. The sweep reads row 0 in cycle s and the
+       old entry matches, a passed fill of another VMID writes row 0 in
+       s+1, and the clear in s+3 removes it. No stale data is left, but the
+       fill's hit is wasted and the interface says that the fill stays valid.
+     - minor
+     - A fill written at any time between the sweep's read and its clear
+       cancels the clear of that row (rule 7).
+     - ``+test=sweep_window`` (a fill into a row in each cycle of its
+       read-to-clear window), ``fill_pipeline_b0_no_cancel`` as expected (the
+       sweep clears a translation that the invalidation does not match), and
+       the replay of ``murphi_dr15_sweep_window`` in ``make model-test``
