@@ -1,8 +1,7 @@
 Revision B0: invalidation flag per fill-buffer entry
 
-diff -ru a/rtl/apb_registers.sv b/rtl/apb_registers.sv
---- a/rtl/apb_registers.sv	2026-12-20 21:57:57.764857800 +0000
-+++ b/rtl/apb_registers.sv	2026-12-20 21:57:57.961988043 +0000
+--- a/rtl/apb_registers.sv
++++ b/rtl/apb_registers.sv
 @@ -45,7 +45,7 @@
    input  logic        ev_squash_drop
  );
@@ -12,9 +11,8 @@ diff -ru a/rtl/apb_registers.sv b/rtl/apb_registers.sv
    localparam int COUNTERS = 10;
  
    // Core register numbers carried across the crossing
-diff -ru a/rtl/fill_buffer.sv b/rtl/fill_buffer.sv
---- a/rtl/fill_buffer.sv	2026-12-20 21:57:57.764658656 +0000
-+++ b/rtl/fill_buffer.sv	2026-12-20 21:57:57.961298047 +0000
+--- a/rtl/fill_buffer.sv
++++ b/rtl/fill_buffer.sv
 @@ -39,6 +39,7 @@
    // Current generation and invalidation
    input  logic [7:0]        gen,
@@ -65,9 +63,17 @@ diff -ru a/rtl/fill_buffer.sv b/rtl/fill_buffer.sv
      end
    end
  
-diff -ru a/rtl/tlb_stage.sv b/rtl/tlb_stage.sv
---- a/rtl/tlb_stage.sv	2026-12-20 21:57:57.764771949 +0000
-+++ b/rtl/tlb_stage.sv	2026-12-20 21:57:57.961752590 +0000
+@@ -270,7 +288,7 @@
+       logic [1:0]   send_status;
+       pick = (rsp_send[older] && port[older] == p[0]) ? older : younger;
+       send_status = status[pick];
+-      if (send_status == STATUS_HIT && entry_void[pick]) begin
++      if ((send_status == STATUS_HIT && entry_void[pick]) || (send_status == STATUS_FAULT && inv_flag[pick])) begin
+         send_status = STATUS_RETRY;
+       end
+       walk_rsp_valid[p] = rsp_send[pick] && port[pick] == p[0];
+--- a/rtl/tlb_stage.sv
++++ b/rtl/tlb_stage.sv
 @@ -639,6 +639,7 @@
      .head_tag                (head_tag),
      .gen                     (gen),
