@@ -78,27 +78,40 @@ broadcast invalidation with this sequence, in exactly this order.
 1. Wait for ``inv_ack``.
 2. Write FLUSH with bit 0 set (and ``pstrb[0]`` set).
 3. Read STATUS until bit 0 is clear.
-4. Invalidate the same entries again in the core's L1 TLBs and in the L2 TLB,
-   locally, without sending the invalidation to this unit again.
+4. Invalidate the same entries again in the L2 TLB and after it in the core's
+   L1 TLBs, locally, without sending the invalidation to this unit again.
 
 Step 4 must come after step 3. Until the FLUSH write has crossed from
 ``pclk`` and every lookup that read staging before the clear has left, a
 lookup can still hit the stale row, and an L1 TLB that had already applied the
 broadcast would install the stale translation again. The flush cannot reach a
 translation that was already promoted, so step 4 covers the L2 TLB as well.
-The flush clears every staged translation, so the lookups that follow walk
-again.
+Within step 4 the L2 TLB comes first, because an L1 TLB miss between the two
+would otherwise refill the L1 TLB from the stale L2 TLB. The flush clears
+every staged translation, so the lookups that follow walk again.
+
+The core must hold its completion of each broadcast invalidation until step 4
+has ended, since the stale translation can be used until then. Start the
+sequence from the core's own receipt of the broadcast, or from a change of the
+Invalidations counter, which counts only while CTRL bit 1 is set. Do not start
+it by polling STATUS bit 1. That bit is set only while the invalidation is
+active, often little more than 128 cycles (about 110 ns), and a read through
+the APB crossing can miss it.
+
+If ``presetn`` is asserted during step 2 or 3, go back to step 2. A FLUSH
+write cut short by the APB reset may not have taken effect, and STATUS bit 0
+then reads clear although staging was not flushed.
 
 B0 adds a flag to each fill-buffer entry, set in the invalidation's first
 active cycle for each entry then waiting whose VMID equals ``inv_vmid``, or
 for every waiting entry when the kind targets all VMIDs. A flagged entry
 writes nothing and answers retry in place of hit, so the L1 TLB offers the
-lookup again and it walks. Walks that finish later were compared exactly at the hand-off and are
-staged as usual. ID reads 0x5453_00B0 instead of 0x5453_00A0, and firmware
-that reads it may skip the sequence above. The flush still works in B0 and is
-harmless there. Pins, macros, clock tree, power grid, timing budgets and the
-abstract are the same in both revisions, and the ports differ only as
-*Staging unit interface* lists under Revisions A0 and B0.
+lookup again and it walks. Walks that finish later were compared exactly at
+the hand-off and are staged as usual. ID reads 0x5453_00B0 instead of
+0x5453_00A0, and firmware that reads it may skip the sequence above. The flush
+still works in B0 and is harmless there. Pins, macros, clock tree, power grid,
+timing budgets and the abstract are the same in both revisions, and the ports
+differ only as *Staging unit interface* lists under Revisions A0 and B0.
 
 Hand-off views
 --------------

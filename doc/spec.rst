@@ -467,8 +467,8 @@ in which requests meet that rules 1 to 7 leave open.
    and its write links the owner's tracker entry, so a committed owner can
    promote the stale translation to the L2 TLB. The A0 firmware workaround is
    given in *Integration notes*. It waits for ``inv_ack``, writes FLUSH,
-   waits for STATUS bit 0 to clear, and then invalidates the L1 TLBs and the
-   L2 TLB locally, in that order.
+   waits for STATUS bit 0 to clear, and then invalidates the L2 TLB and after
+   it the L1 TLBs locally, in that order.
 
    B0 adds one flag per fill-buffer entry, set in the invalidation's first
    active cycle for each entry then waiting whose VMID equals ``inv_vmid``,
