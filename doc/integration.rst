@@ -105,13 +105,14 @@ then reads clear although staging was not flushed.
 B0 adds a flag to each fill-buffer entry, set in the invalidation's first
 active cycle for each entry then waiting whose VMID equals ``inv_vmid``, or
 for every waiting entry when the kind targets all VMIDs. A flagged entry
-writes nothing and answers retry in place of hit, so the L1 TLB offers the
-lookup again and it walks. Walks that finish later were compared exactly at
-the hand-off and are staged as usual. ID reads 0x5453_00B0 instead of
-0x5453_00A0, and firmware that reads it may skip the sequence above. The flush
-still works in B0 and is harmless there. Pins, macros, clock tree, power grid,
-timing budgets and the abstract are the same in both revisions, and the ports
-differ only as *Staging unit interface* lists under Revisions A0 and B0.
+writes nothing and answers retry, whether its walk gave a hit or a fault, so
+the L1 TLB offers the lookup again and it walks. Walks that finish later were
+compared exactly at the hand-off and are staged as usual. ID reads
+0x5453_00B0 instead of 0x5453_00A0, and firmware that reads it may skip the
+sequence above. The flush still works in B0 and is harmless there. Pins,
+macros, clock tree, power grid, timing budgets and the abstract are the same
+in both revisions, and the ports differ only as *Staging unit interface*
+lists under Revisions A0 and B0.
 
 Hand-off views
 --------------

@@ -328,10 +328,10 @@ invalidation becomes active (rule 7).
    * - Walk waiting in the fill buffer in the invalidation's first active
        cycle
      - Not compared with the invalidation. It is written when it gets its
-       bank, and its response is hit.
+       bank, and its response is the hit or fault that its walk gave.
      - Flagged when its VMID equals ``inv_vmid`` or the kind is 0 or 5 to 7.
-       A flagged walk writes nothing, and its response is retry in place of
-       hit.
+       A flagged walk writes nothing, and its response is retry, also when
+       the walk faulted.
    * - Its translation, when the invalidation matches it and the write
        follows the sweep's read of its row
      - Staged after ``inv_ack`` (the A0 erratum). Lookups can hit it and its
@@ -463,7 +463,8 @@ broadcast or an invalidation at the pins in cycle q.
      - A fill written in the clear cycle is cleared. A fill of an older
        generation is dropped at the bank write enable, and its response is
        retry if it has not left. Whether such a walk's chunk drains when its
-       owner commits is free.
+       owner commits is free. A walk that faulted and already waits in the
+       fill buffer still answers fault.
    * - Domain switch or flush against sweeps
      - The sweep goes on over the cleared rows, and ``inv_ack`` follows its
        own conditions.
@@ -495,9 +496,10 @@ broadcast or an invalidation at the pins in cycle q.
      - The first active cycle sets the flag of every entry then waiting whose
        VMID equals ``inv_vmid``, or of every waiting entry for kinds 0 and 5 to
        7. A flagged entry writes nothing, so it neither sets a valid bit nor
-       links or unlinks a tracker entry, and it answers retry in place of hit
-       if its response has not left. A write granted in the first active cycle goes ahead and
-       is compared by the sweep, which reads that row later.
+       links or unlinks a tracker entry, and it answers retry if its response
+       has not left, whether its walk gave a hit or a fault. A write granted
+       in the first active cycle goes ahead and is compared by the sweep,
+       which reads that row later.
    * - Invalidation and a fill at one bank in one cycle
      - In B0 resolved in that cycle at the bank write enable, where a flagged
        entry's write is dropped as an older generation's is. A fill that

@@ -225,13 +225,16 @@ stays in its slot until an entry frees.
 
 An entry is dropped without a response when its ROB tag is squashed. A walk
 that an invalidation matched in its slot or in the hand-off cycle takes an
-entry that writes nothing and answers retry (rule 7). The generation is
-checked twice. A write is dropped when the entry's generation is older than
-the current one in its bank cycle, and a response is retry when the
-generation is older in its response cycle. The write-enable term does not
+entry that writes nothing and answers retry (rule 7), whether the walk gave
+a hit or a fault. A walk of an older generation at the hand-off does the same.
+While the entry waits, the generation is checked twice more. A write is
+dropped when the entry's generation is older than the current one in its bank
+cycle, and a hit answers retry when the generation is older in its response
+cycle. A fault still answers fault then. The write-enable term does not
 compare a fill with an active invalidation. In B0 each entry also has an
-invalidation flag, which acts at both points exactly as an older generation
-does (rule 7).
+invalidation flag. A flagged entry's write is dropped at the same point as an
+older generation's, and its response is retry whether the walk gave a hit or
+a fault (rule 7).
 
 Walk cache
 ----------
@@ -394,9 +397,11 @@ older generation are dropped at the bank write enable.
 The clear also unlinks every tracker entry and withdraws a held L2 TLB fill,
 so nothing staged before the switch is promoted after it. A committed chunk
 still drains, and an uncommitted one drains or is dropped when its owner
-commits or is squashed, as it would without the switch. The walk cache is not cleared, since its entries carry ASID and
-VMID. A walk in flight at a switch may stop issuing or finish its reads, and
-either way it stages nothing and answers retry.
+commits or is squashed, as it would without the switch. The walk cache is
+not cleared, since its entries carry ASID and VMID. A walk in flight at a
+switch may stop issuing or finish its reads, and either way it stages nothing
+and answers retry. A walk already waiting in the fill buffer at the switch
+answers retry in place of a hit, and a fault stands.
 
 A FLUSH write with bit 0 set does what a switch does without changing the
 domain. It clears every valid bit, unlinks every tracker entry and increments
@@ -475,8 +480,9 @@ in which requests meet that rules 1 to 7 leave open.
    or for every waiting entry when the kind targets all VMIDs (kinds 0 and 5
    to 7). Entries that hand off in the first active cycle or later have
    passed the exact slot and hand-off compare and are not flagged. A flagged
-   entry writes nothing, and answers retry in place of hit if its response
-   has not left, also when the invalidation would not have matched its page.
+   entry writes nothing, and answers retry if its response has not left,
+   whether its walk gave a hit or a fault, and also when the invalidation
+   would not have matched its page.
    The flag joins the write-enable term at the same point as the generation
    check, so it blocks the valid-bit set, the tracker link (rule 9) and the
    unlink of other entries (rule 4) as well as the macro write. The flag
