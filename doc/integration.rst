@@ -44,6 +44,22 @@ The unit's outcomes hold only while the core keeps these limits.
   up to the second cycle after ``inv_valid`` rose. From then on, the unit
   offers no fill that the invalidation matches, except in A0 through the
   erratum (see below).
+* The L1 TLBs apply a broadcast invalidation to every lookup response that
+  they take up to and including the cycle in which ``inv_ack`` rises. They
+  apply it at ``inv_ack``, or apply it earlier and also drop every matching
+  response while ``inv_valid`` is high. A lookup that hits before the staging
+  sweep reaches its row still returns the old translation before ``inv_ack``.
+  The core reports the broadcast complete only after its L1 TLBs have done
+  this.
+* An invalidation of a mapping larger than 4 KiB (a 2 MiB or 1 GiB page)
+  reaches the unit as kind 2, 1 or 0, never as kind 3 or 4. The unit keeps a
+  large page as 4 KiB pieces, each under the VPN of the address that was
+  walked, and ``l2tlb_fill_data`` carries no page size. Kinds 3 and 4 remove
+  only the piece of ``inv_vpn`` and leave the pieces of the other 4 KiB pages
+  inside the large page.
+* An invalidation of host-stage translations reaches the unit as kind 1 (or
+  0). Every kind compares only the guest VA, the ASID and the VMID, so kinds
+  2 to 4 miss two-stage translations whose host stage has changed.
 * The ROB never moves the head backwards, never squashes a tag older than the
   head, and keeps at most one lookup outstanding per tag.
 * The ROB reuses a squashed tag for a new lookup no earlier than three cycles

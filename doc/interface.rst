@@ -229,10 +229,15 @@ Kind    Matches             Fields compared
 
 Staging entries and the held fill compare the whole 36-bit VPN, and walk slots
 and log chunks compare the VPN of their own walk. Walk-cache entries compare
-VA[47:21] (``inv_vpn[35:9]``) for the kinds with a VPN. The G bit does not
-protect an entry from kinds 2 and 4. ``inv_ack`` rises after the four
-conditions of the specification's section Invalidation, at least 128 cycles
-after ``inv_valid``.
+VA[47:21] (``inv_vpn[35:9]``) for the kinds with a VPN. A walk that ends at a
+superpage leaf stages only the 4 KiB piece of the VPN that it walked, and its
+slot, log chunk, staged entry and L2 TLB fill carry that VPN alone. Kinds 3
+and 4 therefore remove only the 4 KiB piece of ``inv_vpn``, and the pieces of
+other 4 KiB pages inside a larger page stay. An invalidation of a mapping
+larger than 4 KiB must be sent as kind 2, 1 or 0, which is an integration
+limit (see *Integration notes*). The G bit does not protect an entry from
+kinds 2 and 4. ``inv_ack`` rises after the four conditions of the
+specification's section Invalidation, at least 128 cycles after ``inv_valid``.
 
 ROB broadcasts
 --------------

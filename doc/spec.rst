@@ -203,10 +203,12 @@ walk-cache hit leaves one guest read and four host reads.
 
 A leaf is a PTE with R or X set. A leaf above level 0 is a superpage and is
 splintered into the 4 KiB translation, with the PPN bits below the leaf's
-level taken from the VA. A two-stage result has V set, the guest leaf's G, A
-and D bits, and the AND of the guest and host leaves' R, W, X and U bits. A
-fault (an invalid PTE, a reserved W-without-R encoding, a non-leaf at level 0
-or ``l2_rsp_error``) answers status fault, stages nothing and logs nothing.
+level taken from the VA. The leaf's level is not kept, so an invalidation of
+kind 3 or 4 finds only that 4 KiB piece (see *Staging unit interface*). A
+two-stage result has V set, the guest leaf's G, A and D bits, and the AND of
+the guest and host leaves' R, W, X and U bits. A fault (an invalid PTE, a
+reserved W-without-R encoding, a non-leaf at level 0 or ``l2_rsp_error``)
+answers status fault, stages nothing and logs nothing.
 
 A walk whose leaf (the guest leaf, for two-stage) has A clear, or D clear for a
 store, logs one atomic set-bits word for that PTE, and the staged entry shows A
