@@ -69,6 +69,12 @@ The unit's outcomes hold only while the core keeps these limits.
   response can still leave in the two cycles after ``rob_squash_valid``.
 * After ``rst_n`` is released, the unit takes tag 0 as the ROB head until the
   first commit broadcast, so the ROB restarts at tag 0.
+* A walk makes progress only if the gap between two broadcast invalidations
+  that match it is longer than the walk. That is 167 cycles for a
+  single-stage four-level walk that misses the walk cache at a 40-cycle L2,
+  and 987 cycles for a two-stage walk of 24 reads, more when the L2 answers
+  later. Matching invalidations sent back to back retry the ROB head's walk
+  without end, in both revisions.
 * At most 255 domain switches and FLUSH writes fall within the life of one
   walk, because the domain generation is 8 bits. A two-stage walk at the L2's
   longest response time lasts up to 3 + 24 x 251 = 6,027 cycles.

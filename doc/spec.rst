@@ -386,6 +386,17 @@ matches can be written this way, which is the erratum (rule 7).
 Walks are not waited for, because the slot match covers them. As the staging
 sweep takes at least 128 cycles, so does every invalidation.
 
+A walk that an invalidation matches in any active cycle answers retry, and the
+lookup offered again walks from the start. A walk therefore finishes only in a
+gap between matching invalidations that is longer than the walk itself. That
+is 167 cycles for a single-stage four-level walk that misses the walk cache at
+the 40-cycle L2 round trip, and 987 cycles for a two-stage walk of 24 reads,
+more when the L2 answers later. Matching invalidations sent back to back, each
+active for at least 128 cycles with a few cycles between them, retry the ROB
+head's walk without end in both revisions, and rule 5 does not prevent it. The
+progress of a walk that matches therefore rests on such gaps, which is an
+integration limit (see *Integration notes*).
+
 Domain switch and flush
 -----------------------
 
@@ -1018,7 +1029,8 @@ covers it.
        its lookup answers retry, a walk of another page in the same VMID
        that finishes while the invalidation is active is staged and answers
        hit, and the ROB head makes progress under back-to-back
-       invalidations. The fill-pipeline model shows the A0 erratum and
+       invalidations that do not match its walk (kinds 3 and 4 on other
+       pages of its VM). The fill-pipeline model shows the A0 erratum and
        passes in B0 at the full sweep length.
      - ``+test=erratum_a0``, ``fill_pipeline_a0`` and ``fill_pipeline_b0``
    * - 11
