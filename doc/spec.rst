@@ -773,7 +773,11 @@ B0 design-in region
    about 6 um2 of B0 cells (about 60 gates and two flops). The ECO may then
    move or resize at most 300 existing instances. The chains are ordered by
    location, in strips, so the new flops can join the nearest chain. The flow
-   does not reserve spare fanout on the region's clock leaf buffers.
+   reserves room for two more sinks on each clock leaf buffer that serves the
+   fill-buffer entries. At the clock tree stage it checks each such leaf with
+   two more flops against the slew and skew bounds, and sizes up a leaf
+   buffer that would break either. The figures for each leaf are in the run
+   record of the closing A0 run.
 
 Timing on paths through the SRAMs in this run rests on the macros'
 typical-only view, and is an estimate (see `Memories`_).
