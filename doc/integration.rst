@@ -84,6 +84,36 @@ walk that the head made with the last free tracker entry or chunk. Such a walk
 is committed at once, so its accessed/dirty write is sent and its translation
 can reach the L2 TLB.
 
+Accessed and dirty writes after a PTE change
+--------------------------------------------
+
+The unit sets the A bit of a PTE, and the D bit for a store, only after the
+load or store that needs it has committed, with an atomic set at the PTE's
+address (``l2_req_op`` 1). A walk that takes the last tracker entry or chunk
+for the ROB head counts as committed at once. The set does not look at the
+word that it changes. It sets bit 6, and bit 7 for a store, in whatever the
+word holds when the L2 performs it.
+
+A committed set can reach the L2 at any time after its commit. When a
+broadcast invalidation matches the page of its walk, the set has reached the
+L2 and been answered before that invalidation's ``inv_ack``, which waits for
+every such set. A load or store counts as committed here when its commit
+reaches the ROB pins no later than three cycles after the invalidation is
+registered. The set of a later one is voided and never sent. That load or
+store can still commit, having used a translation that showed A (and D) set,
+and its PTE then keeps its old bits.
+
+When the operating system changes a PTE and then sends the broadcast
+invalidation, a set can therefore still land on the changed word until
+``inv_ack``, also when the new word is not valid (a swap entry, say). A D bit
+read before then can be clear for a store that has already committed, and a
+page taken as clean from it loses that store. The fix is not settled in this
+revision (*Design review*, DR-27). Until it is, the operating system must not
+take a page as clean from a D bit read before every core has completed the
+broadcast invalidation for it, and must not rely on bits 6 and 7 of a word
+that it wrote to the PTE before then. A D bit read after that still misses a
+store whose set was voided.
+
 Broadcast invalidation in A0 and B0
 -----------------------------------
 
