@@ -776,7 +776,7 @@ B0 design-in region
    reserves room for two more sinks on each clock leaf buffer that serves the
    fill-buffer entries. At the clock tree stage it checks each such leaf with
    two more flops against the slew and skew bounds, and sizes up a leaf
-   buffer that would break either. The figures for each leaf are in the run
+   buffer that would break either. The figures for each leaf go into the run
    record of the closing A0 run.
 
 Timing on paths through the SRAMs in this run rests on the macros'
@@ -1041,7 +1041,7 @@ covers it.
      - A fill written to a row in each cycle of its sweep read-to-clear
        window, from the cycle after the read to the clear cycle, keeps the
        row and stays after ``inv_ack``.
-     - ``+test=sweep_window``, ``fill_pipeline_b0_no_cancel``
+     - ``+test=inv_handoff``, ``fill_pipeline_b0_no_cancel``
    * - 12
      - Two-stage walks, superpages at every level and faults give the
        translations and permissions of `Walks`_, and a domain switch or flush
