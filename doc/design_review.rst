@@ -11,7 +11,7 @@ second pass over the same plan. They were held, and each is settled by a rule
 of *Speculative translation staging unit*. Findings M-1 to M-5 came from the
 protocol models, which checked the fixed plan's ordering rules, and each
 changed the specification as stated. The A0 erratum is kept on purpose and is
-listed for its tests. Findings DR-12 to DR-15 came from a later change of
+listed for its tests. Findings DR-12 to DR-27 came from a later change of
 rule 7 and are listed at the end.
 
 The last column names the bench run (``+test=NAME``), model run or check that
@@ -189,9 +189,10 @@ result has no recorded run yet on the RTL as changed for DR-12.
        written after the sweep has read its row it stays staged after
        ``inv_ack``.
      - critical
-     - Kept in A0, where firmware flushes staging and then invalidates the L1
-       TLBs and the L2 TLB locally after every broadcast invalidation (M-1,
-       DR-14). B0 adds one flag per fill-buffer entry (DR-12, DR-13).
+     - Kept in A0, where firmware flushes staging and then invalidates the L2
+       TLB and after it the L1 TLBs locally after every broadcast invalidation
+       (M-1, DR-14, DR-18, DR-19). B0 adds one flag per fill-buffer entry
+       (DR-12, DR-13).
      - ``fill_pipeline_a0``, ``messages_a0``, ``fill_pipeline_a0_only``,
        ``fill_pipeline_b0`` and ``messages_a0_only`` as expected, and the
        runs of DR-12
@@ -295,8 +296,9 @@ model`` on the changed rule, with the full sweep of 128 rows.
        installs it after it has applied the broadcast.
      - serious
      - The workaround's order is fixed. Wait for ``inv_ack``, write FLUSH,
-       wait for STATUS bit 0 to clear, then invalidate the L1 TLBs and the
-       L2 TLB locally (*Integration notes*).
+       wait for STATUS bit 0 to clear, then invalidate the L2 TLB and after
+       it the L1 TLBs locally (*Integration notes*, with the order of the two
+       TLBs from DR-19).
      - *Integration notes*, and ``+test=erratum_a0``, which applies the
        workaround in this order
    * - DR-15
@@ -308,7 +310,152 @@ model`` on the changed rule, with the full sweep of 128 rows.
      - minor
      - A fill written at any time between the sweep's read and its clear
        cancels the clear of that row (rule 7).
-     - ``+test=sweep_window`` (a fill into a row in each cycle of its
+     - ``+test=inv_handoff`` (a fill into a row in each cycle around its
        read-to-clear window), ``fill_pipeline_b0_no_cancel`` as expected (the
        sweep clears a translation that the invalidation does not match), and
        the replay of ``murphi_dr15_sweep_window`` in ``make model-test``
+
+The changed rule was then read again against the requirements, with concrete
+cases worked through it, and the table below is the result. In it, q is the
+cycle in which ``inv_valid`` is first high at the pins, and q+1 the first
+active cycle. DR-16 and DR-27 lie outside the changed rule. The RTL is frozen
+and A0 and B0 ship as built, so no finding changes the RTL. Each is fixed in
+the documents, most by an integration limit, and DR-27 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-16
+     - A walk of one 4 KiB page inside a 2 MiB page stages that piece under
+       its own VPN, and ``l2tlb_fill_data`` carries no page size. A kind-4
+       invalidation for the large page's base VPN compares the whole VPN, so
+       it misses the piece, and the slot and log compares miss it the same
+       way. Both revisions.
+     - critical
+     - No RTL change. An integration limit sends an invalidation of a
+       mapping larger than 4 KiB to the unit as kind 2, 1 or 0, never 3 or
+       4, and the interface states that kinds 3 and 4 remove only the 4 KiB
+       piece of ``inv_vpn``. A later revision can carry the leaf's level and
+       compare kinds 3 and 4 above it.
+     - *Integration notes* (no run)
+   * - DR-17
+     - A lookup hits page P before the sweep reaches its row and returns the
+       old translation before ``inv_ack``. The L1 TLB, which has already
+       applied the broadcast, installs it and keeps it.
+     - serious
+     - An integration limit. The L1 TLBs apply a broadcast invalidation to
+       every lookup response up to the cycle in which ``inv_ack`` rises, and
+       the core reports the broadcast complete only after that.
+     - *Integration notes* (no run)
+   * - DR-18
+     - In A0 the core reports the broadcast complete at ``inv_ack``, before
+       the FLUSH of the workaround, while the stale translation is still
+       staged. Firmware that polls STATUS bit 1 to start the workaround can
+       miss the invalidation, which is active for about 110 ns.
+     - serious
+     - In A0 the core holds its completion of each broadcast invalidation
+       until step 4 of the workaround has ended. The firmware is started by
+       the core's own receipt of the broadcast or by the Invalidations
+       counter, not by STATUS bit 1.
+     - *Integration notes*, and ``+test=erratum_a0``, which applies the
+       workaround in order
+   * - DR-19
+     - Step 4 of the workaround invalidated the L1 TLBs before the L2 TLB.
+       An L1 TLB miss between the two refills the L1 TLB from the stale L2
+       TLB.
+     - high
+     - The workaround waits for ``inv_ack``, writes FLUSH, waits for STATUS
+       bit 0 to clear, and then invalidates the L2 TLB and after it the L1
+       TLBs locally, in every document.
+     - *Integration notes* (no run). ``+test=erratum_a0`` invalidates the
+       two TLBs of its model in one step, so it cannot show the order.
+   * - DR-20
+     - Invalidations that match the ROB head's walk come back to back, each
+       active for about 136 cycles with gaps of about 5 cycles. The head's
+       walk takes 167 cycles, is matched by each of them and retried, and
+       never finishes. Both revisions.
+     - medium
+     - No RTL change. The specification and the integration notes state the
+       limit. A walk that matches needs a gap between matching invalidations
+       longer than the walk (167 cycles for a single-stage four-level walk
+       that misses the walk cache at a 40-cycle L2, 987 for a two-stage walk
+       of 24 reads). The verification need on the head's progress covers
+       invalidations that do not match its walk.
+     - Specification and *Integration notes* (no run). ``+test=erratum_a0``
+       checks the head's progress under back-to-back kind-3 and kind-4
+       invalidations of other pages of its VM.
+   * - DR-21
+     - The interface said that an invalidation and a fill at one bank in one
+       cycle are resolved in that cycle at the bank write enable. In A0 and
+       B0 a write granted in cycle q+1 goes ahead, and the sweep, which
+       reads that row later, clears it if it matches.
+     - minor
+     - The interface row says so. The requirements' known risk of an
+       invalidation that meets a staging fill in the same cycle is met this
+       way. The write-enable term holds the generation check and, in B0, the
+       flag, and a write in the first active cycle is removed by the sweep.
+       In A0 a waiting entry is not compared at all, which is the erratum.
+     - ``fill_pipeline_b0`` passes, with fills granted in every active cycle,
+       the first included
+   * - DR-22
+     - The documents said that an older generation turns a waiting walk's
+       answer into retry and that the B0 flag acts exactly as an older
+       generation does. In the RTL an older generation turns only a hit into
+       retry, so a faulted walk waiting in the fill buffer at a domain switch
+       still answers fault, while the B0 flag turns a hit or a fault into
+       retry.
+     - low
+     - The documents follow the RTL. An older generation turns a hit into
+       retry and a fault stands. The B0 flag turns a hit or a fault into
+       retry, and the entry writes nothing.
+     - The wording only (no run)
+   * - DR-23
+     - DR-15 and the specification's verification needs named
+       ``+test=sweep_window``, which is not a run of the testbench.
+     - low
+     - Both name the run that contains the case.
+     - ``+test=inv_handoff``
+   * - DR-24
+     - The specification's B0 design-in said that the flow keeps no spare
+       fanout on the fill buffer's clock leaf buffers, which the two B0
+       flops must join.
+     - low
+     - The flow reserves room for two more sinks on each leaf buffer that
+       serves the fill-buffer entries, and sizes up a leaf that would break
+       the slew or skew bound with them. The specification says so.
+     - The flow's design-in report at the clock tree stage, whose figures go
+       into the run record of the closing A0 run
+   * - DR-25
+     - ``presetn`` is asserted during steps 2 and 3 of the workaround. The
+       FLUSH write is lost, STATUS bit 0 reads clear, and step 4 runs with
+       the stale translation still staged.
+     - low
+     - Step 2 is repeated if ``presetn`` was asserted during steps 2 and 3.
+     - *Integration notes* (no run)
+   * - DR-26
+     - A host-stage mapping changes. Kinds 2 to 4 compare only the guest VA,
+       ASID and VMID, so they leave the two-stage translations that used the
+       old host mapping.
+     - low
+     - An integration limit sends host-stage invalidations to the unit as
+       kind 1 (or 0).
+     - *Integration notes* (no run)
+   * - DR-27
+     - Store S commits, and its dirty-bit set waits in the log. The
+       operating system replaces the PTE with a swap entry, reads D clear,
+       and sends the broadcast invalidation. The set reaches the L2 before
+       ``inv_ack`` and sets bits 6 and 7 in the swap entry, and the page,
+       taken as clean, is dropped with S's data.
+     - critical
+     - Open. It needs a decision on the requirements, and this revision
+       changes nothing. One option sets the bits only if V is set and the
+       PPN is unchanged. The other holds the store's data until its
+       dirty-bit set has been answered. *Integration notes* state the
+       limitation.
+     - None yet
