@@ -512,12 +512,13 @@ broadcast or an invalidation at the pins in cycle q.
        cycle, clears it if the invalidation matches it. In B0 the entry is
        still flagged at the end of that cycle if its VMID equals
        ``inv_vmid`` or the kind targets every VMID, so its response is retry
-       if it has not left. From the second active cycle a flagged entry's write is
-       dropped at the bank write enable, at the same point as the write of an
-       older generation. A fill that handed off while the invalidation was
-       active passed the hand-off compare and is written in both revisions.
-       In A0 an entry that was waiting when the invalidation became active is
-       written without a compare in every active cycle (the erratum).
+       if it has not left. From the second active cycle a flagged entry's
+       write is dropped at the bank write enable, at the same point as the
+       write of an older generation. A fill that handed off while the
+       invalidation was active passed the hand-off compare and is written in
+       both revisions. In A0 an entry that was waiting when the invalidation
+       became active is written without a compare in any active cycle (the
+       erratum).
    * - Invalidation against the held L2 TLB fill
      - A fill that transfers by cycle q+1 stands. From cycle q+2 a matching
        held fill is withdrawn and its entry promotes nothing.

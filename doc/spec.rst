@@ -414,7 +414,8 @@ commits or is squashed, as it would without the switch. The walk cache is
 not cleared, since its entries carry ASID and VMID. A walk in flight at a
 switch may stop issuing or finish its reads, and either way it stages nothing
 and answers retry. A walk already waiting in the fill buffer at the switch
-answers retry in place of a hit, and a fault stands.
+writes nothing and answers retry if it found a translation, while a fault
+still answers fault.
 
 A FLUSH write with bit 0 set does what a switch does without changing the
 domain. It clears every valid bit, unlinks every tracker entry and increments
