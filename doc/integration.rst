@@ -59,7 +59,7 @@ The unit's outcomes hold only while the core keeps these limits.
   inside the large page.
 * An invalidation of host-stage translations reaches the unit as kind 1 (or
   0). Every kind compares only the guest VA, the ASID and the VMID, so kinds
-  2 to 4 miss two-stage translations whose host stage has changed.
+  2 to 4 can miss two-stage translations whose host stage has changed.
 * The ROB never moves the head backwards, never squashes a tag older than the
   head, and keeps at most one lookup outstanding per tag.
 * The ROB reuses a squashed tag for a new lookup no earlier than three cycles
