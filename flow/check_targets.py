@@ -13,7 +13,8 @@ def parse_arguments():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=62.0)
     parser.add_argument("--utilization-band", type=float, default=4.0)
-    parser.add_argument("--aspect", type=float, default=2.0)
+    parser.add_argument("--aspect", type=float, nargs=2, default=[1.99, 2.01], help="least and most die width over height")
+    parser.add_argument("--max-die-area", type=float, default=25000.0)
     parser.add_argument("--keepout", type=float, default=15.0)
     parser.add_argument("--keepout-halo", type=float, default=2.0)
     parser.add_argument("--keepout-x", type=float, default=0.35)
@@ -44,7 +45,6 @@ def report(name, passed, text):
 settings = dict(item.split("=", 1) for item in ARGS.flow_settings)
 EXPECTED_SETTINGS = {
     "UTILIZATION": ARGS.utilization / 100.0,
-    "ASPECT": ARGS.aspect,
     "KEEPOUT": ARGS.keepout,
     "KEEPOUT_HALO": ARGS.keepout_halo,
     "KEEPOUT_X": ARGS.keepout_x,
@@ -52,6 +52,11 @@ EXPECTED_SETTINGS = {
 for name, wanted in EXPECTED_SETTINGS.items():
     if name in settings:
         report(f"settings/{name}", abs(float(settings[name]) - wanted) < 1e-6, f"flow sets {settings[name]}, target {wanted}")
+if "DIE_WIDTH" in settings and "DIE_HEIGHT" in settings:
+    width, height = float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"])
+    report("settings/outline", ARGS.aspect[0] <= width / height <= ARGS.aspect[1] and width * height <= ARGS.max_die_area,
+           f"flow sets the die to {width} x {height} um, aspect {width / height:.3f}, {width * height:.0f} um2 "
+           f"(target aspect {ARGS.aspect[0]} to {ARGS.aspect[1]}, at most {ARGS.max_die_area:.0f} um2)")
 if "SIGNAL_LAYERS" in settings:
     top_layer = int(settings["SIGNAL_LAYERS"].split("-")[-1].lstrip("M"))
     target_top = int(ARGS.signal_layers.split("-")[-1].lstrip("M"))
@@ -87,10 +92,13 @@ def overlap(first, second):
     return area(clip(first, second))
 
 
-# Outline: a rectangle, twice as wide as high
+# Outline: a rectangle, twice as wide as high, as the flow sets it
 aspect = die_width / die_height
-report("outline", abs(aspect - ARGS.aspect) <= 0.01 * ARGS.aspect,
-       f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} (target {ARGS.aspect})")
+as_set = "DIE_WIDTH" not in settings or (abs(die_width - float(settings["DIE_WIDTH"])) < 1e-3
+                                        and abs(die_height - float(settings["DIE_HEIGHT"])) < 1e-3)
+report("outline", ARGS.aspect[0] <= aspect <= ARGS.aspect[1] and die_width * die_height <= ARGS.max_die_area and as_set,
+       f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}, {die_width * die_height:.0f} um2 (target aspect "
+       f"{ARGS.aspect[0]} to {ARGS.aspect[1]}, at most {ARGS.max_die_area:.0f} um2{'' if as_set else ', not the flow setting'})")
 
 # Utilization by the plan's definition
 core_box = microns(core)

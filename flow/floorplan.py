@@ -12,17 +12,14 @@ ROW = 0.270
 SITE = 0.054
 
 
-def snap(value, step, direction=round):
-    return round(direction(round(value / step, 6)) * step, 3)
-
-
 def main():
-    parser = argparse.ArgumentParser(description="Derive the die and core from the synthesized area.")
+    parser = argparse.ArgumentParser(description="Lay the core and keep-out into the fixed die, and report the utilization.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--utilization", type=float, default=0.62)
+    parser.add_argument("--die-width", type=float, required=True)
+    parser.add_argument("--die-height", type=float, required=True)
+    parser.add_argument("--utilization", type=float, default=0.62, help="target, reported against")
     parser.add_argument("--growth", type=float, default=0.14, help="cell area added for scan, clock tree and repair")
-    parser.add_argument("--aspect", type=float, default=2.0, help="die width over height")
     parser.add_argument("--macro-halo", type=float, default=1.0)
     parser.add_argument("--keepout", type=float, default=15.0)
     parser.add_argument("--keepout-halo", type=float, default=2.0)
@@ -60,25 +57,11 @@ def main():
     grown_area = cell_area * (1 + args.growth)
     tap_width, tap_height, _ = sizes[args.tap]
 
-    # Grow the core until the grown cells and the taps fill the free area at the target
-    core_area = grown_area / args.utilization + macro_area + halo_area + keepout_area
-    for _ in range(20):
-        core_height = math.sqrt(core_area / args.aspect)
-        rows = core_height / ROW
-        taps = rows * (args.aspect * core_height / args.tap_distance + 2)
-        tap_area = taps * tap_width * tap_height
-        free_area = (grown_area + tap_area) / args.utilization
-        core_area = free_area + macro_area + halo_area + keepout_area
-
-    # Fit a die of the given aspect around the core and snap the core to rows and sites
+    # Fit whole rows and sites into the die inside the margins
+    die_width, die_height = args.die_width, args.die_height
     margin_x, margin_y = args.margin_x, args.margin_y
-    linear = 2 * margin_x + 2 * args.aspect * margin_y
-    die_height = (linear + math.sqrt(linear ** 2 - 4 * args.aspect * (4 * margin_x * margin_y - core_area))) / (2 * args.aspect)
-
-    core_rows = round((die_height - 2 * margin_y) / ROW)
+    core_rows = math.floor(round((die_height - 2 * margin_y) / ROW, 6))
     core_height = round(core_rows * ROW, 3)
-    die_height = round(core_height + 2 * margin_y, 3)
-    die_width = round(args.aspect * die_height, 3)
     core_sites = math.floor(round((die_width - 2 * margin_x) / SITE, 6))
     core_width = round(core_sites * SITE, 3)
     core = [margin_x, margin_y, round(margin_x + core_width, 3), round(margin_y + core_height, 3)]
@@ -91,7 +74,7 @@ def main():
     reach = half + args.keepout_halo
     keepout_halo = [round(centre_x - reach, 3), round(centre_y - reach, 3), round(centre_x + reach, 3), round(centre_y + reach, 3)]
 
-    # Report the figures of the snapped outline
+    # Report the utilization of the synthesized and the grown cells with the taps
     taps = core_rows * (core_width / args.tap_distance + 2)
     tap_area = taps * tap_width * tap_height
     free = core_width * core_height - macro_area - halo_area - keepout_area
@@ -106,6 +89,7 @@ def main():
         "macro_halo_area_um2": round(halo_area, 1),
         "keepout_area_um2": round(keepout_area, 1),
         "free_area_um2": round(free, 1),
+        "utilization_target_pct": round(100 * args.utilization, 2),
         "utilization_grown_pct": round(100 * (grown_area + tap_area) / free, 2),
         "utilization_synthesized_pct": round(100 * (cell_area + tap_area) / free, 2),
         "die": [0.0, 0.0, die_width, die_height],
@@ -120,16 +104,16 @@ def main():
         json.dump(figures, handle, indent=2)
 
     with open(args.tcl, "w") as handle:
-        handle.write("# Outline from the synthesized area\n")
+        handle.write("# Fixed outline\n")
         handle.write(f"set die_area {{{' '.join(str(v) for v in figures['die'])}}}\n")
         handle.write(f"set core_area {{{' '.join(str(v) for v in core)}}}\n")
         handle.write(f"set keepout {{{' '.join(str(v) for v in keepout)}}}\n")
         handle.write(f"set keepout_halo {{{' '.join(str(v) for v in keepout_halo)}}}\n")
 
+    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um (fixed), core {core_width:.3f} x {core_height:.3f} um ({core_rows} rows, {core_sites} sites)")
     print(f"floorplan: {cell_count} cells, {cell_area:.0f} um2, grown {args.growth:.0%} to {grown_area:.0f} um2, about {taps:.0f} taps ({tap_area:.0f} um2)")
-    print(f"floorplan: macros {macro_area:.0f} um2, halos {halo_area:.0f} um2, keep-out with halo {keepout_area:.0f} um2")
-    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um ({core_rows} rows), free {free:.0f} um2")
-    print(f"floorplan: utilization {figures['utilization_grown_pct']:.1f}% grown, {figures['utilization_synthesized_pct']:.1f}% as synthesized")
+    print(f"floorplan: macros {macro_area:.0f} um2, halos {halo_area:.0f} um2, keep-out with halo {keepout_area:.0f} um2, free {free:.0f} um2")
+    print(f"floorplan: utilization {figures['utilization_grown_pct']:.1f}% grown, {figures['utilization_synthesized_pct']:.1f}% as synthesized (target {100 * args.utilization:.0f}%)")
     print(f"floorplan: keep-out {keepout} centred at ({centre_x}, {centre_y})")
 
 

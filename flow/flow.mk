@@ -35,10 +35,13 @@ MACROS = $(STAGING_MACRO) $(WALK_CACHE_MACRO)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 MACRO_VIEWS = $(foreach macro,$(MACROS),$(FLOW_DIR)/views/$(macro).lib)
 
-# Floorplan targets from the plan
+# Outline, fixed at RTL freeze
+DIE_WIDTH ?= 223.56
+DIE_HEIGHT ?= 111.78
+
+# Floorplan targets from the plan; utilization and growth are reported against the outline
 UTILIZATION ?= 0.62
 CELL_GROWTH ?= 0.14
-ASPECT ?= 2.0
 MACRO_HALO ?= 1.0
 KEEPOUT ?= 15.0
 KEEPOUT_HALO ?= 2.0
@@ -113,13 +116,14 @@ $(SYNTH_NETLIST): $(STAMP)/synth.txt
 $(FLOW_DIR)/synth/units.txt: $(SYNTH_NETLIST) flow/unit_cells.py
 	$(PYTHON) flow/unit_cells.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) --detail u_walk_engine --walk-slots $(WALK_SLOTS) --out $@
 
-# Outline, macro places and pin regions from the synthesized area
+# Core and keep-out in the fixed outline, the utilization of the synthesized
+# area, macro places and pin regions
 FLOORPLAN_FILES = $(FLOW_DIR)/floorplan/floorplan.tcl $(FLOW_DIR)/floorplan/macros.tcl $(FLOW_DIR)/floorplan/pins.tcl
 
 $(FLOW_DIR)/floorplan/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py flow/lef_sizes.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(UTILIZATION) \
-		--growth $(CELL_GROWTH) --aspect $(ASPECT) --macro-halo $(MACRO_HALO) --keepout $(KEEPOUT) \
+	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) --die-width $(DIE_WIDTH) --die-height $(DIE_HEIGHT) \
+		--utilization $(UTILIZATION) --growth $(CELL_GROWTH) --macro-halo $(MACRO_HALO) --keepout $(KEEPOUT) \
 		--keepout-halo $(KEEPOUT_HALO) --keepout-x $(KEEPOUT_X) --margin-x $(CORE_MARGIN_X) --margin-y $(CORE_MARGIN_Y) \
 		--tap $(TAP_CELL) --tap-distance $(TAP_DISTANCE) --json $@ --tcl $(FLOW_DIR)/floorplan/floorplan.tcl
 
@@ -276,7 +280,7 @@ flow-check:
 
 check-targets:
 	$(ODB_PYTHON) flow/check_targets.py --def $(FLOW_DIR)/3_place.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-		--flow-settings UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) KEEPOUT=$(KEEPOUT) KEEPOUT_HALO=$(KEEPOUT_HALO) \
+		--flow-settings UTILIZATION=$(UTILIZATION) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) KEEPOUT=$(KEEPOUT) KEEPOUT_HALO=$(KEEPOUT_HALO) \
 		KEEPOUT_X=$(KEEPOUT_X) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
 
 signoff-early:
