@@ -3,12 +3,20 @@
 # Normal effort keeps each stage within minutes at this size
 set_effort normal
 
+# Even out the standing clock tree by skew alone, to the flow's balance aim. On a
+# routed tree this reroutes and extracts the changed clock nets. The tree builder
+# balanced to 24 to 26 ps on estimated wires, and routing added 8 to 13 ps.
+proc clock_balance_hook {} {
+    repair_clock_tree -max_skew $::env(CTS_BALANCE_SKEW) -judge_by skew -rounds 4 -more_rounds \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+}
+
 # Repair setup and hold on extracted wires after detailed routing, and route the changes again.
 # Hold at the SRAM pins is estimated on the long side before routing, so it is mended here.
 # The second route can leave a few markers where a moved wire meets a strap; finish_route
 # mends them.
 proc route_repair_hook {} {
-    repair_routed_timing -hold_margin $::env(HOLD_MARGIN) \
+    repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
     puts "route: [finish_route] violations left after the repair"
 }
