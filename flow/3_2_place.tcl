@@ -9,8 +9,11 @@ set_layers
 # Place again for timing, from the first placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_place
 
-# Buffer every port, so that the outside driver and load meet one known cell
+# Buffer every port, so that the outside driver and load meet one known cell,
+# and keep the port nets so. Setup repair with exact port budgets otherwise
+# hung logic straight on an input port (rob_switch_valid).
 buffer_ports -inputs -outputs
+set_dont_touch [get_nets -quiet -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 
 # Buffer long and heavy nets, the scan enable among them
 estimate_parasitics -placement

@@ -34,6 +34,33 @@ foreach inst [$block getInsts] {
         puts [format "clock: gate %s drives %.1f um, sized to %s" [$inst getName] [expr {$far / double([$block getDbUnitsPerMicron])}] $::env(CTS_GATE_CELL)]
     }
 }
+
+# Balance the tree again, also around the sized gates, whose branches otherwise
+# come early: a fill-buffer gate sized so came 12 ps before the rest of the tree
+if {[info commands clock_balance_hook] ne ""} {
+    clock_balance_hook
+}
+detailed_placement
+
+# Keep room on the clock leaves of the fill buffer's own flops for the flops that
+# revision B0 adds, and size up a leaf that would break the slew or skew bound with them
+source flow/clock_room.tcl
+unset_timing_derate
+set design_in [open $::env(FLOW_DIR)/reports/4_cts_design_in.txt w]
+set arguments [list $::env(B0_FLOPS) $::env(B0_FLOP_CELL) $::env(CLOCK_SLEW_MAX) $::env(CTS_MAX_SKEW)]
+foreach row [judge_leaves {*}$arguments] {
+    lassign $row leaf master
+    set larger [lindex $::env(CTS_BUFFERS) [expr {[lsearch $::env(CTS_BUFFERS) $master] + 1}]]
+    if {[lindex $row end] eq "FAIL" && $larger ne ""} {
+        [$block findInst $leaf] swapMaster [[ord::get_db] findMaster $larger]
+        puts $design_in "sized $leaf from $master to $larger"
+    }
+}
+foreach row [judge_leaves {*}$arguments] {
+    puts $design_in [format "leaf %s %s sinks %d fill-buffer %d slew %.1f arrival %.1f with %d more %.1f %.1f spare %d %s" \
+        {*}[lrange $row 0 5] $::env(B0_FLOPS) {*}[lrange $row 6 end]]
+}
+close $design_in
 detailed_placement
 
 # Report the net and leaf driver of each SRAM clock pin

@@ -61,8 +61,8 @@ foreach clock {clk pclk} {
 }
 close $tree
 
-# Repair setup at the slow corner, then hold at both
-repair_timing -setup
+# Repair setup, then hold, at the slow corner of this session
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
@@ -73,12 +73,12 @@ report_tns
 report_design_area
 
 # Record the repaired timing with the tree propagated
-report_checks -corner slow -path_delay max -group_path_count 30 -fields {fanout cap slew} -digits 1 > $::env(FLOW_DIR)/reports/4_cts_paths.txt
-report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $::env(FLOW_DIR)/reports/4_cts_hold.txt
+report_checks -path_delay max -group_path_count 30 -fields {fanout cap slew} -digits 1 > $::env(FLOW_DIR)/reports/4_cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(FLOW_DIR)/reports/4_cts_hold.txt
 set out [open $report w]
 puts $out "Clock tree, propagated clocks"
 puts $out [format "setup WNS %.1f ps, TNS %.1f ps (slow corner)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
-puts $out [format "hold WNS %.1f ps, TNS %.1f ps (both corners)" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts $out [format "hold WNS %.1f ps, TNS %.1f ps (slow corner)" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 close $out
 
-save_stage 4_cts
+save_stage 4_2_cts

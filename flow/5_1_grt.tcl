@@ -10,7 +10,7 @@ set_layers
 # Route, then repair on the routed wires
 global_route -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -start_incremental

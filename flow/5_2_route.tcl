@@ -9,11 +9,10 @@ set_layers
 
 detailed_route -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Repair on extracted wires where the router offers it
-if {[info commands route_repair_hook] ne ""} {
-    route_repair_hook
+# Even out the routed clock tree at the slow corner, where the tree's skew is judged
+if {[info commands clock_balance_hook] ne ""} {
+    clock_balance_hook
 }
 check_placement
 
-save_stage 5_route
-write_def $::env(FLOW_DIR)/5_route.def
+save_stage 5_2_route

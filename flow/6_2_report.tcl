@@ -1,8 +1,9 @@
-# Final timing report of one mode
+# Final timing report of one mode at one corner
 
 source flow/common.tcl
 open_stage 6_final
 set mode $::env(REPORT_MODE)
+set corner $::env(VIEW_CORNER)
 set sdc $::env([string toupper $mode]_SDC)
 set reports $::env(FLOW_DIR)/reports
 set block [ord::get_db_block]
@@ -16,14 +17,16 @@ puts "sdc: read $sdc"
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layers
 
-# Time both corners on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_checks -corner slow -path_delay max -group_path_count 30 -fields {fanout cap slew} -digits 1 > $reports/6_final_${mode}_setup.txt
-report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $reports/6_final_${mode}_hold.txt
+# Time the one corner of this session on the parasitics that sign-off extracts.
+# With both corners in one session the fast corner's hold read 3.3 ps better
+# than sign-off's on the same parasitics.
+read_spef $::env(FINAL_SPEF)
+report_checks -path_delay max -group_path_count 30 -fields {fanout cap slew} -digits 1 > $reports/6_final_${mode}_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/6_final_${mode}_${corner}_hold.txt
 
 # List the endpoints that no constraint reaches. The timer lists inputs that
 # drive nothing among them, so those are counted apart.
-set listing $reports/6_final_${mode}_unconstrained.txt
+set listing $reports/6_final_${mode}_${corner}_unconstrained.txt
 check_setup -unconstrained_endpoints -verbose > $listing
 set unconstrained {}
 set unloaded {}
@@ -45,12 +48,9 @@ foreach line [split [read $in] "\n"] {
 close $in
 
 # Write the figures that the flow check reads
-set out [open $reports/6_final_${mode}.txt w]
-puts $out "Final design, mode $mode, extracted wires, propagated clocks"
-foreach corner {slow fast} {
-    puts $out [format "setup %s WNS %.1f ps, TNS %.1f ps" $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
-    puts $out [format "hold %s WNS %.1f ps, TNS %.1f ps" $corner [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+set out [open $reports/6_final_${mode}_${corner}.txt w]
+puts $out [format "setup %s WNS %.1f ps, TNS %.1f ps" $corner [worst_slack -max] [total_negative_slack -max]]
+puts $out [format "hold %s WNS %.1f ps, TNS %.1f ps" $corner [worst_slack -min] [total_negative_slack -min]]
 puts $out "unconstrained endpoints [llength $unconstrained]"
 foreach name [lrange $unconstrained 0 19] {
     puts $out "  $name"

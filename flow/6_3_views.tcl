@@ -11,9 +11,8 @@ set ::timing_model 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extract the routed wires with the platform's rules, and time the model on them
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/$::env(TOP)_$corner.spef
+# Time the model on the final parasitics, which the kit's one set of rules gives every corner
+file copy -force $::env(FINAL_SPEF) $views/$::env(TOP)_$corner.spef
 read_spef $views/$::env(TOP)_$corner.spef
 write_timing_model -corner $corner -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
 puts "views: wrote the $corner model and parasitics"

@@ -30,11 +30,16 @@ proc open_stage {name} {
     }
 }
 
-# Time the functional mode with the scan enable free, so that shift paths are repaired too
+# Time the functional mode with the scan enable free, so that shift paths are repaired too.
+# A session of the fast corner alone holds slews to what keeps the slow corner
+# within its limits, which it cannot see.
 proc read_constraints {} {
     set ::scan_enable_free 1
     read_sdc $::env(FUNC_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "fast"} {
+        set_max_transition $::env(FAST_SLEW_MAX) [current_design]
+    }
 }
 
 # Keep the cells that synthesis kept out, and the weak ones, away from repair

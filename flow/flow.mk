@@ -54,6 +54,10 @@ ROW_CHANNEL ?= 20.0
 CHANNEL_DENSITY ?= 60
 B0_DENSITY ?= 50
 
+# Design-in for revision B0: flops that join the fill buffer's clock leaves and scan chain
+B0_FLOPS ?= 2
+B0_FLOP_CELL ?= SDFHx1_ASAP7_75t_L
+
 # Instances found by name
 LOG_MACROS ?= *log*
 FILL_BUFFER_CELLS ?= *fill_buffer*
@@ -70,13 +74,27 @@ SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
 PLACE_DENSITY ?= 0.68
 
-# Clock tree and hold
-CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Clock tree and hold. BUFx4 leaves, at 45 to 55 ps a stage, moved most when
+# their routed load differed from the estimate, so the tree starts at BUFx8.
+# The balancing rounds aim 10 ps under the tree's skew bound, for what routing adds.
+CTS_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
 CTS_MAX_SKEW ?= 30
+CTS_BALANCE_SKEW ?= 20
 CTS_GATE_CELL ?= ICGx3_ASAP7_75t_L
 CTS_GATE_REACH ?= 10
-HOLD_MARGIN ?= 10
+
+# Clock-pin slew bound: sign-off's 60 ps at the typical corner, held at the slow one
+CLOCK_SLEW_MAX ?= 60
+
+# Slew bound of the sessions that hold the fast corner alone: the slow corner's
+# Liberty limit of 320 ps over the kit's slow-to-fast slew ratio of about 2.2
+FAST_SLEW_MAX ?= 145
+
+# Slack that the repairs aim for. The router's extraction read routed setup about
+# 6 ps worse and fast-corner hold about 8 ps better than sign-off's extraction.
+SETUP_MARGIN ?= 10
+HOLD_MARGIN ?= 15
 DONT_USE_CELLS ?= $(SYNTH_DONT_USE)
 
 FLOW_ENV = TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -89,7 +107,9 @@ FLOW_ENV = TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	PIN_LAYER_HORIZONTAL=$(PIN_LAYER_HORIZONTAL) PIN_LAYER_VERTICAL=$(PIN_LAYER_VERTICAL) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" PNR_HOOKS=$(PNR_HOOKS) \
-	CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN)
+	CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+	CTS_BALANCE_SKEW=$(CTS_BALANCE_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	FAST_SLEW_MAX=$(FAST_SLEW_MAX)
 
 # Content stamps: each is rewritten only when the text or files that it sums change,
 # so a stage reruns when its inputs differ, not when they were only touched
@@ -141,7 +161,7 @@ $(FLOW_DIR)/floorplan/pins.tcl: $(FLOW_DIR)/floorplan/floorplan.json $(FLOW_DIR)
 	$(PYTHON) flow/pins.py --floorplan $< --macros $(FLOW_DIR)/floorplan/macros.json --tcl $@
 
 # Layout stages, each saving its database
-STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_floorplan 3_1_scan 3_place 4_1_cts 4_cts 5_1_grt 5_route 6_final
+STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_floorplan 3_1_scan 3_place 4_1_cts 4_2_cts 4_cts 5_1_grt 5_2_route 5_2_hold 5_2_setup 5_route 6_final
 STAGE_SCRIPT_2_1_floorplan = flow/2_1_floorplan.tcl flow/scan.tcl
 STAGE_SCRIPT_2_2_macros = flow/2_2_macros.tcl
 STAGE_SCRIPT_2_3_pins = flow/2_3_pins.tcl
@@ -154,15 +174,38 @@ STAGE_INPUT_2_3_pins = $(FLOW_DIR)/2_2_macros.odb $(FLOW_DIR)/floorplan/pins.tcl
 STAGE_INPUT_2_floorplan = $(FLOW_DIR)/2_3_pins.odb
 STAGE_INPUT_3_1_scan = $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC)
 STAGE_INPUT_3_place = $(FLOW_DIR)/3_1_scan.odb $(FUNC_SDC)
-STAGE_SCRIPT_4_1_cts = flow/4_1_cts.tcl
-STAGE_SCRIPT_4_cts = flow/4_2_cts_repair.tcl
+STAGE_SCRIPT_4_1_cts = flow/4_1_cts.tcl flow/clock_room.tcl
+STAGE_SCRIPT_4_2_cts = flow/4_2_cts_repair.tcl
+STAGE_SCRIPT_4_cts = flow/4_3_cts_hold.tcl
 STAGE_SCRIPT_5_1_grt = flow/5_1_grt.tcl
-STAGE_SCRIPT_5_route = flow/5_2_route.tcl
+STAGE_SCRIPT_5_2_route = flow/5_2_route.tcl
+STAGE_SCRIPT_5_2_hold = flow/5_2_repair.tcl
+STAGE_SCRIPT_5_2_setup = flow/5_2_repair.tcl
+STAGE_SCRIPT_5_route = flow/5_2_repair.tcl
 STAGE_INPUT_4_1_cts = $(FLOW_DIR)/3_place.odb $(FUNC_SDC)
-STAGE_INPUT_4_cts = $(FLOW_DIR)/4_1_cts.odb $(FUNC_SDC)
+STAGE_INPUT_4_2_cts = $(FLOW_DIR)/4_1_cts.odb $(FUNC_SDC)
+STAGE_INPUT_4_cts = $(FLOW_DIR)/4_2_cts.odb $(FUNC_SDC)
 STAGE_INPUT_5_1_grt = $(FLOW_DIR)/4_cts.odb $(FUNC_SDC)
-STAGE_INPUT_5_route = $(FLOW_DIR)/5_1_grt.odb
-STAGE_ENV_4_1_cts = CTS_GATE_CELL=$(CTS_GATE_CELL) CTS_GATE_REACH=$(CTS_GATE_REACH)
+STAGE_INPUT_5_2_route = $(FLOW_DIR)/5_1_grt.odb
+STAGE_INPUT_5_2_hold = $(FLOW_DIR)/5_2_route.odb $(FUNC_SDC)
+STAGE_INPUT_5_2_setup = $(FLOW_DIR)/5_2_hold.odb $(FUNC_SDC)
+STAGE_INPUT_5_route = $(FLOW_DIR)/5_2_setup.odb $(FUNC_SDC)
+
+# Repairs after the tree time one corner a session. With both corners loaded,
+# the port budgets counted from a register near the mean of neither, and the
+# slow corner's port paths read 12.5 ps better than sign-off reads them. Hold
+# at the fast corner is repaired ahead of each slow-corner session, which mends
+# the setup paths that the hold buffers slowed, and once more at the end for the
+# few hold paths that the setup repair shortened.
+STAGE_ENV_4_2_cts = VIEW_CORNER=slow
+STAGE_ENV_4_cts = VIEW_CORNER=fast
+STAGE_ENV_5_1_grt = VIEW_CORNER=slow
+STAGE_ENV_5_2_route = VIEW_CORNER=slow
+STAGE_ENV_5_2_hold = VIEW_CORNER=fast REPAIR_FROM=5_2_route REPAIR_TO=5_2_hold
+STAGE_ENV_5_2_setup = VIEW_CORNER=slow REPAIR_FROM=5_2_hold REPAIR_TO=5_2_setup
+STAGE_ENV_5_route = VIEW_CORNER=fast REPAIR_FROM=5_2_setup REPAIR_TO=5_route
+STAGE_ENV_4_1_cts = CTS_GATE_CELL=$(CTS_GATE_CELL) CTS_GATE_REACH=$(CTS_GATE_REACH) \
+	B0_FLOPS=$(B0_FLOPS) B0_FLOP_CELL=$(B0_FLOP_CELL) CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)
 STAGE_SCRIPT_6_final = flow/6_1_final.tcl
 STAGE_INPUT_6_final = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan/floorplan.tcl
 STAGE_ENV_6_final = FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
@@ -224,7 +267,7 @@ $(FLOW_DIR)/reports/4_cts_summary.txt: $(FLOW_DIR)/4_cts.odb flow/path_summary.p
 	@cat $(FLOW_DIR)/reports/4_cts.txt $(FLOW_DIR)/reports/4_cts_tree.txt > $@
 	@grep -E "CTS-0098|CTS-0099|CTS-0100|CTS-0901" $(FLOW_DIR)/logs/4_1_cts.log >> $@
 	@grep -E "^clock: " $(FLOW_DIR)/logs/4_1_cts.log >> $@
-	@cat $(FLOW_DIR)/reports/4_cts_skew.txt >> $@
+	@cat $(FLOW_DIR)/reports/4_cts_skew.txt $(FLOW_DIR)/reports/4_cts_design_in.txt >> $@
 	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/4_cts_paths.txt --count 20 >> $@
 	@cat $@
 
@@ -232,17 +275,34 @@ $(FLOW_DIR)/reports/4_cts_summary.txt: $(FLOW_DIR)/4_cts.odb flow/path_summary.p
 $(FLOW_DIR)/reports/5_route_summary.txt: $(FLOW_DIR)/5_route.odb flow/5_3_report.tcl flow/path_summary.py
 	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/5_3_report.log flow/5_3_report.tcl > /dev/null
 	@cat $(FLOW_DIR)/reports/5_route.txt > $@
-	@grep -E "DRT-0199|DRT-9910|Total wire length =" $(FLOW_DIR)/logs/5_route.log | tail -3 >> $@
+	@grep -E "DRT-0199|DRT-9910|Total wire length =" $(FLOW_DIR)/logs/5_2_route.log | tail -3 >> $@
 	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/5_route_paths.txt --count 20 >> $@
 	@cat $@
 
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/image.tcl
 	@$(FLOW_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=2400 $(IMAGE) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
 
-# Final figures of each mode as sign-off reads it, at both corners
-$(FLOW_DIR)/reports/6_final_%.txt: $(FLOW_DIR)/6_final.odb flow/6_2_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	@$(FLOW_ENV) REPORT_MODE=$* $(PNR) -log $(FLOW_DIR)/logs/6_2_report_$*.log flow/6_2_report.tcl > /dev/null || \
-		{ tail -30 $(FLOW_DIR)/logs/6_2_report_$*.log; exit 1; }
+# Final parasitics, extracted from the final layout as sign-off extracts them
+FINAL_SPEF = $(FLOW_DIR)/6_final.spef
+
+$(FINAL_SPEF): $(FLOW_DIR)/6_final.def flow/6_2_extract.tcl
+	@echo "extract: $@"
+	@$(FLOW_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) flow/6_2_extract.tcl > $(FLOW_DIR)/logs/6_2_extract.log 2>&1 || \
+		{ tail -30 $(FLOW_DIR)/logs/6_2_extract.log; exit 1; }
+
+# Final figures of each mode as sign-off reads them, one corner a session
+FINAL_CORNERS = slow fast
+
+define final_report_rules
+$(FLOW_DIR)/reports/6_final_$(1)_$(2).txt: $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) flow/6_2_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@$$(FLOW_ENV) REPORT_MODE=$(1) VIEW_CORNER=$(2) FINAL_SPEF=$(FINAL_SPEF) $$(PNR) -log $(FLOW_DIR)/logs/6_2_report_$(1)_$(2).log flow/6_2_report.tcl > /dev/null || \
+		{ tail -30 $(FLOW_DIR)/logs/6_2_report_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call final_report_rules,$(mode),$(corner)))))
+
+$(FLOW_DIR)/reports/6_final_%.txt: $(foreach corner,$(FINAL_CORNERS),$(FLOW_DIR)/reports/6_final_%_$(corner).txt)
+	@{ echo "Final design, mode $*, parasitics extracted as sign-off extracts them, propagated clocks"; \
+		grep -hE "^(setup|hold) " $^; sed -n '/^unconstrained endpoints/,$$p' $<; } > $@
 	@cat $(FLOW_DIR)/reports/6_final_checks.txt $@
 
 # Stream the final layout with the kit's cells kept as instances; the
@@ -259,9 +319,9 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/image.tcl
 	@$(FLOW_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1200 $(IMAGE) flow/image.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1
 
 # Timing model and parasitics of each corner, in a session of that corner alone
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb flow/6_3_views.tcl $(FUNC_SDC)
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) flow/6_3_views.tcl $(FUNC_SDC)
 	@echo "views: $* corner"
-	@$(FLOW_ENV) VIEW_CORNER=$* $(PNR) -log $(FLOW_DIR)/logs/6_3_views_$*.log flow/6_3_views.tcl > /dev/null || \
+	@$(FLOW_ENV) VIEW_CORNER=$* FINAL_SPEF=$(FINAL_SPEF) $(PNR) -log $(FLOW_DIR)/logs/6_3_views_$*.log flow/6_3_views.tcl > /dev/null || \
 		{ tail -30 $(FLOW_DIR)/logs/6_3_views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(FLOW_DIR)/6_final.odb flow/6_4_abstract.tcl $(FUNC_SDC)

@@ -126,14 +126,16 @@ def timing_checks(mode):
           f"{mode}: {found.group(1)} unconstrained endpoints{' (' + ', '.join(names[:5]) + ')' if names else ''}, {unloaded} inputs drive nothing")
 
 
-# Warnings while the constraints were read
+# Warnings while the constraints were read, in the session of each corner
 def constraint_checks(mode):
-    log = read(f"logs/6_2_report_{mode}.log")
-    found = re.search(r"^sdc: reading (\S+)$(.*?)^sdc: read \1$", log, re.M | re.S)
-    if not found:
-        raise Unparsed(f"logs/6_2_report_{mode}.log has no complete read of the constraints")
-    warnings = [line.strip() for line in found.group(2).splitlines() if re.search(r"\[(WARNING|ERROR) STA-\d+\]", line)]
-    judge("flow_sdc_unmatched", not warnings, f"{mode}: {found.group(1)} read with {len(warnings)} warnings" + (f": {'; '.join(warnings[:5])}" if warnings else ""))
+    for corner in ARGS.corners:
+        source = f"logs/6_2_report_{mode}_{corner}.log"
+        log = read(source)
+        found = re.search(r"^sdc: reading (\S+)$(.*?)^sdc: read \1$", log, re.M | re.S)
+        if not found:
+            raise Unparsed(f"{source} has no complete read of the constraints")
+        warnings = [line.strip() for line in found.group(2).splitlines() if re.search(r"\[(WARNING|ERROR) STA-\d+\]", line)]
+        judge("flow_sdc_unmatched", not warnings, f"{mode} {corner}: {found.group(1)} read with {len(warnings)} warnings" + (f": {'; '.join(warnings[:5])}" if warnings else ""))
 
 
 print(f"flow check: {ARGS.top} in {FLOW}")
