@@ -5,10 +5,10 @@ CHECK_THREADS ?= 4
 
 include tools/sim.mk
 
-.PHONY: checks scan-shift xprop clock-report macro-channels
+.PHONY: checks scan-shift xprop clock-report macro-channels design-in
 
 # Run every check, even after one fails, and name the ones that failed
-CHECK_TARGETS = scan-shift xprop clock-report macro-channels
+CHECK_TARGETS = scan-shift xprop clock-report macro-channels design-in
 
 checks:
 	@failed=""; \
@@ -19,7 +19,7 @@ checks:
 	echo "checks: PASS"
 
 # Layout sessions of the checks stay within their thread share
-scan-shift clock-report macro-channels: THREADS = $(CHECK_THREADS)
+scan-shift clock-report macro-channels design-in: THREADS = $(CHECK_THREADS)
 
 # Kit cell models under the names of the cells in use; the kit's models carry the RVT names
 KIT_CELL_MODELS = $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
@@ -83,7 +83,6 @@ xprop: $(CHECK_CELL_MODELS)
 
 # Layout database for the clock and channel checks: the final one, or the routed one when that is newer
 CHECK_STAGE ?= $(if $(shell test -f $(FLOW_DIR)/6_final.odb && test ! $(ROUTED_DB) -nt $(FLOW_DIR)/6_final.odb && echo final),6_final,5_route)
-FINAL_SPEF = $(FLOW_DIR)/views/$(TOP)_slow.spef
 CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(shell test -f $(FINAL_SPEF) && test ! $(FLOW_DIR)/6_final.odb -nt $(FINAL_SPEF) && echo $(FINAL_SPEF)))
 CHECK_ENV = $(FLOW_ENV) VIEW_CORNER=slow CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF="$(CHECK_SPEF)"
 
@@ -126,3 +125,22 @@ macro-channels:
 	grep '^macro:' $(MACRO_DIR)/macro.log; \
 	echo "macro: finished after $$(( $$(date +%s) - start )) s"; \
 	[ $$code -eq 0 ] && grep -qx 'macro: PASS' $(MACRO_DIR)/macro.log
+
+# Room for revision B0 in the fill-buffer region: free area, routed track use,
+# the clock leaves of the fill buffer's flops and the scan chain that holds them
+DESIGN_IN_DIR = $(CHECKS_DIR)/design_in
+B0_ROOM_AREA ?= 6
+B0_TRACK_USE_MAX ?= 80
+
+design-in:
+	@mkdir -p $(DESIGN_IN_DIR)
+	@test -f $(FLOW_DIR)/$(CHECK_STAGE).odb || { echo "design-in: FAIL $(FLOW_DIR)/$(CHECK_STAGE).odb is missing"; exit 1; }
+	@echo "design-in: $(FLOW_DIR)/$(CHECK_STAGE).odb at the slow corner, log in $(DESIGN_IN_DIR)/design_in.log"
+	@start=$$(date +%s); \
+	$(CHECK_ENV) B0_DENSITY=$(B0_DENSITY) B0_ROOM_AREA=$(B0_ROOM_AREA) B0_TRACK_USE_MAX=$(B0_TRACK_USE_MAX) \
+		B0_FLOPS=$(B0_FLOPS) B0_FLOP_CELL=$(B0_FLOP_CELL) CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+		$(PNR) -log $(DESIGN_IN_DIR)/design_in.log checks/design_in.tcl > /dev/null; \
+	code=$$?; \
+	grep '^design-in:' $(DESIGN_IN_DIR)/design_in.log; \
+	echo "design-in: finished after $$(( $$(date +%s) - start )) s"; \
+	[ $$code -eq 0 ] && grep -qx 'design-in: PASS' $(DESIGN_IN_DIR)/design_in.log
