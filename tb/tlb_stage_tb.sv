@@ -2057,9 +2057,13 @@ module tlb_stage_tb;
     // Older walk into a row held by a younger load
     // The younger load B stages the row and stays uncommitted. The older load A walks another page of the same
     // row while bank 1 streams hits, so that its finished walk waits for the bank. In rounds 0 to 7 an
-    // invalidation of A's page meets that wait at a different offset, and in rounds 8 and 9 A commits before
-    // its late write. A's commit must never promote B's row.
-    note("older load's fill is suppressed or late while a younger uncommitted load holds the row");
+    // invalidation of A's page reaches the pins at a different offset from A's leaf response, and in rounds 8
+    // and 9 A commits before its late write. A's commit must never promote B's row.
+    // A walk enters the fill buffer two cycles after its leaf response is at the pins. Up to offset 1 the
+    // invalidation is active by the hand-off, which drops the walk, so A answers retry. From offset 2 on A's walk
+    // already waits when the invalidation becomes active: A0 writes it over B's row and answers hit (the
+    // erratum), and B0 flags it, so its write is dropped and B's row stays.
+    note("older load's fill is dropped, flagged or late while a younger uncommitted load holds the row");
     u_l2.ready_percent = 100;
     u_l2.jitter = 0;
     for (int i = 0; i < 8; i++) begin
@@ -2076,6 +2080,7 @@ module tlb_stage_tb;
       bit [8:0] probe;
       bit [39:0] leaf;
       bit suppress;
+      string outcome;
       int offset;
       int fills_a;
       int fills_b;
@@ -2130,13 +2135,19 @@ module tlb_stage_tb;
       // See whether A's write left B's row in place
       if (suppress) begin
         lookup_wait(1, page_b, 1'b0, probe);
-        if (fast_hit(probe)) begin
-          kept++;
-          note($sformatf("offset %0d: A answered after %0d retries and B's row was kept", offset, rob[tag_a].retries));
-        end else begin
-          note($sformatf("offset %0d: A answered after %0d retries and B's row was overwritten", offset,
-                         rob[tag_a].retries));
-        end
+        if (fast_hit(probe)) kept++;
+        outcome = fast_hit(probe) ? "kept" : "overwritten";
+        note($sformatf("offset %0d: A answered after %0d retries and B's row was %s", offset, rob[tag_a].retries,
+                       outcome));
+        if (offset < 2 && rob[tag_a].retries == 0)
+          fail($sformatf("offset %0d: A's walk, handed off while the invalidation was active, was not dropped", offset));
+        else if (offset >= 2 && !revision_b0 && (rob[tag_a].retries != 0 || fast_hit(probe)))
+          fail($sformatf("A0 offset %0d: A's walk, waiting when the invalidation began, was not written over B's row",
+                         offset));
+        else if (offset >= 2 && revision_b0 && !fast_hit(probe))
+          fail($sformatf("B0 offset %0d: A's flagged walk was written over B's row", offset));
+        else
+          pass();
       end
       if (suppress && !revision_b0) firmware_flush();
       rob_squash(tag_b);
@@ -2157,7 +2168,8 @@ module tlb_stage_tb;
         settle(16);
       end
     end
-    if (kept == 0) fail("no invalidation suppressed the older load's write, so no commit met another load's row");
+    if (revision_b0 && kept == 0) fail("B0: no flag dropped the older load's write, so no commit met another load's row");
+    else if (!revision_b0 && kept != 0) fail("A0: an invalidation dropped a walk that was already waiting in the fill buffer");
     else pass();
     case_own_link(domain, stream);
     case_older_hit(domain);
