@@ -128,6 +128,10 @@ module tlb_scoreboard
   int promotion_max_delay;
   int promotions_timed;
 
+  // Translations held by the core's L1 TLBs, by port and translation key, and by its L2 TLB, by translation key
+  bit [27:0] l1_tlb [bit [68:0]];
+  bit [27:0] l2_tlb [bit [67:0]];
+
   // Reset state
   bit in_reset;
   longint reset_release_cycle;
@@ -365,6 +369,9 @@ module tlb_scoreboard
         delay = $urandom_range(retry_delay_max, retry_delay_min);
         queue_by_age(port, '{tag, rob[tag].seq, cycle + delay});
       end else begin
+        // Install a hit only in an L1 TLB that lacks the page, since an L1 TLB that holds it asks for no lookup
+        if (status == STATUS_HIT && !l1_tlb.exists({port[0], translation_key(rob[tag].vmid, rob[tag].asid, rob[tag].va[47:12])}))
+          l1_tlb[{port[0], translation_key(rob[tag].vmid, rob[tag].asid, rob[tag].va[47:12])}] = pa[39:12];
         rob[tag].state = I_DONE;
         rob[tag].done_cycle = cycle;
         rob[tag].hit = status == STATUS_HIT;
@@ -592,6 +599,7 @@ module tlb_scoreboard
     end
     inv_history.push_back(inv_now);
     inv_ack_cycle = cycle;
+    l1_tlb_invalidate(inv_now.kind, inv_now.vpn, inv_now.asid, inv_now.vmid);
   endfunction
 
   // Committed accessed/dirty writes in flight that the new invalidation must wait for.
@@ -695,6 +703,7 @@ module tlb_scoreboard
     end
     if (!fill_counts.exists(key)) fill_counts[key] = 0;
     fill_counts[key]++;
+    l2_tlb[key] = entry.ppn;
     if (!commit_key.exists(key)) begin
       fail($sformatf("L2 TLB fill of vpn %h asid %h vmid %h, which no committed lookup used", entry.vpn,
                      entry.asid, entry.vmid));
@@ -733,6 +742,32 @@ module tlb_scoreboard
                      entry.perm));
     else
       pass();
+  endfunction
+
+  // Apply an invalidation to the L1 TLBs
+  function automatic void l1_tlb_invalidate(bit [2:0] kind, bit [35:0] vpn, bit [15:0] asid, bit [15:0] vmid);
+    bit [68:0] keys [$];
+    foreach (l1_tlb[key]) begin
+      if (inv_matches(kind, vpn, asid, vmid, key[35:0], key[51:36], key[67:52])) keys.push_back(key);
+    end
+    foreach (keys[i]) l1_tlb.delete(keys[i]);
+  endfunction
+
+  // Apply an invalidation to the L2 TLB
+  function automatic void l2_tlb_invalidate(bit [2:0] kind, bit [35:0] vpn, bit [15:0] asid, bit [15:0] vmid);
+    bit [67:0] keys [$];
+    foreach (l2_tlb[key]) begin
+      if (inv_matches(kind, vpn, asid, vmid, key[35:0], key[51:36], key[67:52])) keys.push_back(key);
+    end
+    foreach (keys[i]) l2_tlb.delete(keys[i]);
+  endfunction
+
+  // Translation of a page held by an L1 TLB (port 0 or 1) or by the L2 TLB (port 2), or zero
+  function automatic bit [27:0] tlb_entry(int port, bit [47:0] va, bit [15:0] asid, bit [15:0] vmid);
+    bit [67:0] key;
+    key = translation_key(vmid, asid, va[47:12]);
+    if (port < 2) return l1_tlb.exists({port[0], key}) ? l1_tlb[{port[0], key}] : 28'd0;
+    return l2_tlb.exists(key) ? l2_tlb[key] : 28'd0;
   endfunction
 
   // Quiet ports during reset
@@ -848,6 +883,9 @@ module tlb_scoreboard
       // L2 TLB fills
       if (l2tlb_fill_valid === 1'b1 && l2tlb_fill_ready) fill(l2tlb_fill_data);
 
+      // The L2 TLB applies a broadcast to the fills it took up to the second cycle after inv_valid rose
+      if (inv_active && cycle == inv_now.start + 2) l2_tlb_invalidate(inv_now.kind, inv_now.vpn, inv_now.asid, inv_now.vmid);
+
       // Invalidations, four-phase
       if (inv_ack === 1'b1 && !ack_seen) begin
         if (inv_active && inv_valid) begin
@@ -889,6 +927,22 @@ module tlb_scoreboard
       pass();
     $display("[%0d] %s: longest leaf-to-answer time %0d cycles", cycle, test_name, walk_response_delay);
     walk_response_delay = 0;
+  endfunction
+
+  // Invalidate the L2 TLB locally for every invalidation that the firmware has not yet flushed
+  function automatic void local_l2_tlb_invalidate();
+    foreach (inv_history[i]) begin
+      if (inv_history[i].done > cycle)
+        l2_tlb_invalidate(inv_history[i].kind, inv_history[i].vpn, inv_history[i].asid, inv_history[i].vmid);
+    end
+  endfunction
+
+  // Invalidate the L1 TLBs locally for every invalidation that the firmware has not yet flushed
+  function automatic void local_l1_tlb_invalidate();
+    foreach (inv_history[i]) begin
+      if (inv_history[i].done > cycle)
+        l1_tlb_invalidate(inv_history[i].kind, inv_history[i].vpn, inv_history[i].asid, inv_history[i].vmid);
+    end
   endfunction
 
   // Firmware flush done

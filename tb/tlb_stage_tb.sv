@@ -309,6 +309,13 @@ module tlb_stage_tb;
   // cycles plus a 3-cycle ready bubble for their bank, and the rest is pipeline and port delay.
   localparam int PROMOTION_BOUND = 100;
 
+  // Erratum timing
+  // P's lookup is presented two cycles after F's handshake. A walk enters the fill buffer two cycles after its
+  // leaf response is at the pins, so an invalidation put on the pins three cycles after the leaf response arrives
+  // one cycle after the hand-off.
+  localparam int ERRATUM_WALK_GAP = 2;
+  localparam int ERRATUM_INV_OFFSET = 2;
+
   // Run settings
   string test;
   bit invalidating;
@@ -800,9 +807,13 @@ module tlb_stage_tb;
     if (status[0]) fail("STATUS bit 0 still set 200 reads after a flush");
   endtask
 
-  // A0 firmware sequence
+  // A0 firmware sequence, after inv_ack
+  // The TLBs are invalidated locally only once STATUS bit 0 has cleared, because a lookup can still hit the stale
+  // row while the FLUSH write crosses from pclk. The L2 TLB goes first, so that no L1 TLB refills from it.
   task automatic firmware_flush();
     flush_staging();
+    u_sb.local_l2_tlb_invalidate();
+    u_sb.local_l1_tlb_invalidate();
     u_sb.flush_complete();
   endtask
 
@@ -886,6 +897,13 @@ module tlb_stage_tb;
   // Release held requests
   function automatic void release_port(int port);
     for (int i = 0; i < port_queue[port].size(); i++) port_queue[port][i].not_before = 0;
+  endfunction
+
+  // Release one held request
+  function automatic void release_tag(int port, bit [8:0] tag);
+    for (int i = 0; i < port_queue[port].size(); i++) begin
+      if (port_queue[port][i].tag == tag) port_queue[port][i].not_before = 0;
+    end
   endfunction
 
   // Look up and wait
@@ -1907,7 +1925,7 @@ module tlb_stage_tb;
     // Same-bank streams
     // Every walk here stages its own row, so each committed walk must reach the L2 TLB while the streams
     // still run: its fill and its promotion read each get a forced bank cycle.
-    note("same-bank streams with waiting fills");
+    note("same-bank streams with waiting fills, as in model case murphi_fill_aging");
     u_sb.promotion_watch = 1'b1;
     for (int k = 0; k < 700; k++) begin
       if (k % 50 == 0) fresh_due = '{1'b1, 1'b1};
@@ -2468,118 +2486,286 @@ module tlb_stage_tb;
   endtask
 
   // Invalidation erratum
+  // Each case below stages the stale translation in A0 at full size, and B0 must stage nothing old. The walks of
+  // the other pages then check the DR-13 half of the B0 flag in both revisions.
   task automatic test_erratum_a0();
     domain_t domain;
-    bit [47:0] stream [$];
-    bit [8:0] tag;
-    bit [8:0] probe;
-    bit [39:0] leaf;
-    bit [27:0] old_ppn;
-    longint handshake;
-    longint leaf_cycle;
-    int stale;
-    int cases;
-    bit streaming;
+    bit [47:0] stream [2][$];
     watchdog_cycles = 40000;
-    domain = new_domain(16'h00a1, 16'h000a, 1'b0);
+    domain = new_domain(16'h00a1, 16'h0005, 1'b0);
     switch_to(domain);
+
+    // Hits for bank 1 on port 0, and for banks 2 and 3 on port 1
     for (int i = 0; i < 16; i++) begin
-      stream.push_back(make_va(27'h0000a00, 7'h40 + i, 0));
+      stream[0].push_back(make_va(27'h0000a00, 7'h40 + i, 1));
+      stream[1].push_back(make_va(27'h0000a01, 7'h40 + i, 2 + i % 2));
+      void'(map_va(domain, stream[0][i], PERM_ALL));
+      void'(map_va(domain, stream[1][i], PERM_ALL));
+    end
+
+    note("model case murphi_erratum_a0: P's walk waits behind F's fill when an invalidation of P arrives");
+    case_waiting_walk(domain, stream, 27'h000b000, 1'b1, ERRATUM_INV_OFFSET);
+    note("model case murphi_b0_armed_write: P's walk hands off as the invalidation arrives and is loaded beside bank 0");
+    case_waiting_walk(domain, stream, 27'h000b010, 1'b0, ERRATUM_INV_OFFSET - 1);
+
+    // Walks of other pages of the VM
+    // Each walk finishes while an invalidation of another page of its VM is active, with hits on both ports, so
+    // that its response waits for a bubble.
+    for (int k = 0; k < 4; k++) begin
+      bit [47:0] va;
+      bit [39:0] leaf;
+      bit [8:0] tag;
+      longint leaf_cycle;
+      note("a walk of another page of the VM finishes while an invalidation is active, as in model case murphi_dr13_same_vmid_walk");
+      va = make_va(27'h000b100 + k, 7'h10 + k, k);
+      leaf = map_va(domain, va, PERM_ALL);
+      warm(stream[0]);
+      warm(stream[1]);
+      issue(k % 2, va, 1'b0, tag);
+      wait_handshake(tag);
+      while (!last_read.exists(leaf[39:3]) || last_read[leaf[39:3]] <= rob[tag].hs_cycle) tick();
+      leaf_cycle = leaf_response_cycle(leaf, rob[tag].hs_cycle);
+      invalidate(k == 3 ? INV_VPN : INV_ASID_VPN, 36'h0_0000_6666 + k, domain.asid, domain.vmid);
+      while (pending(tag, rob[tag].seq)) begin
+        for (int p = 0; p < 2; p++) begin
+          if (cycle > leaf_cycle - 12 && port_queue[p].size() < 3 && rob_can_alloc())
+            offer(p, stream[p][$urandom_range(15)]);
+        end
+        tick();
+      end
+      while (inv_busy) tick();
+      if (!(leaf_cycle > inv_start_cycle + 2 && leaf_cycle < inv_ack_cycle))
+        fail($sformatf("setup: the walk of va %h finished in cycle %0d, outside the invalidation of cycles %0d to %0d",
+                       va, leaf_cycle, inv_start_cycle, inv_ack_cycle));
+      if (rob[tag].retries != 0 || !rob[tag].hit)
+        fail($sformatf("the walk of va %h, finished during an invalidation of another page of its VM, answered %s",
+                       va, rob[tag].retries != 0 ? "retry" : "fault"));
+      else
+        pass();
+      lookup_wait(1 - k % 2, va, 1'b0, tag);
+      expect_fast_hit(tag, "its walk finished during an invalidation of another page and was staged");
+      if (!revision_b0) firmware_flush();
+      settle(16);
+    end
+
+    case_head_progress(domain);
+    case_erratum_promoted(domain);
+  endtask
+
+  // Walk waiting in the fill buffer when an invalidation becomes active
+  // P is in row 0 of bank 0, which gets no lookups, so the sweep reads P's row in the first active cycle. Port 0
+  // streams hits to bank 1 and port 1 to banks 2 and 3, so that P's response waits for a bubble on port 1. With
+  // behind set, F's walk in bank 1 hands off first and its fill waits for the hits to bank 1, so P's write waits
+  // behind it. The kind-4 invalidation of P reaches the pins inv_offset cycles after P's leaf response. A0 writes
+  // P unmatched after the sweep has read its row: the old translation is staged after inv_ack, P's response and a
+  // later lookup hit it, and committing P promotes it to the L2 TLB. The firmware sequence then removes it from
+  // staging and from the L1 TLBs and the L2 TLB. B0 flags P and F in the first active cycle, so P answers retry and
+  // nothing old is staged or promoted.
+  task automatic case_waiting_walk(input domain_t domain, input bit [47:0] stream [2][$], input bit [26:0] region,
+                                   input bit behind, input int inv_offset);
+    bit [47:0] warmers [$];
+    bit [47:0] page_p;
+    bit [47:0] page_f;
+    bit [39:0] leaf_p;
+    bit [39:0] leaf_f;
+    bit [27:0] old_ppn;
+    bit [27:0] new_ppn;
+    bit [8:0] tag_f;
+    bit [8:0] tag_p;
+    bit [8:0] probe;
+    longint leaf_cycle_f;
+    longint leaf_cycle_p;
+    longint start;
+    int fills_p;
+
+    // Put the level-1 pointers of P's and F's regions in the walk cache, so that each walk reads only its leaf
+    page_p = make_va(region, 7'h00, 0);
+    page_f = make_va(region + 27'h2, 7'h20, 1);
+    warmers.push_back(make_va(region, 7'h11, 2));
+    warmers.push_back(make_va(region + 27'h2, 7'h11, 3));
+    foreach (warmers[i]) void'(map_va(domain, warmers[i], PERM_ALL));
+    leaf_p = map_va(domain, page_p, PERM_ALL);
+    leaf_f = map_va(domain, page_f, PERM_ALL);
+    old_ppn = translate(page_p, domain, 1'b0, cycle).ppn;
+    warm(stream[0]);
+    warm(stream[1]);
+    warm(warmers);
+    fills_p = u_sb.fill_count(page_p, domain);
+
+    // Walk F, then P, and hold both uncommitted
+    auto_commit = 1'b1;
+    commit_hold = 1'b1;
+    if (behind) begin
+      issue(1, page_f, 1'b0, tag_f);
+      commit_hold_tag = tag_f;
+      wait_handshake(tag_f);
+      issue(1, page_p, 1'b0, tag_p, 0, rob[tag_f].hs_cycle + ERRATUM_WALK_GAP);
+    end else begin
+      issue(1, page_p, 1'b0, tag_p);
+      commit_hold_tag = tag_p;
+    end
+    wait_handshake(tag_p);
+    leaf_cycle_f = 0;
+    leaf_cycle_p = 0;
+    while (leaf_cycle_p == 0 && cycle < rob[tag_p].hs_cycle + 500) begin
+      tick();
+      if (behind && leaf_cycle_f == 0) leaf_cycle_f = leaf_response_cycle(leaf_f, rob[tag_f].hs_cycle);
+      leaf_cycle_p = leaf_response_cycle(leaf_p, rob[tag_p].hs_cycle);
+    end
+    if (!behind) leaf_cycle_f = leaf_cycle_p;
+    if (leaf_cycle_p == 0 || (behind && (leaf_cycle_f == 0 || leaf_cycle_p <= leaf_cycle_f || leaf_cycle_p > leaf_cycle_f + 4)))
+      fail($sformatf("setup: F's leaf response in cycle %0d and P's in cycle %0d, not 1 to 4 cycles after it",
+                     leaf_cycle_f, leaf_cycle_p));
+
+    // Stream hits from before the hand-offs, and invalidate P
+    while (cycle < leaf_cycle_p + inv_offset) begin
+      for (int p = 0; p < 2; p++) begin
+        if (cycle > leaf_cycle_f - 12 && port_queue[p].size() < 3 && rob_can_alloc())
+          offer(p, stream[p][$urandom_range(15)]);
+      end
+      tick();
+    end
+    new_ppn = remap(domain, page_p, PERM_ALL);
+    invalidate(INV_ASID_VPN, page_p[47:12], domain.asid, domain.vmid);
+    for (int k = 0; k < 40; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[p][$urandom_range(15)]);
+      end
+      tick();
+    end
+    while (inv_busy) tick();
+    note($sformatf("leaf response of P in cycle %0d, invalidation of P from cycle %0d to inv_ack in cycle %0d",
+                   leaf_cycle_p, inv_start_cycle, inv_ack_cycle));
+    wait_answer(tag_p);
+
+    // Look up P after inv_ack
+    lookup_wait(0, page_p, 1'b0, probe);
+    if (!revision_b0) begin
+      if (!(rob[tag_p].hit && rob[tag_p].retries == 0 && rob[tag_p].pa[39:12] == old_ppn))
+        fail("A0: P's walk, waiting in the fill buffer when the invalidation began, did not answer hit on its old frame");
+      else
+        pass();
+      if (!(fast_hit(probe) && rob[probe].pa[39:12] == old_ppn))
+        fail($sformatf("A0: the lookup of P after inv_ack did not hit the stale translation (ppn %h) from staging",
+                       old_ppn));
+      else
+        pass();
+      if (u_sb.tlb_entry(0, page_p, domain.asid, domain.vmid) != old_ppn)
+        fail("A0: the L1 TLB did not install the stale translation after applying the broadcast");
+      else
+        pass();
+      rob[probe].ad_exempt = 1'b1;
+    end else begin
+      if (rob[tag_p].retries == 0)
+        fail("B0: P's walk, flagged while its response waited for a bubble, did not answer retry");
+      else
+        pass();
+      if (rob[probe].hit && rob[probe].pa[39:12] == old_ppn)
+        fail("B0: the lookup of P after inv_ack hit the old translation");
+      else
+        pass();
+    end
+
+    // Commit P's walk
+    commit_hold_tag = tag_p + 9'd1;
+    start = cycle;
+    while (u_sb.fill_count(page_p, domain) == fills_p && cycle < start + 200) tick();
+    tick(20);
+    if (!revision_b0) begin
+      if (u_sb.tlb_entry(2, page_p, domain.asid, domain.vmid) != old_ppn)
+        fail("A0: committing P's walk did not promote the stale translation to the L2 TLB after inv_ack");
+      else
+        pass();
+      note("A0: the stale translation of P was staged after inv_ack, hit, and promoted to the L2 TLB");
+
+      // Firmware workaround
+      // Look P up while the flush crosses, so that a stale hit can reach the L1 TLB after the broadcast.
+      fork
+        begin
+          for (int k = 0; k < 6; k++) begin
+            bit [8:0] tag;
+            issue(0, page_p, 1'b0, tag);
+            wait_answer(tag);
+            if (rob[tag].hit && rob[tag].pa[39:12] == old_ppn) rob[tag].ad_exempt = 1'b1;
+          end
+        end
+        firmware_flush();
+      join
+      for (int p = 0; p < 3; p++) begin
+        if (u_sb.tlb_entry(p, page_p, domain.asid, domain.vmid) == old_ppn)
+          fail($sformatf("A0: the %s still holds the stale translation of P after the firmware sequence",
+                         p < 2 ? $sformatf("L1 TLB of port %0d", p) : "L2 TLB"));
+        else
+          pass();
+      end
+    end else begin
+      if (u_sb.tlb_entry(2, page_p, domain.asid, domain.vmid) == old_ppn)
+        fail("B0: committing P's walk promoted the old translation to the L2 TLB");
+      else
+        pass();
+    end
+
+    // Look up P again and commit
+    commit_hold = 1'b0;
+    lookup_wait(1, page_p, 1'b0, probe);
+    if (rob[probe].hit && rob[probe].pa[39:12] == old_ppn) fail("the lookup of P hit the old translation at the end");
+    else if (!(rob[probe].hit && rob[probe].pa[39:12] == new_ppn)) fail("the lookup of P did not translate to its new frame");
+    else pass();
+    settle(16);
+    for (int p = 0; p < 3; p++) begin
+      if (u_sb.tlb_entry(p, page_p, domain.asid, domain.vmid) == old_ppn)
+        fail($sformatf("the %s holds the old translation of P at the end", p < 2 ? "L1 TLB" : "L2 TLB"));
+      else
+        pass();
+    end
+    if (u_sb.tlb_entry(2, page_p, domain.asid, domain.vmid) != new_ppn)
+      fail("the commit of P's last lookup did not promote its new translation");
+    else
+      pass();
+  endtask
+
+  // ROB head under back-to-back invalidations
+  // Other cores invalidate other pages of the head's VM one after another, and hits to all four banks keep the
+  // head's port busy, so that its walk's response waits for a bubble. The head's miss must be answered while the
+  // invalidations still run, because a walk that finishes during an invalidation that does not match it is
+  // staged. Younger hits are squashed now and then, so that the ROB does not fill behind the head.
+  task automatic case_head_progress(input domain_t domain);
+    bit [47:0] stream [$];
+    bit [47:0] va;
+    bit [8:0] tag;
+    int done;
+    note("the ROB head's miss completes under back-to-back invalidations of other pages of its VM, design review DR-13");
+    for (int i = 0; i < 16; i++) begin
+      stream.push_back(make_va(27'h0000a40, 7'(i), 2'(i)));
       void'(map_va(domain, stream[i], PERM_ALL));
     end
     warm(stream);
-    stale = 0;
-    cases = 0;
-
-    // Keep bank 0 busy and invalidate the page just after the hand-off, so that the finished walk waits in
-    // the fill buffer. Odd offsets with a busy bank invalidate the whole VM, as the model's trace does.
-    note("walks waiting in the fill buffer meet invalidations, as in model case murphi_erratum_a0");
-    for (int d = -1; d <= 8; d++) begin
-      for (int busy = 0; busy < 2; busy++) begin
-        bit [47:0] va;
-        va = make_va(27'h000b000 + 2 * (d + 1) + busy, 7'h00, 0);
-        leaf = map_va(domain, va, PERM_ALL);
-        old_ppn = translate(va, domain, 1'b0, cycle).ppn;
-        auto_commit = 1'b0;
-        issue(1, va, 1'b0, tag);
-        wait_handshake(tag);
-        handshake = rob[tag].hs_cycle;
-        leaf_cycle = 0;
-        streaming = 1'b0;
-        while (leaf_cycle == 0 || cycle < leaf_cycle + d - 1) begin
-          if (leaf_cycle != 0 && busy == 1 && cycle > leaf_cycle - 12) streaming = 1'b1;
-          if (streaming) begin
-            for (int p = 0; p < 2; p++) begin
-              if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(15)]);
-            end
-          end
-          tick();
-          if (leaf_cycle == 0) leaf_cycle = leaf_response_cycle(leaf, handshake);
-          if (cycle > handshake + 3000) break;
-        end
-        void'(remap(domain, va, PERM_ALL));
-        invalidate((d % 2 == 1 && busy == 1) ? INV_VMID : INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
-        for (int k = 0; k < 40; k++) begin
-          if (streaming) begin
-            for (int p = 0; p < 2; p++) begin
-              if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(15)]);
-            end
-          end
-          tick();
-        end
-        while (inv_busy) tick();
-        wait_all_answered();
-
-        // Lookup before the flush
-        lookup_wait(0, va, 1'b0, probe);
-        cases++;
-        if (fast_hit(probe) && rob[probe].pa[39:12] == old_ppn) begin
-          stale++;
-          note($sformatf("stale translation staged after inv_ack (offset %0d, bank busy %0d)", d, busy));
-          rob[probe].ad_exempt = 1'b1;
-        end
-        if (!revision_b0) firmware_flush();
-
-        // Lookup after the flush
-        lookup_wait(1, va, 1'b0, probe);
-        auto_commit = 1'b1;
-        settle(16);
-      end
+    va = make_va(27'h000b180, 7'h21, 2);
+    void'(map_va(domain, va, PERM_ALL));
+    done = inv_done;
+    for (int k = 0; k < 8; k++) invalidate(k % 2 ? INV_VPN : INV_ASID_VPN, 36'h0_0000_7700 + k, domain.asid, domain.vmid);
+    while (!inv_busy) tick();
+    tick(20);
+    issue(0, va, 1'b0, tag);
+    if (tag != rob_head) fail("setup: the lookup is not the ROB head");
+    while (pending(tag, rob[tag].seq) && inv_done - done < 8) begin
+      if (port_queue[0].size() < 2 && rob_can_alloc()) offer(0, stream[$urandom_range(stream.size() - 1)]);
+      if (rob_count() > 100 && !cmd_squash && !squash_on_pins) rob_squash(tag + 9'd1);
+      tick();
     end
-    note($sformatf("stale translation staged after inv_ack in %0d of %0d cases", stale, cases));
-
-    // Other page of the VM invalidated
-    // A0 stages a walk handed off during the invalidation, and B0 drops it and answers retry.
-    for (int k = 0; k < 4; k++) begin
-      bit [47:0] va;
-      va = make_va(27'h000b100 + k, 7'h10 + k, k);
-      leaf = map_va(domain, va, PERM_ALL);
-      issue(k % 2, va, 1'b0, tag);
-      wait_handshake(tag);
-      handshake = rob[tag].hs_cycle;
-      while (!last_read.exists(leaf[39:3]) || last_read[leaf[39:3]] <= handshake) tick();
-      invalidate(k == 3 ? INV_VPN : INV_ASID_VPN, 36'h0_0000_6666 + k, domain.asid, domain.vmid);
-      wait_answer(tag);
-      while (inv_busy) tick();
-      if (revision_b0) begin
-        if (rob[tag].retries == 0) fail($sformatf("B0: walk of va %h handed off during an invalidation of its VM was not dropped", va));
-        else pass();
-      end else begin
-        if (rob[tag].retries != 0 || !rob[tag].hit)
-          fail($sformatf("A0: walk of va %h handed off during an invalidation of another page answered %s", va,
-                         rob[tag].retries != 0 ? "retry" : "fault"));
-        else
-          pass();
-        lookup_wait(1 - k % 2, va, 1'b0, probe);
-        expect_fast_hit(probe, "A0 stages a fill-buffer entry that an invalidation of another page meets");
-      end
-      settle(16);
-    end
-    if (revision_b0 && stale > 0) fail("B0 staged a stale translation after inv_ack");
-    if (!revision_b0 && stale == 0)
-      note("A0: no case kept a finished walk in the fill buffer past inv_ack, so the erratum did not show");
-    settle();
-    case_erratum_promoted(domain, stream);
+    wait_answer(tag);
+    if (!rob[tag].hit)
+      fail($sformatf("the ROB head's walk of va %h was not answered hit under back-to-back invalidations", va));
+    else if (rob[tag].done_cycle >= inv_ack_cycle && inv_done - done >= 8)
+      fail($sformatf("the ROB head's walk of va %h was answered only after every invalidation ended, after %0d retries",
+                     va, rob[tag].retries));
+    else
+      pass();
+    note($sformatf("the head answered hit after %0d retries, with %0d of 8 invalidations acknowledged", rob[tag].retries,
+                   inv_done - done));
+    while (inv_done - done < 8) tick();
+    if (!revision_b0) firmware_flush();
+    settle(16);
   endtask
 
   // Two-stage walks
@@ -3275,28 +3461,34 @@ module tlb_stage_tb;
   endtask
 
   // murphi_erratum_promoted
-  // The load that walked P0 commits while its fill waits for a busy bank, and an invalidation of P0 is
-  // acknowledged before the write. A0 may then promote the old translation, and B0 must not.
-  task automatic case_erratum_promoted(input domain_t domain, input bit [47:0] stream [$]);
+  // The load that walked P0 commits while its fill waits for bank 0, which streams hits, and an invalidation of
+  // P0 meets the waiting fill. A0 may then promote the old translation after inv_ack, and B0 must not.
+  task automatic case_erratum_promoted(input domain_t domain);
+    bit [47:0] stream [$];
     int promoted;
     promoted = 0;
     note("model case murphi_erratum_promoted: the erratum's late write reaches the L2 TLB");
+    for (int i = 0; i < 8; i++) begin
+      stream.push_back(make_va(27'h0000a80, 7'h40 + i, 0));
+      void'(map_va(domain, stream[i], PERM_ALL));
+    end
+    warm(stream);
     for (int d = 0; d < 6; d++) begin
       bit [47:0] va;
       bit [8:0] tag;
       bit [39:0] leaf;
+      bit [27:0] old_ppn;
       longint leaf_cycle;
-      int fills;
       va = make_va(27'h000b200 + d, 7'h00, 0);
       leaf = map_va(domain, va, PERM_ALL);
-      fills = u_sb.fill_count(va, domain);
+      old_ppn = translate(va, domain, 1'b0, cycle).ppn;
       auto_commit = 1'b1;
       issue(1, va, 1'b0, tag);
       wait_handshake(tag);
       wait_leaf(leaf, rob[tag].hs_cycle, leaf_cycle);
       while (cycle < leaf_cycle + d - 1) begin
         for (int p = 0; p < 2; p++) begin
-          if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(15)]);
+          if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(7)]);
         end
         tick();
       end
@@ -3304,18 +3496,18 @@ module tlb_stage_tb;
       invalidate(INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
       for (int k = 0; k < 40; k++) begin
         for (int p = 0; p < 2; p++) begin
-          if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(15)]);
+          if (port_queue[p].size() < 3 && rob_can_alloc()) offer(p, stream[$urandom_range(7)]);
         end
         tick();
       end
       while (inv_busy) tick();
       wait_all_answered();
       tick(100);
-      if (u_sb.fill_count(va, domain) != fills) promoted++;
+      if (u_sb.tlb_entry(2, va, domain.asid, domain.vmid) == old_ppn) promoted++;
       if (!revision_b0) firmware_flush();
       settle(16);
     end
-    note($sformatf("the old translation reached the L2 TLB in %0d of 6 cases", promoted));
+    note($sformatf("the old translation reached the L2 TLB after inv_ack in %0d of 6 cases", promoted));
     if (revision_b0 && promoted > 0) fail("B0 promoted a translation that an acknowledged invalidation matched");
   endtask
 
