@@ -1652,7 +1652,7 @@ module tlb_stage_tb;
     longint leaf_cycle;
     longint start;
     int waited;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     domain = new_domain(16'h0051, 16'h0005, 1'b0);
     switch_to(domain);
     for (int i = 0; i < 16; i++) begin
@@ -1698,6 +1698,89 @@ module tlb_stage_tb;
       wait_answer(tag);
       issue((d + 5) % 2, va, 1'b0, tag);
       wait_answer(tag);
+      settle(16);
+    end
+
+    // Fills around the sweep's read of their row
+    // Row r of bank 2 holds page O, which a kind-4 invalidation matches, and page N of the same row walks so that
+    // its fill is written about 20 - r cycles after the sweep has read row r (rows 15 to 22). Bank 2 gets no
+    // lookups, so its sweep reads row r in the r-th cycle after the first active cycle, and N's fill, which
+    // nothing delays, is written four cycles after its leaf response is at the pins. Whether it is written before
+    // the read, between the read and the clear, in the clear cycle or later, N matches nothing and must stay
+    // valid (design review DR-15).
+    note("a fill of another page written in each cycle around the sweep's read and clear of its row, as in model case murphi_dr15_sweep_window");
+    begin
+      bit [47:0] warmer;
+      warmer = make_va(27'h0004501, 7'h7f, 3);
+      void'(map_va(domain, warmer, PERM_ALL));
+      lookup_wait(0, warmer, 1'b0, tag);
+      settle(16);
+    end
+    for (int row = 15; row <= 22; row++) begin
+      bit [47:0] old_va;
+      bit [47:0] new_va;
+      bit [27:0] new_ppn;
+      old_va = make_va(27'h0004500, 7'(row), 2);
+      new_va = make_va(27'h0004501, 7'(row), 2);
+      void'(map_va(domain, old_va, PERM_ALL));
+      leaf = map_va(domain, new_va, PERM_ALL);
+      new_ppn = translate(new_va, domain, 1'b0, cycle).ppn;
+      lookup_wait(0, old_va, 1'b0, tag);
+      expect_walked(tag, "its page was not staged");
+      settle(16);
+      issue(1, new_va, 1'b0, tag);
+      wait_handshake(tag);
+      while (!last_read.exists(leaf[39:3]) || last_read[leaf[39:3]] <= rob[tag].hs_cycle) tick();
+      leaf_cycle = leaf_response_cycle(leaf, rob[tag].hs_cycle);
+      if (leaf_cycle < cycle + 19) fail("setup: the leaf response of the fill's walk came too soon to invalidate ahead of it");
+      while (cycle < leaf_cycle - 18) tick();
+      invalidate(INV_ASID_VPN, old_va[47:12], domain.asid, domain.vmid);
+      wait_answer(tag);
+      while (inv_busy) tick();
+      if (!(rob[tag].hit && rob[tag].retries == 0 && rob[tag].pa[39:12] == new_ppn))
+        fail($sformatf("the walk of va %h, which the invalidation does not match, did not answer hit", new_va));
+      else
+        pass();
+      lookup_wait(0, new_va, 1'b0, tag);
+      expect_fast_hit(tag, $sformatf("its fill was written about %0d cycles after the sweep read its row %0d", 20 - row, row));
+      if (!revision_b0) firmware_flush();
+      settle(16);
+    end
+
+    // Hand-off late in the sweep
+    // P is in the last row of bank 3, which gets no lookups, and the invalidation of P is timed from the first read
+    // of P's four-level walk so that the walk would hand off as the sweep reads row 126. A write in the next
+    // cycles would cancel the clear of P's row, so the slot compare, or the hand-off compare at the latest, must
+    // drop the walk, and its lookup answers retry.
+    note("a walk that would hand off late in the sweep, as in model case murphi_b0_handoff_compare");
+    begin
+      bit [47:0] va;
+      bit [36:0] root_pte;
+      bit [27:0] old_ppn;
+      va = make_va(27'h0004600, 7'h7f, 3);
+      leaf = map_va(domain, va, PERM_ALL);
+      old_ppn = translate(va, domain, 1'b0, cycle).ppn;
+      root_pte = find_pte(domain.guest_root, va, 3) >> 3;
+      issue(0, va, 1'b0, tag);
+      wait_handshake(tag);
+      while (!last_read.exists(root_pte) || last_read[root_pte] <= rob[tag].hs_cycle) tick();
+      leaf_cycle = last_read[root_pte] + 3 * 41 + u_l2.latency;
+      while (cycle < leaf_cycle - 126) tick();
+      void'(remap(domain, va, PERM_ALL));
+      invalidate(INV_ASID_VPN, va[47:12], domain.asid, domain.vmid);
+      wait_answer(tag);
+      while (inv_busy) tick();
+      if (inv_ack_cycle <= leaf_cycle + 2)
+        fail($sformatf("setup: inv_ack in cycle %0d came before the walk's hand-off in cycle %0d", inv_ack_cycle,
+                       leaf_cycle + 2));
+      if (rob[tag].retries == 0)
+        fail("the walk that handed off late in the sweep of a matching invalidation did not answer retry");
+      else
+        pass();
+      lookup_wait(1, va, 1'b0, tag);
+      if (rob[tag].hit && rob[tag].pa[39:12] == old_ppn) fail("the old translation stayed after inv_ack");
+      else pass();
+      if (!revision_b0) firmware_flush();
       settle(16);
     end
 
