@@ -1460,6 +1460,7 @@ module tlb_stage_tb;
       void'(map_va(domain, hot[i], PERM_ALL));
     end
     warm(hot);
+    case_drain_order(domain, hot[0]);
     rob_jump(9'h0c8);
     rob_jump(9'h190);
     rob_jump(9'h1fc);
@@ -1640,6 +1641,63 @@ module tlb_stage_tb;
     end
   endtask
 
+  // Accessed/dirty write to a PTE outstanding at the L2
+  function automatic bit write_open(bit [39:0] pte_address);
+    foreach (l2_write_open[id]) begin
+      if (l2_write_open[id] == pte_address[39:3]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Chunks committed out of walk order
+  // Twenty walks with accessed writes hold twenty chunks. The oldest load A walks last and the second B walks
+  // fourth, and the younger eighteen walk in between and are squashed at the end. A commits alone and its write
+  // goes to the L2, and B commits while that write is outstanding, so the drain must give B's write a tag that has
+  // nothing outstanding.
+  task automatic case_drain_order(input domain_t domain, input bit [47:0] near);
+    bit [47:0] pages [$];
+    bit [8:0] tags [$];
+    bit [39:0] leaf_a;
+    int order [$];
+    longint start;
+    note("twenty chunks committed out of walk order, so that a drain write waits for its tag");
+    for (int i = 0; i < 20; i++) begin
+      bit [8:0] tag;
+      pages.push_back({near[47:21], 9'h100 + 9'(i), 12'h000});
+      void'(map_va(domain, pages[i], PERM_RW_CLEAN));
+      issue(1, pages[i], 1'b0, tag, 0, cycle + 100000);
+      tags.push_back(tag);
+    end
+    leaf_a = leaf_of(domain, pages[0]);
+    auto_commit = 1'b1;
+    commit_hold = 1'b1;
+    commit_hold_tag = tags[0];
+    u_l2.latency = 100;
+
+    // Walk C1 to C3, B, C4 to C18, then A, one at a time
+    order = '{2, 3, 4, 1, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 0};
+    foreach (order[i]) begin
+      release_tag(1, tags[order[i]]);
+      wait_answer(tags[order[i]]);
+      if (!rob[tags[order[i]]].hit) fail($sformatf("setup: the walk of va %h did not translate", pages[order[i]]));
+    end
+
+    // Commit A, then B once A's write is at the L2
+    commit_hold_tag = tags[1];
+    start = cycle;
+    while (!write_open(leaf_a) && cycle < start + 200) tick();
+    if (!write_open(leaf_a)) fail("setup: A's accessed write did not reach the L2 after its commit");
+    commit_hold_tag = tags[2];
+    tick(150);
+    rob_squash(tags[2]);
+    tick(6);
+    commit_hold = 1'b0;
+    settle();
+    u_l2.latency = 40;
+    expect_accessed(domain, pages[0], 1'b1, "the oldest load, committed alone");
+    expect_accessed(domain, pages[1], 1'b1, "the second load, committed while the first load's write was outstanding");
+  endtask
+
   // Invalidation hand-offs
   task automatic test_inv_handoff();
     domain_t domain;
@@ -1660,6 +1718,7 @@ module tlb_stage_tb;
       void'(map_va(domain, hot[i], PERM_ALL));
     end
     warm(hot);
+    case_voided_fill(domain, hot[1]);
 
     // Walks in their slots
     note("invalidation against walks in their slots");
@@ -1953,6 +2012,69 @@ module tlb_stage_tb;
       void'(map_va(domain, pages[i], PERM_RW_CLEAN));
     end
     stress(domain, pages, 3000, 60, 400);
+  endtask
+
+  // Voided walk-cache fills
+  // Four walks with accessed writes hold chunks while W walks region R, so W's uncommitted chunk holds an accessed
+  // write and a walk-cache fill of R. R's level-1 pointer is moved to a new table that maps W as before and Q to a
+  // new frame, and an invalidation of a third page of R voids the fill and keeps the write. Once they commit, W's
+  // chunk must drain the write only, so the walk of Q reads the new table. Q's walk takes a chunk freed after the
+  // void, and its own walk-cache fill must reach the walk cache, so a walk of a fourth page of R skips the root.
+  task automatic case_voided_fill(input domain_t domain, input bit [47:0] near);
+    bit [47:0] page_w;
+    bit [47:0] page_q;
+    bit [47:0] page_z;
+    bit [39:0] leaf_w;
+    bit [39:0] pointer;
+    bit [36:0] root_pte;
+    bit [27:0] table_ppn;
+    bit [27:0] new_ppn;
+    bit [8:0] tag;
+    longint mark;
+    note("walk-cache fills voided in uncommitted chunks, and a fill in a chunk freed after such a void");
+    page_w = make_va(27'h0004080, 7'h05, 2);
+    page_q = make_va(27'h0004080, 7'h06, 3);
+    page_z = make_va(27'h0004080, 7'h07, 0);
+    leaf_w = map_va(domain, page_w, PERM_RW_CLEAN);
+    void'(map_va(domain, page_q, PERM_ALL));
+    auto_commit = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      bit [47:0] va;
+      va = {near[47:21], 9'h0c0 + 9'(i), 12'h000};
+      void'(map_va(domain, va, PERM_RW_CLEAN));
+      lookup_wait(i % 2, va, 1'b0, tag);
+    end
+    lookup_wait(1, page_w, 1'b0, tag);
+    if (!rob[tag].hit) fail("setup: the walk of W did not translate");
+
+    // Move R's table and invalidate another page of R
+    pointer = find_pte(domain.guest_root, page_w, 1);
+    table_ppn = table_alloc();
+    new_ppn = data_page(0);
+    mem_init(pte_addr(table_ppn, level_index(page_w, 0)), mem_read(leaf_w));
+    mem_init(pte_addr(table_ppn, level_index(page_q, 0)), pte(new_ppn, PERM_ALL));
+    mem_change(pointer, pointer_pte(table_ppn));
+    void'(map_va(domain, page_z, PERM_ALL));
+    invalidate_wait(INV_VPN, {page_w[47:21], 9'h1c7}, 16'h0, domain.vmid);
+    auto_commit = 1'b1;
+    settle(16);
+    if (!mem_read(leaf_w)[PERM_A]) fail("the committed walk's accessed write was lost with its voided walk-cache fill");
+    else pass();
+
+    // Walk two more pages of R
+    lookup_wait(0, page_q, 1'b0, tag);
+    if (!(rob[tag].hit && rob[tag].pa[39:12] == new_ppn))
+      fail($sformatf("the walk of va %h after the voided walk-cache fill's chunk drained did not read the new table",
+                     page_q));
+    else
+      pass();
+    settle(16);
+    root_pte = find_pte(domain.guest_root, page_z, 3) >> 3;
+    mark = last_read[root_pte];
+    lookup_wait(1, page_z, 1'b0, tag);
+    if (last_read[root_pte] != mark) fail("a walk after a committed walk of its region read the root table");
+    else pass();
+    settle(16);
   endtask
 
   // Walk responses
