@@ -848,6 +848,9 @@ module tlb_stage_tb;
     if (error || (data != ID_A0 && data != ID_B0))
       fail($sformatf("ID reads %h, error %0d", data, error));
     if (u_apb.last_wait_states != 0) fail($sformatf("ID read took %0d wait states", u_apb.last_wait_states));
+    if (data != BENCH_ID)
+      fail($sformatf("ID reads %h, but this bench holds the expectations of revision %s", data,
+                     BENCH_ID == ID_B0 ? "B0" : "A0"));
     revision_b0 = data == ID_B0;
     apb_read(REG_CONFIG, data);
     walk_slots = data[4:0];

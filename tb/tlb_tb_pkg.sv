@@ -44,6 +44,9 @@ package tlb_tb_pkg;
   localparam bit [31:0] ID_A0 = 32'h5453_00A0;
   localparam bit [31:0] ID_B0 = 32'h5453_00B0;
 
+  // Revision whose expectations this bench holds
+  localparam bit [31:0] BENCH_ID = ID_A0;
+
   // Quiet window after a core reset
   localparam int L2_QUIET_CYCLES = 256;
 
