@@ -11,11 +11,14 @@ proc clock_balance_hook {} {
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 }
 
-# Repair setup and hold on extracted wires after detailed routing, and route the changes again.
+# Repair setup and hold on extracted wires after detailed routing, and route the changes again,
+# with the port budgets measured on the extracted wires.
 # Hold at the SRAM pins is estimated on the long side before routing, so it is mended here.
 # The second route can leave a few markers where a moved wire meets a strap; finish_route
 # mends them.
 proc route_repair_hook {} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    reread_constraints
     repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
     puts "route: [finish_route] violations left after the repair"

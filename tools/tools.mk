@@ -14,9 +14,9 @@ THREADS ?= 8
 PNR = $(PNR_TOOL) -threads $(THREADS) -exit -no_init
 IMAGE = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash
 
-# Extraction of the final layout with the extractor that sign-off runs
-EXTRACT_TOOL ?= openroad
-EXTRACT = $(EXTRACT_TOOL) -threads $(THREADS) -exit -no_init -no_splash
+# Extraction and timing of the final layout with the extractor and timer that sign-off runs
+TIMER_TOOL ?= openroad
+TIMER = $(TIMER_TOOL) -threads $(THREADS) -exit -no_init -no_splash
 
 # Python with the layout database, for the target checks on a DEF
 ODB_PYTHON = $(IMAGE_TOOL) -python -exit
