@@ -10,6 +10,7 @@ set_wire_rc -clock -layer M5
 
 # Measure the tree
 estimate_parasitics -placement
+reread_constraints
 set report $::env(FLOW_DIR)/reports/4_cts.txt
 report_clock_skew -setup > $::env(FLOW_DIR)/reports/4_cts_skew.txt
 report_clock_skew -hold >> $::env(FLOW_DIR)/reports/4_cts_skew.txt

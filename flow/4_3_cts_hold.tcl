@@ -12,6 +12,7 @@ set_wire_rc -clock -layer M5
 # can still move. Left to the routed repair alone, 3,700 ends were short of the
 # margin there, and the crowded wires left it 11 ps short.
 estimate_parasitics -placement
+reread_constraints
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -10,6 +10,7 @@ set_layers
 # Route, then repair on the routed wires
 global_route -congestion_report_file $::env(FLOW_DIR)/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+reread_constraints
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -1,12 +1,19 @@
 # Final timing report of one mode at one corner
 
 source flow/common.tcl
-open_stage 6_final
+read_def $::env(FLOW_DIR)/6_final.def
 set mode $::env(REPORT_MODE)
 set corner $::env(VIEW_CORNER)
 set sdc $::env([string toupper $mode]_SDC)
 set reports $::env(FLOW_DIR)/reports
 set block [ord::get_db_block]
+
+# Read the parasitics that sign-off extracts before the constraints, since the
+# port budgets count from the mean clock arrival that the constraints measure as
+# they are read, and again after them, as sign-off does. Read the other way
+# round, the budgets counted from arrivals without wires, and the slow corner's
+# port paths read 9 ps better than sign-off's.
+read_spef $::env(FINAL_SPEF)
 
 # Read the mode's constraints as sign-off reads them: tree built, scan inputs held by the mode.
 # The markers around the read let the flow check find its warnings in the log.
@@ -14,12 +21,6 @@ set ::clock_tree_built 1
 puts "sdc: reading $sdc"
 read_sdc $sdc
 puts "sdc: read $sdc"
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_layers
-
-# Time the one corner of this session on the parasitics that sign-off extracts.
-# With both corners in one session the fast corner's hold read 3.3 ps better
-# than sign-off's on the same parasitics.
 read_spef $::env(FINAL_SPEF)
 report_checks -path_delay max -group_path_count 30 -fields {fanout cap slew} -digits 1 > $reports/6_final_${mode}_${corner}_setup.txt
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/6_final_${mode}_${corner}_hold.txt

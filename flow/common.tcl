@@ -42,6 +42,13 @@ proc read_constraints {} {
     }
 }
 
+# Read the constraints again once the wires are estimated or extracted. The port
+# budgets count from the mean clock arrival that the constraints measure as they
+# are read, and read before the wires they counted from arrivals without them.
+proc reread_constraints {} {
+    read_sdc $::env(FUNC_SDC)
+}
+
 # Keep the cells that synthesis kept out, and the weak ones, away from repair
 proc restrict_cells {} {
     set_dont_use $::env(DONT_USE_CELLS)

@@ -91,9 +91,9 @@ CLOCK_SLEW_MAX ?= 60
 # Liberty limit of 320 ps over the kit's slow-to-fast slew ratio of about 2.2
 FAST_SLEW_MAX ?= 145
 
-# Slack that the repairs aim for. The router's extraction read routed setup about
-# 6 ps worse and fast-corner hold about 8 ps better than sign-off's extraction.
-SETUP_MARGIN ?= 10
+# Slack that the repairs aim for, as margin for the revision B0 changes. The
+# router's extraction reads fast-corner hold about 5 ps better than sign-off's.
+SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 15
 DONT_USE_CELLS ?= $(SYNTH_DONT_USE)
 
@@ -211,8 +211,8 @@ STAGE_INPUT_6_final = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan/floorplan.tc
 STAGE_ENV_6_final = FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
 
 define stage_rules
-$(STAMP)/$(1).txt: FORCE $$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl
-	$$(call write_stamp,$$(FLOW_ENV) $$(STAGE_ENV_$(1)),$$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl $$(wildcard $$(PNR_HOOKS)))
+$(STAMP)/$(1).txt: FORCE $$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl $$(MACRO_VIEWS)
+	$$(call write_stamp,$$(FLOW_ENV) $$(STAGE_ENV_$(1)),$$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) flow/common.tcl $$(MACRO_VIEWS) $$(wildcard $$(PNR_HOOKS)))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP)/$(1).txt
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -248,7 +248,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/synth/units.txt
 place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/synth/units.txt place_report
 cts: $(FLOW_DIR)/reports/4_cts_summary.txt
 route: $(FLOW_DIR)/5_route.def $(FLOW_DIR)/reports/5_route_summary.txt
-final: cts route $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FINAL_REPORTS) $(FLOW_DIR)/6_final.png
+final: cts route $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v final_reports $(FLOW_DIR)/6_final.png
 views: $(HANDOFF_VIEWS)
 
 # Judge the placement: slow-corner setup with ideal clocks, density, congestion and a picture
@@ -287,18 +287,38 @@ FINAL_SPEF = $(FLOW_DIR)/6_final.spef
 
 $(FINAL_SPEF): $(FLOW_DIR)/6_final.def flow/6_2_extract.tcl
 	@echo "extract: $@"
-	@$(FLOW_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) flow/6_2_extract.tcl > $(FLOW_DIR)/logs/6_2_extract.log 2>&1 || \
+	@$(FLOW_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(TIMER) flow/6_2_extract.tcl > $(FLOW_DIR)/logs/6_2_extract.log 2>&1 || \
 		{ tail -30 $(FLOW_DIR)/logs/6_2_extract.log; exit 1; }
 
-# Final figures of each mode as sign-off reads them, one corner a session
+# Sequential libraries of the final report without the clock-gate arc conditions,
+# which the timer reads as never switching where an enable is held at 1
+GATE_VIEW_DIR = $(FLOW_DIR)/views/gates
+gate_view = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_VIEW_DIR)/$(notdir $(lib)),$(lib)))
+REPORT_SLOW_LIBS = $(call gate_view,$(SLOW_LIBS))
+REPORT_FAST_LIBS = $(call gate_view,$(FAST_LIBS))
+
+$(GATE_VIEW_DIR)/%.lib: $(LIB_DIR)/%.lib flow/gate_views.py
+	$(PYTHON) flow/gate_views.py --out $(GATE_VIEW_DIR) $<
+
+# Final figures of each mode as sign-off reads them, one corner a session, with sign-off's timer
 FINAL_CORNERS = slow fast
 
 define final_report_rules
-$(FLOW_DIR)/reports/6_final_$(1)_$(2).txt: $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) flow/6_2_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	@$$(FLOW_ENV) REPORT_MODE=$(1) VIEW_CORNER=$(2) FINAL_SPEF=$(FINAL_SPEF) $$(PNR) -log $(FLOW_DIR)/logs/6_2_report_$(1)_$(2).log flow/6_2_report.tcl > /dev/null || \
+$(FLOW_DIR)/reports/6_final_$(1)_$(2).txt: $(FLOW_DIR)/6_final.def $(FINAL_SPEF) flow/6_2_report.tcl $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEWS) \
+		$(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS)
+	@$$(FLOW_ENV) SLOW_LIBS="$(REPORT_SLOW_LIBS)" FAST_LIBS="$(REPORT_FAST_LIBS)" \
+		REPORT_MODE=$(1) VIEW_CORNER=$(2) FINAL_SPEF=$(FINAL_SPEF) PNR_HOOKS= $$(TIMER) -log $(FLOW_DIR)/logs/6_2_report_$(1)_$(2).log flow/6_2_report.tcl > /dev/null || \
 		{ tail -30 $(FLOW_DIR)/logs/6_2_report_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call final_report_rules,$(mode),$(corner)))))
+
+# Run the four sessions side by side, since each times on one thread for the most part
+FINAL_REPORT_JOBS ?= 4
+
+.PHONY: final_reports
+final_reports: $(FINAL_SPEF) $(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(FINAL_REPORT_JOBS) $(FINAL_REPORTS) \
+		THREADS=$$(( $(THREADS) / $(FINAL_REPORT_JOBS) > 0 ? $(THREADS) / $(FINAL_REPORT_JOBS) : 1 ))
 
 $(FLOW_DIR)/reports/6_final_%.txt: $(foreach corner,$(FINAL_CORNERS),$(FLOW_DIR)/reports/6_final_%_$(corner).txt)
 	@{ echo "Final design, mode $*, parasitics extracted as sign-off extracts them, propagated clocks"; \

@@ -61,8 +61,15 @@ def main():
         if text.count("{") != text.count("}"):
             sys.exit(f"macro_views: unbalanced braces in {source.name}")
 
+        # Mark the cell as a macro, which the kit's Liberty leaves out. The
+        # router's timer otherwise counts the SRAM clock pins among the
+        # registers whose mean arrival the port budgets count from.
+        text, marked = re.subn(r"^([ \t]*cell\s*\([^)]*\)\s*\{[ \t]*\n)", r"\1    is_macro_cell : true;\n", text, flags=re.MULTILINE)
+        if marked != 1:
+            sys.exit(f"macro_views: {marked} cell groups in {source.name}, one expected")
+
         (out / source.name).write_text(text)
-        print(f"macro_views: {source.name}: removed {removed} power groups and attributes")
+        print(f"macro_views: {source.name}: removed {removed} power groups and attributes, marked the cell as a macro")
 
 
 if __name__ == "__main__":
