@@ -641,11 +641,13 @@ Floorplan
 Utilization is standard-cell area (taps included, fill and decap excluded)
 over the core minus the macros, their 1 um halos and the keep-out with its
 halo. No two halos overlap, so the halo area is exact. The outline is a
-rectangle 2:1 wide at 62% utilization. The flow derives it from the
-synthesized cell area, grown by 14% for scan, the clock tree and repair, and
-then places the macros and pins from the outline. The figures in this section
-are those of the placed run of the flow on commit 9194592, built with four
-walk slots. When the cell area changes, the flow repeats the same steps.
+rectangle 2:1 wide at 62% utilization. It was derived from the synthesized
+cell area, grown by 14% for scan, the clock tree and repair, and was fixed at
+RTL freeze as 223.56 x 111.78 um (24,989.5 um2, aspect 2.0). The flow now takes
+it as a setting, places the macros and pins from it, and still reports the
+utilization of each synthesis by the definition above. The figures in this
+section are those of the placed run of the flow on commit 9194592, built with
+four walk slots.
 
 =========================================================  ============
 Item                                                       Area (um2)
