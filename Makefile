@@ -44,3 +44,7 @@ signoff: final views
 # Picture for the README, scaled down from the final layout picture
 runs/layout_a0.png: $(FLOW_DIR)/6_final.png
 	convert $< -resize 800x -colors 32 PNG8:$@
+
+# Routed track use of the final layout, tile by tile, on every signal layer and on M7
+runs/congestion_a0.png: $(FLOW_DIR)/6_final.def flow/congestion_image.py
+	$(PYTHON) flow/congestion_image.py --def $< --lef $(TECH_LEF) $(MACRO_LEFS) --layers $(SIGNAL_LAYERS) --focus M7 --width 800 --out $@
