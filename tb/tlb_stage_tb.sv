@@ -1158,7 +1158,7 @@ module tlb_stage_tb;
     longint squash_cycle;
     bit [39:0] leaf;
     int region;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     domain = new_domain(16'h0021, 16'h0002, 1'b0);
     switch_to(domain);
     fill_ready_percent = 50;
@@ -1275,6 +1275,35 @@ module tlb_stage_tb;
       settle(16);
     end
     settle();
+
+    // Older tag offered beside a squash
+    // A live lookup is taken 0 to 3 cycles after a squash of the next younger tag, on each port and in both halves
+    // of the tag space, and must be answered.
+    note("live lookups taken 0 to 3 cycles after a squash of the next younger tag");
+    for (int k = 0; k < 16; k++) begin
+      bit [47:0] va;
+      bit [8:0] young;
+      longint start;
+      if (k == 8) rob_jump(rob_tail[8] ? 9'h000 : 9'h100);
+      va = make_va(region + 128 + k, k, k % 4);
+      void'(map_va(domain, va, PERM_RW_CLEAN));
+      settle(8);
+      start = cycle + 6;
+      issue(k / 4 % 2, va, 1'b0, tag, 0, start);
+      issue(1 - k / 4 % 2, va, 1'b0, young, 0, cycle + 100000);
+      while (cycle < start - k % 4) tick();
+      rob_squash(young);
+      wait_answer(tag, 1000);
+      if (!(rob[tag].state inside {I_DONE, I_COMMITTED}))
+        fail($sformatf("live lookup of tag %h on port %0d, taken beside the squash of tag %h, was dropped", tag,
+                       k / 4 % 2, young));
+      else if (rob[tag].first_hs_cycle - rob[young].squash_cycle != k % 4)
+        fail($sformatf("setup: live lookup of tag %h taken %0d cycles after the squash, not %0d", tag,
+                       rob[tag].first_hs_cycle - rob[young].squash_cycle, k % 4));
+      else
+        pass();
+      settle(16);
+    end
 
     case_squash_in_flight(domain);
 
