@@ -8,7 +8,7 @@ in its walk slots, and holds accessed/dirty writes and walk-cache fills in a
 log until commit. It is built flat in ASAP7 at 1.2 GHz with 18 SRAM macros.
 This repository holds revision A0.
 
-![Routed A0 layout, 223.6 x 111.8 um](runs/layout_a0.png)
+![A0 placement with the macros, the fill-buffer fence and the keep-out, 223.6 x 111.8 um](runs/layout_a0.png)
 
 ## Targets and results
 
