@@ -14,12 +14,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails on M1 and M2, straps on M5 and M6, power-only straps on M8 and M9.
+# M5 straps every 5.4 um, because at 10.8 um the rails of the 16 um staging pair
+# channels were fed from one strap only, and the clock root beside a macro drooped.
 # M6 joins M8 through narrow M7 straps, because pdngen drops M6 straps that it has to
 # join to M8 by stacked vias alone.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 2.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
