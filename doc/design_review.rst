@@ -287,8 +287,12 @@ model`` on the changed rule, with the full sweep of 128 rows.
      - The flag is set only in the invalidation's first active cycle, for
        the entries waiting then (rule 7).
      - ``fill_pipeline_b0_every_cycle`` as expected (a walk that passed the
-       hand-off compare is flagged), ``fill_pipeline_b0`` passes, and the
-       replay of ``murphi_dr13_same_vmid_walk`` in ``make model-test``
+       hand-off compare is flagged), ``fill_pipeline_b0`` passes, the replay
+       of ``murphi_dr13_same_vmid_walk`` in ``make model-test``, and
+       ``+test=erratum_a0`` in both revisions (a walk of another page of the
+       same VMID finishing during the invalidation is staged and hits, and
+       the ROB head's miss completes under back-to-back invalidations of
+       other pages)
    * - DR-14
      - The A0 workaround (FLUSH, then a local L2 TLB invalidation) leaves the
        stale translation in an L1 TLB. After ``inv_ack``, a lookup hits the
@@ -373,8 +377,9 @@ the documents, most by an integration limit, and DR-27 is open.
      - The workaround waits for ``inv_ack``, writes FLUSH, waits for STATUS
        bit 0 to clear, and then invalidates the L2 TLB and after it the L1
        TLBs locally, in every document.
-     - *Integration notes* (no run). ``+test=erratum_a0`` invalidates the
-       two TLBs of its model in one step, so it cannot show the order.
+     - *Integration notes*. ``+test=erratum_a0`` invalidates the L2 TLB
+       model and then the L1 TLB models, but its L1 model never refills from
+       the L2 TLB model, so the run cannot show why the order matters.
    * - DR-20
      - Invalidations that match the ROB head's walk come back to back, each
        active for about 136 cycles with gaps of about 5 cycles. The head's
