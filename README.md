@@ -42,7 +42,9 @@ Revision A0 is **not signed off** yet. The second whole sign-off run
 (f9d3bd8) passed every check but the static IR drop, which read 3.17% on VDD
 at the clock root in a staging pair channel. The M5 straps now stand every
 5.4 um (1a721c9), which a trial layout brought to 1.07%, and a third whole run
-judges that layout. The A0 erratum, as the requirements state it, is shown at
+judges that layout. On that layout the project's own clock check reads 30.2 ps
+of skew against the 30 ps that the tree is built for, where the layout before
+it read 22.5 ps; it stands in [signoff/pending](signoff/pending). The A0 erratum, as the requirements state it, is shown at
 full size by `+test=erratum_a0` and by the fill-pipeline protocol model.
 
 The bench passes all twelve runs on A0 and, with the patches of `eco/`, on
