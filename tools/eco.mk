@@ -39,3 +39,14 @@ $(ECO_PATCH_DIR)/patch.json: $(ECO_DIR)/start.v $(B0_SYNTH_NETLIST) eco/eco_cone
 	  $(PYTHON) tools/eco_witness.py $(ECO_CHECK_DIR)/difference.vcd --witness $(ECO_DIR)/witness.json; \
 	done; \
 	echo "eco: the patch still differs after $(ECO_ROUNDS) rounds"; rm -f $@; exit 1
+
+# Equivalence of B0's final netlist with the patched RTL, by A0's rule. The netlist
+# keeps the routed A0 database's register names, and synthesis of B0 names a few of
+# those registers with another suffix for their kind of flop, which breaks the
+# synthesis hints' map of registers; the hints take the netlist's names first.
+ECO_HINTS_DIR = $(ECO_DIR)/hints
+
+.PHONY: b0-equivalence
+b0-equivalence: b0-final
+	@$(PYTHON) tools/eco_hints.py $(B0_FLOW_DIR)/synth/stages --netlist $(B0_FLOW_DIR)/6_final.v --out $(ECO_HINTS_DIR)/stages
+	@$(B0_MAKE) equivalence SYNTH_DIR=$(ECO_HINTS_DIR)
