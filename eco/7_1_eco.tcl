@@ -58,7 +58,28 @@ proc patch_net {name} {
     if {$net eq "NULL"} {
         error "eco: the patch names net $name, which the database lacks"
     }
+    if {[$net isDoNotTouch] && [llength [$net getBTerms]]} {
+        set net [port_buffer_net $net]
+    }
     return $net
+}
+
+# Port nets are kept as they are. A new load takes the same value from the other
+# side of the port's buffer: its output for an input, its input for an output.
+proc port_buffer_net {net} {
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+        foreach other [$buffer getITerms] {
+            if {[$other getNet] eq "NULL" || [$other getNet] eq $net} continue
+            if {[$other isOutputSignal] || [$other isInputSignal]} {
+                if {[[$other getMTerm] getSigType] ni {POWER GROUND}} {
+                    return [$other getNet]
+                }
+            }
+        }
+    }
+    error "eco: port net [$net getName] has no buffer to take its value from"
 }
 
 # Mark a net whose wires must go
@@ -132,13 +153,29 @@ foreach name [dict keys $touched] {
     }
 }
 
-# Place each new cell at the middle of the cells it connects to, within the B0 room,
-# and in the fill buffer's group, whose region the legalizer keeps other cells out of.
-# Nets of more than 16 pins (clock, scan enable, wide broadcasts) are left out.
+# Place each new cell at the middle of the cells it connects to. Nets of more than
+# 16 pins (clock, scan enable, wide broadcasts) are left out. A cell whose middle
+# lies in the B0 room, or within the margin around it, is kept in the room and joins
+# the fill buffer's group, whose region the legalizer keeps other cells out of. The
+# other cells (register and response logic that the change reaches) stay beside
+# the logic they serve.
 lassign [lmap value $b0_region {expr {round($value * $dbu)}}] rx0 ry0 rx1 ry1
+set margin [expr {round($::env(ECO_ROOM_MARGIN) * $dbu)}]
 set placed [dict create]
+
+# A gate that joins a routed net with a new flag stands at that net's driver, since
+# the net's path is the late one
+set anchored [dict create]
+foreach anchor $eco_anchors {
+    lassign $anchor name driver
+    dict set anchored [db_name $name] [[find_inst $driver] getLocation]
+}
 for {set round 0} {$round < 4} {incr round} {
     foreach inst $new_cells {
+        if {[dict exists $anchored [$inst getName]]} {
+            dict set placed [$inst getName] [dict get $anchored [$inst getName]]
+            continue
+        }
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -149,39 +186,37 @@ for {set round 0} {$round < 4} {incr round} {
             foreach other $pins {
                 set peer [$other getInst]
                 if {$peer eq $inst} continue
-                if {[$peer getName] in $new_cells_names} continue
-                lassign [$peer getLocation] x y
+                if {[$peer getName] in $new_cells_names} {
+                    if {![dict exists $placed [$peer getName]]} continue
+                    lassign [dict get $placed [$peer getName]] x y
+                } else {
+                    lassign [$peer getLocation] x y
+                }
                 lappend xs $x
                 lappend ys $y
             }
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {$peer ne $inst && [dict exists $placed [$peer getName]]} {
-                    lassign [dict get $placed [$peer getName]] x y
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-        }
         if {![llength $xs]} continue
-        set x [expr {min(max(round([tcl::mathop::+ {*}$xs] / double([llength $xs])), $rx0), $rx1 - [[$inst getMaster] getWidth])}]
-        set y [expr {min(max(round([tcl::mathop::+ {*}$ys] / double([llength $ys])), $ry0), $ry1 - [[$inst getMaster] getHeight])}]
-        dict set placed [$inst getName] [list $x $y]
+        dict set placed [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
     }
 }
 set group [$block findGroup fill_buffer]
+set in_room {}
 foreach inst $new_cells {
-    if {$group ne "NULL"} {
-        $group addInst $inst
-    }
     if {![dict exists $placed [$inst getName]]} {
         dict set placed [$inst getName] [list [expr {($rx0 + $rx1) / 2}] [expr {($ry0 + $ry1) / 2}]]
     }
-    $inst setLocation {*}[dict get $placed [$inst getName]]
+    lassign [dict get $placed [$inst getName]] x y
+    if {$x >= $rx0 - $margin && $x <= $rx1 + $margin && $y >= $ry0 - $margin && $y <= $ry1 + $margin} {
+        set x [expr {min(max($x, $rx0), $rx1 - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($y, $ry0), $ry1 - [[$inst getMaster] getHeight])}]
+        if {$group ne "NULL"} {
+            $group addInst $inst
+        }
+        lappend in_room $inst
+    }
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
 
@@ -257,6 +292,58 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# Size and buffer the new logic on estimated wires. The patch takes the cells that
+# synthesis chose for its own placement, whose weakest sizes cannot drive the wires
+# between the units that the change joins. A0's cells, and every net that no new
+# cell touches, are held meanwhile, so only the new cells change and buffers come
+# only on the nets of the change.
+set known [lmap inst $new_cells {$inst getName}]
+set own_nets [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set own_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {$inst ni $new_cells && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $own_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    lappend new_cells $inst
+    if {[$inst getName] ni $known} {
+        if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+            lassign [$inst getLocation] x y
+            if {$x >= $rx0 && $x <= $rx1 && $y >= $ry0 && $y <= $ry1} {
+                $group addInst $inst
+            }
+        }
+    }
+}
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -278,13 +365,19 @@ foreach inst [$block getInsts] {
     }
 }
 set inside 0
+set farthest 0.0
 foreach inst $new_cells {
     set box [$inst getBBox]
     if {[$box xMin] >= $rx0 && [$box xMax] <= $rx1 && [$box yMin] >= $ry0 && [$box yMax] <= $ry1} {
         incr inside
     }
+    if {![dict exists $placed [$inst getName]]} continue
+    lassign [dict get $placed [$inst getName]] x y
+    lassign [$inst getLocation] nx ny
+    set farthest [expr {max($farthest, (abs($nx - $x) + abs($ny - $y)) / double($dbu))}]
 }
 note "cells added [llength $new_cells], [llength $eco_registers] of them registers, $inside inside the B0 room"
+note [format "new cells legalized at most %.1f um from their aim" $farthest]
 
 # List the new cells and the room for the picture of the changed region
 set listing [open $reports/7_1_eco_cells.txt w]
@@ -320,5 +413,4 @@ set category [$block findMarkerCategory DRC]
 note "router violations [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]"
 close $summary
 
-save_stage 5_route
-write_def $::env(FLOW_DIR)/5_route.def
+save_stage 7_1_eco

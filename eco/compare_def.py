@@ -45,6 +45,30 @@ def macro_places(text, masters):
     return places
 
 
+def components(text):
+    """Master and place of every cell."""
+    cells = {}
+    for statement in section(text, "COMPONENTS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(?:FIXED|PLACED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
+        cells[match.group(1)] = (match.group(2), place.groups() if place else None)
+    return cells
+
+
+def signal_wiring(text):
+    """The routed wiring of each signal net, as one string."""
+    wiring = {}
+    for statement in section(text, "NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            continue
+        routed = re.split(r"\+\s+ROUTED\s+", statement, maxsplit=1)
+        wiring[match.group(1)] = " ".join(routed[1].split()) if len(routed) > 1 else ""
+    return wiring
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start", help="DEF of the layout before the change")
@@ -52,6 +76,8 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--layers", nargs="+", required=True, help="layers whose supply wiring must not change")
     parser.add_argument("--macros", nargs="+", required=True, help="masters of the macros that must not move")
+    parser.add_argument("--fill", nargs="*", default=[], help="masters of fill, left out of the cell counts")
+    parser.add_argument("--max-changed", type=int, help="most cells of the start that may move or change size")
     args = parser.parse_args()
 
     start = Path(args.start).read_text()
@@ -90,6 +116,22 @@ def main():
         failed += 1
     print(f"compare: {len(old_places)} macros, {len(new_places)} after, "
           f"{sum(old_places.get(name) == new_places.get(name) for name in old_places)} in place")
+
+    # Count the cells added, removed, moved and resized, fill aside, and the signal nets rerouted
+    if args.max_changed is not None:
+        old_cells = {name: cell for name, cell in components(start).items() if cell[0] not in args.fill}
+        new_cells = {name: cell for name, cell in components(final).items() if cell[0] not in args.fill}
+        kept = set(old_cells) & set(new_cells)
+        moved = sum(old_cells[name][1] != new_cells[name][1] for name in kept)
+        resized = sum(old_cells[name][0] != new_cells[name][0] for name in kept)
+        old_wiring = signal_wiring(start)
+        new_wiring = signal_wiring(final)
+        rerouted = sum(old_wiring.get(name) != wiring for name, wiring in new_wiring.items())
+        print(f"compare: cells added {len(set(new_cells) - kept)}, removed {len(set(old_cells) - kept)}, "
+              f"moved {moved}, resized {resized}; signal nets rerouted or new {rerouted}")
+        if moved + resized > args.max_changed:
+            print(f"compare: {moved + resized} cells moved or resized, over {args.max_changed}")
+            failed += 1
 
     print(f"compare: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0

@@ -50,12 +50,14 @@ $(ECO_DIR)/start.v: $(ECO_START) eco/7_0_netlist.tcl $(B0_SYNTH_NETLIST)
 
 include tools/eco.mk
 
-# Netlist patch, then the ECO stage on the routed database
+# Netlist patch, then the ECO stage on the routed database. New cells whose logic
+# lies within this many microns of the B0 room are placed in it.
 ECO_FLOORPLAN ?= $(dir $(ECO_START))floorplan
+ECO_ROOM_MARGIN ?= 10
 ECO_STAGE_ENV = $(ECO_ENV) ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_FLOORPLAN=$(ECO_FLOORPLAN) \
-	TIE_HIGH_CELL=TIEHIx1_ASAP7_75t_L TIE_LOW_CELL=TIELOx1_ASAP7_75t_L
+	TIE_HIGH_CELL=TIEHIx1_ASAP7_75t_L TIE_LOW_CELL=TIELOx1_ASAP7_75t_L ECO_ROOM_MARGIN=$(ECO_ROOM_MARGIN)
 
-$(B0_FLOW_DIR)/5_route.odb: $(ECO_START) $(ECO_PATCH_DIR)/patch.json eco/7_1_eco.tcl flow/common.tcl flow/scan.tcl flow/clock_room.tcl
+$(B0_FLOW_DIR)/7_1_eco.odb: $(ECO_START) $(ECO_PATCH_DIR)/patch.json eco/7_1_eco.tcl flow/common.tcl flow/scan.tcl flow/clock_room.tcl
 	@mkdir -p $(B0_FLOW_DIR)/logs $(B0_FLOW_DIR)/reports
 	@echo "eco: stage on $(ECO_START), log in $(B0_FLOW_DIR)/logs/7_1_eco.log"
 	@start=$$(date +%s); \
@@ -63,6 +65,20 @@ $(B0_FLOW_DIR)/5_route.odb: $(ECO_START) $(ECO_PATCH_DIR)/patch.json eco/7_1_eco
 		{ tail -30 $(B0_FLOW_DIR)/logs/7_1_eco.log; exit 1; }; \
 	echo "7_1_eco $$(( $$(date +%s) - start )) s" >> $(B0_FLOW_DIR)/reports/stage_times.txt
 	@cat $(B0_FLOW_DIR)/reports/7_1_eco.txt
+
+# Routed repair by A0's own stage script, one corner a session as in A0's flow: hold,
+# setup, then hold again. A0 meets both, so only paths through the change are mended.
+define eco_repair_rule
+$(B0_FLOW_DIR)/$(3).odb: $(B0_FLOW_DIR)/$(2).odb flow/5_2_repair.tcl flow/common.tcl
+	@echo "eco: repair at the $(1) corner, log in $(B0_FLOW_DIR)/logs/$(3).log"
+	@start=$$$$(date +%s); \
+	$$(ECO_ENV) VIEW_CORNER=$(1) REPAIR_FROM=$(2) REPAIR_TO=$(3) $$(PNR) -log $(B0_FLOW_DIR)/logs/$(3).log flow/5_2_repair.tcl > /dev/null || \
+		{ tail -30 $(B0_FLOW_DIR)/logs/$(3).log; exit 1; }; \
+	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $(B0_FLOW_DIR)/reports/stage_times.txt
+endef
+$(eval $(call eco_repair_rule,fast,7_1_eco,7_2_hold))
+$(eval $(call eco_repair_rule,slow,7_2_hold,7_2_setup))
+$(eval $(call eco_repair_rule,fast,7_2_setup,5_route))
 
 $(B0_FLOW_DIR)/5_route.def: $(B0_FLOW_DIR)/5_route.odb
 	@test -f $@
@@ -80,24 +96,23 @@ B0_FINAL_FILES = $(B0_FLOW_DIR)/6_final.gds $(B0_FLOW_DIR)/6_final.v $(B0_FLOW_D
 	$(foreach mode,$(FINAL_MODES),$(B0_FLOW_DIR)/reports/6_final_$(mode).txt)
 B0_VIEWS = $(patsubst $(FLOW_DIR)/%,$(B0_FLOW_DIR)/%,$(HANDOFF_VIEWS))
 
-.PHONY: eco b0-final b0-views b0-equivalence b0-compare b0-scan-shift
+.PHONY: eco b0-final b0-views b0-compare b0-scan-shift
 b0-final: $(B0_FLOW_DIR)/5_route.odb $(B0_FLOW_DIR)/floorplan/floorplan.tcl
 	@$(B0_MAKE) $(B0_KEEP) $(B0_FINAL_FILES)
 
 b0-views: b0-final
 	@$(B0_MAKE) $(B0_KEEP) $(B0_VIEWS)
 
-# Equivalence of B0's final netlist with the patched RTL, by A0's method
-b0-equivalence: b0-final
-	@$(B0_MAKE) equivalence
-
-# Supply straps on M1 to M7 and macro places, against A0's routed database
+# Supply straps on M1 to M7, macro places and the cells of A0 moved or resized,
+# against A0's routed database
 ECO_START_DEF ?= $(ECO_START:.odb=.def)
 COMPARED_SUPPLY_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
 
+ECO_MAX_CHANGED ?= 300
+
 b0-compare: b0-final
 	$(PYTHON) eco/compare_def.py $(ECO_START_DEF) $(B0_FLOW_DIR)/6_final.def \
-		--layers $(COMPARED_SUPPLY_LAYERS) --macros $(MACROS)
+		--layers $(COMPARED_SUPPLY_LAYERS) --macros $(MACROS) --fill $(FILL_CELLS) --max-changed $(ECO_MAX_CHANGED)
 
 # Scan shift through every chain of B0's final netlist
 b0-scan-shift: b0-final

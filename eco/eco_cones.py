@@ -90,6 +90,7 @@ class Patch:
         self.nets = []
         self.moves = []
         self.removed = []
+        self.anchors = {}
         self.count = 0
 
     def new_net(self):
@@ -445,13 +446,16 @@ class Rectifier:
             return old & flag if operator == "and" else old | flag
 
         def build(avoid):
+            driver = self.start.driver.get(counterpart)
             term = register_net
             if inverted:
                 term = self.patch.new_net()
-                self.patch.new_cell(self.inverter, {"A": register_net, "Y": term})
+                name = self.patch.new_cell(self.inverter, {"A": register_net, "Y": term})
+                self.patch.anchors[name] = driver[0] if driver else None
             output = self.patch.new_net()
             master = self.and_cell if operator == "and" else self.or_cell
-            self.patch.new_cell(master, {"A": counterpart, "B": term, "Y": output})
+            name = self.patch.new_cell(master, {"A": counterpart, "B": term, "Y": output})
+            self.patch.anchors[name] = driver[0] if driver else None
             return output
 
         # Judge the move with the other new registers in their resting state
@@ -833,6 +837,7 @@ def main():
     lines.append(f"set eco_nets {tcl(patch.nets)}")
     lines.append(f"set eco_moves {tcl(summary['moves'])}")
     lines.append(f"set eco_removed {tcl(patch.removed)}")
+    lines.append(f"set eco_anchors {tcl([[name, inst] for name, inst in patch.anchors.items() if inst and name in start.netlist.instances and inst in start.netlist.instances])}")
     (out / "patch.tcl").write_text("\n".join(lines) + "\n")
     write_verilog(start, out / "patched.v")
 
