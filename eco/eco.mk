@@ -36,13 +36,14 @@ $(B0_SYNTH_NETLIST): $(B0_SOURCES) FORCE
 b0-synth: $(B0_SYNTH_NETLIST)
 
 # ECO on A0's routed database. A0's final stage fills that database, and the
-# B0 stages fill theirs the same way, so the start carries no fill.
+# B0 stages fill theirs the same way, so the start carries no fill. Its netlist
+# feeds the patch, and its DEF the comparisons.
 ECO_START ?= $(FLOW_DIR)/5_route.odb
 B0_MACRO_VIEWS = $(foreach macro,$(MACROS),$(B0_FLOW_DIR)/views/$(macro).lib)
 ECO_ENV = $(FLOW_ENV) FLOW_DIR=$(B0_FLOW_DIR) MACRO_VIEWS="$(B0_MACRO_VIEWS)" ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) \
 	PHYSICAL_CELLS="$(PHYSICAL_CELLS)" FILL_CELLS="$(FILL_CELLS)"
 
-$(ECO_DIR)/start.v: $(ECO_START) eco/7_0_netlist.tcl $(B0_SYNTH_NETLIST)
+$(ECO_DIR)/start.v $(ECO_DIR)/start.def &: $(ECO_START) eco/7_0_netlist.tcl $(B0_SYNTH_NETLIST)
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "eco: netlist of $(ECO_START)"
 	@$(ECO_ENV) $(PNR) -log $(ECO_DIR)/logs/7_0_netlist.log eco/7_0_netlist.tcl > /dev/null || \
@@ -105,13 +106,12 @@ b0-views: b0-final
 
 # Supply straps on M1 to M7, macro places and the cells of A0 moved or resized,
 # against A0's routed database
-ECO_START_DEF ?= $(ECO_START:.odb=.def)
 COMPARED_SUPPLY_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
 
 ECO_MAX_CHANGED ?= 300
 
-b0-compare: b0-final
-	$(PYTHON) eco/compare_def.py $(ECO_START_DEF) $(B0_FLOW_DIR)/6_final.def \
+b0-compare: b0-final $(ECO_DIR)/start.def
+	$(PYTHON) eco/compare_def.py $(ECO_DIR)/start.def $(B0_FLOW_DIR)/6_final.def \
 		--layers $(COMPARED_SUPPLY_LAYERS) --macros $(MACROS) --fill $(FILL_CELLS) --max-changed $(ECO_MAX_CHANGED)
 
 # Scan shift through every chain of B0's final netlist

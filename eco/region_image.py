@@ -21,6 +21,15 @@ view = pya.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(layers)
 view.max_hier()
+
+# Show the signal layers M2 to M4 only. Fill covers every row, so the cell outlines and
+# device layers would hide where the cells stand.
+shown = {(20, 0), (30, 0), (40, 0)}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = (properties.source_layer, properties.source_datatype) in shown
+    layer.next()
 margin = 2.0
 view.zoom_box(pya.DBox(room[0] - margin, room[1] - margin, room[2] + margin, room[3] + margin))
 

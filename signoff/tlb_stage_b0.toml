@@ -3,9 +3,9 @@ include = "signoff/tlb_stage.limits.toml"
 design = "$b0/design.json"
 patience = 3
 
-# A0's routed database and B0's build folder
+# The ECO folder, which holds A0's routed database as DEF, and B0's build folder
 [vars]
-a0 = "build/flow"
+eco = "build/eco"
 b0 = "build/b0"
 
 [files]
@@ -15,7 +15,7 @@ gds = "$b0/flow/6_final.gds"
 
 # What the ECO leaves as it was: A0's routed database before its fill is the start
 [frozen]
-start = "$a0/5_route.def"
+start = "$eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = ["u_fill_buffer.inv_flag*"]
