@@ -97,8 +97,13 @@ B0_FINAL_FILES = $(B0_FLOW_DIR)/6_final.gds $(B0_FLOW_DIR)/6_final.v $(B0_FLOW_D
 	$(foreach mode,$(FINAL_MODES),$(B0_FLOW_DIR)/reports/6_final_$(mode).txt)
 B0_VIEWS = $(patsubst $(FLOW_DIR)/%,$(B0_FLOW_DIR)/%,$(HANDOFF_VIEWS))
 
-.PHONY: eco b0-final b0-views b0-compare b0-scan-shift
-b0-final: $(B0_FLOW_DIR)/5_route.odb $(B0_FLOW_DIR)/floorplan/floorplan.tcl
+.PHONY: eco b0-route b0-netlist b0-final b0-views b0-compare b0-scan-shift
+b0-route: $(B0_FLOW_DIR)/5_route.odb
+
+b0-netlist: $(B0_FLOW_DIR)/5_route.odb $(B0_FLOW_DIR)/floorplan/floorplan.tcl
+	@$(B0_MAKE) $(B0_KEEP) $(B0_FLOW_DIR)/6_final.v $(B0_FLOW_DIR)/6_final.def
+
+b0-final: b0-netlist
 	@$(B0_MAKE) $(B0_KEEP) $(B0_FINAL_FILES)
 
 b0-views: b0-final
@@ -110,7 +115,7 @@ COMPARED_SUPPLY_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
 
 ECO_MAX_CHANGED ?= 300
 
-b0-compare: b0-final $(ECO_DIR)/start.def
+b0-compare: b0-netlist $(ECO_DIR)/start.def
 	$(PYTHON) eco/compare_def.py $(ECO_DIR)/start.def $(B0_FLOW_DIR)/6_final.def \
 		--layers $(COMPARED_SUPPLY_LAYERS) --macros $(MACROS) --fill $(FILL_CELLS) --max-changed $(ECO_MAX_CHANGED)
 
@@ -118,7 +123,7 @@ b0-compare: b0-final $(ECO_DIR)/start.def
 b0-scan-shift: b0-final
 	@$(B0_MAKE) scan-shift
 
-# The ECO through detailed routing, its equivalence and the layout comparison
+# The ECO through detailed routing and fill, its equivalence and the layout comparison
 eco: b0-equivalence b0-compare
 
 # Picture of the changed region for the run record
