@@ -47,6 +47,6 @@ $(ECO_PATCH_DIR)/patch.json: $(ECO_DIR)/start.v $(B0_SYNTH_NETLIST) eco/eco_cone
 ECO_HINTS_DIR = $(ECO_DIR)/hints
 
 .PHONY: b0-equivalence
-b0-equivalence: b0-final
+b0-equivalence: b0-netlist
 	@$(PYTHON) tools/eco_hints.py $(B0_FLOW_DIR)/synth/stages --netlist $(B0_FLOW_DIR)/6_final.v --out $(ECO_HINTS_DIR)/stages
 	@$(B0_MAKE) equivalence SYNTH_DIR=$(ECO_HINTS_DIR)
