@@ -476,59 +476,30 @@ class Rectifier:
         label = f"{operator} of it with {'the complement of ' if inverted else ''}{register_net}"
         return self.try_move(counterpart, value_of, build, label, care_of, fixed)
 
-    def gate_candidates(self, changed, registers, limit=80, nets=None):
-        """Routed nets in the cones of the changed endpoints, ranked by how often joining them with
-        a new register's output flips them where the endpoints differ."""
+    def gate_candidates(self, net, changed, registers):
+        """Joins of a routed net with a new register's output or its complement, by AND or OR,
+        ranked by how often the join flips the net where the changed endpoints differ."""
         mask = self.stimulus.mask
         differing = 0
         for key in changed:
             differing |= self.start.endpoint_value(key, self.start_values, self.stimulus) ^ \
                 self.target.endpoint_value(key, self.target_values, self.stimulus)
-        if nets is not None:
-            return self.rank_joins(nets, registers, differing, limit)
-        nets = set()
-        frontier = []
-        for key in changed:
-            if key[0] == "port":
-                frontier.append(self.start.netlist.root(key[1]))
-                continue
-            master, pins = self.start.netlist.instances[self.start.endpoints[key]]
-            cell = self.cells[master]
-            names = cell.next_evaluate[0] if key[0] == "register" else (["ENA"] if key[0] == "clock_gate" else [key[2]])
-            frontier += [pins[name] for name in names if name in pins]
-        while frontier:
-            net = frontier.pop()
-            if net in nets or net in self.start.sources or net in self.start.clock_nets:
-                continue
-            nets.add(net)
-            driver = self.start.driver.get(net)
-            if driver is None:
-                continue
-            master, pins = self.start.netlist.instances[driver[0]]
-            if self.cells[master].kind == "logic":
-                frontier += [pins[name] for name in self.cells[master].inputs if name in pins]
-        return self.rank_joins(nets, registers, differing, limit)
-
-    def rank_joins(self, nets, registers, differing, limit):
-        mask = self.stimulus.mask
+        old = self.start_values.get(net)
         ranked = []
-        for net in nets:
-            old = self.start_values.get(net)
-            if old is None:
-                continue
-            for register_net in registers:
-                for inverted in (False, True):
-                    flag = self.start_values[register_net] ^ (mask if inverted else 0)
-                    for operator in ("and", "or"):
-                        value = old & flag if operator == "and" else old | flag
-                        flips = value ^ old
-                        hits = bin(flips & differing).count("1")
-                        if not hits:
-                            continue
+        if old is None:
+            return ranked
+        for register_net in registers:
+            for inverted in (False, True):
+                flag = self.start_values[register_net] ^ (mask if inverted else 0)
+                for operator in ("and", "or"):
+                    value = old & flag if operator == "and" else old | flag
+                    flips = value ^ old
+                    hits = bin(flips & differing).count("1")
+                    if hits:
                         precision = hits / bin(flips).count("1")
-                        ranked.append((-hits, -precision, net, operator, register_net, inverted))
+                        ranked.append((-hits, -precision, operator, register_net, inverted))
         ranked.sort()
-        return ranked[:limit]
+        return ranked
 
     # Endpoints mended one by one
 
@@ -727,8 +698,8 @@ def rectify(args, cells, held, witnesses):
             tried.add(counterpart)
             old_endpoints = [key for key in changed if key[0] != "register" or rectifier.target.endpoints[key] not in added]
             joined = False
-            for hits, precision, _, operator, register_net, inverted in rectifier.gate_candidates(
-                    old_endpoints, registers, nets={counterpart}):
+            for hits, precision, operator, register_net, inverted in rectifier.gate_candidates(
+                    counterpart, old_endpoints, registers):
                 if rectifier.try_gate(counterpart, operator, register_net, inverted):
                     joined = True
                     break

@@ -488,10 +488,6 @@ class Model:
             raise ValueError(f"combinational loop through {len(logic) - len(order)} cells")
         return order
 
-    def source_word(self, key, words):
-        """Random word of a source, the same in every netlist for the same key."""
-        return words(key)
-
     def simulate(self, words, overrides=None):
         """Value of every net: sources from words(key), held ports as given, logic in order."""
         mask = words.mask
