@@ -98,6 +98,7 @@ Check                                                      Result
 proof of the patched netlist against synthesized B0        equivalent, register by register
 ``make b0-equivalence`` (A0's method, scan held off)       equivalent, 36 s
 sign-off ``--only lock,design,structure,equiv,slack``      all pass
+sign-off ``--only rtl`` (against the patched RTL)          pass, 6 of 6 items, 227 s
 sign-off ``--only frozen,goals``                           frozen pass (10 of 10), cells moved
                                                            plus resized 24 of at most 300
 ``make b0-compare``                                        supply wiring on M1 to M7 and the 18
@@ -111,8 +112,8 @@ on a copy with one M5 strap cut out (the lost shape printed, exit 1), and with
 ``--max-changed 10`` on the real B0 DEF (24 cells over 10, exit 1).
 
 Sign-off's goals check ran with only the frozen figures, so the bench and
-outline goals read as not measured there. The rtl check, bench, coverage,
-gate-level simulation and every layout and deck check have not been run on B0
+outline goals read as not measured there. The bench, coverage, gate-level
+simulation, crossings and every layout and deck check have not been run on B0
 yet.
 
 Run times
