@@ -47,7 +47,7 @@ detailed_placement
 source flow/clock_room.tcl
 unset_timing_derate
 set design_in [open $::env(FLOW_DIR)/reports/4_cts_design_in.txt w]
-set arguments [list $::env(B0_FLOPS) $::env(B0_FLOP_CELL) $::env(CLOCK_SLEW_MAX) $::env(CTS_MAX_SKEW)]
+set arguments [list $::env(B0_FLOPS) $::env(B0_FLOP_CELL) $::env(CLOCK_SLEW_MAX) $::env(CLOCK_SKEW_MAX)]
 foreach row [judge_leaves {*}$arguments] {
     lassign $row leaf master
     set larger [lindex $::env(CTS_BUFFERS) [expr {[lsearch $::env(CTS_BUFFERS) $master] + 1}]]

@@ -76,10 +76,16 @@ PLACE_DENSITY ?= 0.68
 
 # Clock tree and hold. BUFx4 leaves, at 45 to 55 ps a stage, moved most when
 # their routed load differed from the estimate, so the tree starts at BUFx8.
-# The balancing rounds aim 10 ps under the tree's skew bound, for what routing adds.
+# CLOCK_SKEW_MAX is the skew that the tree is built for, judged by the clock
+# report and by the B0 design-in. The tree builder's limit holds its own reserve
+# for routing and comes out a few ps over it: a limit of 30 ps built 33.7 ps on
+# estimated wires and read 30.2 ps routed, a limit of 20 ps built 17.3 ps and
+# read 23.7 ps routed (runs/clock_tree_skew.rst). The balancing rounds on the
+# standing and routed tree aim at the same 20 ps.
 CTS_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
-CTS_MAX_SKEW ?= 30
+CLOCK_SKEW_MAX ?= 30
+CTS_MAX_SKEW ?= 20
 CTS_BALANCE_SKEW ?= 20
 CTS_GATE_CELL ?= ICGx3_ASAP7_75t_L
 CTS_GATE_REACH ?= 10
@@ -205,7 +211,7 @@ STAGE_ENV_5_2_hold = VIEW_CORNER=fast REPAIR_FROM=5_2_route REPAIR_TO=5_2_hold
 STAGE_ENV_5_2_setup = VIEW_CORNER=slow REPAIR_FROM=5_2_hold REPAIR_TO=5_2_setup
 STAGE_ENV_5_route = VIEW_CORNER=fast REPAIR_FROM=5_2_setup REPAIR_TO=5_route
 STAGE_ENV_4_1_cts = CTS_GATE_CELL=$(CTS_GATE_CELL) CTS_GATE_REACH=$(CTS_GATE_REACH) \
-	B0_FLOPS=$(B0_FLOPS) B0_FLOP_CELL=$(B0_FLOP_CELL) CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)
+	B0_FLOPS=$(B0_FLOPS) B0_FLOP_CELL=$(B0_FLOP_CELL) CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX)
 STAGE_SCRIPT_6_final = flow/6_1_final.tcl
 STAGE_INPUT_6_final = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan/floorplan.tcl
 STAGE_ENV_6_final = FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
