@@ -242,7 +242,7 @@ $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 # Hand-off views: abstract, netlist, constraints, and a timing model and parasitics for each corner
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow fast
-HANDOFF_VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).v \
+HANDOFF_VIEWS = $(VIEWS_DIR)/$(TOP).lef $(foreach mode,$(FINAL_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 # Stage groups
@@ -350,10 +350,16 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb $(
 	@$(FLOW_ENV) VIEW_CORNER=$* FINAL_SPEF=$(FINAL_SPEF) $(PNR) -log $(FLOW_DIR)/logs/6_3_views_$*.log flow/6_3_views.tcl > /dev/null || \
 		{ tail -30 $(FLOW_DIR)/logs/6_3_views_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(FLOW_DIR)/6_final.odb flow/6_4_abstract.tcl $(FUNC_SDC)
-	@echo "views: abstract and constraints"
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.odb flow/6_4_abstract.tcl
+	@echo "views: abstract"
 	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/6_4_abstract.log flow/6_4_abstract.tcl > /dev/null || \
 		{ tail -30 $(FLOW_DIR)/logs/6_4_abstract.log; exit 1; }
+
+# Constraints of each mode as they stand behind the built tree, in a session of that mode alone
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/6_5_constraints.tcl constraints/%.sdc
+	@echo "views: $* constraints"
+	@$(FLOW_ENV) VIEW_SDC=constraints/$*.sdc VIEW_MODE=$* $(PNR) -log $(FLOW_DIR)/logs/6_5_constraints_$*.log flow/6_5_constraints.tcl > /dev/null || \
+		{ tail -30 $(FLOW_DIR)/logs/6_5_constraints_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.v
 	@cp $< $@
