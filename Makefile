@@ -6,6 +6,7 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG ?= signoff/tlb_stage.toml
+B0_CONFIG ?= signoff/tlb_stage_b0.toml
 SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
@@ -13,8 +14,9 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
-.PHONY: help check signoff-bench signoff-mutants signoff
+.PHONY: help check signoff-bench signoff-bench-b0 signoff-mutants signoff signoff-a0 signoff-b0 b0-checks
 
 help:
 	@echo "make check          the checks that run on every landing"
@@ -24,21 +26,49 @@ help:
 	@echo "make place          floorplan, power grid, scan and placement"
 	@echo "make route          clock tree and routing"
 	@echo "make final          fill, final netlist and GDS"
-	@echo "make signoff        every level from a clean tree to GDS, then the whole sign-off"
+	@echo "make views          A0's hand-off views in build/flow/views"
+	@echo "make eco            the B0 ECO on A0's routed database, its equivalence and layout comparison"
+	@echo "make b0-views       B0's final layout and hand-off views in build/b0/flow/views"
+	@echo "make signoff        A0 and B0 from a clean tree to GDS and views, both whole sign-offs and the own checks"
 
 # Bench, coverage and mutants on the RTL; coverage joined at RTL freeze
 signoff-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
-# Checks on every landing
-check: model-test signoff-bench place final flow-check check-targets signoff-early equivalence
+# Bench of revision B0 on the patched RTL
+signoff-bench-b0: $(B0_SOURCES)
+	$(SIGNOFF) run $(B0_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_b0
 
-# Whole sign-off from a clean build, then the project's own checks; every
-# failure is reported before the target fails
-signoff: final views
+# Checks on every landing: A0 through detailed routing, then the B0 ECO on it
+check: model-test signoff-bench place final flow-check check-targets signoff-early equivalence eco signoff-bench-b0
+
+# Whole sign-off of both revisions from a clean build, each followed by the
+# project's own checks; every failure is reported before the target fails
+signoff: final views b0-views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	exit $$status
+
+signoff-a0: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks check-targets || status=1; \
+	exit $$status
+
+signoff-b0: b0-views
+	@status=0; \
+	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k b0-checks || status=1; \
+	exit $$status
+
+# The project's checks on B0: scan shift, four-state reset on the patched RTL,
+# the clock report, and the layout comparison and equivalence of the ECO
+B0_CHECK_TARGETS = scan-shift xprop clock-report
+b0-checks: b0-final
+	@status=0; \
+	$(B0_MAKE) $(B0_KEEP) checks CHECK_TARGETS="$(B0_CHECK_TARGETS)" || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	exit $$status
 
 # Picture for the README, scaled down from the final layout picture
