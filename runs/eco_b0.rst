@@ -1,13 +1,15 @@
-Revision B0 on the A0 closure database
-======================================
+Revision B0 on the A0 database
+==============================
 
-Revision B0 was made by the ECO on the routed A0 database of the closure run
-(commit f9d3bd8, ``build/flow/5_route.odb`` of that run, copied before the flow
-moved on), with the RTL patch of commit a4fa718 and the bench patch of commit
-ca3dbb5 applied to a copy. The scripts are those of commit ffbf299. You repeat
-the run with ``make eco ECO_START=<A0 routed database>`` and
-``make b0-final b0-views``; with no ``ECO_START`` the ECO starts from
-``build/flow/5_route.odb``.
+Revision B0 was made by the ECO on the routed A0 database of commit 1669da9
+(``build/flow/5_route.odb`` of ``make final`` at 8 threads), with the RTL and
+bench patches of ``eco/`` applied to a copy, by ``make eco b0-views`` at 8
+threads on commit 1beadba while A0's release run of sign-off ran beside it.
+You repeat it with ``make eco b0-views``; ``ECO_START`` names another A0
+routed database. An earlier run of the same scripts on the closure database
+of f9d3bd8, before the denser M5 straps and the tighter clock tree, gave 230
+cells added, 4 A0 cells moved and 14 resized, setup +21.7 ps and hold
++13.7 ps.
 
 Netlist patch
 -------------
@@ -34,11 +36,11 @@ took that difference's input values among its patterns.
 Patch                                         Count
 ============================================  =========
 endpoints that differ from A0                 166
-cells added (2 flops, 133 gates)              135
-A0 pins moved to new nets                     25
-A0 cells left without loads and removed       46
-nets proved equal by the solver               301
-candidates refuted by the solver              91
+cells added (2 flops, 136 gates)              138
+A0 pins moved to new nets                     31
+A0 cells left without loads and removed       52
+nets proved equal by the solver               313
+candidates refuted by the solver              64
 rounds of the proof against the B0 netlist    2
 ============================================  =========
 
@@ -47,7 +49,7 @@ Layout
 
 The new cells stand at the middle of the cells that they connect. Those whose
 logic lies within 10 um of the B0 room between the staging rows are kept in
-it and join the fill buffer's group: 107 of them, the flags and their compare
+it and join the fill buffer's group: 127 of them, the flags and their compare
 among them. The gates of the generation check stand at that check's driver.
 The others (response, counter and ID logic) stand beside the units they
 serve. Every A0 cell was locked while the new cells were legalized.
@@ -58,36 +60,43 @@ fault counter's path from the fill buffer through the lookup check gained five
 weak gates and a long wire to the register block. The ECO stage now sizes and
 buffers the new logic on estimated wires with every A0 cell and every
 untouched net held, and then runs A0's routed repair, hold, setup and hold,
-one corner a session. The new flops hang on the leaf ``clkbuf_leaf_138_clk``,
-which had 22 sinks, and join scan chain 4 ahead of
+one corner a session. The new flops hang on the leaf ``clkbuf_leaf_244_clk``,
+which had 22 sinks, 16.9 and 14.2 um away, and join scan chain 4 ahead of
 ``u_fill_buffer.g_entry[1].vpn_q[8]``. Incremental global routing and detailed
-routing took the 369 touched nets with no router violation.
+routing took the 457 touched nets with no router violation. New cells were
+legalized at most 47.1 um from where they were aimed.
 
 Before and after
 ----------------
 
 Setup is at the slow corner, hold at the fast one, both from the final report,
-which extracts and times as sign-off does. Sign-off's own slack check read the
-same (+21.7 ps setup, +13.7 ps hold).
+which extracts and times as sign-off does. Moved and resized cells, and nets
+rerouted, are the layout comparison's (``make b0-compare``) against the start.
 
 =====================================  =================  =================
-Figure                                 A0 (f9d3bd8)       B0
+Figure                                 A0 (1669da9)       B0
 =====================================  =================  =================
-standard cells, taps and fill aside    103,630            103,814
-cell area, taps and fill aside         12,080.6 um2       12,095.2 um2
-cells added                                               230
-cells removed                                             46
-A0 cells moved                                            4
-A0 cells resized                                          14
-nets rerouted (sign-off's figure)                         647
-setup, func                            +22.9 ps           +21.7 ps
-hold, func                             +12.8 ps           +13.7 ps
-setup, shift                           +132.4 ps          +132.2 ps
-hold, shift                            +12.8 ps           +13.7 ps
+standard cells, taps and fill aside    103,420            103,657
+cell area, taps and fill aside         12,101.7 um2       12,120.8 um2
+cells added                                               289
+cells removed                                             52
+A0 cells moved                                            31
+A0 cells resized                                          30
+signal nets rerouted or new                               1,091
+setup, func                            +22.5 ps           +23.1 ps
+hold, func                             +12.4 ps           +12.8 ps
+setup, shift                           +172.4 ps          +172.1 ps
+hold, shift                            +12.4 ps           +12.8 ps
+clock skew of ``clk`` (clock report)   23.7 ps            23.8 ps
 router violations after fill           0                  0
 scan chain 4                           1,938 flops        1,940 flops
 scan flops on all chains               13,575             13,577
 =====================================  =================  =================
+
+The ECO stage's own count (282 cells added, none of A0's moved or resized)
+is taken before the routed repair, which sizes and moves cells in A0's way;
+the comparison counts after it. Cells counted here come from the final DEFs,
+without taps, fill and macros.
 
 Checks
 ------
@@ -96,14 +105,14 @@ Checks
 Check                                                      Result
 =========================================================  ======================================
 proof of the patched netlist against synthesized B0        equivalent, register by register
-``make b0-equivalence`` (A0's method, scan held off)       equivalent, 21 s
-sign-off ``--only lock,design,structure,equiv,rtl,slack``  all pass; rtl (against the patched
-                                                           RTL) 6 of 6 items in 406 s
-sign-off ``--only frozen,goals``                           frozen pass (10 of 10), cells moved
-                                                           plus resized 18 of at most 300
+``make b0-equivalence`` (A0's method, scan held off)       equivalent, 29 s
 ``make b0-compare``                                        supply wiring on M1 to M7 and the 18
-                                                           macros unchanged, 18 cells changed
-``make b0-scan-shift``                                     every chain shifts
+                                                           macros unchanged, 61 cells moved or
+                                                           resized of at most 300
+``make b0-checks``                                         scan shift through every chain,
+                                                           four-state reset on the patched RTL
+                                                           and B0's netlist, clock skew 23.8 ps
+                                                           of 30: all pass
 =========================================================  ======================================
 
 The layout comparison was seen to fail three times: on a copy of the B0 DEF with
@@ -112,34 +121,28 @@ on a copy with one M5 strap cut out (the lost shape printed, exit 1), and with
 ``--max-changed 10`` on the real B0 DEF (24 cells over 10, exit 1), all three
 on the layout of commit cda1cb5.
 
-Sign-off's goals check ran with only the frozen figures, so the bench and
-outline goals read as not measured there. The bench, coverage, gate-level
-simulation, crossings and every layout and deck check have not been run on B0
-yet.
+Sign-off's whole run of B0 is recorded in the README's targets table and in
+``signoff.csv``.
 
 Run times
 ---------
 
-On 4 threads, from B0's synthesis to the proved netlist: synthesis 23 s, the
-start's netlist and DEF under half a minute, the netlist patch 15 minutes (two
-rounds of about 7.5 minutes, each with a proof of about 10 s), the ECO stage
-17 s, the three repair sessions 45 s, fill and the final checks 10 s, and the
-equivalence about half a minute. ``make eco`` took 16.5 minutes with synthesis
-already done, so a clean run takes about 17 minutes on top of A0's flow. The
-same patch took 22 minutes while sign-off ran beside it. The final reports,
-GDS and pictures (``make b0-final``) take about 10 minutes more, and the views
-half a minute.
+On 8 threads, with A0's release run of sign-off taking six cores beside it,
+``make eco b0-views`` took 40 minutes: the netlist patch two rounds of 10.5 and
+15 minutes, the ECO stage 22 s, the three repair sessions 47 s, fill 4 s, and
+the final reports, GDS, picture and views the rest. The equivalence of the
+final netlist took half a minute.
 
 Open points
 -----------
 
-* The patch is 135 cells and the layout 230, against about 60 gates in the
-  plan. The flags' VMID compare takes synthesis's mapping of its own, with 34
-  of the smallest inverters, and the fault and retry counters and the response
-  status are copied from B0 where A0 has no net of the same old value.
+* The patch is 138 cells and the layout adds 289, against about 60 gates in
+  the plan. The flags' VMID compare takes synthesis's mapping of its own, with
+  many of the smallest inverters, and the fault and retry counters and the
+  response status are copied from B0 where A0 has no net of the same old
+  value. The rest of the added cells are buffers and sizing of the new logic.
 * The netlist patch takes most of the ECO's time, above all the proofs of the
   moves with about 2,500 endpoints downstream. The second round is needed only
-  for the ID value, which random patterns do not reach.
-* This run started from the closure database of f9d3bd8. Commit 1a721c9 has
-  since changed A0's supply grid, so the ECO must be run again on A0's next
-  routed database.
+  for the ID value's bit 4, which random patterns do not reach. The solver's
+  time limits make the patch differ from run to run; each patch is proved
+  against the synthesized B0 netlist before it is used.
