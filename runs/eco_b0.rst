@@ -89,6 +89,7 @@ setup, shift                           +172.4 ps          +172.1 ps
 hold, shift                            +12.4 ps           +12.8 ps
 clock skew of ``clk`` (clock report)   23.7 ps            23.8 ps
 router violations after fill           0                  0
+DRC markers (sign-off's deck)          0                  0
 scan chain 4                           1,938 flops        1,940 flops
 scan flops on all chains               13,575             13,577
 =====================================  =================  =================
@@ -121,8 +122,10 @@ on a copy with one M5 strap cut out (the lost shape printed, exit 1), and with
 ``--max-changed 10`` on the real B0 DEF (24 cells over 10, exit 1), all three
 on the layout of commit cda1cb5.
 
-Sign-off's whole run of B0 is recorded in the README's targets table and in
-``signoff.csv``.
+Sign-off's whole run of B0 is in `the record of B0's whole run
+<signoff_b0_whole_run.rst>`_, with its frozen and goals checks (61 cells moved
+or resized by its count too, 1,143 nets rerouted) and its slack check, which
+read the final report's figures. A0's DRC figure is its release run's.
 
 Run times
 ---------
