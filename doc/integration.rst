@@ -169,42 +169,81 @@ lists under Revisions A0 and B0.
 Hand-off views
 --------------
 
-``make final`` ends the layout with the GDS and the final netlist, and
-``make views`` writes the other views from the final database into
-``build/flow/views``. A0 comes from the frozen design and B0 will come from
-the ECO applied to its database.
+Both revisions are built by make from a clean checkout. ``make final`` ends
+A0's layout with the GDS and the final netlist, and ``make views`` writes A0's
+other views from its final database into ``build/flow/views``. ``make eco``
+applies the B0 ECO to A0's routed database (``build/flow/5_route.odb``),
+proves its netlist equivalent to the patched RTL and compares its layout with
+A0's, and ``make b0-views`` writes B0's final layout and views by A0's own
+rules into ``build/b0/flow`` and ``build/b0/flow/views``. ``make signoff``
+builds both and judges both.
 
-=========  ================================  ==========================================  =========
-View       File                              Content                                     A0 and B0
-=========  ================================  ==========================================  =========
-GDS        ``6_final.gds``                   The final layout, with the kit's cells as   Differ
-                                             instances of the kit's layouts. The SRAMs
+=========  ================================  ==========================================  ===================  =========
+View       File                              Content                                     make target          A0 and B0
+=========  ================================  ==========================================  ===================  =========
+GDS        ``6_final.gds``                   The final layout, with the kit's cells as   ``final``,           Differ
+                                             instances of the kit's layouts. The SRAMs   ``b0-final``
                                              are empty cells, since the kit has no
                                              layout for them.
-LEF        ``tlb_stage.lef``                 Abstract with the outline and pins, and     Same
-                                             every layer that the block uses blocked
-                                             over it
-Liberty    ``tlb_stage_slow.lib``,           Timing model of the functional mode at      Differ
-           ``tlb_stage_fast.lib``            each corner, timed on the extracted wires,
-                                             without the port drivers, which the
-                                             parent times itself
-Netlist    ``tlb_stage.v``                   The final gate netlist with the scan        Differ
-                                             chains and macro instances
-SPEF       ``tlb_stage_slow.spef``,          Extracted parasitics, one file per corner   Differ
-           ``tlb_stage_fast.spef``
-SDC        ``tlb_stage.sdc``                 The functional constraints with the port    Same
-                                             delays, as they stand after the clock tree
-=========  ================================  ==========================================  =========
+LEF        ``views/tlb_stage.lef``           Abstract with the outline and pins, and     ``views``,           Same pins
+                                             every layer that the block uses blocked     ``b0-views``         and
+                                             over it                                                          outline
+Liberty    ``views/tlb_stage_slow.lib``,     Timing model of the functional mode at      ``views``,           Differ
+           ``views/tlb_stage_fast.lib``      each corner, each written in a session      ``b0-views``
+                                             that holds that corner alone, timed on the
+                                             extracted wires, without the port drivers,
+                                             which the parent times itself
+Netlist    ``views/tlb_stage.v``             The final gate netlist with the scan        ``views``,           Differ
+                                             chains and macro instances                  ``b0-views``
+SPEF       ``views/tlb_stage_slow.spef``,    Extracted parasitics, one file per corner.  ``views``,           Differ
+           ``views/tlb_stage_fast.spef``     The kit has one set of extraction rules,    ``b0-views``
+                                             so both files hold the same values.
+SDC        ``views/tlb_stage_func.sdc``,     The constraints of each mode with the port  ``views``,           Same
+           ``views/tlb_stage_shift.sdc``     delays, as they stand behind the built      ``b0-views``
+                                             tree
+=========  ================================  ==========================================  ===================  =========
 
-Shift mode has no view of its own. Its constraints are the project's
-shift-mode constraints, with both clocks at 10 ns and ``scan_en`` high. In the placed run of the flow on commit 9194592 the final stage wrote
-the GDS and the netlist, and the other views were not written yet. B0 has no
-views until its ECO is built.
+A0's files lie under ``build/flow`` and B0's under ``build/b0/flow``. The flow
+has no typical corner for the standard cells, so there is no typical timing
+model. The shift mode has constraints but no timing model of its own: its
+clocks run at 10 ns and its paths close with a wide margin.
 
-Every figure that rests on the macros' typical-only timing view is an estimate,
-and the timing model carries the macros' 10% derate. A revision's views are
-signed off only once that revision has passed sign-off, and until then they
-are marked as not signed off.
+Every figure that rests on the macros' typical-only timing view is an estimate:
+every path into or out of an SRAM, the timing models' arcs through them, and
+the power and IR-drop figures, which count the specification's power figure for
+each macro. The timing models carry the macros' 10% derate. A revision's views
+are signed off only once that revision has passed sign-off; the README's
+status says which have.
+
+A0 and B0 at the ports and in timing
+------------------------------------
+
+The two revisions have the same pins, pin places, pin order, outline, macros,
+clock tree and supply grid; B0's two new flops are added sinks of a clock leaf
+of the fill buffer and sit on scan chain 4, which grows from 1,938 to 1,940
+flops. At the ports they differ only in the ID value and in the response of a
+walk that was waiting in the fill buffer when a matching invalidation became
+active: hit or fault in A0, retry in B0 (*Staging unit interface*, Revisions
+A0 and B0).
+
+In timing, both meet the same port budgets and constraints at every corner in
+sign-off. Their timing models differ by the ECO's changes near the fill buffer
+and the register block, so a parent is timed with the model of the revision it
+holds. The figures come from sign-off's slack and clocks checks, in A0's
+release run and B0's whole run, in the functional mode:
+
+===========================  ==================  ==================
+Figure                       A0 (1669da9)        B0 (ECO on it)
+===========================  ==================  ==================
+setup slack, SS              +22.5 ps            +23.1 ps
+hold slack, FF               +12.4 ps            +12.8 ps
+shift-mode setup slack, SS   +172.4 ps           +172.1 ps
+clock insertion at SS        247.4 ps (mean)     247.6 ps (mean)
+===========================  ==================  ==================
+
+Paths into and out of the SRAMs rest on their typical-only timing view, so the
+slacks of those paths and the timing models' arcs through the SRAMs are
+estimates.
 
 Scan
 ----
