@@ -6,58 +6,107 @@ squashed, and drops them on a protection-domain switch. It serves two lookups
 a cycle from 512 staged 4 KiB translations, walks guest and host page tables
 in its walk slots, and holds accessed/dirty writes and walk-cache fills in a
 log until commit. It is built flat in ASAP7 at 1.2 GHz with 18 SRAM macros.
-This repository holds revision A0.
+
+The repository holds two revisions. A0 is the design as frozen; it has the
+invalidation erratum that the requirements describe, for which the firmware
+workaround in the integration notes is needed. B0 removes the erratum by a
+functional ECO on A0's routed database: the RTL and bench patches in `eco/`,
+and a scripted stage that adds the new logic, places it in the fill-buffer
+region and routes only what changed.
 
 ![A0 placement with the macros, the fill-buffer fence and the keep-out, 223.6 x 111.8 um](runs/layout_a0.png)
 
+## Release 1.0
+
+Release 1.0 is commit ff876f1. Both revisions pass the release bars of
+sign-off (`signoff run --release`, nothing open): B0 on ff876f1 itself, and
+A0 on commit 1669da9. Between those two commits no RTL, bench, constraint,
+limit, sign-off configuration or layout stage script changed (the hand-off
+constraints became one file per mode, the Makefile gained B0's targets, and
+records were added), and a clean clone of a later commit, 5eed79a, built a
+routed A0 database identical to the released one, so ff876f1 builds both
+revisions as they were released. The commits after it add
+only records and documents.
+
+| hand-off | A0 | B0 |
+|---|---|---|
+| GDS, final netlist | `make final`: `build/flow/6_final.gds`, `6_final.v` | `make b0-final`: `build/b0/flow/6_final.gds`, `6_final.v` |
+| LEF, Liberty (slow, fast), SPEF (slow, fast), SDC (func, shift), netlist | `make views`: `build/flow/views/` | `make b0-views`: `build/b0/flow/views/` |
+
+The views are listed in the integration notes, with what differs between the
+revisions.
+
 ## Targets and results
 
-Figures come from the third whole sign-off run of A0, which ended
-`SIGNOFF PASS` (layout of commit 1a721c9, bench of commit 0d3b34a), except
-where another run is named. Records are in [runs/](runs/README.rst).
+A0's figures come from its release run of sign-off on the layout of commit
+1669da9, and B0's from its whole run and its release run on the ECO built on commit
+1beadba, which gave the same figures. Records are in [runs/](runs/README.rst), and
+`runs/signoff.csv` holds the main figures of both.
 
-| target (specification) | measured | run |
-|---|---|---|
-| core clock 1.2 GHz at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup slack +16.3 ps | whole sign-off, 1a721c9 |
-| hold at SS and FF, 8 ps uncertainty | hold slack +11.9 ps (FF) | whole sign-off, 1a721c9 |
-| APB clock 100 MHz, asynchronous; scan shift 100 MHz | shift setup +167.2 ps, hold +11.9 ps | whole sign-off, 1a721c9 |
-| port budgets by side (300, 455, 415, 375 ps, APB 4 ns) | met; port registers within 8.2 ps of the mean clock arrival | whole sign-off, 1a721c9 |
-| about 80,000 instances, walk slots 4 to 16 | 84,440 synthesized cells at 4 slots, 103,967 placed | whole sign-off, 1a721c9 |
-| 18 SRAM macros placed flat | 18, on grid, pins facing channels | whole sign-off, 1a721c9 |
-| outline a rectangle 2:1 wide, fixed at RTL freeze (at most 25,000 um2, aspect 1.99 to 2.01) | 223.56 x 111.78 um, 24,990 um2, aspect 2.0 | whole sign-off, 1a721c9 |
-| 62% utilization | 61.7% for the grown synthesized cells, by the plan's definition | floorplan, f9d3bd8 |
-| SLVT at most 25% of cells | 14.9% | final run, f9d3bd8 |
-| signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 supply straps only | target check, 1a721c9 |
-| static IR drop at most 3% a rail | 1.07% VDD, 0.96% VSS | whole sign-off, 1a721c9 |
-| 15 x 15 um keep-out, 2 um halo, 35% from the west edge at mid-height | blocked on every layer, no cell or strap inside | target check, 1a721c9 |
-| no global-route overflow in the macro channels | 0 | macro channel check, 1a721c9 |
-| every SRAM pin reached without router violations | 0 router markers, 0 DRC markers | whole sign-off, 1a721c9 |
-| two lookups a cycle without bank conflict | 2.0 lookups a cycle | bench workload run, 1a721c9 |
-| a staging hit within 6 cycles | 6 cycles at most | bench workload run, 1a721c9 |
-| 12 slots finish a walk every 14 cycles | 41.62 cycles at 4 slots, 13.87 scaled to 12 | bench workload run, 1a721c9 |
+| target (specification) | A0, layout of 1669da9 | B0, ECO on it (1beadba) | run |
+|---|---|---|---|
+| core clock 1.2 GHz at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup slack +22.5 ps | setup slack +23.1 ps | sign-off slack check |
+| hold at SS and FF, 8 ps uncertainty | hold slack +12.4 ps (FF) | hold slack +12.8 ps (FF) | sign-off slack check |
+| APB clock 100 MHz, asynchronous; scan shift 100 MHz | shift setup +172.4 ps, hold +12.4 ps | shift setup +172.1 ps, hold +12.8 ps | sign-off slack check |
+| port budgets by side (300, 455, 415, 375 ps, APB 4 ns) | met; port registers within 8.5 ps of the mean clock arrival | met; port registers within 8.6 ps of the mean clock arrival | sign-off clocks check |
+| about 80,000 instances, walk slots 4 to 16 | 84,440 synthesized cells at 4 slots, 103,420 placed (taps and fill aside) | 84,163 synthesized, 103,657 placed | sign-off size check, final DEF |
+| 18 SRAM macros placed flat | 18, on grid, pins facing channels | the same 18, unmoved | sign-off macros check, layout comparison |
+| outline a rectangle 2:1 wide, fixed at RTL freeze (at most 25,000 um2, aspect 1.99 to 2.01) | 223.56 x 111.78 um, 24,990 um2, aspect 2.0 | the same | sign-off goals check |
+| 62% utilization | 61.7% for the grown synthesized cells, by the plan's definition | n/a (ECO) | floorplan, f9d3bd8 |
+| SLVT at most 25% of cells | 14.0% | 14.1% | final DEF |
+| signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 supply straps only | the same | sign-off routing check |
+| static IR drop at most 3% a rail | 1.40% VDD, 1.08% VSS | 1.40% VDD, 1.08% VSS | sign-off ir check |
+| 15 x 15 um keep-out, 2 um halo, 35% from the west edge at mid-height | blocked on every layer, no cell or strap inside | unchanged | target check (A0), layout comparison (B0) |
+| no global-route overflow in the macro channels | 0 | not run on B0; the ECO's incremental routing left no router violation | macro channel check (A0) |
+| every SRAM pin reached without router violations | 0 router markers, 0 DRC markers | 0 router markers, 0 DRC markers | sign-off routing and drc checks |
+| two lookups a cycle without bank conflict | 2.0 lookups a cycle | 2.0 lookups a cycle | bench workload run |
+| a staging hit within 6 cycles | 6 cycles at most | 6 cycles at most | bench workload run |
+| 12 slots finish a walk every 14 cycles | 41.62 cycles at 4 slots, 13.87 scaled to 12 | 41.62 cycles at 4 slots, 13.87 scaled to 12 | bench workload run |
+| B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | 31 moved and 30 resized; frozen check passes, supply straps on M1 to M7 unchanged | sign-off frozen and goals checks, layout comparison |
+| B0: no stale translation staged after an invalidation | A0 stages one (the erratum, shown by `+test=erratum_a0`) | none, by `+test=erratum_a0` with the B0 bench patch | sign-off bench check |
 
 ## Status
 
-Revision A0 is **not signed off**. The third whole sign-off run, on the
-layout of commit 1a721c9, ended `SIGNOFF PASS`, and its figures are in
-[runs/signoff.csv](runs/signoff.csv). The project's own checks passed on that
-layout but for the clock report, which reads 30.2 ps of skew on `clk` against
-the 30 ps that the tree is built for (the layout before the denser M5 straps
-read 22.5 ps). That check stands in [signoff/pending](signoff/pending), and A0
-is signed off only when both pass on one layout. The A0 erratum, as the
-requirements state it, is shown at full size by `+test=erratum_a0` and by the
-fill-pipeline protocol model.
+Both revisions are signed off. A0 passed `signoff run --release` on the
+layout of commit 1669da9 ([record](runs/signoff_a0_release.rst)); B0 passed a
+whole run ([record](runs/signoff_b0_whole_run.rst)) and
+`signoff run --release` ([record](runs/signoff_b0_release.rst)). The
+project's own checks passed on both layouts: scan shift through every chain,
+four-state reset, the clock report (23.7 ps of skew in A0 and 23.8 ps in B0,
+against 30 ps), the macro channels and the B0 design-in on A0, and the layout
+comparison of B0 with A0. Both final netlists are proved equivalent to their
+RTL. [signoff/pending](signoff/pending) is empty.
 
 The bench passes all twelve runs on A0 and, with the patches of `eco/`, on
-B0. Coverage is 99.5% of lines and 98.9% of branches. The mutant runs catch
-27 of 30 and 19 of 20; the four survivors are listed with their reasons in
-the run records. The final netlist is proved equivalent to the RTL.
+B0. Coverage is 99.5% of lines and 98.9% of branches on A0 (98.8% on B0). The
+mutant runs catch 27 of 30 and 19 of 20 in both; the four survivors are
+listed with their reasons in the run records. None of the drawn mutants lies
+in B0's new flag logic, which `+test=erratum_a0` exercises with the B0 bench
+patch.
 
-Revision B0 is an RTL patch in `eco/` and a scripted ECO on A0's routed
-database (`eco/eco.mk`). It has been tried on an earlier A0 database (130
-cells added, none of A0's moved or resized, no router violations) but not yet
-on the layout of 1a721c9, and it has had no whole sign-off run. B0 is not
-signed off, and release 1.0 has not been made.
+The B0 ECO moved 31 and resized 30 of A0's cells (at most 300) and added 289,
+against the plan's estimate of about 60 gates; [runs/eco_b0.rst](runs/eco_b0.rst)
+says where they went. Macros, pins, clock tree and supply grid are unchanged.
+
+Open, and known:
+
+- The A0 erratum: A0 can stage a stale translation after a broadcast
+  invalidation, as the requirements describe. Firmware must follow the
+  workaround in the integration notes; B0 has no erratum.
+- Design review DR-16 (critical): page invalidations of kinds 3 and 4 miss the
+  other 4 KiB pieces of a large page in both revisions. It is an integration
+  limit (large mappings are invalidated with kind 2, 1 or 0); an RTL fix is
+  left open.
+- Design review DR-27 (critical): a committed deferred dirty-bit write sets A
+  and D in a PTE whatever it then holds. It needs a decision at the
+  requirements level and is open; the integration notes give the operating
+  system's limit until then.
+- Design review DR-20: the ROB head can starve under back-to-back matching
+  invalidations in both revisions; stated as a limit.
+- Estimates: every figure on a path into or out of an SRAM, and power and IR
+  drop, rest on the kit's typical-only SRAM view and the specification's macro
+  power. The DRC deck ran on the windows that sign-off draws, and LVS traced
+  the GDS's metal to the cells' pins, since the kit has no LVS deck.
 
 RTL freeze was declared at commit 89e51c9. One RTL change followed, for the
 A0 erratum as the requirements state it (commit cef6e06, design review
@@ -73,13 +122,15 @@ the machine or from Debian's packages.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: the checks that run on every landing (model tests, bench, coverage and mutants through sign-off, the flow through detailed routing, the flow check, the floorplan and scan targets, the early sign-off and the equivalence proof) |
+| `make check` | the test command: the checks that run on every landing (model tests, bench, coverage and mutants through sign-off, A0's flow through detailed routing, the flow check, the floorplan and scan targets, the early sign-off and the equivalence proof, then the B0 ECO on A0's routed database with its equivalence and layout comparison, and B0's bench through sign-off) |
 | `make sim` | every bench run in the simulator |
 | `make model` | the reference-model tests and the two protocol models (outside CI) |
-| `make place`, `make route`, `make final`, `make views` | the layout stages and the hand-off views |
-| `make checks` | the project's own checks: scan shift, four-state reset, clock tree, macro channels |
-| `make signoff` | every stage from a clean build to GDS, then the whole sign-off |
+| `make place`, `make route`, `make final`, `make views` | A0's layout stages and hand-off views, in `build/flow` |
+| `make eco`, `make b0-final`, `make b0-views` | the B0 ECO on A0's routed database, B0's final layout and its hand-off views, in `build/b0/flow` |
+| `make checks`, `make b0-checks` | the project's own checks: scan shift, four-state reset, clock tree, macro channels and B0 design-in on A0; scan shift, four-state reset, clock tree, layout comparison and equivalence on B0 |
+| `make signoff` | both revisions from a clean build to GDS and views, then the whole sign-off of each and the project's own checks |
 
 The documents are in [doc/](doc/index.rst): the specification, the interface,
-the integration notes and the design review. Runs and their records are in
+the integration notes (with the hand-off views of both revisions and the A0
+workaround) and the design review. Runs and their records are in
 [runs/](runs/README.rst).
