@@ -5,7 +5,13 @@ Revision B0 was made by the ECO on the routed A0 database of commit 1669da9
 (``build/flow/5_route.odb`` of ``make final`` at 8 threads), with the RTL and
 bench patches of ``eco/`` applied to a copy, by ``make eco b0-views`` at 8
 threads on commit 1beadba while A0's release run of sign-off ran beside it.
-You repeat it with ``make eco b0-views``; ``ECO_START`` names another A0
+The netlist patch of that run is committed in ``eco/patch/``. ``make eco
+b0-views`` applies it to A0's routed netlist, proves the result against the
+synthesized B0 netlist again, and runs the ECO stage; on commit f1b9571 this
+gave a routed B0 database identical to the signed-off one (the same SHA-256
+for ``5_route.odb`` and ``5_route.def``), in under three minutes to the routed
+database. ``make eco-patch`` searches a new patch, which is needed only when
+A0's routed database or the patched RTL changes; ``ECO_START`` names another A0
 routed database. An earlier run of the same scripts on the closure database
 of f9d3bd8, before the denser M5 straps and the tighter clock tree, gave 230
 cells added, 4 A0 cells moved and 14 resized, setup +21.7 ps and hold
@@ -144,8 +150,11 @@ Open points
   many of the smallest inverters, and the fault and retry counters and the
   response status are copied from B0 where A0 has no net of the same old
   value. The rest of the added cells are buffers and sizing of the new logic.
-* The netlist patch takes most of the ECO's time, above all the proofs of the
+* The patch search takes most of the ECO's time, above all the proofs of the
   moves with about 2,500 endpoints downstream. The second round is needed only
-  for the ID value's bit 4, which random patterns do not reach. The solver's
-  time limits make the patch differ from run to run; each patch is proved
-  against the synthesized B0 netlist before it is used.
+  for the ID value's bit 4, which random patterns do not reach.
+* Two searches on the same inputs gave different patches: 127 and 138 cells in
+  their first round, and 138 cells with 52 A0 cells removed against 129 with 46 at
+  the end (the second from a clean clone of 5eed79a, which then moved 37 and
+  resized 39 of A0's cells). Both were proved equivalent; the cause was not
+  traced. The committed patch makes B0's build repeatable.
