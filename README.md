@@ -18,15 +18,23 @@ region and routes only what changed.
 
 ## Release 1.0
 
-Release 1.0 is commit ff876f1. Both revisions pass the release bars of
-sign-off (`signoff run --release`, nothing open): B0 on ff876f1 itself, and
-A0 on commit 1669da9. Between those two commits no RTL, bench, constraint,
-limit, sign-off configuration or layout stage script changed (the hand-off
-constraints became one file per mode, the Makefile gained B0's targets, and
-records were added), and a clean clone of a later commit, 5eed79a, built a
-routed A0 database identical to the released one, so ff876f1 builds both
-revisions as they were released. The commits after it add
-only records and documents.
+Release 1.0 is commit f1b9571. Both revisions passed the release bars of
+sign-off (`signoff run --release`, nothing open) on builds that this commit
+makes again byte for byte:
+
+- A0 on commit 1669da9. No RTL, bench, constraint, limit, sign-off
+  configuration or layout stage script changed from there to f1b9571, and a
+  clone of 5eed79a with an empty build rebuilt the same routed database (same
+  SHA-256 of `5_route.def`).
+- B0 on commit ff876f1, built by the ECO on that A0 database. f1b9571 commits
+  that ECO's netlist patch and applies it, and the same clone rebuilt the
+  same routed B0 database.
+
+In a clone with an empty build, `make check` and the first half of `make
+signoff` (A0's views, whole sign-off and own checks) passed
+([record](runs/signoff_clean_clone.rst)).
+
+The commits after f1b9571 add only records and documents.
 
 | hand-off | A0 | B0 |
 |---|---|---|
@@ -103,6 +111,10 @@ Open, and known:
   system's limit until then.
 - Design review DR-20: the ROB head can starve under back-to-back matching
   invalidations in both revisions; stated as a limit.
+- The ECO's patch search gives a different, equally proved patch from run to
+  run (cause not traced), so B0 is built from the committed patch in
+  `eco/patch/`; a new search is needed only when A0's routed database or the
+  patched RTL changes.
 - Estimates: every figure on a path into or out of an SRAM, and power and IR
   drop, rest on the kit's typical-only SRAM view and the specification's macro
   power. The DRC deck ran on the windows that sign-off draws, and LVS traced
