@@ -30,9 +30,12 @@ makes again byte for byte:
   that ECO's netlist patch and applies it, and the same clone rebuilt the
   same routed B0 database.
 
-In a clone with an empty build, `make check` and the first half of `make
-signoff` (A0's views, whole sign-off and own checks) passed
-([record](runs/signoff_clean_clone.rst)).
+In a clone with an empty build, `make check` and both halves of `make
+signoff` passed: A0's views, whole sign-off and own checks at 5eed79a, then
+B0's rebuild from the committed patch, views, whole sign-off and own checks at
+a2cebe8, each ending `SIGNOFF PASS` with its record check
+([record](runs/signoff_clean_clone.rst)). The two halves ran one after the
+other, not as one `make signoff` command.
 
 The commits after f1b9571 add only records and documents.
 
