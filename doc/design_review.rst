@@ -324,7 +324,7 @@ cases worked through it, and the table below is the result. In it, q is the
 cycle in which ``inv_valid`` is first high at the pins, and q+1 the first
 active cycle. DR-16 and DR-27 lie outside the changed rule. The RTL is frozen
 and A0 and B0 ship as built, so no finding changes the RTL. Each is fixed in
-the documents, most by an integration limit, and DR-27 is open.
+the documents, most by an integration limit.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +458,21 @@ the documents, most by an integration limit, and DR-27 is open.
        ``inv_ack`` and sets bits 6 and 7 in the swap entry, and the page,
        taken as clean, is dropped with S's data.
      - critical
-     - Open. It needs a decision on the requirements, and this revision
-       changes nothing. One option sets the bits only if V is set and the
-       PPN is unchanged. The other holds the store's data until its
-       dirty-bit set has been answered. *Integration notes* state the
-       limitation.
-     - None yet
+     - No RTL change, in either revision. The requirements send the
+       accessed/dirty sets after commit, and the ROB interface has no path
+       back to hold a commit, so a set cannot be made atomic with its store.
+       Two limits settle it. The core completes a broadcast invalidation only
+       after every uncommitted load and store that used a translation it
+       removes has been squashed or replayed. The operating system reads A
+       and D of a PTE that it changes only after that completion (clear V,
+       broadcast, wait for completion, read A and D, write the new PTE).
+       ``inv_ack`` waits for every committed set of the page, so no dirty
+       store is lost (*Integration notes*, Accessed and dirty writes after a
+       PTE change).
+     - ``+test=inv_handoff`` passes on A0's RTL as released and on B0's
+       patched RTL and bench. In its case of committed dirty writes, the D
+       sets of 16 committed stores are still at a slow L2 when invalidations
+       of their pages arrive, and the run reports that ``inv_ack`` waited for
+       all 16. The testbench fails any ``inv_ack`` that rises while a set of
+       a matching committed page is open. The core's and the operating
+       system's limits have no run.

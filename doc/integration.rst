@@ -60,6 +60,10 @@ The unit's outcomes hold only while the core keeps these limits.
 * An invalidation of host-stage translations reaches the unit as kind 1 (or
   0). Every kind compares only the guest VA, the ASID and the VMID, so kinds
   2 to 4 can miss two-stage translations whose host stage has changed.
+* The core completes a broadcast invalidation only after every uncommitted
+  load and store that used a translation which the invalidation removes has
+  been squashed or replayed. A load or store counts as committed here as the
+  next section states.
 * The ROB never moves the head backwards, never squashes a tag older than the
   head, and keeps at most one lookup outstanding per tag.
 * The ROB reuses a squashed tag for a new lookup no earlier than three cycles
@@ -99,20 +103,40 @@ broadcast invalidation matches the page of its walk, the set has reached the
 L2 and been answered before that invalidation's ``inv_ack``, which waits for
 every such set. A load or store counts as committed here when its commit
 reaches the ROB pins no later than three cycles after the invalidation is
-registered. The set of a later one is voided and never sent. That load or
-store can still commit, having used a translation that showed A (and D) set,
-and its PTE then keeps its old bits.
+registered. The set of a later one is voided and never sent.
 
-When the operating system changes a PTE and then sends the broadcast
-invalidation, a set can therefore still land on the changed word until
-``inv_ack``, also when the new word is not valid (a swap entry, say). A D bit
-read before then can be clear for a store that has already committed, and a
-page taken as clean from it loses that store. The fix is not settled in this
-revision (*Design review*, DR-27). Until it is, the operating system must not
-take a page as clean from a D bit read before every core has completed the
-broadcast invalidation for it, and must not rely on bits 6 and 7 of a word
-that it wrote to the PTE before then. A D bit read after that still misses a
-store whose set was voided.
+The set cannot be made atomic with its store, in either revision. The
+requirements put the accessed/dirty writes after commit, and the ROB
+interface has no path back to hold a commit until its set has been answered.
+The unit therefore relies on two limits, one of the core and one of the
+operating system, and needs no RTL change (*Design review*, DR-27).
+
+The core keeps the limit on completion in the list above. A load or store
+whose set was voided has used a translation that the invalidation removes, so
+it is squashed or replayed and never commits on it. A replayed access walks
+again and reads the PTE as the operating system has left it.
+
+The operating system changes a PTE that may be in use in this order:
+
+1. Clear V in the PTE.
+2. Send the broadcast invalidation.
+3. Wait until every core has completed it.
+4. Read A and D from the PTE.
+5. Write the new PTE, for example a swap entry.
+
+Every set of a committed access has been answered by step 3, because
+``inv_ack`` waits for it and each core completes the broadcast only after
+``inv_ack``. Every uncommitted access has been squashed or replayed by then,
+and an access that walks after step 1 finds V clear and faults. No set can
+therefore reach the word after step 3, so the D bit read in step 4 holds every
+committed store, and the word written in step 5 keeps the bits that the
+operating system gives it. A set that lands between steps 1 and 3 only sets
+bits 6 and 7 of the invalid word, which step 4 reads. Do not take a page as
+clean from a D bit read before step 3, and do not write the new PTE before
+step 4.
+
+In A0 the core's completion also waits for the firmware's workaround below,
+so step 3 ends after it.
 
 Broadcast invalidation in A0 and B0
 -----------------------------------

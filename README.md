@@ -109,9 +109,10 @@ Open, and known:
   limit (large mappings are invalidated with kind 2, 1 or 0); an RTL fix is
   left open.
 - Design review DR-27 (critical): a committed deferred dirty-bit write sets A
-  and D in a PTE whatever it then holds. It needs a decision at the
-  requirements level and is open; the integration notes give the operating
-  system's limit until then.
+  and D in a PTE whatever it then holds. It is settled without an RTL change
+  in both revisions, by a limit on when the core completes a broadcast
+  invalidation and the order in which the operating system changes a PTE,
+  both in the integration notes.
 - Design review DR-20: the ROB head can starve under back-to-back matching
   invalidations in both revisions; stated as a limit.
 - The ECO's patch search gives a different, equally proved patch from run to
