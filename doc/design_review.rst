@@ -345,8 +345,12 @@ the documents, most by an integration limit.
      - No RTL change. An integration limit sends an invalidation of a
        mapping larger than 4 KiB to the unit as kind 2, 1 or 0, never 3 or
        4, and the interface states that kinds 3 and 4 remove only the 4 KiB
-       piece of ``inv_vpn``. A later revision can carry the leaf's level and
-       compare kinds 3 and 4 above it.
+       piece of ``inv_vpn``. It stays a limit in A0 and B0. A complete fix
+       keeps the leaf's level in every log chunk, so that each of the 32
+       chunks compares the VPN masked by that level, and changes what a
+       lookup response means, so that the L1 TLBs can apply the same rule.
+       That is work for a later base revision, not for an ECO with frozen
+       pins.
      - *Integration notes* (no run)
    * - DR-17
      - A lookup hits page P before the sweep reaches its row and returns the

@@ -56,7 +56,11 @@ The unit's outcomes hold only while the core keeps these limits.
   large page as 4 KiB pieces, each under the VPN of the address that was
   walked, and ``l2tlb_fill_data`` carries no page size. Kinds 3 and 4 remove
   only the piece of ``inv_vpn`` and leave the pieces of the other 4 KiB pages
-  inside the large page.
+  inside the large page. This limit holds for A0 and B0 alike. Removing it
+  needs the leaf's level in every log chunk, so that each of the 32 chunks
+  compares the VPN masked by that level, and a lookup response whose meaning
+  lets the L1 TLBs apply the same rule. That is a change for a later base
+  revision, not for an ECO with frozen pins (*Design review*, DR-16).
 * An invalidation of host-stage translations reaches the unit as kind 1 (or
   0). Every kind compares only the guest VA, the ASID and the VMID, so kinds
   2 to 4 can miss two-stage translations whose host stage has changed.

@@ -106,8 +106,9 @@ Open, and known:
   workaround in the integration notes; B0 has no erratum.
 - Design review DR-16 (critical): page invalidations of kinds 3 and 4 miss the
   other 4 KiB pieces of a large page in both revisions. It is an integration
-  limit (large mappings are invalidated with kind 2, 1 or 0); an RTL fix is
-  left open.
+  limit (large mappings are invalidated with kind 2, 1 or 0). A fix needs the
+  leaf's level in every log chunk and a new meaning of the lookup response,
+  so it is left to a later base revision rather than an ECO.
 - Design review DR-27 (critical): a committed deferred dirty-bit write sets A
   and D in a PTE whatever it then holds. It is settled without an RTL change
   in both revisions, by a limit on when the core completes a broadcast
