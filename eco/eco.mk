@@ -126,10 +126,11 @@ b0-scan-shift: b0-final
 # The ECO through detailed routing and fill, its equivalence and the layout comparison
 eco: b0-equivalence b0-compare
 
-# Picture of the changed region for the run record
-runs/eco_b0_region.png: $(B0_FLOW_DIR)/6_final.gds $(B0_FLOW_DIR)/reports/7_1_eco_cells.txt eco/region_image.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -r eco/region_image.py -rd gds=$(B0_FLOW_DIR)/6_final.gds \
-		-rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd cells_list=$(B0_FLOW_DIR)/reports/7_1_eco_cells.txt \
-		-rd png=$@ -rd width=1600
+# Picture of the changed region for the run record: A0's cells against B0's final
+# ones in the room that the ECO stage names, fill aside
+runs/eco_b0_region.png: $(ECO_DIR)/start.def $(B0_FLOW_DIR)/6_final.def $(B0_FLOW_DIR)/reports/7_1_eco_cells.txt eco/region_image.py
+	$(PYTHON) eco/region_image.py --start $(ECO_DIR)/start.def --final $(B0_FLOW_DIR)/6_final.def \
+		--cells $(B0_FLOW_DIR)/reports/7_1_eco_cells.txt --lef $(CELL_LEFS) $(MACRO_LEFS) --fill $(FILL_CELLS) \
+		--width 1600 --out $@
 
-$(B0_FLOW_DIR)/6_final.gds $(B0_FLOW_DIR)/reports/7_1_eco_cells.txt: b0-final
+$(B0_FLOW_DIR)/6_final.def $(B0_FLOW_DIR)/reports/7_1_eco_cells.txt: b0-netlist
