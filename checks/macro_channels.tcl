@@ -176,6 +176,15 @@ foreach net [$block getNets] {
     }
 }
 puts "macro: global routing $removed nets again, congestion in $::env(CHECK_CONGESTION_REPORT)"
+
+# Drop the congestion markers that an earlier global route left in the database. The
+# congestion report is written from the markers, so a route that stores none would
+# report the old ones as its own. B0's routed repair leaves such markers.
+set old_markers [$block findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+    puts "macro: dropping [$old_markers getMarkerCount] congestion markers of an earlier global route"
+    odb::dbMarkerCategory_destroy $old_markers
+}
 global_route -congestion_report_file $::env(CHECK_CONGESTION_REPORT) -allow_congestion -verbose
 
 # Add up the overflow of the congested gcells, in each channel and in all
