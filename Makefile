@@ -64,7 +64,7 @@ signoff-b0: b0-views
 
 # The project's checks on B0: scan shift, four-state reset on the patched RTL,
 # the clock report, and the layout comparison and equivalence of the ECO
-B0_CHECK_TARGETS = scan-shift xprop clock-report
+B0_CHECK_TARGETS = scan-shift xprop clock-report macro-channels
 b0-checks: b0-final
 	@status=0; \
 	$(B0_MAKE) $(B0_KEEP) checks CHECK_TARGETS="$(B0_CHECK_TARGETS)" || status=1; \

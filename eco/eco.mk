@@ -26,8 +26,11 @@ $(B0_DESIGN): $(B0_SOURCES)
 .PHONY: b0-sources b0-synth
 b0-sources: $(B0_SOURCES)
 
-# Synthesis of B0 in full, by the same rule and settings as A0's, in the B0 build folder
-B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0_BUILD) RTL_FILES="$(B0_RTL_FILES)"
+# Synthesis of B0 in full, by the same rule and settings as A0's, in the B0 build folder.
+# B0 is detail-routed in the ECO stage, so the macro channel check there reads that
+# stage's router report, as A0's reads the route stage's.
+B0_ROUTE_DRC_REPORT = $(B0_FLOW_DIR)/reports/7_1_route_drc.rpt
+B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0_BUILD) RTL_FILES="$(B0_RTL_FILES)" ROUTE_DRC_REPORT=$(B0_ROUTE_DRC_REPORT)
 B0_SYNTH_NETLIST = $(B0_FLOW_DIR)/1_synth.v
 
 $(B0_SYNTH_NETLIST): $(B0_SOURCES) FORCE

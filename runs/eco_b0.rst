@@ -119,7 +119,8 @@ proof of the patched netlist against synthesized B0        equivalent, register 
 ``make b0-checks``                                         scan shift through every chain,
                                                            four-state reset on the patched RTL
                                                            and B0's netlist, clock skew 23.8 ps
-                                                           of 30: all pass
+                                                           of 30: all pass. Macro channels
+                                                           were added later (below).
 =========================================================  ======================================
 
 The layout comparison was seen to fail three times: on a copy of the B0 DEF with
@@ -141,6 +142,46 @@ On 8 threads, with A0's release run of sign-off taking six cores beside it,
 15 minutes, the ECO stage 22 s, the three repair sessions 47 s, fill 4 s, and
 the final reports, GDS, picture and views the rest. The equivalence of the
 final netlist took half a minute.
+
+Macro channels on B0
+--------------------
+
+The macro channel check first ran on B0 when it joined ``make b0-checks``, on a
+B0 rebuilt by ``make eco`` from the scripts of commit 7804060 at 4 threads.
+That ECO gave the release's counts (289 cells added, 52 removed, 31 moved, 30
+resized, 1,091 nets rerouted or new). The check reads the router's report of
+the ECO stage's detailed route, ``7_1_route_drc.rpt``, which holds no marker,
+as A0's reads the route stage's.
+
+It failed on its first run:
+
+.. code-block:: text
+
+   macro: channel g_bank\[3\].u_bank.u_low.u_macro | g_bank\[1\].u_bank.u_low.u_macro      16.7 um x   21.6 um  overflow 3
+   macro: global-route overflow: 3 in the macro channels (bound 0), 14 in all  FAIL
+
+The router's own summary of that route gave no congestion on any layer, and
+warned that the route stored no congestion markers, so the report held 14 old
+ones. B0's database carries 14 congestion markers from its first routed repair
+(hold, at the fast corner), each a gcell one track over, 12 of them at x 171
+to 196 um and y 49 to 66 um, and two at x 25 um. A0's database carries none. The
+repair's own detailed routing then left no violation, and the final stage's
+check of the router finds none either. The check now drops the markers of an
+earlier global route before its own, and passes.
+
+==============================================  ============  ============
+Figure                                          Before        After
+==============================================  ============  ============
+overflow in the macro channels                  3             0
+overflow in all                                 14            0
+SRAM pins reached, of 2,118 connected           2,118         2,118
+router markers within 1 um of an SRAM pin       0             0
+==============================================  ============  ============
+
+The spoiled inputs that the check was then seen to fail on are listed in
+*Project checks*. The 14 gcells of the repair's global route are not a figure
+of the target, which the check measures on a fresh route of the final
+placement, but they show where B0's routing is tightest.
 
 Open points
 -----------

@@ -68,7 +68,7 @@ A0's figures come from its release run of sign-off on the layout of commit
 | signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 supply straps only | the same | sign-off routing check |
 | static IR drop at most 3% a rail | 1.40% VDD, 1.08% VSS | 1.40% VDD, 1.08% VSS | sign-off ir check |
 | 15 x 15 um keep-out, 2 um halo, 35% from the west edge at mid-height | blocked on every layer, no cell or strap inside | unchanged | target check (A0), layout comparison (B0) |
-| no global-route overflow in the macro channels | 0 | not run on B0; the ECO's incremental routing left no router violation | macro channel check (A0) |
+| no global-route overflow in the macro channels | 0 | 0, on a rebuild of the ECO with the release's counts | macro channel check |
 | every SRAM pin reached without router violations | 0 router markers, 0 DRC markers | 0 router markers, 0 DRC markers | sign-off routing and drc checks |
 | two lookups a cycle without bank conflict | 2.0 lookups a cycle | 2.0 lookups a cycle | bench workload run |
 | a staging hit within 6 cycles | 6 cycles at most | 6 cycles at most | bench workload run |
@@ -85,8 +85,10 @@ whole run ([record](runs/signoff_b0_whole_run.rst)) and
 project's own checks passed on both layouts: scan shift through every chain,
 four-state reset, the clock report (23.7 ps of skew in A0 and 23.8 ps in B0,
 against 30 ps), the macro channels and the B0 design-in on A0, and the layout
-comparison of B0 with A0. Both final netlists are proved equivalent to their
-RTL. [signoff/pending](signoff/pending) is empty.
+comparison of B0 with A0. The macro channel check joined B0's own checks
+after the release, and passes on a rebuild of the ECO that gave the release's
+counts ([record](runs/eco_b0.rst)). Both final netlists are proved equivalent
+to their RTL. [signoff/pending](signoff/pending) is empty.
 
 The bench passes all twelve runs on A0 and, with the patches of `eco/`, on
 B0. Coverage is 99.5% of lines and 98.9% of branches on A0 (98.8% on B0). The
@@ -144,7 +146,7 @@ the machine or from Debian's packages.
 | `make model` | the reference-model tests and the two protocol models (outside CI) |
 | `make place`, `make route`, `make final`, `make views` | A0's layout stages and hand-off views, in `build/flow` |
 | `make eco`, `make b0-final`, `make b0-views` | the B0 ECO on A0's routed database, B0's final layout and its hand-off views, in `build/b0/flow` |
-| `make checks`, `make b0-checks` | the project's own checks: scan shift, four-state reset, clock tree, macro channels and B0 design-in on A0; scan shift, four-state reset, clock tree, layout comparison and equivalence on B0 |
+| `make checks`, `make b0-checks` | the project's own checks: scan shift, four-state reset, clock tree, macro channels and B0 design-in on A0; scan shift, four-state reset, clock tree, macro channels, layout comparison and equivalence on B0 |
 | `make signoff` | both revisions from a clean build to GDS and views, then the whole sign-off of each and the project's own checks |
 
 The documents are in [doc/](doc/index.rst): the specification, the interface,
