@@ -130,8 +130,9 @@ The operating system changes a PTE that may be in use in this order:
 
 Every set of a committed access has been answered by step 3, because
 ``inv_ack`` waits for it and each core completes the broadcast only after
-``inv_ack``. Every uncommitted access has been squashed or replayed by then,
-and an access that walks after step 1 finds V clear and faults. No set can
+``inv_ack``. Every uncommitted access that used the old translation has been
+squashed or replayed by then, and an access that walks after step 1 finds V
+clear and faults. No set can
 therefore reach the word after step 3, so the D bit read in step 4 holds every
 committed store, and the word written in step 5 keeps the bits that the
 operating system gives it. A set that lands between steps 1 and 3 only sets
