@@ -124,7 +124,7 @@ def classify(start, final):
     return kinds
 
 
-# Test two boxes for a shared area
+# Test two boxes for an overlap
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
