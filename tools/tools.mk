@@ -64,7 +64,8 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk
 # functional mode is compared. The reference holds an x where a register read
 # passes the counter array for unused offsets, so an x may take any value.
 EQUIV_NETLIST ?= $(BUILD)/flow/6_final.v
-EQUIV_DIR = $(BUILD)/flow/eqcheck
+EQUIV_DIR ?= $(BUILD)/flow/eqcheck
+EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_VIEWS)
 EQUIV_CLOCKS ?= clk pclk
 EQUIV_REMOVED_PORTS ?= scan_out
@@ -79,7 +80,7 @@ equivalence:
 	@echo "eqcheck: reference of $(TOP) from the RTL$(if $(SYNTH_PARAMETERS), with $(SYNTH_PARAMETERS))"
 	@$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter)) \
 		$(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --findings $(EQUIV_DIR)/in/findings.txt \
-		-o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+		-o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@$(PYTHON) tools/remove_ports.py $(EQUIV_NETLIST) --ports $(EQUIV_REMOVED_PORTS) --out $(EQUIV_DIR)/in/net.v
 	@cp -al $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages 2>/dev/null || cp -a $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
@@ -105,3 +106,18 @@ equivalence:
 		grep -h "Verdict" run.log || tail -20 run.log; \
 		echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
 		exit $$status
+
+# Equivalence of the same netlist with the RTL of a base release. With make
+# equivalence it proves that a change after that release keeps the function
+# of every register and port, cycle for cycle.
+BASE_RELEASE ?= f1b9571
+BASE_DIR = $(BUILD)/base
+
+.PHONY: equivalence-base
+equivalence-base:
+	@rm -rf $(BASE_DIR)
+	@mkdir -p $(BASE_DIR)
+	@echo "eqcheck: RTL of $(BASE_RELEASE) in $(BASE_DIR)/rtl"
+	@git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_DIR)
+	@$(MAKE) --no-print-directory equivalence EQUIV_DIR=$(BUILD)/flow/eqcheck_base \
+		EQUIV_RTL="$(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))"
