@@ -13,6 +13,13 @@ set_layers
 if {[info commands route_repair_hook] ne ""} {
     route_repair_hook
 }
+
+# Give back SLVT cells where setup slack allows, in the session that holds the
+# slow corner
+if {[info exists ::env(SLVT_SHARE_AIM)]} {
+    source flow/vt_recovery.tcl
+    recover_threshold_voltage $::env(SLVT_SHARE_AIM) $::env(VT_SWAP_SLACK) $::env(SETUP_MARGIN) 500
+}
 check_placement
 
 save_stage $::env(REPAIR_TO)

@@ -103,6 +103,13 @@ SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 15
 DONT_USE_CELLS ?= $(SYNTH_DONT_USE)
 
+# Threshold-voltage recovery after the routed setup repair. Release 1.0 had
+# 14.1% SLVT cells; the clock gates of release 1.1 changed synthesis and left
+# 15.0%, though over 2,000 SLVT cells had 138 ps of setup slack or more. Cells
+# with at least VT_SWAP_SLACK go to LVT until SLVT_SHARE_AIM is reached.
+SLVT_SHARE_AIM ?= 13.0
+VT_SWAP_SLACK ?= 100
+
 FLOW_ENV = TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_VIEWS="$(MACRO_VIEWS)" \
@@ -194,7 +201,7 @@ STAGE_INPUT_4_cts = $(FLOW_DIR)/4_2_cts.odb $(FUNC_SDC)
 STAGE_INPUT_5_1_grt = $(FLOW_DIR)/4_cts.odb $(FUNC_SDC)
 STAGE_INPUT_5_2_route = $(FLOW_DIR)/5_1_grt.odb
 STAGE_INPUT_5_2_hold = $(FLOW_DIR)/5_2_route.odb $(FUNC_SDC)
-STAGE_INPUT_5_2_setup = $(FLOW_DIR)/5_2_hold.odb $(FUNC_SDC)
+STAGE_INPUT_5_2_setup = $(FLOW_DIR)/5_2_hold.odb $(FUNC_SDC) flow/vt_recovery.tcl
 STAGE_INPUT_5_route = $(FLOW_DIR)/5_2_setup.odb $(FUNC_SDC)
 
 # Repairs after the tree time one corner a session. With both corners loaded,
@@ -208,7 +215,8 @@ STAGE_ENV_4_cts = VIEW_CORNER=fast
 STAGE_ENV_5_1_grt = VIEW_CORNER=slow
 STAGE_ENV_5_2_route = VIEW_CORNER=slow
 STAGE_ENV_5_2_hold = VIEW_CORNER=fast REPAIR_FROM=5_2_route REPAIR_TO=5_2_hold
-STAGE_ENV_5_2_setup = VIEW_CORNER=slow REPAIR_FROM=5_2_hold REPAIR_TO=5_2_setup
+STAGE_ENV_5_2_setup = VIEW_CORNER=slow REPAIR_FROM=5_2_hold REPAIR_TO=5_2_setup \
+	SLVT_SHARE_AIM=$(SLVT_SHARE_AIM) VT_SWAP_SLACK=$(VT_SWAP_SLACK)
 STAGE_ENV_5_route = VIEW_CORNER=fast REPAIR_FROM=5_2_setup REPAIR_TO=5_route
 STAGE_ENV_4_1_cts = CTS_GATE_CELL=$(CTS_GATE_CELL) CTS_GATE_REACH=$(CTS_GATE_REACH) \
 	B0_FLOPS=$(B0_FLOPS) B0_FLOP_CELL=$(B0_FLOP_CELL) CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX)
