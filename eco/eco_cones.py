@@ -407,7 +407,17 @@ class Rectifier:
             moves = len(self.patch.moves)
             for instance, pin in loads:
                 self.patch.move(instance, pin, net)
-            self.start.build()
+
+            # Take back a move that closes a loop through the new logic
+            try:
+                self.start.build()
+            except ValueError as error:
+                for instance, pin, old, new in reversed(self.patch.moves[moves:]):
+                    self.start.netlist.instances[instance][1][pin] = old
+                del self.patch.moves[moves:]
+                self.start.build()
+                log(f"kept the loads of {counterpart}: {label} would close a loop ({error})")
+                return False
             if not self.prover:
                 break
 
