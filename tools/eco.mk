@@ -54,14 +54,17 @@ $(ECO_PATCH_DIR)/patch.json: $(ECO_DIR)/start.v $(B0_SYNTH_NETLIST) $(ECO_COMMIT
 
 # Search a new patch. A difference that the proof finds gives its input values
 # to the next round, whose random patterns then hold them. A proved patch is
-# copied into eco/patch/, to be committed.
+# copied into eco/patch/, to be committed. The search visits nets in an order
+# that follows Python's string hashing, which differs from process to process
+# unless its seed is fixed: two searches on the same inputs took different
+# first moves (A0 of release 1.1), so the seed is fixed.
 .PHONY: eco-patch
 eco-patch: $(ECO_DIR)/start.v $(B0_SYNTH_NETLIST)
 	@rm -rf $(ECO_SEARCH_DIR) $(ECO_DIR)/witness.json
 	$(eco_proof_job)
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  echo "eco: round $$round"; \
-	  $(PYTHON) eco/eco_cones.py --start $(ECO_DIR)/start.v --target $(B0_SYNTH_NETLIST) --liberty $(ECO_LIBS) --sat '$(EQUIV_TOOL) sat' \
+	  PYTHONHASHSEED=0 $(PYTHON) eco/eco_cones.py --start $(ECO_DIR)/start.v --target $(B0_SYNTH_NETLIST) --liberty $(ECO_LIBS) --sat '$(EQUIV_TOOL) sat' \
 	    --ignore-ports '$(EQUIV_REMOVED_PORTS)\[\d+\]' --witness $(ECO_DIR)/witness.json --out $(ECO_SEARCH_DIR) \
 	    > $(ECO_DIR)/patch_$$round.log 2>&1 || { tail -20 $(ECO_DIR)/patch_$$round.log; exit 1; }; \
 	  grep -E "endpoints differ|cells added" $(ECO_DIR)/patch_$$round.log; \
