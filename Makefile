@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG ?= signoff/tlb_stage.toml
 B0_CONFIG ?= signoff/tlb_stage_b0.toml
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
 include tools/tools.mk
 include model/model.mk
@@ -27,6 +27,7 @@ help:
 	@echo "make route          clock tree and routing"
 	@echo "make final          fill, final netlist and GDS"
 	@echo "make views          A0's hand-off views in build/flow/views"
+	@echo "make equivalence-base  the modules changed since release 1.0 proved against its RTL"
 	@echo "make eco            the B0 ECO on A0's routed database, its equivalence and layout comparison"
 	@echo "make b0-views       B0's final layout and hand-off views in build/b0/flow/views"
 	@echo "make signoff        A0 and B0 from a clean tree to GDS and views, both whole sign-offs and the own checks"
@@ -53,7 +54,7 @@ signoff: final views b0-views
 signoff-a0: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k checks check-targets || status=1; \
+	$(MAKE) -k checks check-targets equivalence-base || status=1; \
 	exit $$status
 
 signoff-b0: b0-views
@@ -63,7 +64,8 @@ signoff-b0: b0-views
 	exit $$status
 
 # The project's checks on B0: scan shift, four-state reset on the patched RTL,
-# the clock report, and the layout comparison and equivalence of the ECO
+# the clock report, the macro channels, and the layout comparison and
+# equivalence of the ECO
 B0_CHECK_TARGETS = scan-shift xprop clock-report macro-channels
 b0-checks: b0-final
 	@status=0; \
