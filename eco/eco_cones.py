@@ -295,11 +295,10 @@ class Rectifier:
         for input_pin in cell.inputs:
             if input_pin in pins:
                 connections[input_pin] = self.implement(pins[input_pin], avoid)
+        # Copy the cell for this output alone; another output of it may already
+        # have a driver of its own
         output = self.patch.new_net()
         connections[pin] = output
-        for other in cell.outputs:
-            if other != pin and other in pins and pins[other] in self.implemented:
-                connections[other] = self.implemented[pins[other]]
         self.patch.new_cell(master, connections)
         self.implemented[net] = output
         return output
