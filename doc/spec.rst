@@ -603,8 +603,12 @@ declaring them asynchronous.
 The ``clk`` tree is one tree over the register clock pins and the SRAM clock
 pins together, so that each SRAM is balanced with the registers of its
 branch. There is no separate macro tree. Clock gates (ICG cells behind
-``clock_gate``) enable the slot, tracker and counter registers. ``scan_en``
-drives every gate's test enable, so that shift clocks every register.
+``clock_gate``) enable the slot, tracker and counter registers, the staging
+state in 16 groups of 32 entries, the log's two record entries and the walk
+cache's read capture. Each gate opens in exactly the cycles in which a flop
+behind it can load, so every flop holds the same value as on a free clock.
+``scan_en`` drives every gate's test enable, so that shift clocks every
+register.
 
 Scan replaces every flop except the reset-synchronizer flops and the
 ``sync_cell`` stages. Of its eight chains, chains 0 to 6 are in ``clk`` and
@@ -620,7 +624,9 @@ Power
 -----
 
 Logic uses LVT cells, SLVT only where a path needs it (at most 25% of cells),
-and RVT where leakage recovery allows. Signals route on M1 to M7. The grid has
+and RVT where leakage recovery allows. After the routed setup repair, SLVT
+cells with 100 ps of setup slack or more go back to LVT, down to 13% of the
+cells. Signals route on M1 to M7. The grid has
 M1 rails, M5 and M6 straps inside the block, and M8 and M9 straps that carry
 power only, whose feed points from the core grid above are the sources of the
 analysis. Each SRAM is strapped over its own M4 power pins.

@@ -33,3 +33,10 @@ purpose, to see it fail. The checks under ``checks/`` have their own table in
    * - Equivalence (``make equivalence``)
      - A copy of the final netlist with one gate changed
      - NOT-EQUIVALENT, exit 1, after 108 s.
+   * - Equivalence with release 1.0 (``make equivalence-base``)
+     - The RTL of ``staging_state`` with the promotion term taken out of the
+       group clock gates' enable, so that a promotion into a group that
+       nothing else writes in that cycle is lost
+     - The proof of the module's netlist against the RTL as it stands passed,
+       and the proof against the RTL of f1b9571 gave NOT-EQUIVALENT, exit 1.
+       With the RTL unchanged all six proofs passed.
