@@ -54,10 +54,11 @@ $(ECO_PATCH_DIR)/patch.json: $(ECO_DIR)/start.v $(B0_SYNTH_NETLIST) $(ECO_COMMIT
 
 # Search a new patch. A difference that the proof finds gives its input values
 # to the next round, whose random patterns then hold them. A proved patch is
-# copied into eco/patch/, to be committed. The search visits nets in an order
-# that follows Python's string hashing, which differs from process to process
-# unless its seed is fixed: two searches on the same inputs took different
-# first moves (A0 of release 1.1), so the seed is fixed.
+# copied into eco/patch/, to be committed. Python's string hashing is fixed,
+# so that the order of sets is the same from run to run. Each proof in the
+# search still has a time limit of 60 s, and on the A0 database of release 1.1
+# two searches with the same seed, one of them on a busier machine, took
+# different moves, so a search is not repeatable.
 .PHONY: eco-patch
 eco-patch: $(ECO_DIR)/start.v $(B0_SYNTH_NETLIST)
 	@rm -rf $(ECO_SEARCH_DIR) $(ECO_DIR)/witness.json
