@@ -637,7 +637,7 @@ def rectify(args, cells, held, witnesses):
     log(f"{stimulus.width} patterns, {len(witnesses)} of them from witnesses")
     rectifier = Rectifier(start, target, cells, stimulus, held, args.ignore_ports, args.prefix)
     if args.sat:
-        rectifier.prover = prove.Prover(cells, held, args.sat)
+        rectifier.prover = prove.Prover(cells, held, args.sat, timeout=args.sat_timeout)
     rectifier.inverter = next(name for name in cells if name.startswith("INVx1_") and name.endswith("_L"))
     rectifier.and_cell = next(name for name in cells if name.startswith("AND2x2_") and name.endswith("_L"))
     rectifier.or_cell = next(name for name in cells if name.startswith("OR2x2_") and name.endswith("_L"))
@@ -774,6 +774,7 @@ def main():
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="outputs that the layout adds (regular expressions)")
     parser.add_argument("--witness", nargs="*", default=[], help="input values that showed a difference")
     parser.add_argument("--sat", help="command of a SAT solver that reads DIMACS and exits 10 or 20")
+    parser.add_argument("--sat-timeout", type=int, default=60, help="seconds for one proof, after which it counts as not proved")
     parser.add_argument("--passes", type=int, default=1, help="passes with the solver's counterexamples")
     parser.add_argument("--prefix", default="b0_eco")
     parser.add_argument("--out", required=True, help="folder for the patch, the patched netlist and the report")
