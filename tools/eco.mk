@@ -5,6 +5,7 @@
 # netlist, and committed in eco/patch/. Each build applies the committed patch
 # and proves it again, so that B0 is rebuilt as it was signed off.
 ECO_ROUNDS ?= 4
+ECO_SAT_TIMEOUT ?= 300
 ECO_COMMITTED_PATCH = eco/patch
 ECO_PATCH_DIR = $(ECO_DIR)/patch
 ECO_SEARCH_DIR = $(ECO_DIR)/search
@@ -55,17 +56,18 @@ $(ECO_PATCH_DIR)/patch.json: $(ECO_DIR)/start.v $(B0_SYNTH_NETLIST) $(ECO_COMMIT
 # Search a new patch. A difference that the proof finds gives its input values
 # to the next round, whose random patterns then hold them. A proved patch is
 # copied into eco/patch/, to be committed. Python's string hashing is fixed,
-# so that the order of sets is the same from run to run. Each proof in the
-# search still has a time limit of 60 s, and on the A0 database of release 1.1
-# two searches with the same seed, one of them on a busier machine, took
-# different moves, so a search is not repeatable.
+# so that the order of sets is the same from run to run. A proof that runs out
+# of time counts as not proved: on the A0 database of release 1.1, searches
+# whose proof of the flag gate over some 2,500 endpoints ran out of its 60 s
+# went on to differ on more and more endpoints, and one in which it passed
+# reached a patch in its first round. Each proof now has 300 s.
 .PHONY: eco-patch
 eco-patch: $(ECO_DIR)/start.v $(B0_SYNTH_NETLIST)
 	@rm -rf $(ECO_SEARCH_DIR) $(ECO_DIR)/witness.json
 	$(eco_proof_job)
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  echo "eco: round $$round"; \
-	  PYTHONHASHSEED=0 $(PYTHON) eco/eco_cones.py --start $(ECO_DIR)/start.v --target $(B0_SYNTH_NETLIST) --liberty $(ECO_LIBS) --sat '$(EQUIV_TOOL) sat' \
+	  PYTHONHASHSEED=0 $(PYTHON) eco/eco_cones.py --start $(ECO_DIR)/start.v --target $(B0_SYNTH_NETLIST) --liberty $(ECO_LIBS) --sat '$(EQUIV_TOOL) sat' --sat-timeout $(ECO_SAT_TIMEOUT) \
 	    --ignore-ports '$(EQUIV_REMOVED_PORTS)\[\d+\]' --witness $(ECO_DIR)/witness.json --out $(ECO_SEARCH_DIR) \
 	    > $(ECO_DIR)/patch_$$round.log 2>&1 || { tail -20 $(ECO_DIR)/patch_$$round.log; exit 1; }; \
 	  grep -E "endpoints differ|cells added" $(ECO_DIR)/patch_$$round.log; \
