@@ -25,6 +25,13 @@ release   1669da9     release run   +22.5     0        +12.4   0         0      
 B0 ECO    1beadba     final         +23.1     0        +12.8   0         0      12,121  `B0 on the A0 database <eco_b0.rst>`_
 B0 sign   1beadba     whole run     +23.1     0        +12.8   0         0      12,121  `whole sign-off run of B0 <signoff_b0_whole_run.rst>`_
 B0 rel    ff876f1     release run   +23.1     0        +12.8   0         0      12,121  `release run of B0 <signoff_b0_release.rst>`_
+gating 1  7804060+    final         -21.7     -377     +11.7   0         0      n/a     `power recovery <power_recovery.rst>`_
+gating 2  7804060+    final         -30.4     -373     +10.7   0         0      n/a     `power recovery <power_recovery.rst>`_
+gating 3  7804060+    final         -23.0     -252     +11.4   0         0      n/a     `power recovery <power_recovery.rst>`_
+gating 4  7804060+    final         +28.2     0        +10.6   0         0      n/a     `power recovery <power_recovery.rst>`_
+1.1 A0    24733bb     final         +28.3     0        +11.9   0         0      12,288  `power recovery <power_recovery.rst>`_
+1.1 A0    24733bb     whole run     +28.3     0        +11.9   0         0      12,288  `whole sign-off run of A0, release 1.1 <signoff_a1_whole_run.rst>`_
+1.1 B0    aba0029     final         -90.7     -3853    +11.4   0         0      12,308  `B0 on the A0 database <eco_b0.rst>`_
 ========  ==========  ============  ========  =======  ======  ========  =====  ======  ===============================
 
 The sign-off and release rows give sign-off's own extracted slack; the other rows give the
@@ -36,6 +43,18 @@ up to M8 (IR drop 1.8% on VDD and 2.1% on VSS under ``--only power,ir,grid``).
 
 The trial's figure is the worst path in the placed report of that run; its
 other figures were not kept.
+
+The gating rows are trial layouts of release 1.1, each from commit 7804060
+with that trial's changes, which were not committed; the power record says
+what each changed. Their slack is the flow's final report, before the SLVT step
+of 24733bb.
+
+For release 1.1, the rows of ``tlb_stage`` in ``signoff.csv`` were written by
+the whole run of A0 on the layout of 24733bb, and those of ``tlb_stage_b0`` by
+``signoff run signoff/tlb_stage_b0.toml --only
+size,placement,frozen,slack,power,routing,goals --record`` on the ECO of
+aba0029; B0's bench, constraint and exception figures are still those of
+release 1.0. The paragraph below describes release 1.0.
 
 ``signoff.csv`` holds the main figures of A0 on the layout of commit 1669da9,
 written by ``signoff run --record``: the third whole run's figures renewed by

@@ -1,6 +1,53 @@
 Revision B0 on the A0 database
 ==============================
 
+Release 1.1
+-----------
+
+For release 1.1 the ECO was made again on A0's routed database of commit
+24733bb, whose RTL has the clock gates of the staging state. ``make
+eco-patch`` searched a new netlist patch in three rounds. Round 1 missed bit 4
+of the ID value and round 2 the top bit of the fault counter; the third was
+proved register by register against the synthesized B0 netlist (85,638
+cells). The patch, committed in ``eco/patch/``, adds 220 cells with the two
+flag registers, moves 71 pins and removes 122 cells. ``make b0-final`` then
+applied it, proved it again, and ran the ECO stage and the three routed repair
+sessions at eight threads.
+
+Two faults of the search were found on the way and mended. A move of loads
+could close a combinational loop through the new logic, which stopped the
+search (4ff1304), and a cell with two outputs was copied for one of them with
+the other wired to a net that an earlier copy already drove, which the proof
+refused (0b2874a). Each proof had 60 s; the proof of the gate that joins each
+entry's generation check with its flag, over some 2,500 endpoints, ran out of
+that time, and those searches drifted to over 1,000 differing endpoints. With
+300 s it passed in the first minutes (454055b).
+
+=====================================  ===================  ===================
+Figure                                 1.0 (on 1669da9)     1.1 (on 24733bb)
+=====================================  ===================  ===================
+Patch cells (flag registers)           138 (2)              220 (2)
+Cells added by the ECO stage           289                  331
+A0 cells removed, moved, resized       52, 31, 30           122, 0, 0
+Setup slack, SS (sign-off)             +23.1 ps             -90.7 ps
+Hold slack, FF (sign-off)              +12.8 ps             +11.4 ps
+Standard-cell power (sign-off)         21.9 mW              18.4 mW
+Supply straps M1 to M7, macros         unchanged            unchanged
+Equivalence with the patched RTL       passes               passes
+=====================================  ===================  ===================
+
+The 1.1 figures come from ``signoff run signoff/tlb_stage_b0.toml --only
+size,placement,frozen,slack,power,routing,goals --record``; no whole run of
+B0 was made for 1.1. Setup fails on 65 endpoints, 3.85 ns in all. The worst
+path runs from the fill buffer's ROB tag at (119, 72) um through eight of the
+patch's cells of the response status to the retry counter at (86, 6) um,
+about 100 um in all. The patch copies that logic from the synthesized B0
+netlist in place of A0's, and the repair sessions left -100 ps.
+``signoff/pending`` lists it.
+
+Release 1.0
+-----------
+
 Revision B0 was made by the ECO on the routed A0 database of commit 1669da9
 (``build/flow/5_route.odb`` of ``make final`` at 8 threads), with the RTL and
 bench patches of ``eco/`` applied to a copy, by ``make eco b0-views`` at 8

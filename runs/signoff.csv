@@ -3,38 +3,40 @@ tlb_stage,bench_hit_latency_cycles,6
 tlb_stage,bench_lookups_per_cycle,2
 tlb_stage,bench_walk_interval_cycles,41.62
 tlb_stage,bench_walk_slots,4
-tlb_stage,cell_area_um2,12101.7
+tlb_stage,cell_area_um2,12287.6
+tlb_stage,cell_power_mw,18.3747
 tlb_stage,core_area_um2,23745.2
 tlb_stage,die_area_um2,24989.5
 tlb_stage,die_aspect_ratio,2
 tlb_stage,excepted_endpoints,1764
 tlb_stage,exceptions,25
-tlb_stage,hold_slack_ns,0.012435
+tlb_stage,hold_slack_ns,0.011883
 tlb_stage,max_delays_ns,9.6666
 tlb_stage,period_ns,0.8333
-tlb_stage,power_mw,48.3099
-tlb_stage,setup_slack_ns,0.022489
-tlb_stage,synth_cells,84440
-tlb_stage,timed_endpoints,57290
+tlb_stage,power_mw,44.7979
+tlb_stage,setup_slack_ns,0.028349
+tlb_stage,synth_cells,85326
+tlb_stage,timed_endpoints,57328
 tlb_stage,walk_interval_at_12_slots_cycles,13.8733
-tlb_stage,wire_length_um,796306
+tlb_stage,wire_length_um,787319
 tlb_stage_b0,bench_hit_latency_cycles,6
 tlb_stage_b0,bench_lookups_per_cycle,2
 tlb_stage_b0,bench_walk_interval_cycles,41.62
 tlb_stage_b0,bench_walk_slots,4
-tlb_stage_b0,cell_area_um2,12120.8
+tlb_stage_b0,cell_area_um2,12307.7
+tlb_stage_b0,cell_power_mw,18.3909
 tlb_stage_b0,core_area_um2,23745.2
 tlb_stage_b0,die_area_um2,24989.5
 tlb_stage_b0,die_aspect_ratio,2
-tlb_stage_b0,eco_cells_changed,61
+tlb_stage_b0,eco_cells_changed,0
 tlb_stage_b0,excepted_endpoints,1764
 tlb_stage_b0,exceptions,25
-tlb_stage_b0,hold_slack_ns,0.012798
+tlb_stage_b0,hold_slack_ns,0.011351
 tlb_stage_b0,max_delays_ns,9.6666
 tlb_stage_b0,period_ns,0.8333
-tlb_stage_b0,power_mw,48.3314
-tlb_stage_b0,setup_slack_ns,0.023113
-tlb_stage_b0,synth_cells,84163
+tlb_stage_b0,power_mw,44.8142
+tlb_stage_b0,setup_slack_ns,-0.090671
+tlb_stage_b0,synth_cells,85638
 tlb_stage_b0,timed_endpoints,57298
 tlb_stage_b0,walk_interval_at_12_slots_cycles,13.8733
-tlb_stage_b0,wire_length_um,800735
+tlb_stage_b0,wire_length_um,792405
