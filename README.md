@@ -16,28 +16,54 @@ region and routes only what changed.
 
 ![A0 placement with the macros, the fill-buffer fence and the keep-out, 223.6 x 111.8 um](runs/layout_a0.png)
 
+## Release 1.1
+
+Release 1.1 recovers standard-cell power at 1.2 GHz in both revisions. The
+staging state's valid, pending and promoted flops are clocked in 16 groups of
+32 entries, and the log's two record entries and the walk cache's read
+capture through gates of their own, each opening only in a cycle that can
+load one of its flops. The RTL change is proved equal to the RTL of release
+1.0, module by module from reset (`make equivalence-base`), and the bench is
+that of release 1.0, which is locked for this release. After the routed setup
+repair, SLVT cells with 100 ps of slack go back to LVT. A0 was laid out again,
+and B0 made again by the ECO on the new A0 routed database, with a new netlist
+patch in `eco/patch/`. [runs/power_recovery.rst](runs/power_recovery.rst)
+records the trials and the figures by group.
+
+Release 1.1 is not made. A0 meets every target of the specification and of
+this release in its whole sign-off run but one: the mutant runs catch 25 of
+the 30 mutants drawn over the RTL (at least 85%, that is 26, are needed),
+since the RTL change moved the draw, and the bench that could kill the new
+survivors is locked for this release (`signoff/pending`). B0 was made again
+by the ECO on the new A0 routed database and proved equal to its RTL, but it misses setup by 90.7 ps at the slow corner
+on one path through the patch's copied status logic (`signoff/pending`), so
+it is not signed off. `make signoff` was not
+run from a clean clone for this release. The routed DEFs of this build have the SHA-256
+039b1886387d0f40... (A0, commit 24733bb) and fe8573c59e382b26... (B0, commit aba0029).
+
+| figure | 1.0 A0 | 1.1 A0 | 1.0 B0 | 1.1 B0 |
+|---|---|---|---|---|
+| standard-cell power on the workload at TT | 21.9 mW | 18.4 mW | 21.9 mW | 18.4 mW |
+| total power, with the macros' 26.4 mW | 48.3 mW | 44.8 mW | 48.3 mW | 44.8 mW |
+| setup slack, SS | +22.5 ps | +28.3 ps | +23.1 ps | -90.7 ps |
+| hold slack, FF | +12.4 ps | +11.9 ps | +12.8 ps | +11.4 ps |
+| clock skew, project clock report | 23.7 ps | 29.3 ps | 23.8 ps | 29.1 ps |
+| SLVT share of cells | 14.0% | 13.0% | 14.1% | 13.1% |
+| standard-cell area | 12,101.7 um2 | 12,287.6 um2 | 12,120.8 um2 | 12,307.7 um2 |
+| clock gates | 123 | 142 | 123 | 142 |
+| B0: A0 cells moved or resized (at most 300) | n/a | n/a | 61 | 0 (331 added, 122 removed) |
+| mutants caught (all, control) | 27 of 30, 19 of 20 | 25 of 30, 20 of 20 | 27 of 30, 19 of 20 | not run |
+| sign-off | release run, PASS | whole run, mutants fail (listed) | release run, PASS | slack, power, routing, frozen, placement and size checks only |
+
 ## Release 1.0
 
-Release 1.0 is commit f1b9571. Both revisions passed the release bars of
-sign-off (`signoff run --release`, nothing open) on builds that this commit
-makes again byte for byte:
-
-- A0 on commit 1669da9. No RTL, bench, constraint, limit, sign-off
-  configuration or layout stage script changed from there to f1b9571, and a
-  clone of 5eed79a with an empty build rebuilt the same routed database (same
-  SHA-256 of `5_route.def`).
-- B0 on commit ff876f1, built by the ECO on that A0 database. f1b9571 commits
-  that ECO's netlist patch and applies it, and the same clone rebuilt the
-  same routed B0 database.
-
-In a clone with an empty build, `make check` and both halves of `make
-signoff` passed: A0's views, whole sign-off and own checks at 5eed79a, then
-B0's rebuild from the committed patch, views, whole sign-off and own checks at
-a2cebe8, each ending `SIGNOFF PASS` with its record check
-([record](runs/signoff_clean_clone.rst)). The two halves ran one after the
-other, not as one `make signoff` command.
-
-The commits after f1b9571 add only records and documents.
+Release 1.0 is commit f1b9571, and it stays buildable from that commit. Both
+revisions passed the release bars of sign-off (`signoff run --release`,
+nothing open) on builds that this commit makes again byte for byte (A0 on the
+layout of 1669da9, B0 on ff876f1), and a clone with an empty build passed
+`make check` and both halves of `make signoff`
+([record](runs/signoff_clean_clone.rst)). Its routed DEFs have the SHA-256
+980baaa6... (A0); a rebuild of 7804060 gave the same A0 routed DEF.
 
 | hand-off | A0 | B0 |
 |---|---|---|
@@ -49,60 +75,62 @@ revisions.
 
 ## Targets and results
 
-A0's figures come from its release run of sign-off on the layout of commit
-1669da9, and B0's from its whole run and its release run on the ECO built on commit
-1beadba, which gave the same figures. Records are in [runs/](runs/README.rst), and
-`runs/signoff.csv` holds the main figures of both.
+A0's figures come from its whole sign-off run on the layout of commit 24733bb
+([record](runs/signoff_a1_whole_run.rst)), and B0's from its sign-off run of the slack, power, routing, frozen, placement, size and goals checks and the project's own checks, on the ECO of commit aba0029 ([record](runs/eco_b0.rst)). Records
+are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the main figures
+of both.
 
-| target (specification) | A0, layout of 1669da9 | B0, ECO on it (1beadba) | run |
+| target (specification, release 1.1) | A0 | B0, ECO on it | run |
 |---|---|---|---|
-| core clock 1.2 GHz at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup slack +22.5 ps | setup slack +23.1 ps | sign-off slack check |
-| hold at SS and FF, 8 ps uncertainty | hold slack +12.4 ps (FF) | hold slack +12.8 ps (FF) | sign-off slack check |
-| APB clock 100 MHz, asynchronous; scan shift 100 MHz | shift setup +172.4 ps, hold +12.4 ps | shift setup +172.1 ps, hold +12.8 ps | sign-off slack check |
-| port budgets by side (300, 455, 415, 375 ps, APB 4 ns) | met; port registers within 8.5 ps of the mean clock arrival | met; port registers within 8.6 ps of the mean clock arrival | sign-off clocks check |
-| about 80,000 instances, walk slots 4 to 16 | 84,440 synthesized cells at 4 slots, 103,420 placed (taps and fill aside) | 84,163 synthesized, 103,657 placed | sign-off size check, final DEF |
-| 18 SRAM macros placed flat | 18, on grid, pins facing channels | the same 18, unmoved | sign-off macros check, layout comparison |
-| outline a rectangle 2:1 wide, fixed at RTL freeze (at most 25,000 um2, aspect 1.99 to 2.01) | 223.56 x 111.78 um, 24,990 um2, aspect 2.0 | the same | sign-off goals check |
-| 62% utilization | 61.7% for the grown synthesized cells, by the plan's definition | n/a (ECO) | floorplan, f9d3bd8 |
-| SLVT at most 25% of cells | 14.0% | 14.1% | final DEF |
-| signals on M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 supply straps only | the same | sign-off routing check |
-| static IR drop at most 3% a rail | 1.40% VDD, 1.08% VSS | 1.40% VDD, 1.08% VSS | sign-off ir check |
+| core clock 1.2 GHz at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty; at least +10 ps | setup slack +28.3 ps | setup slack -90.7 ps, listed in `signoff/pending` | sign-off slack check |
+| hold at SS and FF, 8 ps uncertainty; at least +5 ps | hold slack +11.9 ps (FF) | hold slack +11.4 ps (FF) | sign-off slack check |
+| APB clock 100 MHz, asynchronous; scan shift 100 MHz | shift setup +149.0 ps, hold +11.9 ps | shift setup +145.4 ps, hold +11.4 ps | sign-off slack check |
+| standard-cell power on the workload at TT at most 18.6 mW (15% below 1.0) | 18.4 mW (44.8 mW less the macros' 26.4 mW) | 18.4 mW (44.8 mW less the macros' 26.4 mW) | sign-off power check and goals |
+| clock skew within the 30 ps that the tree is judged against | 29.3 ps | 29.1 ps | project clock report |
+| SLVT at most 25% of cells, and not above 1.0's 14.1% | 13.0% | 13.1% | final netlist |
+| static IR drop at most 3% a rail | 1.11% VDD, 1.12% VSS | not run for 1.1 | sign-off ir check |
+| outline a rectangle 2:1 wide, fixed at RTL freeze (at most 25,000 um2, aspect 1.99 to 2.01); macro places of 1.0 | 223.56 x 111.78 um, 24,990 um2; the 18 macros at 1.0's places | the same | sign-off goals check, target check |
+| signals on M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | sign-off routing check |
 | 15 x 15 um keep-out, 2 um halo, 35% from the west edge at mid-height | blocked on every layer, no cell or strap inside | unchanged | target check (A0), layout comparison (B0) |
-| no global-route overflow in the macro channels | 0 | 0, on a rebuild of the ECO with the release's counts | macro channel check |
-| every SRAM pin reached without router violations | 0 router markers, 0 DRC markers | 0 router markers, 0 DRC markers | sign-off routing and drc checks |
-| two lookups a cycle without bank conflict | 2.0 lookups a cycle | 2.0 lookups a cycle | bench workload run |
-| a staging hit within 6 cycles | 6 cycles at most | 6 cycles at most | bench workload run |
-| 12 slots finish a walk every 14 cycles | 41.62 cycles at 4 slots, 13.87 scaled to 12 | 41.62 cycles at 4 slots, 13.87 scaled to 12 | bench workload run |
-| B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | 31 moved and 30 resized; frozen check passes, supply straps on M1 to M7 unchanged | sign-off frozen and goals checks, layout comparison |
-| B0: no stale translation staged after an invalidation | A0 stages one (the erratum, shown by `+test=erratum_a0`) | none, by `+test=erratum_a0` with the B0 bench patch | sign-off bench check |
+| no global-route overflow in the macro channels | 0 | 0 | macro channel check |
+| every SRAM pin reached without router violations | 0 router markers, 0 DRC markers | 0 router markers; 2,118 SRAM pins reached; DRC not run for 1.1 | sign-off routing and drc checks, macro channel check |
+| two lookups a cycle, a hit within 6 cycles, 12 slots finish a walk every 14 cycles | 2.0, 6, 13.87 (41.62 at 4 slots) | the same, with the B0 bench patch | bench workload run |
+| B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | none moved or resized, 331 added and 122 removed; frozen check passes, supply straps on M1 to M7 unchanged | sign-off frozen and goals checks, layout comparison |
+| B0: no stale translation staged after an invalidation | A0 stages one (the erratum, `+test=erratum_a0`) | none, by `+test=erratum_a0` with the B0 bench patch | sign-off bench check |
 
 ## Status
 
-Both revisions are signed off. A0 passed `signoff run --release` on the
-layout of commit 1669da9 ([record](runs/signoff_a0_release.rst)); B0 passed a
-whole run ([record](runs/signoff_b0_whole_run.rst)) and
-`signoff run --release` ([record](runs/signoff_b0_release.rst)). The
-project's own checks passed on both layouts: scan shift through every chain,
-four-state reset, the clock report (23.7 ps of skew in A0 and 23.8 ps in B0,
-against 30 ps), the macro channels and the B0 design-in on A0, and the layout
-comparison of B0 with A0. The macro channel check joined B0's own checks
-after the release, and passes on a rebuild of the ECO that gave the release's
-counts ([record](runs/eco_b0.rst)). Both final netlists are proved equivalent
-to their RTL. [signoff/pending](signoff/pending) is empty.
+A0 of release 1.1 is not signed off: its whole run passed 27 checks and failed
+the mutant runs alone, a miss now listed in [signoff/pending](signoff/pending). B0 of release
+1.1 is not signed off: setup misses by 90.7 ps at the slow corner, and no
+whole run was made. Release 1.0 (f1b9571) is the signed-off release of both
+revisions.
 
-The bench passes all twelve runs on A0 and, with the patches of `eco/`, on
-B0. Coverage is 99.5% of lines and 98.9% of branches on A0 (98.8% on B0). The
-mutant runs catch 27 of 30 and 19 of 20 in both; the four survivors are
-listed with their reasons in the run records. None of the drawn mutants lies
-in B0's new flag logic, which `+test=erratum_a0` exercises with the B0 bench
-patch.
-
-The B0 ECO moved 31 and resized 30 of A0's cells (at most 300) and added 289,
-against the plan's estimate of about 60 gates; [runs/eco_b0.rst](runs/eco_b0.rst)
-says where they went. Macros, pins, clock tree and supply grid are unchanged.
+The project's own checks passed on both 1.1 layouts: scan shift through every
+chain, four-state reset, the clock report (29.3 ps of skew in A0 and 29.1 ps
+in B0, against 30 ps), the macro channels (no overflow, 2,118 SRAM pins
+reached in each), the floorplan and scan targets and the B0 design-in on A0,
+and the layout comparison of B0 with A0. Both final netlists are proved equal
+to their RTL, and the three changed modules are proved equal to the RTL of
+release 1.0 from reset (`make equivalence-base`). The bench passes all twelve
+runs on A0 and, with the patches of `eco/`, on B0.
 
 Open, and known:
 
+- Mutants: on the RTL of 1.1 the runs catch 25 of 30 (85% needed) and 20 of
+  20. The staging state's new form moved the draw, and two of the five
+  survivors are new (a compare in the walk slot, and one entry in each group
+  of the staging state set valid by a reset). The bench is locked for this
+  release, so no test was added.
+- B0 setup: the new ECO patch copies the response-status logic from the
+  synthesized B0 netlist, and its path from the fill buffer to the retry
+  counter misses by 90.7 ps ([record](runs/eco_b0.rst)).
+- Power: 18.4 mW of standard-cell power in both revisions leaves 0.2 mW under
+  the bound. The log's key registers and the lookup checks' stage registers
+  stay on the free clock ([record](runs/power_recovery.rst)).
+- The clock report's skew is 0.7 ps (A0) and 0.9 ps (B0) under its bound.
+- `make signoff` was not run from a clean clone for release 1.1, and no
+  release run was made.
 - The A0 erratum: A0 can stage a stale translation after a broadcast
   invalidation, as the requirements describe. Firmware must follow the
   workaround in the integration notes; B0 has no erratum.
@@ -118,18 +146,17 @@ Open, and known:
   both in the integration notes.
 - Design review DR-20: the ROB head can starve under back-to-back matching
   invalidations in both revisions; stated as a limit.
-- The ECO's patch search gives a different, equally proved patch from run to
-  run (cause not traced), so B0 is built from the committed patch in
-  `eco/patch/`; a new search is needed only when A0's routed database or the
-  patched RTL changes.
+- The ECO's patch search is not repeatable: each proof has a time limit, so
+  B0 is built from the committed patch in `eco/patch/`.
 - Estimates: every figure on a path into or out of an SRAM, and power and IR
   drop, rest on the kit's typical-only SRAM view and the specification's macro
   power. The DRC deck ran on the windows that sign-off draws, and LVS traced
   the GDS's metal to the cells' pins, since the kit has no LVS deck.
 
-RTL freeze was declared at commit 89e51c9. One RTL change followed, for the
-A0 erratum as the requirements state it (commit cef6e06, design review
-DR-12).
+RTL freeze was declared at commit 89e51c9. Two RTL changes followed: one for
+the A0 erratum as the requirements state it (commit cef6e06, design review
+DR-12), and the clock gates of release 1.1 (commit 5647209), whose reason is
+the power report of release 1.0.
 
 ## Using the repository
 
@@ -147,6 +174,8 @@ the machine or from Debian's packages.
 | `make place`, `make route`, `make final`, `make views` | A0's layout stages and hand-off views, in `build/flow` |
 | `make eco`, `make b0-final`, `make b0-views` | the B0 ECO on A0's routed database, B0's final layout and its hand-off views, in `build/b0/flow` |
 | `make checks`, `make b0-checks` | the project's own checks: scan shift, four-state reset, clock tree, macro channels and B0 design-in on A0; scan shift, four-state reset, clock tree, macro channels, layout comparison and equivalence on B0 |
+| `make equivalence-base` | the modules changed since release 1.0 proved equal to that release's RTL from reset |
+| `make eco-patch` | a new search for B0's netlist patch on A0's routed database, written into `eco/patch/` |
 | `make signoff` | both revisions from a clean build to GDS and views, then the whole sign-off of each and the project's own checks |
 
 The documents are in [doc/](doc/index.rst): the specification, the interface,
