@@ -39,7 +39,10 @@ by the ECO on the new A0 routed database and proved equal to its RTL, but it mis
 on one path through the patch's copied status logic (`signoff/pending`), so
 it is not signed off. `make signoff` was not
 run from a clean clone for this release. The routed DEFs of this build have the SHA-256
-039b1886387d0f40... (A0, commit 24733bb) and fe8573c59e382b26... (B0, commit aba0029).
+039b1886387d0f40... (A0, commit 24733bb) and fe8573c59e382b26... (B0, commit aba0029). A clone of 2391799 with an empty build and
+an empty HOME rebuilt the same A0 routed DEF in `make check`, whose bench
+step ended with the mutant miss open as listed; that run had not finished when
+these records were written.
 
 | figure | 1.0 A0 | 1.1 A0 | 1.0 B0 | 1.1 B0 |
 |---|---|---|---|---|
