@@ -5,7 +5,6 @@ module staging_state
 (
   input  logic                clk,
   input  logic                rst,
-  input  logic                scan_en,
 
   // Clears, and the fill written this cycle
   input  clear_event_t        clears,
@@ -43,9 +42,6 @@ module staging_state
   logic [ENTRIES-1:0] promote_set;
   logic [2:0]         flush_count;
 
-  localparam int GROUP_ENTRIES = 32;
-  localparam int GROUPS = ENTRIES / GROUP_ENTRIES;
-
   // Decode the writes of this cycle
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -56,51 +52,29 @@ module staging_state
     end
   end
 
-  // Clock each group of entries only in a cycle that can change one of them.
-  // Every flop then keeps its value exactly as without the gate, and the
-  // groups hold their state in most cycles, which saves clock power.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    localparam int FIRST = g * GROUP_ENTRIES;
-
-    logic group_write;
-    logic group_clk;
-
-    assign group_write = rst || clears.all ||
-                         |(fill_set[FIRST +: GROUP_ENTRIES] | row_clear[FIRST +: GROUP_ENTRIES] |
-                           promote_set[FIRST +: GROUP_ENTRIES]);
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (group_write),
-      .test_enable (scan_en),
-      .gated_clk   (group_clk)
-    );
-
-    // Update the valid flops.
-    // A fill beats a row clear of the same cycle, and a clear of every row beats both.
-    always_ff @(posedge group_clk) begin
-      if (rst || clears.all) begin
-        valid[FIRST +: GROUP_ENTRIES] <= '0;
-      end else begin
-        valid[FIRST +: GROUP_ENTRIES] <= fill_set[FIRST +: GROUP_ENTRIES] |
-                                         (valid[FIRST +: GROUP_ENTRIES] & ~row_clear[FIRST +: GROUP_ENTRIES]);
-      end
+  // Update the valid flops.
+  // A fill beats a row clear of the same cycle, and a clear of every row beats both.
+  always_ff @(posedge clk) begin
+    if (rst || clears.all) begin
+      valid <= '0;
+    end else begin
+      valid <= fill_set | (valid & ~row_clear);
     end
+  end
 
-    // Update the pending and promoted flops
-    always_ff @(posedge group_clk) begin
-      if (rst) begin
-        pending[FIRST +: GROUP_ENTRIES] <= '0;
-        promoted[FIRST +: GROUP_ENTRIES] <= '0;
-      end else begin
-        for (int i = FIRST; i < FIRST + GROUP_ENTRIES; i++) begin
-          if (fill_set[i]) begin
-            pending[i] <= fill_pending;
-            promoted[i] <= 1'b0;
-          end else if (promote_set[i]) begin
-            pending[i] <= 1'b0;
-            promoted[i] <= 1'b1;
-          end
+  // Update the pending and promoted flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+      promoted <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (fill_set[i]) begin
+          pending[i] <= fill_pending;
+          promoted[i] <= 1'b0;
+        end else if (promote_set[i]) begin
+          pending[i] <= 1'b0;
+          promoted[i] <= 1'b1;
         end
       end
     end

@@ -446,7 +446,6 @@ module tlb_stage
   staging_state u_state (
     .clk             (clk),
     .rst             (core_rst),
-    .scan_en         (scan_en),
     .clears          (clears),
     .fill_pending    (fill_pending),
     .promote_valid   (promote_valid),

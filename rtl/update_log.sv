@@ -3,7 +3,6 @@
 module update_log (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
 
   // chunk allocation by a finished walk
   output logic [4:0]  free_chunk,
@@ -101,8 +100,6 @@ module update_log (
   logic              record_second;
   logic              record_done;
   logic              record_first_slot;
-  logic [1:0]        record_load;
-  logic [1:0]        record_clk;
 
   // Macro ports
   logic        even_en;
@@ -257,30 +254,14 @@ module update_log (
   end
 
   // Load record data whenever its entry may take a push; only the valid bits wait for the allocation
-  assign record_load[1] = (record_first_slot && !record_valid[1]) || (record_valid[1] && record_done);
-  assign record_load[0] = (record_done && record_valid[1]) || !record_valid[0] || record_done;
-
-  // Clock each record entry only when it loads, which saves clock power
-  for (genvar r = 0; r < 2; r++) begin : g_record_gate
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (record_load[r]),
-      .test_enable (scan_en),
-      .gated_clk   (record_clk[r])
-    );
-  end
-
-  always_ff @(posedge record_clk[1]) begin
-    if (record_load[1]) begin
+  always_ff @(posedge clk) begin
+    if ((record_first_slot && !record_valid[1]) || (record_valid[1] && record_done)) begin
       record_chunk[1] <= free_chunk;
       record_ad[1] <= alloc_ad;
       record_ad_word[1] <= {alloc_dirty, alloc_ad_addr};
       record_fill[1] <= alloc_fill;
       record_fill_word[1] <= alloc_fill_word;
     end
-  end
-
-  always_ff @(posedge record_clk[0]) begin
     if (record_done && record_valid[1]) begin
       record_chunk[0] <= record_chunk[1];
       record_ad[0] <= record_ad[1];

@@ -3,7 +3,6 @@
 module walk_cache (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
 
   // allocation lookup
   input  logic        alloc_ready,
@@ -142,9 +141,6 @@ module walk_cache (
     endcase
   endfunction
 
-  logic capture;
-  logic capture_clk;
-
   // Schedule the port for the next cycle
   assign sweep_claim = inv_start | sweep_active;
   assign fill_claim = fill_valid & ~fill_write & ~sweep_claim & (~slot_idle | fill_wait == 4'(FILL_PATIENCE));
@@ -260,18 +256,9 @@ module walk_cache (
     check_two_stage <= read_two_stage;
   end
 
-  // Capture the read data, clocked only in a cycle that captures
-  assign capture = read_alloc || read_sweep;
-
-  clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
+  // Capture the read data
   for (genvar w = 0; w < WAYS; w++) begin : g_capture
-    always_ff @(posedge capture_clk) begin
+    always_ff @(posedge clk) begin
       if (read_alloc || read_sweep) begin
         check_entry[w] <= {macro_rdata[2 * w + 1][KEPT - 47:0], macro_rdata[2 * w]};
       end

@@ -338,7 +338,6 @@ module walk_engine #(
   walk_cache u_walk_cache (
     .clk             (clk),
     .rst             (rst),
-    .scan_en         (scan_en),
     .alloc_ready     (alloc_ready),
     .alloc_fire      (alloc_fire),
     .alloc_region    (alloc_va[47:21]),
@@ -548,7 +547,6 @@ module walk_engine #(
   update_log u_update_log (
     .clk             (clk),
     .rst             (rst),
-    .scan_en         (scan_en),
     .free_chunk      (free_chunk),
     .free_any        (free_any),
     .free_many       (free_many),
