@@ -51,6 +51,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Gate the clock of each large register set that shares an enable, with the
+# gate cell of the clock_gate wrapper
+if {$::env(SYNTH_GATING_MIN_BITS) > 0} {
+    unset_dont_use $::env(SYNTH_GATING_CELL)
+    set_clock_gating -cells $::env(SYNTH_GATING_CELL) -min_bits $::env(SYNTH_GATING_MIN_BITS) -not_behind_gates
+}
+
 # Build the netlist
 synthesize -stages $out/stages
 

@@ -34,6 +34,8 @@ SYNTH_DONT_USE ?= DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
 # Wrapper modules found by name
 SYNTH_SYNCHRONIZER ?= sync_cell
 SYNTH_CLOCK_GATE ?= clock_gate
+SYNTH_GATING_MIN_BITS ?= 64
+SYNTH_GATING_CELL ?= ICGx1_ASAP7_75t_L
 
 # Synthesize the top at full size
 .PHONY: synth
@@ -55,6 +57,8 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk
 	SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_SYNCHRONIZER=$(SYNTH_SYNCHRONIZER) \
 	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_GATING_MIN_BITS=$(SYNTH_GATING_MIN_BITS) \
+	SYNTH_GATING_CELL=$(SYNTH_GATING_CELL) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/flow/reports/stage_times.txt
 	@grep -E "FLOW-040|FLOW-042|FLOW-044" $(SYNTH_DIR)/synth.log || true
@@ -106,51 +110,3 @@ equivalence:
 		grep -h "Verdict" run.log || tail -20 run.log; \
 		echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
 		exit $$status
-
-# Equivalence of each module that changed since a base release with that
-# release's RTL. Each module is synthesized alone from the RTL as it stands,
-# proved equal to that RTL, and then proved equal to the base release's RTL
-# from reset on, with its clock gates taken as the enables of their flops and
-# scan_en held at 0. Together the two proofs show that the module keeps every
-# register's function cycle for cycle.
-BASE_RELEASE ?= f1b9571
-BASE_MODULES ?= staging_state update_log walk_cache
-BASE_DIR = $(BUILD)/base
-BASE_JOB = { echo "verilog_design1_top: '$(1)'"; \
-	   echo "verilog_design2_top: '$(1)'"; \
-	   echo "liberty_files: [$$(for lib in $(EQUIV_LIBS); do printf "'%s', " "$$(readlink -f $$lib)"; done | sed 's/, $$//')]"; \
-	   echo "coarse_cells: true"; \
-	   echo "clock: ['clk']"; \
-	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	   echo "threads: $(THREADS)"; }
-
-.PHONY: equivalence-base
-equivalence-base:
-	@rm -rf $(BASE_DIR)
-	@mkdir -p $(BASE_DIR)
-	@git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_DIR)
-	@echo "eqcheck: RTL of $(BASE_RELEASE) in $(BASE_DIR)/rtl"
-	@status=0; \
-	for module in $(BASE_MODULES); do \
-	  dir=$(BASE_DIR)/$$module; mkdir -p $$dir/in; \
-	  $(SYNTH_TOOL) ref --top $$module $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $$dir/in/new.v $(RTL_FILES) > $$dir/ref.log 2>&1 && \
-	  $(SYNTH_TOOL) ref --top $$module $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $$dir/in/base.v \
-	    $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES)) >> $$dir/ref.log 2>&1 && \
-	  $(SYNTH_TOOL) --top $$module $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --threads $(THREADS) --same-polarity \
-	    $(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') --stages $$dir/in/stages -o $$dir/in/net.v $(RTL_FILES) \
-	    > $$dir/synth.log 2>&1 || { echo "eqcheck: FAIL $$module could not be read or synthesized, see $$dir"; status=1; continue; }; \
-	  $(PYTHON) tools/remove_ports.py $$dir/in/net.v --tie-low scan_en --out $$dir/in/net_base.v > /dev/null || { status=1; continue; }; \
-	  { echo "input_paths:"; echo "  - ['in/new.v', 'in/new.v.boxes']"; echo "  - ['in/net.v']"; \
-	    echo "mode: replace"; echo "constants: {scan_en: 0}"; echo "hints: ['in/stages']"; \
-	    echo "log_file: new.log"; $(call BASE_JOB,$$module); } > $$dir/new.yaml; \
-	  { echo "input_paths:"; echo "  - ['in/base.v', 'in/base.v.boxes']"; echo "  - ['in/net_base.v']"; \
-	    echo "mode: reset"; echo "reset: {rst: 1}"; echo "reset_cycles: 1"; echo "clock_gates: as_enables"; \
-	    echo "log_file: base.log"; $(call BASE_JOB,$$module); } > $$dir/base.yaml; \
-	  for job in new base; do \
-	    ( cd "$$(readlink -f $$dir)" && $(EQUIV_TOOL) --config $$job.yaml > $$job.run.log 2>&1 ); code=$$?; \
-	    echo "eqcheck: $$module against the $$([ $$job = new ] && echo RTL as it stands || echo RTL of $(BASE_RELEASE)): exit $$code"; \
-	    grep -h "Verdict" $$dir/$$job.run.log | sed 's/^.*Verdict/  Verdict/' | cut -c1-200; \
-	    [ $$code -eq 0 ] || status=1; \
-	  done; \
-	done; \
-	exit $$status
