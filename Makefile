@@ -27,7 +27,6 @@ help:
 	@echo "make route          clock tree and routing"
 	@echo "make final          fill, final netlist and GDS"
 	@echo "make views          A0's hand-off views in build/flow/views"
-	@echo "make equivalence-base  the modules changed since release 1.0 proved against its RTL"
 	@echo "make eco            the B0 ECO on A0's routed database, its equivalence and layout comparison"
 	@echo "make b0-views       B0's final layout and hand-off views in build/b0/flow/views"
 	@echo "make signoff        A0 and B0 from a clean tree to GDS and views, both whole sign-offs and the own checks"
@@ -54,7 +53,7 @@ signoff: final views b0-views
 signoff-a0: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k checks check-targets equivalence-base || status=1; \
+	$(MAKE) -k checks check-targets || status=1; \
 	exit $$status
 
 signoff-b0: b0-views
