@@ -20,5 +20,6 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 swap_scan_flops $synchronizers
+connect_gate_test_enables
 
 save_stage 2_1_floorplan

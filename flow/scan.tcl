@@ -78,6 +78,33 @@ proc swap_scan_flops {synchronizers} {
     return $skipped
 }
 
+# Hold each clock gate open in shift. Synthesis ties the test enable of the
+# gates that it infers low, which would stop the clock of their flops in shift.
+proc connect_gate_test_enables {} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    set connected 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test [$inst findITerm SE]
+        set net [$test getNet]
+        if {$net eq $enable} continue
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} continue
+        $test disconnect
+        $test connect $enable
+        incr connected
+    }
+    puts "scan: connected the test enable of $connected clock gates to scan_en"
+}
+
 # Clock domain of each net on the clock paths, through clock gates and buffers
 proc clock_domains {block clocks} {
     set domain {}
