@@ -380,6 +380,16 @@ class Rectifier:
                 agreed.append(key)
         return mended, broken, agreed
 
+    def take_back(self, saved, moves):
+        """Put moved pins back on their old nets and drop their moves from the patch."""
+        for instance, pin, old in reversed(saved):
+            pins = self.start.netlist.instances[instance][1]
+            if old is None:
+                pins.pop(pin, None)
+            else:
+                pins[pin] = old
+        del self.patch.moves[moves:]
+
     def try_move(self, counterpart, value_of, build, label, care_of=None, fixed=None, attempts=6):
         """Move every load of a routed net onto a new net of the given value, if that mends
         endpoints, breaks none on the patterns, and is proved on every endpoint that agrees.
@@ -404,16 +414,17 @@ class Rectifier:
             loads = [(instance, pin) for instance, pin in self.start.loads.get(counterpart, [])
                      if instance not in self.patch.cells[cells:]]
             moves = len(self.patch.moves)
+            saved = [(instance, pin, self.start.netlist.instances[instance][1].get(pin)) for instance, pin in loads]
             for instance, pin in loads:
                 self.patch.move(instance, pin, net)
 
-            # Take back a move that closes a loop through the new logic
+            # Take back a move that closes a loop through the new logic. The
+            # saved pins also restore loads that are cells of earlier moves,
+            # which the patch's list of moves leaves out.
             try:
                 self.start.build()
             except ValueError as error:
-                for instance, pin, old, new in reversed(self.patch.moves[moves:]):
-                    self.start.netlist.instances[instance][1][pin] = old
-                del self.patch.moves[moves:]
+                self.take_back(saved, moves)
                 self.start.build()
                 log(f"kept the loads of {counterpart}: {label} would close a loop ({error})")
                 return False
@@ -424,9 +435,7 @@ class Rectifier:
             result, counterexample = self.prover.endpoints_equal(self.start, self.target, agreed, fixed)
             if result:
                 break
-            for instance, pin, old, new in reversed(self.patch.moves[moves:]):
-                self.start.netlist.instances[instance][1][pin] = old
-            del self.patch.moves[moves:]
+            self.take_back(saved, moves)
             self.start.build()
             log(f"kept the loads of {counterpart}: {label} is not proved on {len(agreed)} endpoints")
             if counterexample is None:
