@@ -603,12 +603,14 @@ declaring them asynchronous.
 The ``clk`` tree is one tree over the register clock pins and the SRAM clock
 pins together, so that each SRAM is balanced with the registers of its
 branch. There is no separate macro tree. Clock gates (ICG cells behind
-``clock_gate``) enable the slot, tracker and counter registers, the staging
-state in 16 groups of 32 entries, the log's two record entries and the walk
-cache's read capture. Each gate opens in exactly the cycles in which a flop
-behind it can load, so every flop holds the same value as on a free clock.
-``scan_en`` drives every gate's test enable, so that shift clocks every
-register.
+``clock_gate``) enable the slot, tracker and counter registers. Synthesis
+adds a gate of the same cell to each set of at least 64 register bits that
+share a load enable: the log's key registers (two gates a chunk), its record
+entries and fill word, the walk cache's read capture, the lookup port queues
+and the walk engine's finished-walk registers, 84 gates for 3,147 bits. Such
+a gate opens exactly when its registers load, so every register holds the
+same value as with its enable multiplexer. ``scan_en`` drives every gate's
+test enable, so that shift clocks every register.
 
 Scan replaces every flop except the reset-synchronizer flops and the
 ``sync_cell`` stages. Of its eight chains, chains 0 to 6 are in ``clk`` and
