@@ -1,5 +1,8 @@
 # Tool commands of the B0 ECO
 
+# Router settings of the ECO's routed repair sessions
+ECO_PNR_HOOKS ?= tools/eco_hooks.tcl
+
 # Netlist patch of the routed A0 database. The patch is searched once
 # (make eco-patch), proved register by register against the synthesized B0
 # netlist, and committed in eco/patch/. Each build applies the committed patch
