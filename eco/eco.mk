@@ -72,11 +72,13 @@ $(B0_FLOW_DIR)/7_1_eco.odb: $(ECO_START) $(ECO_PATCH_DIR)/patch.json eco/7_1_eco
 
 # Routed repair by A0's own stage script, one corner a session as in A0's flow: hold,
 # setup, then hold again. A0 meets both, so only paths through the change are mended.
+# The sessions take the ECO's own router settings, which repair for any gain and
+# hold the frozen clock tree.
 define eco_repair_rule
-$(B0_FLOW_DIR)/$(3).odb: $(B0_FLOW_DIR)/$(2).odb flow/5_2_repair.tcl flow/common.tcl
+$(B0_FLOW_DIR)/$(3).odb: $(B0_FLOW_DIR)/$(2).odb flow/5_2_repair.tcl flow/common.tcl $(ECO_PNR_HOOKS)
 	@echo "eco: repair at the $(1) corner, log in $(B0_FLOW_DIR)/logs/$(3).log"
 	@start=$$$$(date +%s); \
-	$$(ECO_ENV) VIEW_CORNER=$(1) REPAIR_FROM=$(2) REPAIR_TO=$(3) $$(PNR) -log $(B0_FLOW_DIR)/logs/$(3).log flow/5_2_repair.tcl > /dev/null || \
+	$$(ECO_ENV) PNR_HOOKS=$(ECO_PNR_HOOKS) VIEW_CORNER=$(1) REPAIR_FROM=$(2) REPAIR_TO=$(3) $$(PNR) -log $(B0_FLOW_DIR)/logs/$(3).log flow/5_2_repair.tcl > /dev/null || \
 		{ tail -30 $(B0_FLOW_DIR)/logs/$(3).log; exit 1; }; \
 	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $(B0_FLOW_DIR)/reports/stage_times.txt
 endef
