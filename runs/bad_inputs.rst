@@ -39,4 +39,6 @@ purpose, to see it fail. The checks under ``checks/`` have their own table in
        nothing else writes in that cycle is lost
      - The proof of the module's netlist against the RTL as it stands passed,
        and the proof against the RTL of f1b9571 gave NOT-EQUIVALENT, exit 1.
-       With the RTL unchanged all six proofs passed.
+       With the RTL unchanged all six proofs passed. The target went with
+       the RTL clock gates (commit ebb0865), since the RTL is again release
+       1.0's.
