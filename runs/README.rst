@@ -29,9 +29,13 @@ gating 1  7804060+    final         -21.7     -377     +11.7   0         0      
 gating 2  7804060+    final         -30.4     -373     +10.7   0         0      n/a     `power recovery <power_recovery.rst>`_
 gating 3  7804060+    final         -23.0     -252     +11.4   0         0      n/a     `power recovery <power_recovery.rst>`_
 gating 4  7804060+    final         +28.2     0        +10.6   0         0      n/a     `power recovery <power_recovery.rst>`_
-1.1 A0    24733bb     final         +28.3     0        +11.9   0         0      12,288  `power recovery <power_recovery.rst>`_
-1.1 A0    24733bb     whole run     +28.3     0        +11.9   0         0      12,288  `whole sign-off run of A0, release 1.1 <signoff_a1_whole_run.rst>`_
-1.1 B0    aba0029     final         -90.7     -3853    +11.4   0         0      12,308  `B0 on the A0 database <eco_b0.rst>`_
+gating 4  24733bb     final         +28.3     0        +11.9   0         0      12,288  `power recovery <power_recovery.rst>`_
+gating 4  24733bb     whole run     +28.3     0        +11.9   0         0      12,288  `whole sign-off run of A0, release 1.1 <signoff_a1_whole_run.rst>`_
+B0 on 4   aba0029     final         -90.7     -3853    +11.4   0         0      12,308  `B0 on the A0 database <eco_b0.rst>`_
+gating 5  ce66347     final         +32.3     0        +11.1   0         0      n/a     `power recovery <power_recovery.rst>`_
+1.1 A0    ce66347     whole run     +32.3     0        +11.1   0         0      11,952  `second whole sign-off run of A0, release 1.1 <signoff_a1_second_whole_run.rst>`_
+1.1 B0    6d80de3     final         +28.7     0        +10.9   0         0      n/a     `B0 on the A0 database <eco_b0.rst>`_
+1.1 B0    6d80de3     whole run     +28.7     0        +10.9   0         0      11,974  `whole sign-off run of B0, release 1.1 <signoff_b1_whole_run.rst>`_
 ========  ==========  ============  ========  =======  ======  ========  =====  ======  ===============================
 
 The sign-off and release rows give sign-off's own extracted slack; the other rows give the
@@ -44,17 +48,16 @@ up to M8 (IR drop 1.8% on VDD and 2.1% on VSS under ``--only power,ir,grid``).
 The trial's figure is the worst path in the placed report of that run; its
 other figures were not kept.
 
-The gating rows are trial layouts of release 1.1, each from commit 7804060
-with that trial's changes, which were not committed; the power record says
-what each changed. Their slack is the flow's final report, before the SLVT step
-of 24733bb.
+The gating rows 1 to 4 on 7804060 are trial layouts of release 1.1, each
+from that commit with the trial's changes, which were not committed; the power
+record says what each changed. Their slack is the flow's final report, before
+the SLVT step of 24733bb. Trial 4 was then committed and laid out with the
+SLVT step (24733bb), and trial 5 is the layout of ce66347, which release 1.1
+keeps.
 
 For release 1.1, the rows of ``tlb_stage`` in ``signoff.csv`` were written by
-the whole run of A0 on the layout of 24733bb, and those of ``tlb_stage_b0`` by
-``signoff run signoff/tlb_stage_b0.toml --only
-size,placement,frozen,slack,power,routing,goals --record`` on the ECO of
-aba0029; B0's bench, constraint and exception figures are still those of
-release 1.0. The paragraph below describes release 1.0.
+A0's second whole run on the layout of ce66347, and those of
+``tlb_stage_b0`` by B0's whole run on the ECO of 6d80de3. The paragraph below describes release 1.0.
 
 ``signoff.csv`` holds the main figures of A0 on the layout of commit 1669da9,
 written by ``signoff run --record``: the third whole run's figures renewed by

@@ -5,45 +5,53 @@ Release 1.1
 -----------
 
 For release 1.1 the ECO was made again on A0's routed database of commit
-24733bb, whose RTL has the clock gates of the staging state. ``make
-eco-patch`` searched a new netlist patch in three rounds. Round 1 missed bit 4
-of the ID value and round 2 the top bit of the fault counter; the third was
-proved register by register against the synthesized B0 netlist (85,638
-cells). The patch, committed in ``eco/patch/``, adds 220 cells with the two
-flag registers, moves 71 pins and removes 122 cells. ``make b0-final`` then
-applied it, proved it again, and ran the ECO stage and the three routed repair
-sessions at eight threads.
+ce66347, whose netlist has synthesis's clock gates and the RTL of release
+1.0. ``make eco-patch`` searched a new netlist patch in three rounds. Round 1
+missed bit 4 of the ID value and round 2 bit 28 of the fault counter; the
+third was proved register by register against the synthesized B0 netlist
+(80,888 cells). The patch, committed in ``eco/patch/``, adds 194 cells with
+the two flag registers, moves 60 pins and removes 106 cells. ``make
+b0-final`` applied it, proved it again, and ran the ECO stage and the three
+routed repair sessions at eight threads.
 
-Two faults of the search were found on the way and mended. A move of loads
-could close a combinational loop through the new logic, which stopped the
-search (4ff1304), and a cell with two outputs was copied for one of them with
-the other wired to a net that an earlier copy already drove, which the proof
-refused (0b2874a). Each proof had 60 s; the proof of the gate that joins each
-entry's generation check with its flag, over some 2,500 endpoints, ran out of
-that time, and those searches drifted to over 1,000 differing endpoints. With
-300 s it passed in the first minutes (454055b).
+The first search stopped with a combinational loop. A move whose proof failed
+was taken back pin by pin from the patch's list of moves, which leaves out
+the pins of cells that earlier moves had added, so a loop through such a cell
+stayed (9c1c21d).
 
-=====================================  ===================  ===================
-Figure                                 1.0 (on 1669da9)     1.1 (on 24733bb)
-=====================================  ===================  ===================
-Patch cells (flag registers)           138 (2)              220 (2)
-Cells added by the ECO stage           289                  331
-A0 cells removed, moved, resized       52, 31, 30           122, 0, 0
-Setup slack, SS (sign-off)             +23.1 ps             -90.7 ps
-Hold slack, FF (sign-off)              +12.8 ps             +11.4 ps
-Standard-cell power (sign-off)         21.9 mW              18.4 mW
-Supply straps M1 to M7, macros         unchanged            unchanged
-Equivalence with the patched RTL       passes               passes
-=====================================  ===================  ===================
+The ECO stage added 296 cells, 103 of them in the B0 room, and moved or
+resized none of A0's. After routing, setup missed by 125.4 ps at SS on 30
+endpoints. The worst path ran from the fill buffer's ROB tag through the
+squash compare and the response status into the patch's copy of the fault
+counter's increment, whose carry the patch copies bit by bit from the
+synthesized B0 netlist, to ``u_registers.g_counter[4].count[31]``. The
+counter's gated clock arrived at 262 ps against the fill buffer's 307 ps, so
+45 ps of the miss came from the frozen clock tree. The slow-corner repair
+session stopped at once, since with its default rounds a miss that far from
+the target is not worth new wires (``-136 ps``, router's extraction). The
+ECO's repair sessions now take their own router settings
+(``tools/eco_hooks.tcl``), which repair for any gain and hold every clock net
+and its driver, so that no register's clock moves. The slow session then
+reached -0.8 ps in its first round and +21.5 ps in its second, by 21 buffers
+and 14 resized cells, and the final report read +28.7 ps (7780e05, 6d80de3).
 
-The 1.1 figures come from ``signoff run signoff/tlb_stage_b0.toml --only
-size,placement,frozen,slack,power,routing,goals --record``; no whole run of
-B0 was made for 1.1. Setup fails on 65 endpoints, 3.85 ns in all. The worst
-path runs from the fill buffer's ROB tag at (119, 72) um through eight of the
-patch's cells of the response status to the retry counter at (86, 6) um,
-about 100 um in all. The patch copies that logic from the synthesized B0
-netlist in place of A0's, and the repair sessions left -100 ps.
-``signoff/pending`` lists it.
+=====================================  ===================  ===================  ===================
+Figure                                 1.0 (on 1669da9)     trial 4 (24733bb)    1.1 (on ce66347)
+=====================================  ===================  ===================  ===================
+Patch cells (flag registers)           138 (2)              220 (2)              194 (2)
+Cells added by the ECO                 289                  331                  333
+A0 cells removed, moved, resized       52, 31, 30           122, 0, 0            106, 72, 54
+Setup slack, SS (sign-off)             +23.1 ps             -90.7 ps             +28.7 ps
+Hold slack, FF (sign-off)              +12.8 ps             +11.4 ps             +10.9 ps
+Standard-cell power (sign-off)         21.9 mW              18.4 mW              16.95 mW
+Supply straps M1 to M7, macros         unchanged            unchanged            unchanged
+Equivalence with the patched RTL       passes               passes               passes
+=====================================  ===================  ===================  ===================
+
+Of A0's cells, 16 were both moved and resized, so 110 cells changed in all,
+against the bound of 300. The routed DEF (``5_route.def``) has the SHA-256
+77333bd5083124d6... B0's whole sign-off run of release 1.1 passed every check
+(`record <signoff_b1_whole_run.rst>`_).
 
 Release 1.0
 -----------
