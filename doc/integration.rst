@@ -271,10 +271,10 @@ clock insertion at SS        247.4 ps (mean)     247.6 ps (mean)
 ===========================  ==================  ==================
 
 These are the figures of release 1.0. On the layouts of release 1.1, A0
-(commit 24733bb) reads +28.3 ps of setup, +11.9 ps of hold and +149.0 ps of
-shift-mode setup with a mean insertion of 254 ps. B0 on it reads -90.7 ps of
-setup at SS on a path from the fill buffer to the retry counter, so release
-1.1's B0 views must not be used until that path is mended.
+(commit ce66347) reads +32.3 ps of setup, +11.1 ps of hold and +193.1 ps of
+shift-mode setup, with a mean insertion of 283 ps at SS. B0 on it reads
++28.7 ps of setup, +10.9 ps of hold and +193.7 ps of shift-mode setup, with
+the same clock tree.
 
 Paths into and out of the SRAMs rest on their typical-only timing view, so the
 slacks of those paths and the timing models' arcs through the SRAMs are

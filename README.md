@@ -18,45 +18,42 @@ region and routes only what changed.
 
 ## Release 1.1
 
-Release 1.1 recovers standard-cell power at 1.2 GHz in both revisions. The
-staging state's valid, pending and promoted flops are clocked in 16 groups of
-32 entries, and the log's two record entries and the walk cache's read
-capture through gates of their own, each opening only in a cycle that can
-load one of its flops. The RTL change is proved equal to the RTL of release
-1.0, module by module from reset (`make equivalence-base`), and the bench is
-that of release 1.0, which is locked for this release. After the routed setup
-repair, SLVT cells with 100 ps of slack go back to LVT. A0 was laid out again,
-and B0 made again by the ECO on the new A0 routed database, with a new netlist
-patch in `eco/patch/`. [runs/power_recovery.rst](runs/power_recovery.rst)
-records the trials and the figures by group.
+Release 1.1 recovers standard-cell power at 1.2 GHz in both revisions with
+the RTL as frozen at release 1.0. Synthesis puts a clock gate on every set of
+64 or more register bits that share an enable, 84 gates for 3,147 bits, most
+of them on the log's key registers. The scan stage opens them with
+`scan_en`. After the routed setup repair, SLVT cells with 100 ps of slack go
+back to LVT. A0 was laid out again, and B0 made again by the ECO on the new
+A0 routed database, with a new netlist patch in `eco/patch/` and routed repair
+sessions that hold the frozen clock tree. The bench is that of release 1.0,
+which is locked for this release.
+[runs/power_recovery.rst](runs/power_recovery.rst) records the five trials
+and the figures by group. An earlier form with RTL clock gates on the staging
+state (18.4 mW) moved the mutant draw, of which the locked bench caught 25 of
+30, and it was taken out.
 
-Release 1.1 is not made. A0 meets every target of the specification and of
-this release in its whole sign-off run but one: the mutant runs catch 25 of
-the 30 mutants drawn over the RTL (at least 85%, that is 26, are needed),
-since the RTL change moved the draw, and the bench that could kill the new
-survivors is locked for this release (`signoff/pending`). B0 was made again
-by the ECO on the new A0 routed database and proved equal to its RTL, but it misses setup by 90.7 ps at the slow corner
-on one path through the patch's copied status logic (`signoff/pending`), so
-it is not signed off. `make signoff` was not
-run from a clean clone for this release. The routed DEFs of this build have the SHA-256
-039b1886387d0f40... (A0, commit 24733bb) and fe8573c59e382b26... (B0, commit aba0029). A clone of 2391799 with an empty build and
-an empty HOME rebuilt the same A0 routed DEF in `make check`, whose bench
-step ended with the mutant miss open as listed; that run had not finished when
-these records were written.
+Both revisions of release 1.1 passed a whole sign-off run: A0 on the layout
+of commit ce66347 (28 checks) and B0 on the ECO of commit 6d80de3 (29 checks),
+and the project's own checks passed on both. `make signoff` has not yet been
+run as one command from a clean clone, so release 1.1 is not yet named as
+made, and release 1.0 (f1b9571) stays the released one. A clean clone of
+cdbb67a with an empty build and an empty HOME passed `make check` in 33
+minutes and rebuilt the same routed DEFs, whose SHA-256 are
+9e494f04f1c832c9... (A0) and 77333bd5083124d6... (B0).
 
 | figure | 1.0 A0 | 1.1 A0 | 1.0 B0 | 1.1 B0 |
 |---|---|---|---|---|
-| standard-cell power on the workload at TT | 21.9 mW | 18.4 mW | 21.9 mW | 18.4 mW |
-| total power, with the macros' 26.4 mW | 48.3 mW | 44.8 mW | 48.3 mW | 44.8 mW |
-| setup slack, SS | +22.5 ps | +28.3 ps | +23.1 ps | -90.7 ps |
-| hold slack, FF | +12.4 ps | +11.9 ps | +12.8 ps | +11.4 ps |
-| clock skew, project clock report | 23.7 ps | 29.3 ps | 23.8 ps | 29.1 ps |
+| standard-cell power on the workload at TT | 21.9 mW | 16.94 mW | 21.9 mW | 16.95 mW |
+| total power, with the macros' 26.4 mW | 48.3 mW | 43.4 mW | 48.3 mW | 43.4 mW |
+| setup slack, SS | +22.5 ps | +32.3 ps | +23.1 ps | +28.7 ps |
+| hold slack, FF | +12.4 ps | +11.1 ps | +12.8 ps | +10.9 ps |
+| clock skew, project clock report | 23.7 ps | 28.5 ps | 23.8 ps | 28.8 ps |
 | SLVT share of cells | 14.0% | 13.0% | 14.1% | 13.1% |
-| standard-cell area | 12,101.7 um2 | 12,287.6 um2 | 12,120.8 um2 | 12,307.7 um2 |
-| clock gates | 123 | 142 | 123 | 142 |
-| B0: A0 cells moved or resized (at most 300) | n/a | n/a | 61 | 0 (331 added, 122 removed) |
-| mutants caught (all, control) | 27 of 30, 19 of 20 | 25 of 30, 20 of 20 | 27 of 30, 19 of 20 | not run |
-| sign-off | release run, PASS | whole run, mutants fail (listed) | release run, PASS | slack, power, routing, frozen, placement and size checks only |
+| standard-cell area | 12,101.7 um2 | 11,951.6 um2 | 12,120.8 um2 | 11,974.2 um2 |
+| clock gates | 123 | 207 | 123 | 207 |
+| B0: A0 cells moved or resized (at most 300) | n/a | n/a | 61 | 126 (72 moved, 54 resized; 333 added, 106 removed) |
+| mutants caught (all, control) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| sign-off | release run, PASS | whole run, PASS | release run, PASS | whole run, PASS |
 
 ## Release 1.0
 
@@ -78,62 +75,55 @@ revisions.
 
 ## Targets and results
 
-A0's figures come from its whole sign-off run on the layout of commit 24733bb
-([record](runs/signoff_a1_whole_run.rst)), and B0's from its sign-off run of the slack, power, routing, frozen, placement, size and goals checks and the project's own checks, on the ECO of commit aba0029 ([record](runs/eco_b0.rst)). Records
-are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the main figures
-of both.
+A0's figures come from its second whole sign-off run of release 1.1, on the
+layout of commit ce66347 ([record](runs/signoff_a1_second_whole_run.rst)),
+and B0's from its whole sign-off run on the ECO of commit 6d80de3 ([record](runs/signoff_b1_whole_run.rst)). Records are in [runs/](runs/README.rst), and
+`runs/signoff.csv` holds the main figures of both.
 
 | target (specification, release 1.1) | A0 | B0, ECO on it | run |
 |---|---|---|---|
-| core clock 1.2 GHz at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty; at least +10 ps | setup slack +28.3 ps | setup slack -90.7 ps, listed in `signoff/pending` | sign-off slack check |
-| hold at SS and FF, 8 ps uncertainty; at least +5 ps | hold slack +11.9 ps (FF) | hold slack +11.4 ps (FF) | sign-off slack check |
-| APB clock 100 MHz, asynchronous; scan shift 100 MHz | shift setup +149.0 ps, hold +11.9 ps | shift setup +145.4 ps, hold +11.4 ps | sign-off slack check |
-| standard-cell power on the workload at TT at most 18.6 mW (15% below 1.0) | 18.4 mW (44.8 mW less the macros' 26.4 mW) | 18.4 mW (44.8 mW less the macros' 26.4 mW) | sign-off power check and goals |
-| clock skew within the 30 ps that the tree is judged against | 29.3 ps | 29.1 ps | project clock report |
+| core clock 1.2 GHz at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty; at least +10 ps | setup slack +32.3 ps | setup slack +28.7 ps | sign-off slack check |
+| hold at SS and FF, 8 ps uncertainty; at least +5 ps | hold slack +11.1 ps (FF) | hold slack +10.9 ps (FF) | sign-off slack check |
+| APB clock 100 MHz, asynchronous; scan shift 100 MHz | shift setup +193.1 ps, hold +11.1 ps | shift setup +193.7 ps, hold +10.9 ps | sign-off slack check |
+| standard-cell power on the workload at TT at most 18.6 mW (15% below 1.0) | 16.94 mW (43.37 mW less the macros' 26.43 mW) | 16.95 mW (43.38 mW less the macros' 26.43 mW) | sign-off power check and goals |
+| clock skew within the 30 ps that the tree is judged against | 28.5 ps | 28.8 ps | project clock report |
 | SLVT at most 25% of cells, and not above 1.0's 14.1% | 13.0% | 13.1% | final netlist |
-| static IR drop at most 3% a rail | 1.11% VDD, 1.12% VSS | not run for 1.1 | sign-off ir check |
+| static IR drop at most 3% a rail | 0.91% VDD, 1.05% VSS | 0.91% VDD, 1.06% VSS | sign-off ir check |
 | outline a rectangle 2:1 wide, fixed at RTL freeze (at most 25,000 um2, aspect 1.99 to 2.01); macro places of 1.0 | 223.56 x 111.78 um, 24,990 um2; the 18 macros at 1.0's places | the same | sign-off goals check, target check |
 | signals on M1 to M7, M8 and M9 power only | signals on M2 to M7 | the same | sign-off routing check |
 | 15 x 15 um keep-out, 2 um halo, 35% from the west edge at mid-height | blocked on every layer, no cell or strap inside | unchanged | target check (A0), layout comparison (B0) |
 | no global-route overflow in the macro channels | 0 | 0 | macro channel check |
-| every SRAM pin reached without router violations | 0 router markers, 0 DRC markers | 0 router markers; 2,118 SRAM pins reached; DRC not run for 1.1 | sign-off routing and drc checks, macro channel check |
+| every SRAM pin reached without router violations | 0 router markers, 0 DRC markers | 0 router markers, 0 DRC markers | sign-off routing and drc checks, macro channel check |
 | two lookups a cycle, a hit within 6 cycles, 12 slots finish a walk every 14 cycles | 2.0, 6, 13.87 (41.62 at 4 slots) | the same, with the B0 bench patch | bench workload run |
-| B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | none moved or resized, 331 added and 122 removed; frozen check passes, supply straps on M1 to M7 unchanged | sign-off frozen and goals checks, layout comparison |
+| B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | 72 moved and 54 resized, 333 added and 106 removed; supply straps on M1 to M7 and macros unchanged | sign-off frozen and goals checks, layout comparison |
 | B0: no stale translation staged after an invalidation | A0 stages one (the erratum, `+test=erratum_a0`) | none, by `+test=erratum_a0` with the B0 bench patch | sign-off bench check |
 
 ## Status
 
-A0 of release 1.1 is not signed off: its whole run passed 27 checks and failed
-the mutant runs alone, a miss now listed in [signoff/pending](signoff/pending). B0 of release
-1.1 is not signed off: setup misses by 90.7 ps at the slow corner, and no
-whole run was made. Release 1.0 (f1b9571) is the signed-off release of both
-revisions.
+Both revisions of release 1.1 pass whole sign-off (SIGNOFF PASS): A0 with 28
+checks and B0 with 29, on the layouts that a clean clone rebuilds byte for
+byte. Release 1.1 is not yet named as made, because `make signoff` has not
+been run as one command from a clean clone for it. Release 1.0 (f1b9571) is
+the released version of both revisions.
 
 The project's own checks passed on both 1.1 layouts: scan shift through every
-chain, four-state reset, the clock report (29.3 ps of skew in A0 and 29.1 ps
-in B0, against 30 ps), the macro channels (no overflow, 2,118 SRAM pins
-reached in each), the floorplan and scan targets and the B0 design-in on A0,
-and the layout comparison of B0 with A0. Both final netlists are proved equal
-to their RTL, and the three changed modules are proved equal to the RTL of
-release 1.0 from reset (`make equivalence-base`). The bench passes all twelve
-runs on A0 and, with the patches of `eco/`, on B0.
+chain, four-state reset, the clock report (28.5 ps of skew in A0 and 28.8 ps
+in B0, against 30 ps), the macro channels (no overflow), the floorplan and
+scan targets and the B0 design-in on A0, and the layout comparison of B0 with
+A0. Both final netlists are proved equal to their RTL. The bench passes all
+twelve runs on A0 and, with the patches of `eco/`, on B0.
 
 Open, and known:
 
-- Mutants: on the RTL of 1.1 the runs catch 25 of 30 (85% needed) and 20 of
-  20. The staging state's new form moved the draw, and two of the five
-  survivors are new (a compare in the walk slot, and one entry in each group
-  of the staging state set valid by a reset). The bench is locked for this
-  release, so no test was added.
-- B0 setup: the new ECO patch copies the response-status logic from the
-  synthesized B0 netlist, and its path from the fill buffer to the retry
-  counter misses by 90.7 ps ([record](runs/eco_b0.rst)).
-- Power: 18.4 mW of standard-cell power in both revisions leaves 0.2 mW under
-  the bound. The log's key registers and the lookup checks' stage registers
-  stay on the free clock ([record](runs/power_recovery.rst)).
-- The clock report's skew is 0.7 ps (A0) and 0.9 ps (B0) under its bound.
 - `make signoff` was not run from a clean clone for release 1.1, and no
   release run was made.
+- The clock report's skew is 1.5 ps (A0) and 1.2 ps (B0) under its bound.
+- The staging state (2.3 mW) and the lookup checks' stage registers (1.5 mW)
+  stay on the free clock. The staging state has no enable in the RTL.
+- The bench does not kill two mutants of an RTL draw that RTL clock gates on
+  the staging state gave (a compare in the walk slot's held fill, and entry 16
+  of each group of 32 staging entries set valid by a reset); the draw of the
+  RTL as it stands does not select them ([record](runs/signoff_a1_whole_run.rst)).
 - The A0 erratum: A0 can stage a stale translation after a broadcast
   invalidation, as the requirements describe. Firmware must follow the
   workaround in the integration notes; B0 has no erratum.
@@ -156,10 +146,11 @@ Open, and known:
   power. The DRC deck ran on the windows that sign-off draws, and LVS traced
   the GDS's metal to the cells' pins, since the kit has no LVS deck.
 
-RTL freeze was declared at commit 89e51c9. Two RTL changes followed: one for
-the A0 erratum as the requirements state it (commit cef6e06, design review
-DR-12), and the clock gates of release 1.1 (commit 5647209), whose reason is
-the power report of release 1.0.
+RTL freeze was declared at commit 89e51c9. One RTL change followed, for the
+A0 erratum as the requirements state it (commit cef6e06, design review
+DR-12). The clock gates that release 1.1 first put into the RTL (commit
+5647209) were taken out again (commit 9dfe190), so the RTL of release 1.1 is
+that of release 1.0.
 
 ## Using the repository
 
@@ -177,7 +168,6 @@ the machine or from Debian's packages.
 | `make place`, `make route`, `make final`, `make views` | A0's layout stages and hand-off views, in `build/flow` |
 | `make eco`, `make b0-final`, `make b0-views` | the B0 ECO on A0's routed database, B0's final layout and its hand-off views, in `build/b0/flow` |
 | `make checks`, `make b0-checks` | the project's own checks: scan shift, four-state reset, clock tree, macro channels and B0 design-in on A0; scan shift, four-state reset, clock tree, macro channels, layout comparison and equivalence on B0 |
-| `make equivalence-base` | the modules changed since release 1.0 proved equal to that release's RTL from reset |
 | `make eco-patch` | a new search for B0's netlist patch on A0's routed database, written into `eco/patch/` |
 | `make signoff` | both revisions from a clean build to GDS and views, then the whole sign-off of each and the project's own checks |
 
