@@ -102,7 +102,8 @@ of trials 1 to 3 met setup by 25.3 ps after routing, from
 test enable low, so the scan stage connects it to ``scan_en`` (commit
 ce66347); the shift run passes through all eight chains.
 
-Trial 5 was kept. Sign-off's mutant run on its RTL (``--only mutants``)
+Trial 5 was kept, and its figures in the table are those of its layout with
+the SLVT step. Sign-off's mutant run on its RTL (``--only mutants``)
 catches 27 of 30 and 19 of 20, as in release 1.0, and every run of the locked
 bench passes.
 
