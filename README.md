@@ -32,14 +32,14 @@ and the figures by group. An earlier form with RTL clock gates on the staging
 state (18.4 mW) moved the mutant draw, of which the locked bench caught 25 of
 30, and it was taken out.
 
-Both revisions of release 1.1 passed a whole sign-off run: A0 on the layout
-of commit ce66347 (28 checks) and B0 on the ECO of commit 6d80de3 (29 checks),
-and the project's own checks passed on both. `make signoff` has not yet been
-run as one command from a clean clone, so release 1.1 is not yet named as
-made, and release 1.0 (f1b9571) stays the released one. A clean clone of
-cdbb67a with an empty build and an empty HOME passed `make check` in 33
-minutes and rebuilt the same routed DEFs, whose SHA-256 are
-9e494f04f1c832c9... (A0) and 77333bd5083124d6... (B0).
+Release 1.1 is commit c472e5d. A clone of it with an empty build and an
+empty HOME ran `make signoff` as one command in 233 minutes: it rebuilt both
+revisions to GDS and views, and sign-off ended SIGNOFF PASS on A0 (29 checks)
+and on B0 (30 checks), with the project's own checks passing on both
+([record](runs/release_1_1.rst)). The routed DEFs have the SHA-256
+9e494f04f1c832c9... (A0) and 77333bd5083124d6... (B0), the same as those of
+the whole sign-off runs of A0 on the layout of commit ce66347 and of B0 on
+the ECO of commit 6d80de3, from which the figures below come.
 
 | figure | 1.0 A0 | 1.1 A0 | 1.0 B0 | 1.1 B0 |
 |---|---|---|---|---|
@@ -53,7 +53,7 @@ minutes and rebuilt the same routed DEFs, whose SHA-256 are
 | clock gates | 123 | 207 | 123 | 207 |
 | B0: A0 cells moved or resized (at most 300) | n/a | n/a | 61 | 126 (72 moved, 54 resized; 333 added, 106 removed) |
 | mutants caught (all, control) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| sign-off | release run, PASS | whole run, PASS | release run, PASS | whole run, PASS |
+| sign-off | release run, PASS | `make signoff` from a clean clone, PASS | release run, PASS | `make signoff` from a clean clone, PASS |
 
 ## Release 1.0
 
@@ -100,11 +100,10 @@ and B0's from its whole sign-off run on the ECO of commit 6d80de3 ([record](runs
 
 ## Status
 
-Both revisions of release 1.1 pass whole sign-off (SIGNOFF PASS): A0 with 28
-checks and B0 with 29, on the layouts that a clean clone rebuilds byte for
-byte. Release 1.1 is not yet named as made, because `make signoff` has not
-been run as one command from a clean clone for it. Release 1.0 (f1b9571) is
-the released version of both revisions.
+Release 1.1 (commit c472e5d) is signed off in both revisions: one `make
+signoff` from a clean clone gave SIGNOFF PASS on A0 (29 checks) and on B0
+(30 checks), and the project's own checks passed. Release 1.0 (f1b9571) stays
+buildable from its own commit.
 
 The project's own checks passed on both 1.1 layouts: scan shift through every
 chain, four-state reset, the clock report (28.5 ps of skew in A0 and 28.8 ps
@@ -115,8 +114,8 @@ twelve runs on A0 and, with the patches of `eco/`, on B0.
 
 Open, and known:
 
-- `make signoff` was not run from a clean clone for release 1.1, and no
-  release run was made.
+- The release bars of sign-off (`signoff run --release`) were not run on
+  release 1.1.
 - The clock report's skew is 1.5 ps (A0) and 1.2 ps (B0) under its bound.
 - The staging state (2.3 mW) and the lookup checks' stage registers (1.5 mW)
   stay on the free clock. The staging state has no enable in the RTL.
