@@ -7,8 +7,8 @@ command (``SIGNOFF_JOBS`` at its default of 6). It rebuilt both revisions
 from the RTL to GDS and views, then ran the whole sign-off of A0 and A0's own
 checks, and the whole sign-off of B0 and B0's own checks, one after the other.
 The clone stood beside the locked limits and bench, so the lock check
-compared them. The command took 233 minutes (3 h 52 min 34 s of wall time, 14.3 GB at
-most in memory) and exited with status 0. No other layout or sign-off run
+compared them. The command took 233 minutes (3 h 52 min 34 s of wall time,
+14.3 GB of memory at most) and exited with status 0. No other layout or sign-off run
 was made on the machine beside it.
 
 ::
@@ -18,7 +18,6 @@ was made on the machine beside it.
     targets: PASS
     SIGNOFF PASS tlb_stage_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
     checks: PASS
-    eqcheck: exit 0 after 31 s
     compare: PASS
 
 Routed databases
