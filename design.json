@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8333,
-      "target_ns": 0.8333
+      "period_ns": 0.7692,
+      "target_ns": 0.7692
     },
     {
       "port": "pclk",

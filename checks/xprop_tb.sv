@@ -3,7 +3,7 @@
 
 module xprop_tb;
 
-  localparam real CLK_PERIOD_NS = 0.8333;
+  localparam real CLK_PERIOD_NS = 0.7692;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_CYCLES = 40;
   localparam int PRESET_CYCLES = 6;

@@ -58,8 +58,8 @@ set_output_delay {*}$apb -min 0 $apb_out
 # Bound the register crossing between clk and pclk as in functional mode. The
 # request and acknowledge pass two-flop synchronizers while the data beside
 # them is held, so only the skew between data and request has to be limited.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 769.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 769.2 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The synchronizers settle the crossing, so it has no hold requirement
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -68,13 +68,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # is loaded in the same core edge that raises the acknowledge. pready follows
 # two pclk edges later, so the read data keeps the crossing's bound of one core
 # period ahead of the APB output budget.
-set_max_delay 4833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_ports prdata*]
+set_max_delay 4769.2 -ignore_clock_latency -from [get_clocks clk] -to [get_ports prdata*]
 # Held data of the crossing, with no hold requirement
 set_false_path -hold -from [get_clocks clk] -to [get_ports prdata*]
 
 # Bound the resets as in functional mode. Each asserts its synchronizer and the
 # handshake outputs asynchronously and is released through the synchronizer.
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 769.2 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports presetn]

@@ -16,11 +16,11 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram7_128x64 = 2.0, fakeram_32x46 = 0.8 }
 
-# Core clock, 1.2 GHz
+# Core clock, 1.3 GHz grade (a quarter of DDR5-5200)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.8333
+period_ns = 0.7692
 uncertainty_ns = [0.008, 0.025]
 
 # APB clock, 100 MHz, asynchronous to clk
@@ -37,12 +37,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
+# Port budgets keep their share of the period at 1.3 GHz
+
 # Load/store pipeline, north
 [[timing.port]]
 name = ["lookup0_*", "lookup1_*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.277]
+output_ns = [0.0, 0.277]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -50,8 +52,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["rob_*"]
 modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -59,8 +61,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["l2_*"]
 modes = ["func"]
-input_ns = [0.0, 0.415]
-output_ns = [0.0, 0.415]
+input_ns = [0.0, 0.383]
+output_ns = [0.0, 0.383]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -68,8 +70,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["l2tlb_*", "inv_*"]
 modes = ["func"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns = [0.0, 0.346]
+output_ns = [0.0, 0.346]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -105,7 +107,7 @@ min = 2.0
 
 # A staging hit returns within 6 cycles of its request
 [[goal]]
-figure = "bench_max_hit_latency_cycles"
+figure = "bench_hit_latency_cycles"
 max = 6
 
 # 12 slots finish a four-level walk that misses the walk cache every 14 cycles
@@ -124,3 +126,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.99
 max = 2.01
+
+# Standard-cell power on the workload at TT at 1.3 GHz, the macros' own left out
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.1

@@ -8,13 +8,6 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# Standard-cell power on the workload at TT: at least 15% below release 1.0's
-# 21.9 mW, the power figure less the macros' own
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 18.6
-
 # Functional and scan shift modes
 [[mode]]
 name = "func"

@@ -27,13 +27,6 @@ figure = "eco_cells_changed"
 value = "cells_moved + cells_resized"
 max = 300
 
-# Standard-cell power on the workload at TT: at least 15% below release 1.0's
-# 21.9 mW, the power figure less the macros' own
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 18.6
-
 # Functional and scan shift modes
 [[mode]]
 name = "func"
