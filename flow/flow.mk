@@ -385,3 +385,11 @@ check-targets:
 
 signoff-early:
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# Worst paths of a saved stage by class, with the number below zero
+.PHONY: stage-paths
+stage-paths:
+	@$(FLOW_ENV) VIEW_CORNER=slow PATHS_STAGE=$(PATHS_STAGE) $(PNR) -log $(FLOW_DIR)/logs/paths_$(PATHS_STAGE).log flow/stage_paths.tcl > /dev/null
+	@grep -E "^(worst slack|tns)" $(FLOW_DIR)/logs/paths_$(PATHS_STAGE).log
+	@echo "endpoints below zero: $$(grep -c '(VIOLATED)' $(FLOW_DIR)/reports/paths_$(PATHS_STAGE).ends.txt)"
+	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/paths_$(PATHS_STAGE).txt --classes --count 10
