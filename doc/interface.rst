@@ -294,7 +294,10 @@ write until every lookup and promotion that read a row before the clear has
 left. FLUSH bit 1 clears every walk-cache valid bit.
 
 The counters are 32 bits, wrap at 2^32, count only while CTRL bit 1 is set,
-and can count two events a cycle where both ports take part.
+and can count two events a cycle where both ports take part. A counter shows
+an event from the cycle after it. Whether an event counts is decided in its
+own cycle, so an event in the cycle of a clear or while CTRL bit 1 is clear is
+not counted.
 
 ======  ==================  =========================================================
 Offset  Counter             Counts

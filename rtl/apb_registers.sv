@@ -86,6 +86,7 @@ module apb_registers #(
 
   logic [COUNTERS-1:0]       counter_clear;
   logic [COUNTERS-1:0][1:0]  counter_step;
+  logic [COUNTERS-1:0][1:0]  counter_event;
   logic [COUNTERS-1:0][31:0] counter_value;
 
   // Decode the offset
@@ -240,16 +241,30 @@ module apb_registers #(
   assign counters_enable = control[1];
 
   // Add up the events of each counter
-  assign counter_step[0] = 2'(ev_lookups[0]) + 2'(ev_lookups[1]);
-  assign counter_step[1] = 2'(ev_hits[0]) + 2'(ev_hits[1]);
-  assign counter_step[2] = {1'b0, ev_walk_start};
-  assign counter_step[3] = 2'(ev_retries[0]) + 2'(ev_retries[1]);
-  assign counter_step[4] = 2'(ev_faults[0]) + 2'(ev_faults[1]);
-  assign counter_step[5] = {1'b0, ev_walk_done};
-  assign counter_step[6] = {1'b0, ev_promotion};
-  assign counter_step[7] = {1'b0, ev_invalidation};
-  assign counter_step[8] = {1'b0, ev_switch};
-  assign counter_step[9] = {1'b0, ev_squash_drop};
+  assign counter_event[0] = 2'(ev_lookups[0]) + 2'(ev_lookups[1]);
+  assign counter_event[1] = 2'(ev_hits[0]) + 2'(ev_hits[1]);
+  assign counter_event[2] = {1'b0, ev_walk_start};
+  assign counter_event[3] = 2'(ev_retries[0]) + 2'(ev_retries[1]);
+  assign counter_event[4] = 2'(ev_faults[0]) + 2'(ev_faults[1]);
+  assign counter_event[5] = {1'b0, ev_walk_done};
+  assign counter_event[6] = {1'b0, ev_promotion};
+  assign counter_event[7] = {1'b0, ev_invalidation};
+  assign counter_event[8] = {1'b0, ev_switch};
+  assign counter_event[9] = {1'b0, ev_squash_drop};
+
+  // Register the counted events, so that the squash compares and port decodes
+  // behind them end at a flop and not in the 32-bit adders. A counter shows an
+  // event one cycle later. Events of the cycle in which the counter is cleared,
+  // or while counting is disabled, are dropped as before.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_step <= '0;
+    end else begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        counter_step[k] <= (counters_enable && !counter_clear[k]) ? counter_event[k] : 2'd0;
+      end
+    end
+  end
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        counter_load;
@@ -257,7 +272,7 @@ module apb_registers #(
     logic [31:0] count;
 
     assign counter_clear[k] = core_write & (request_index == REG_COUNTER + 4'(k));
-    assign counter_load = rst | counter_clear[k] | (counters_enable & (counter_step[k] != 2'd0));
+    assign counter_load = rst | counter_clear[k] | (counter_step[k] != 2'd0);
 
     clock_gate u_gate (
       .clk         (clk),
