@@ -43,7 +43,7 @@ b0-synth: $(B0_SYNTH_NETLIST)
 # feeds the patch, and its DEF the comparisons.
 ECO_START ?= $(FLOW_DIR)/5_route.odb
 B0_MACRO_VIEWS = $(foreach macro,$(MACROS),$(B0_FLOW_DIR)/views/$(macro).lib)
-ECO_ENV = $(FLOW_ENV) FLOW_DIR=$(B0_FLOW_DIR) MACRO_VIEWS="$(B0_MACRO_VIEWS)" ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) \
+ECO_ENV = $(FLOW_ENV) B0_MARGIN=0 FLOW_DIR=$(B0_FLOW_DIR) MACRO_VIEWS="$(B0_MACRO_VIEWS)" ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) \
 	PHYSICAL_CELLS="$(PHYSICAL_CELLS)" FILL_CELLS="$(FILL_CELLS)"
 
 $(ECO_DIR)/start.v $(ECO_DIR)/start.def &: $(ECO_START) eco/7_0_netlist.tcl $(B0_SYNTH_NETLIST)

@@ -40,6 +40,7 @@ proc read_constraints {} {
     if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "fast"} {
         set_max_transition $::env(FAST_SLEW_MAX) [current_design]
     }
+    tighten_b0_paths
 }
 
 # Read the constraints again once the wires are estimated or extracted. The port
@@ -47,6 +48,45 @@ proc read_constraints {} {
 # are read, and read before the wires they counted from arrivals without them.
 proc reread_constraints {} {
     read_sdc $::env(FUNC_SDC)
+    tighten_b0_paths
+}
+
+# Repair the paths from the fill-buffer entries into the banks, the staging
+# state and the tracker with B0_MARGIN more slack than the rest. Revision B0
+# adds its flags to the staging write-enable term on these paths with the clock
+# tree frozen. The bound is the core period less that margin, timed with the
+# clock latencies and uncertainty as the period is.
+proc b0_paths {} {
+    set from [get_pins -quiet -of_objects [get_cells -quiet $::env(FILL_BUFFER_ENTRIES)] -filter "is_register_clock"]
+    set to {}
+    foreach pin [all_registers -data_pins] {
+        set name [get_full_name $pin]
+        foreach pattern $::env(STAGING_WRITE_TARGETS) {
+            if {[string match $pattern $name]} {
+                lappend to $pin
+                break
+            }
+        }
+    }
+    foreach pattern $::env(STAGING_WRITE_TARGETS) {
+        lappend to {*}[get_pins -quiet $pattern/ENA]
+    }
+    return [list $from $to]
+}
+
+proc tighten_b0_paths {} {
+    if {![info exists ::env(B0_MARGIN)] || $::env(B0_MARGIN) == 0} {
+        return
+    }
+    lassign [b0_paths] from to
+    if {![llength $from] || ![llength $to]} {
+        error "b0 margin: no fill-buffer entry registers or staging write targets match"
+    }
+    if {[llength $to] < 1000} {
+        error "b0 margin: only [llength $to] staging write targets match"
+    }
+    set period [get_property [get_clocks clk] period]
+    set_max_delay [expr {$period - $::env(B0_MARGIN)}] -from $from -to $to
 }
 
 # Keep the cells that synthesis kept out, and the weak ones, away from repair

@@ -101,6 +101,14 @@ FAST_SLEW_MAX ?= 145
 # router's extraction reads fast-corner hold about 5 ps better than sign-off's.
 SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 15
+
+# Setup slack kept beyond SETUP_MARGIN on the paths from the fill-buffer entries
+# into the banks, the staging state and the tracker, where revision B0 adds its
+# flags to the staging write-enable term with the clock tree frozen. Its ECO cost
+# 3.6 ps of setup at 1.2 GHz, and the A0 sign-off margin is 10 ps.
+B0_MARGIN ?= 15
+FILL_BUFFER_ENTRIES ?= u_fill_buffer.g_entry*
+STAGING_WRITE_TARGETS ?= g_bank* u_state.* u_tracker.*
 DONT_USE_CELLS ?= $(SYNTH_DONT_USE)
 
 # Threshold-voltage recovery after the routed setup repair. Release 1.0 had
@@ -122,7 +130,8 @@ FLOW_ENV = TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" PNR_HOOKS=$(PNR_HOOKS) \
 	CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
 	CTS_BALANCE_SKEW=$(CTS_BALANCE_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
-	FAST_SLEW_MAX=$(FAST_SLEW_MAX)
+	FAST_SLEW_MAX=$(FAST_SLEW_MAX) B0_MARGIN=$(B0_MARGIN) FILL_BUFFER_ENTRIES="$(FILL_BUFFER_ENTRIES)" \
+	STAGING_WRITE_TARGETS="$(STAGING_WRITE_TARGETS)"
 
 # Content stamps: each is rewritten only when the text or files that it sums change,
 # so a stage reruns when its inputs differ, not when they were only touched
