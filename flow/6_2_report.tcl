@@ -57,4 +57,12 @@ foreach name [lrange $unconstrained 0 19] {
     puts $out "  $name"
 }
 puts $out "unloaded inputs [llength $unloaded]"
+
+# Report the setup slack of the paths that revision B0 changes, against which
+# the flow keeps B0_MARGIN in hand
+if {$mode eq "func"} {
+    lassign [b0_paths] from to
+    set path [find_timing_paths -from $from -to $to -path_delay max]
+    puts $out [format "b0 paths %s setup WNS %.1f ps, %d start and %d end pins" $corner [get_property $path slack] [llength $from] [llength $to]]
+}
 close $out
