@@ -87,12 +87,13 @@ PLACE_DENSITY ?= 0.68
 # for routing and comes out a few ps over it: a limit of 30 ps built 33.7 ps on
 # estimated wires and read 30.2 ps routed, a limit of 20 ps built 17.3 ps and
 # read 23.7 ps routed (runs/clock_tree_skew.rst). The balancing rounds on the
-# standing and routed tree aim at the same 20 ps.
+# standing and routed tree aim at 12 ps: at 1.3 GHz an aim of 20 ps read 26.9 ps
+# routed and 12 ps read 24.2 ps (runs/grade_1_3_ghz.rst).
 CTS_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
 CLOCK_SKEW_MAX ?= 30
 CTS_MAX_SKEW ?= 20
-CTS_BALANCE_SKEW ?= 20
+CTS_BALANCE_SKEW ?= 12
 CTS_GATE_CELL ?= ICGx3_ASAP7_75t_L
 CTS_GATE_REACH ?= 10
 
