@@ -119,3 +119,9 @@ reason = "CTRL and FLUSH hold two bits each, so only pwdata[1:0] and the strobe 
 what = "unread_input"
 names = ["pprot"]
 reason = "the registers give every protection type the same access"
+
+# Walks leaving their slot in the cycle of a squash, covering or younger
+[[extra_bench]]
+top = "walk_squash_tb"
+files = ["tests/walk_squash_tb.sv"]
+plusargs = ["+test=walk_squash"]
