@@ -6,6 +6,12 @@ set mode $::env(REPORT_MODE)
 set corner $::env(VIEW_CORNER)
 set sdc $::env([string toupper $mode]_SDC)
 set reports $::env(FLOW_DIR)/reports
+
+# Time another clock grade of the constraints when asked, into reports of its own
+if {[info exists ::env(CORE_GRADE)] && $::env(CORE_GRADE) ne ""} {
+    set ::core_grade $::env(CORE_GRADE)
+    set corner $corner.$::env(CORE_GRADE)ghz
+}
 set block [ord::get_db_block]
 
 # Read the parasitics that sign-off extracts before the constraints, since the

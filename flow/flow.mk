@@ -411,3 +411,17 @@ stage-paths:
 	@grep -E "^(worst slack|tns)" $(FLOW_DIR)/logs/paths_$(PATHS_STAGE).log
 	@echo "endpoints below zero: $$(grep -c '(VIOLATED)' $(FLOW_DIR)/reports/paths_$(PATHS_STAGE).ends.txt)"
 	@$(PYTHON) flow/path_summary.py $(FLOW_DIR)/reports/paths_$(PATHS_STAGE).txt --classes --count 10
+
+# Setup and hold of the final layout at the 1.2 GHz grade, with that grade's
+# port budgets, timed as the final report times the signed-off grade
+.PHONY: grade-1-2
+GRADE_1_2_REPORTS = $(foreach corner,$(FINAL_CORNERS),$(FLOW_DIR)/reports/6_final_func_$(corner).1.2ghz.txt)
+grade-1-2: $(GRADE_1_2_REPORTS)
+	@echo "Final design, mode func at the 1.2 GHz grade"
+	@grep -hE "^(setup|hold|b0 paths) " $^
+
+$(FLOW_DIR)/reports/6_final_func_%.1.2ghz.txt: $(FLOW_DIR)/6_final.def $(FINAL_SPEF) flow/6_2_report.tcl $(FUNC_SDC) $(MACRO_VIEWS) \
+		$(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS)
+	@$(FLOW_ENV) SLOW_LIBS="$(REPORT_SLOW_LIBS)" FAST_LIBS="$(REPORT_FAST_LIBS)" CORE_GRADE=1.2 \
+		REPORT_MODE=func VIEW_CORNER=$* FINAL_SPEF=$(FINAL_SPEF) PNR_HOOKS= $(TIMER) -log $(FLOW_DIR)/logs/6_2_report_func_$*.1.2ghz.log flow/6_2_report.tcl > /dev/null || \
+		{ tail -30 $(FLOW_DIR)/logs/6_2_report_func_$*.1.2ghz.log; exit 1; }
