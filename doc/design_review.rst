@@ -480,3 +480,69 @@ the documents, most by an integration limit.
        all 16. The testbench fails any ``inv_ack`` that rises while a set of
        a matching committed page is open. The core's and the operating
        system's limits have no run.
+
+Faster grade at 1.3 GHz
+-----------------------
+
+The plan's section on a faster grade, closed at 1.3 GHz (769.2 ps) on the
+same outline with the port budgets scaled by the period, was reviewed in the
+same way against the requirements, the plan and the limits. The port
+budgets, hold, the APB and scan shift, and the cycle counts were recomputed
+and hold. The four faults below were found, and the last column names the run
+that covers each. The runs are recorded in the run record *Closing A0 at
+1.3 GHz*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - FG-1
+     - The outline is fixed at 24,990 um2 and release 1.1 already fills
+       close to 62% of it. At 769.2 ps its worst path is about 32 ps short,
+       and closing that by upsizing and buffering pushes utilization past
+       62%.
+     - major
+     - Timing is closed first with changes that keep the footprint: the
+       counted events registered (20 flops), the routed repair for any gain,
+       the L2 arbiter drawn to its pins, and the tree balanced to a tighter
+       aim. SLVT stays within 25%. Utilization stays at most 62%, measured
+       by the target check, and a miss is listed, never met by a larger
+       outline.
+     - Target check on the placed 1.3 GHz layout: 61.9%. The final layout
+       holds 12,249 um2 of cells and taps by the same definition (67.1%),
+       with the repairs and the clock tree that the 14% growth of the plan
+       allows for; the area is in the 1.1-to-1.2 table of the README.
+   * - FG-2
+     - The B0 ECO cost 3.6 ps of setup at 1.2 GHz and adds an input to the
+       staging write-enable term with the clock tree frozen. An A0 closed at
+       exactly +10 ps leaves B0 at about +6 ps, with only 174 of the 300
+       changes left to repair it.
+     - major
+     - The layout flow repairs the paths from the fill-buffer entries into
+       the banks, the staging state and the tracker with 15 ps beyond the
+       general margin (``B0_MARGIN``), and the final report gives their
+       slack. The ECO is run on the first routed 1.3 GHz A0 that meets
+       timing before it is accepted.
+     - Final report of A0 (B0 paths +65.6 ps, all paths +27.6 ps), and the
+       B0 ECO on that A0's routed database: no A0 cell moved or resized,
+       routed setup +22.2 ps on the router's extraction before any repair,
+       and +26.6 ps at SS on B0's final layout (B0 paths +38.9 ps).
+   * - FG-3
+     - The power limit of 20.0 mW came from A0's 16.94 mW. B0's 16.95 mW
+       with the same scaling and allowance is 20.02 mW and would fail.
+     - minor
+     - The limit is 20.1 mW, derived from B0.
+     - Sign-off goals on both revisions (``cell_power_mw``).
+   * - FG-4
+     - The locked hit-latency goal read ``bench_max_hit_latency_cycles``,
+       but the bench prints ``FIGURE hit_latency_cycles``, so the goal names
+       a figure that no run makes and the 6-cycle target may go unjudged.
+     - minor
+     - The goal reads ``bench_hit_latency_cycles``.
+     - Sign-off goals on A0 at 1.3 GHz, whose line for the goal is quoted in
+       the run record.

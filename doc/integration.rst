@@ -12,7 +12,7 @@ budgets in *Speculative translation staging unit*.
 Clocks and resets
 -----------------
 
-Give ``clk`` the core clock (1.2 GHz) and ``pclk`` the 100 MHz APB clock. The
+Give ``clk`` the core clock (1.3 GHz, or 1.2 GHz in the slower grade) and ``pclk`` the 100 MHz APB clock. The
 unit treats the two as asynchronous, so ``pclk`` may also be a divided core
 clock. In that case connect the divided clock itself to ``pclk``, not its
 source, because the APB ports are timed only to the clock at that port. Every

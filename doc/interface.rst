@@ -19,7 +19,7 @@ the one that times the port.
 =========================  =====  ===  =====  =====  =============================================
 Port                       Width  Dir  Side   Clock  Meaning
 =========================  =====  ===  =====  =====  =============================================
-``clk``                    1      in   north         Core clock, 1.2 GHz
+``clk``                    1      in   north         Core clock, 1.3 GHz (1.2 GHz grade)
 ``rst_n``                  1      in   north  clk    Core reset, asserted asynchronously
 ``pclk``                   1      in   west          APB clock, 100 MHz, asynchronous to ``clk``
 ``presetn``                1      in   west   pclk   APB reset, asserted asynchronously

@@ -15,8 +15,9 @@ Cross-Domain Spectre-Like Attacks by Capturing Speculative State* (sections 3
 and 4) and *ReViCe: Reusing Victim Cache to Prevent Speculative Cache Leakage*
 (section II).
 
-The top module is ``tlb_stage``. It is built in ASAP7 for a 1.2 GHz core clock
-as one flat level with 18 SRAM macros. The parameter ``WALK_SLOTS`` sets the
+The top module is ``tlb_stage``. It is built in ASAP7 for a 1.3 GHz core
+clock, as one flat level with 18 SRAM macros, and the same layout serves a
+1.2 GHz grade. The parameter ``WALK_SLOTS`` sets the
 number of walk slots (4 to 16, default 4). Revision A0 ships with the
 invalidation erratum described under rule 7, and revision B0 removes it by a
 functional ECO on the A0 database. Both revisions ship.
@@ -172,8 +173,8 @@ uses its own slot number as its L2 tag.
 
 The L2 response is registered at the south port, and the next level's request
 is driven to the port from that register in the following cycle. The path is
-register to port because an input delay of 415 ps and an output delay of
-415 ps, with 25 ps of uncertainty, add up to 855 ps, more than the 833 ps
+register to port because an input delay of 383 ps and an output delay of
+383 ps, with 25 ps of uncertainty, add up to 791 ps, more than the 769 ps
 cycle, before any logic. A level therefore costs 41 cycles with the 40-cycle L2
 round trip (response valid 40 cycles after the request handshake).
 Level-to-level requests have priority over first requests and log drains at
@@ -591,7 +592,8 @@ power) is an estimate.
 Clocking and scan
 -----------------
 
-``clk`` runs at 1.2 GHz (0.8333 ns) and ``pclk`` at 100 MHz, asynchronous to
+``clk`` runs at 1.3 GHz (0.7692 ns), or at 1.2 GHz (0.8333 ns) in the slower
+grade, and ``pclk`` at 100 MHz, asynchronous to
 it. The only crossings are in ``apb_registers`` (a request/acknowledge
 handshake whose request and acknowledge pass through ``sync_cell``) and the
 core reset seen from ``pclk``. The crossing's data is held stable from before
@@ -803,24 +805,31 @@ has the same external delay on its inputs and outputs, and what is left inside
 the unit for a port path is the clock period less that delay and the setup
 uncertainty.
 
-=================================  ========  ===========  ==========================================
-Port group                         External  Left inside  Path inside
-=================================  ========  ===========  ==========================================
-Lookup ports, north                300 ps    508 ps       Into the port queue and the ready
-                                                          computation, out of the response register
-ROB broadcasts, north              455 ps    353 ps       Straight into the stage-0 registers
-L2 request and response, south     415 ps    393 ps       Into the response register, out of the
-                                                          request register through one multiplexer
-L2 TLB and invalidation, east      375 ps    433 ps       Into the pin registers, out of the held
-                                                          fill and ``inv_ack`` registers
-APB, west (``pclk``, 10 ns)        4 ns      5,975 ps     APB slave logic
-Every port in shift mode (10 ns)   4 ns      5,975 ps     Scan-in to the first flop, last flop to
-                                                          scan-out
-=================================  ========  ===========  ==========================================
+The unit is signed off at 1.3 GHz (769.2 ps), a quarter of DDR5-5200. The
+port groups keep the same share of the period as at 1.2 GHz (833.3 ps), so a
+layout that meets the 1.3 GHz budgets also meets those of 1.2 GHz, and the
+final layout is timed at both (``make grade-1-2``).
 
-With 5% OCV, a 508 ps budget holds about 484 ps of real delay. No path may go
+=================================  =============  ===========  =============  ===========  ==========================================
+Port group                         External,      Left inside  External,      Left inside  Path inside
+                                   1.3 GHz                     1.2 GHz
+=================================  =============  ===========  =============  ===========  ==========================================
+Lookup ports, north                277 ps         467 ps       300 ps         508 ps       Into the port queue and the ready
+                                                                                           computation, out of the response register
+ROB broadcasts, north              420 ps         324 ps       455 ps         353 ps       Straight into the stage-0 registers
+L2 request and response, south     383 ps         361 ps       415 ps         393 ps       Into the response register, out of the
+                                                                                           request register through one multiplexer
+L2 TLB and invalidation, east      346 ps         398 ps       375 ps         433 ps       Into the pin registers, out of the held
+                                                                                           fill and ``inv_ack`` registers
+APB, west (``pclk``, 10 ns)        4 ns           5,975 ps     4 ns           5,975 ps     APB slave logic
+Every port in shift mode (10 ns)   4 ns           5,975 ps     4 ns           5,975 ps     Scan-in to the first flop, last flop to
+                                                                                           scan-out
+=================================  =============  ===========  =============  ===========  ==========================================
+
+With 5% OCV, a 467 ps budget holds about 445 ps of real delay. No path may go
 from an input port to an output port, because the largest such sum of
-external delays (415 + 415 ps on the L2 port) already exceeds the period, and
+external delays (383 + 383 ps on the L2 port, with the uncertainty) already
+exceeds the period, and
 the L2 level-to-level path is broken at the response register for that
 reason. Inputs have a minimum delay of 0 ps, so the port registers must sit on
 short clock branches near their pins, or hold buffers make up the difference.
