@@ -124,6 +124,11 @@ b0-compare: b0-netlist $(ECO_DIR)/start.def
 	$(PYTHON) eco/compare_def.py $(ECO_DIR)/start.def $(B0_FLOW_DIR)/6_final.def \
 		--layers $(COMPARED_SUPPLY_LAYERS) --macros $(MACROS) --fill $(FILL_CELLS) --max-changed $(ECO_MAX_CHANGED)
 
+# B0's final layout timed at the 1.2 GHz grade
+.PHONY: b0-grade-1-2
+b0-grade-1-2: b0-final
+	@$(B0_MAKE) $(B0_KEEP) grade-1-2
+
 # Scan shift through every chain of B0's final netlist
 b0-scan-shift: b0-final
 	@$(B0_MAKE) scan-shift
