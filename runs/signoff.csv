@@ -23,20 +23,20 @@ tlb_stage_b0,bench_hit_latency_cycles,6
 tlb_stage_b0,bench_lookups_per_cycle,2
 tlb_stage_b0,bench_walk_interval_cycles,41.62
 tlb_stage_b0,bench_walk_slots,4
-tlb_stage_b0,cell_area_um2,11974.2
-tlb_stage_b0,cell_power_mw,16.952
+tlb_stage_b0,cell_area_um2,12156.7
+tlb_stage_b0,cell_power_mw,19.1175
 tlb_stage_b0,core_area_um2,23745.2
 tlb_stage_b0,die_area_um2,24989.5
 tlb_stage_b0,die_aspect_ratio,2
-tlb_stage_b0,eco_cells_changed,126
-tlb_stage_b0,excepted_endpoints,1764
+tlb_stage_b0,eco_cells_changed,0
+tlb_stage_b0,excepted_endpoints,1820
 tlb_stage_b0,exceptions,25
-tlb_stage_b0,hold_slack_ns,0.010943
-tlb_stage_b0,max_delays_ns,9.6666
-tlb_stage_b0,period_ns,0.8333
-tlb_stage_b0,power_mw,43.3786
-tlb_stage_b0,setup_slack_ns,0.028659
-tlb_stage_b0,synth_cells,80870
-tlb_stage_b0,timed_endpoints,57466
+tlb_stage_b0,hold_slack_ns,0.012992
+tlb_stage_b0,max_delays_ns,9.5384
+tlb_stage_b0,period_ns,0.7692
+tlb_stage_b0,power_mw,45.5352
+tlb_stage_b0,setup_slack_ns,0.026643
+tlb_stage_b0,synth_cells,81423
+tlb_stage_b0,timed_endpoints,57534
 tlb_stage_b0,walk_interval_at_12_slots_cycles,13.8733
-tlb_stage_b0,wire_length_um,792853
+tlb_stage_b0,wire_length_um,812134

@@ -5,7 +5,8 @@ L2 TLB and walk cache until the load that caused them can no longer be
 squashed, and drops them on a protection-domain switch. It serves two lookups
 a cycle from 512 staged 4 KiB translations, walks guest and host page tables
 in its walk slots, and holds accessed/dirty writes and walk-cache fills in a
-log until commit. It is built flat in ASAP7 at 1.2 GHz with 18 SRAM macros.
+log until commit. It is built flat in ASAP7 with 18 SRAM macros and closed at
+1.3 GHz, and the same layout serves the 1.2 GHz grade.
 
 The repository holds two revisions. A0 is the design as frozen; it has the
 invalidation erratum that the requirements describe, for which the firmware
@@ -15,6 +16,82 @@ and a scripted stage that adds the new logic, places it in the fill-buffer
 region and routes only what changed.
 
 ![A0 placement with the macros, the fill-buffer fence and the keep-out, 223.6 x 111.8 um](runs/layout_a0.png)
+
+## Release 1.2: the 1.3 GHz grade
+
+The cores also ship ratio-locked to DDR5-5200, so the block is closed at
+1.3 GHz (769.2 ps) at the same corner, with the port budgets scaled by the
+period and a standard-cell power limit of 20.1 mW. A0 was laid out again and
+B0 made again by the ECO on the new A0 routed database, with a new netlist
+patch in `eco/patch/`. Four changes closed the grade, each judged at global
+route and then on the final layout
+([record](runs/grade_1_3_ghz.rst)):
+
+- The registers add the counted events a cycle later, so the squash compares
+  no longer run into the 32-bit counter adders (one RTL change; a counter
+  shows an event one cycle later, as the interface states).
+- The routed repair routes a round for any gain.
+- The L2 arbiter is drawn to the L2 response pins, where it decodes each
+  response and forms the next read in the same cycle.
+- The clock tree is balanced to a 12 ps aim.
+
+The paths from the fill-buffer entries through the staging write-enable term
+are repaired with 15 ps beyond the general margin, for the B0 ECO (design
+review FG-2). A new bench file, `tests/walk_squash_tb.sv`, kills the one
+mutant that the RTL change's new draw let survive the locked bench.
+
+Release 1.2 is not yet named. Both revisions have had a whole sign-off run
+on the layouts of this branch, but not one `make signoff` from a clean clone
+of a release commit, and the release bars (`signoff run --release`) have not
+been run. The figures below come from those whole runs: A0 on the layout of
+commit 65dbcbd ([record](runs/signoff_a2_whole_run.rst)) and B0 on the ECO
+of commit c0df22a ([record](runs/signoff_b2_whole_run.rst)).
+
+| target (specification, 1.3 GHz grade) | A0 | B0, ECO on it | run |
+|---|---|---|---|
+| core clock 1.3 GHz at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty; at least +10 ps | setup slack +27.6 ps | +26.6 ps | sign-off slack check |
+| hold at SS and FF, 8 ps uncertainty; at least +5 ps | +13.1 ps (FF) | +13.0 ps (FF) | sign-off slack check |
+| port budgets 277, 420, 383 and 346 ps of `clk`, 4 ns of `pclk` | met; worst port path +27.6 ps (`l2_rsp_valid`) | met | sign-off slack check |
+| 1.2 GHz grade on the same layout, with its own budgets | setup +57.8 ps (SS), hold +13.1 ps (FF) | setup +56.9 ps (SS), hold +13.0 ps (FF) | `make grade-1-2` |
+| standard-cell power on the workload at TT at 1.3 GHz at most 20.1 mW | 19.11 mW (45.53 mW less the macros' 26.42 mW) | 19.12 mW (45.54 mW less the same) | sign-off power check and goals |
+| SLVT at most 25% of cells | 15.1% | 15.2% | final netlist |
+| utilization at most 62% by the plan's definition | 61.9% placed (target check); 67.1% with the repairs and tree of the final layout | unchanged placement | target check |
+| clock skew within the 30 ps that the tree is judged against | 24.2 ps | 24.0 ps | project clock report |
+| static IR drop at most 3% a rail | 1.15% VDD, 1.44% VSS | 1.15% VDD, 1.45% VSS | sign-off ir check |
+| outline 2:1, at most 25,000 um2; macro places of 1.0 | 223.56 x 111.78 um, 24,990 um2; the 18 macros at 1.0's places | the same | sign-off goals check, target check |
+| signals on M1 to M7, M8 and M9 power only; keep-out; macro channels; SRAM pins | met; no overflow in the channels, no router marker | met | sign-off routing and drc checks, target and macro channel checks |
+| two lookups a cycle, a hit within 6 cycles, a walk every 14 cycles at 12 slots | 2.0, 6, 13.87 (41.62 at 4 slots) | the same, with the B0 bench patch | bench workload run, goals |
+| B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | none moved or resized, 192 added and 11 removed; straps and macros unchanged | sign-off frozen and goals checks, layout comparison |
+
+| figure | 1.1 A0 | 1.2 A0 | 1.1 B0 | 1.2 B0 |
+|---|---|---|---|---|
+| clock | 1.2 GHz | 1.3 GHz | 1.2 GHz | 1.3 GHz |
+| setup slack, SS | +32.3 ps | +27.6 ps | +28.7 ps | +26.6 ps |
+| hold slack, FF | +11.1 ps | +13.1 ps | +10.9 ps | +13.0 ps |
+| standard-cell power on the workload at TT | 16.94 mW | 19.11 mW | 16.95 mW | 19.12 mW |
+| SLVT share of cells | 13.0% | 15.1% | 13.1% | 15.2% |
+| standard-cell area | 11,952 um2 | 12,144 um2 | 11,974 um2 | 12,157 um2 |
+| clock gates | 207 | 207 | 207 | 207 |
+| clock skew, project clock report | 28.5 ps | 24.2 ps | 28.8 ps | 24.0 ps |
+| B0: A0 cells moved or resized | n/a | n/a | 126 | 0 |
+| mutants caught (all, control) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 (18 by the locked bench) | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 |
+
+Open in release 1.2:
+
+- No `make signoff` from a clean clone of a release commit, and no release
+  bars, yet.
+- Sign-off's record check failed in A0's whole run only because
+  `runs/signoff.csv` held release 1.1's figures; B0's run renewed its part
+  with `--record`, and A0's part waits for its next whole run.
+- The locked bench catches 18 of the 20 control mutants by itself; mutant 109
+  (`walk_engine.sv:492`) is caught only by the extra bench, which does not
+  count at a release (the bar is 14 of 20). B0's configuration does not run
+  the extra bench, so 109 survives in B0's draw.
+- The locked bench's run `+test=inv_handoff` fails in the project's own runs
+  at exactly 0.7692 ns: in its case of a sweep against lookups of one page
+  with random gaps, the lookups see the row only after its clear. The same
+  happens on release 1.1's RTL; at 0.75, 0.77 (what sign-off applies), 0.8
+  and 0.8333 ns it passes.
 
 ## Release 1.1
 
@@ -32,7 +109,8 @@ and the figures by group. An earlier form with RTL clock gates on the staging
 state (18.4 mW) moved the mutant draw, of which the locked bench caught 25 of
 30, and it was taken out.
 
-Release 1.1 is commit c472e5d. A clone of it with an empty build and an
+Release 1.1 is commit c472e5d, and it stays buildable from that commit:
+check it out into a clone with an empty `build` and run `make signoff`. A clone of it with an empty build and an
 empty HOME ran `make signoff` as one command in 233 minutes: it rebuilt both
 revisions to GDS and views, and sign-off ended SIGNOFF PASS on A0 (29 checks)
 and on B0 (30 checks), with the project's own checks passing on both
@@ -73,7 +151,7 @@ layout of 1669da9, B0 on ff876f1), and a clone with an empty build passed
 The views are listed in the integration notes, with what differs between the
 revisions.
 
-## Targets and results
+## Release 1.1 targets and results
 
 A0's figures come from its second whole sign-off run of release 1.1, on the
 layout of commit ce66347 ([record](runs/signoff_a1_second_whole_run.rst)),
@@ -98,7 +176,7 @@ and B0's from its whole sign-off run on the ECO of commit 6d80de3 ([record](runs
 | B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | 72 moved and 54 resized, 333 added and 106 removed; supply straps on M1 to M7 and macros unchanged | sign-off frozen and goals checks, layout comparison |
 | B0: no stale translation staged after an invalidation | A0 stages one (the erratum, `+test=erratum_a0`) | none, by `+test=erratum_a0` with the B0 bench patch | sign-off bench check |
 
-## Status
+## Status of release 1.1, and what stays open
 
 Release 1.1 (commit c472e5d) is signed off in both revisions: one `make
 signoff` from a clean clone gave SIGNOFF PASS on A0 (29 checks) and on B0
@@ -112,11 +190,13 @@ scan targets and the B0 design-in on A0, and the layout comparison of B0 with
 A0. Both final netlists are proved equal to their RTL. The bench passes all
 twelve runs on A0 and, with the patches of `eco/`, on B0.
 
-Open, and known:
+Open, and known (the points on the A0 erratum, DR-16, DR-27, DR-20, the
+patch search and the estimates hold for release 1.2 too):
 
 - The release bars of sign-off (`signoff run --release`) were not run on
   release 1.1.
-- The clock report's skew is 1.5 ps (A0) and 1.2 ps (B0) under its bound.
+- The clock report's skew is 1.5 ps (A0) and 1.2 ps (B0) under its bound in
+  release 1.1; release 1.2's tree leaves 5.8 ps.
 - The staging state (2.3 mW) and the lookup checks' stage registers (1.5 mW)
   stay on the free clock. The staging state has no enable in the RTL.
 - The bench does not kill two mutants of an RTL draw that RTL clock gates on
@@ -167,6 +247,8 @@ the machine or from Debian's packages.
 | `make place`, `make route`, `make final`, `make views` | A0's layout stages and hand-off views, in `build/flow` |
 | `make eco`, `make b0-final`, `make b0-views` | the B0 ECO on A0's routed database, B0's final layout and its hand-off views, in `build/b0/flow` |
 | `make checks`, `make b0-checks` | the project's own checks: scan shift, four-state reset, clock tree, macro channels and B0 design-in on A0; scan shift, four-state reset, clock tree, macro channels, layout comparison and equivalence on B0 |
+| `make grade-1-2` | the final layout timed at the 1.2 GHz grade with that grade's port budgets |
+| `make stage-paths PATHS_STAGE=5_1_grt` | the worst paths of a saved stage by class, with the endpoints below zero |
 | `make eco-patch` | a new search for B0's netlist patch on A0's routed database, written into `eco/patch/` |
 | `make signoff` | both revisions from a clean build to GDS and views, then the whole sign-off of each and the project's own checks |
 
