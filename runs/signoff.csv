@@ -3,22 +3,22 @@ tlb_stage,bench_hit_latency_cycles,6
 tlb_stage,bench_lookups_per_cycle,2
 tlb_stage,bench_walk_interval_cycles,41.62
 tlb_stage,bench_walk_slots,4
-tlb_stage,cell_area_um2,11951.6
-tlb_stage,cell_power_mw,16.9393
+tlb_stage,cell_area_um2,12143.7
+tlb_stage,cell_power_mw,19.1073
 tlb_stage,core_area_um2,23745.2
 tlb_stage,die_area_um2,24989.5
 tlb_stage,die_aspect_ratio,2
-tlb_stage,excepted_endpoints,1764
+tlb_stage,excepted_endpoints,1820
 tlb_stage,exceptions,25
-tlb_stage,hold_slack_ns,0.011138
-tlb_stage,max_delays_ns,9.6666
-tlb_stage,period_ns,0.8333
-tlb_stage,power_mw,43.3658
-tlb_stage,setup_slack_ns,0.032338
-tlb_stage,synth_cells,80726
-tlb_stage,timed_endpoints,57458
+tlb_stage,hold_slack_ns,0.013113
+tlb_stage,max_delays_ns,9.5384
+tlb_stage,period_ns,0.7692
+tlb_stage,power_mw,45.5249
+tlb_stage,setup_slack_ns,0.027577
+tlb_stage,synth_cells,81180
+tlb_stage,timed_endpoints,57526
 tlb_stage,walk_interval_at_12_slots_cycles,13.8733
-tlb_stage,wire_length_um,788203
+tlb_stage,wire_length_um,807697
 tlb_stage_b0,bench_hit_latency_cycles,6
 tlb_stage_b0,bench_lookups_per_cycle,2
 tlb_stage_b0,bench_walk_interval_cycles,41.62

@@ -40,10 +40,11 @@ are repaired with 15 ps beyond the general margin, for the B0 ECO (design
 review FG-2). A new bench file, `tests/walk_squash_tb.sv`, kills the one
 mutant that the RTL change's new draw let survive the locked bench.
 
-Release 1.2 is not yet named. Both revisions have had a whole sign-off run
-on the layouts of this branch, but not one `make signoff` from a clean clone
-of a release commit, and the release bars (`signoff run --release`) have not
-been run. The figures below come from those whole runs: A0 on the layout of
+Release 1.2 is not yet named. Whole sign-off runs on the layouts of this
+branch gave SIGNOFF PASS on A0 (28 checks) and on B0 (29 checks), and the
+project's own checks passed on both, but there has been no `make signoff`
+from a clean clone of a release commit, and the release bars (`signoff run
+--release`) have not been run. The figures below come from those whole runs: A0 on the layout of
 commit 65dbcbd ([record](runs/signoff_a2_whole_run.rst)) and B0 on the ECO
 of commit c0df22a ([record](runs/signoff_b2_whole_run.rst)).
 
@@ -80,9 +81,6 @@ Open in release 1.2:
 
 - No `make signoff` from a clean clone of a release commit, and no release
   bars, yet.
-- Sign-off's record check failed in A0's whole run only because
-  `runs/signoff.csv` held release 1.1's figures; B0's run renewed its part
-  with `--record`, and A0's part waits for its next whole run.
 - The locked bench catches 18 of the 20 control mutants by itself; mutant 109
   (`walk_engine.sv:492`) is caught only by the extra bench, which does not
   count at a release (the bar is 14 of 20). B0's configuration does not run
