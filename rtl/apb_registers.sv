@@ -5,6 +5,7 @@ module apb_registers #(
 ) (
   input  logic        pclk,
   input  logic        prst,
+  input  logic        prst_early,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -123,11 +124,14 @@ module apb_registers #(
   );
 
   assign access = psel & penable;
-  assign start = psel & is_core & ~core_reset_seen & (bus_state == BUS_IDLE) & ~ack_seen;
+  assign start = psel & is_core & ~core_reset_seen & (bus_state == BUS_IDLE) & ~ack_seen & ~prst_early;
 
-  // Hold the request and its data until the acknowledge
+  // Hold the request and its data until the acknowledge.
+  // The request side takes the APB reset as soon as presetn falls, two edges
+  // before the retimed reset, because pready is already low then and an access
+  // started in those edges would be carried out again after the release.
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (prst || prst_early) begin
       bus_state <= BUS_IDLE;
       request <= 1'b0;
     end else begin

@@ -139,6 +139,13 @@ module l2_arbiter #(
   logic [39:3]             cand_addr;
   logic [4:0]              cand_tag;
   logic                    cand_load;
+  logic                    cand_live;
+  logic [WALK_SLOTS-1:0]   cand_hold;
+  logic [WALK_SLOTS-1:0]   slot_open;
+  logic                    stalled_next;
+  logic                    stalled_next_q;
+  logic                    level_waiting;
+  logic                    level_ahead;
 
   function automatic logic [27:0] low_mask(input logic [1:0] level);
     case (level)
@@ -271,10 +278,14 @@ module l2_arbiter #(
   assign next_addr = {next_table, next_index};
   assign fast_taken = fast_valid;
 
+  // Leave out of the round robin the candidate's slot and a slot whose grant is on its way
+  assign cand_hold = cand_valid ? cand_slot : '0;
+  assign slot_open = slot_req & ~slot_grant & ~cand_hold;
+
   // Round robin over the slots and the drain
-  assign any_level = |(slot_req & slot_req_level);
-  assign level_ring = {1'b0, slot_req & slot_req_level};
-  assign other_ring = {drain_valid, slot_req};
+  assign any_level = |(slot_open & slot_req_level);
+  assign level_ring = {1'b0, slot_open & slot_req_level};
+  assign other_ring = {drain_valid, slot_open};
 
   always_comb begin
     level_found = 1'b0;
@@ -293,21 +304,17 @@ module l2_arbiter #(
     end
   end
 
-  // Hold the round-robin winner in a candidate register, so that the port load sees registers only
-  assign pick_valid = ~cand_valid & ~quiet & (any_level ? level_found : other_found);
+  // Drop a candidate whose slot has stopped asking, which a squash does
+  assign cand_live = cand_drain | (|(cand_slot & slot_req));
+
+  // Hold the round-robin winner in a candidate register, so that the port load sees registers only.
+  // A level request takes the register from a first read or drain that waits there.
+  assign pick_valid = ~quiet & (any_level ? level_found : other_found) &
+                      (~cand_valid | ~cand_live | (any_level & ~cand_level));
   assign pick = any_level ? level_pick : other_pick;
 
   for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_grant
     assign pick_slot[s] = pick_valid & (32'(pick) == s);
-  end
-
-  // Tell the slot a cycle later; the candidate register blocks another pick meanwhile
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_grant <= '0;
-    end else begin
-      slot_grant <= pick_slot;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -317,7 +324,7 @@ module l2_arbiter #(
     end else if (pick_valid) begin
       cand_valid <= 1'b1;
       ring_pointer <= pick;
-    end else if (cand_load) begin
+    end else if (cand_load || !cand_live) begin
       cand_valid <= 1'b0;
     end
   end
@@ -348,12 +355,39 @@ module l2_arbiter #(
     end
   end
 
+  // Tell the slot a cycle after its read is loaded, so that a slot squashed
+  // before then has sent nothing and leaves at once
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_grant <= '0;
+    end else begin
+      slot_grant <= cand_load ? cand_slot : '0;
+    end
+  end
+
+  // Keep level requests first while they are on their way to the candidate register.
+  // A walk answered while the port was stalled asks through the round robin two
+  // cycles after its response, and may then wait a cycle for the register.
+  assign stalled_next = (|rsp_slot) & (step_code == STEP_NEXT) & ~fast_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stalled_next_q <= 1'b0;
+      level_waiting <= 1'b0;
+    end else begin
+      stalled_next_q <= stalled_next;
+      level_waiting <= any_level;
+    end
+  end
+
+  assign level_ahead = stalled_next | stalled_next_q | level_waiting;
+
   // Keep the port register for a stalled request, else load level requests, first reads, then the rest
   assign port_stall = (fast_valid | req_valid) & ~l2_req_ready;
   assign load_ok = ~port_stall & ~walk_rsp_pin & ~quiet;
 
-  assign first_taken = load_ok & first_valid & ~(cand_valid & cand_level);
-  assign cand_load = load_ok & cand_valid & (cand_level | ~first_valid);
+  assign first_taken = load_ok & first_valid & ~level_ahead & ~(cand_valid & cand_level);
+  assign cand_load = load_ok & cand_valid & cand_live & (cand_level | (~first_valid & ~level_ahead));
   assign drain_taken = cand_load & cand_drain;
 
   always_ff @(posedge clk) begin

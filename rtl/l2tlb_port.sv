@@ -30,6 +30,7 @@ module l2tlb_port
   // Accepted promotion
   output logic              promote_valid,
   output logic [8:0]        promote_idx,
+  output logic              promote_now,
   output logic              fill_sent,
 
   // Fill pins
@@ -193,6 +194,11 @@ module l2tlb_port
   // rewritten since the read is left alone.
   assign promote_valid = state == SENT && !disturbed && !cleared_now;
   assign promote_idx = idx;
+
+  // Tell the lookups reading the row's flags in the marking cycle, since the
+  // tracker entry that owned the row leaves in this cycle too. A clear of the
+  // row in this cycle disturbs such a lookup anyway, so it is left out here.
+  assign promote_now = state == SENT && !disturbed;
 
   // Report every transfer, also one whose row is not marked promoted
   assign fill_sent = state == SENT;

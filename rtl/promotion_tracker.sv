@@ -243,7 +243,7 @@ module promotion_tracker
       end
       overwrite[e] = valid[e] && clears.fill_valid && clears.fill_idx == idx[e] && !link_set[e];
       alloc_here[e] = alloc && free_entry == 7'(e);
-      capture_here[e] = alloc_capture && free_entry == 7'(e);
+      capture_here[e] = alloc_capture && free_entry == 7'(e) && !valid[e];
       for (int p = 0; p < 2; p++) begin
         rewrite_hit[p] = rewrite_live[p] && rewrite_entry[p] == 7'(e) && live[e] && linked[e] &&
                          !committed[e] && !commit_now[e] && !kill_now[e] && idx[e] == rewrite_idx[p] &&
@@ -317,6 +317,8 @@ module promotion_tracker
   // Write the payload on every hand-off into the free entry, or on an owner rewrite.
   // The hand-off decides late whether the entry is really taken, so the
   // payload is written early and only the state bits wait for the decision.
+  // With no entry free the pointer rests on a valid entry, which a refused
+  // hand-off must leave alone.
   for (genvar e = 0; e < N; e++) begin : g_payload
     clock_gate u_gate (
       .clk         (clk),

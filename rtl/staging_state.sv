@@ -13,6 +13,7 @@ module staging_state
   // Promotion accepted by the L2 TLB
   input  logic                promote_valid,
   input  logic [8:0]          promote_idx,
+  input  logic                promote_now,
 
   // Lookup reads
   input  logic [1:0][8:0]     lookup_idx,
@@ -80,12 +81,16 @@ module staging_state
     end
   end
 
-  // Read for the lookups
+  // Read for the lookups, with a promotion of this cycle applied.
+  // The row's tracker entry leaves as the row is marked, so a lookup reading
+  // the old flags now would find pending updates and no owner a cycle later.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      logic marking;
+      marking = promote_now && promote_idx == lookup_idx[p];
       lookup_valid[p] = valid[lookup_idx[p]];
-      lookup_pending[p] = pending[lookup_idx[p]];
-      lookup_promoted[p] = promoted[lookup_idx[p]];
+      lookup_pending[p] = pending[lookup_idx[p]] && !marking;
+      lookup_promoted[p] = promoted[lookup_idx[p]] || marking;
     end
   end
 

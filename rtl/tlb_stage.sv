@@ -254,6 +254,7 @@ module tlb_stage
   logic                    promotion_row_valid;
   logic                    promote_valid;
   logic [8:0]              promote_idx;
+  logic                    promote_now;
   logic                    fill_sent;
   logic                    held_valid;
   logic [1:0]              port_squash_drop;
@@ -450,6 +451,7 @@ module tlb_stage
     .fill_pending    (fill_pending),
     .promote_valid   (promote_valid),
     .promote_idx     (promote_idx),
+    .promote_now     (promote_now),
     .lookup_idx      (candidate_idx),
     .lookup_valid    (state_valid),
     .lookup_pending  (state_pending),
@@ -744,6 +746,7 @@ module tlb_stage
     .cancel          (promotion_cancel),
     .promote_valid   (promote_valid),
     .promote_idx     (promote_idx),
+    .promote_now     (promote_now),
     .fill_sent       (fill_sent),
     .fill_valid      (held_valid),
     .fill_data       (l2tlb_fill_data),
@@ -783,6 +786,7 @@ module tlb_stage
   ) u_registers (
     .pclk              (pclk),
     .prst              (apb_rst),
+    .prst_early        (!apb_sync_n),
     .psel              (psel),
     .penable           (penable),
     .pwrite            (pwrite),

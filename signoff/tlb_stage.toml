@@ -125,3 +125,21 @@ reason = "the registers give every protection type the same access"
 top = "walk_squash_tb"
 files = ["tests/walk_squash_tb.sv"]
 plusargs = ["+test=walk_squash"]
+
+# Promotion after a refused hand-off, and a lookup in the cycle of its row's transfer
+[[extra_bench]]
+top = "promotion_tb"
+files = ["tests/promotion_tb.sv"]
+plusargs = ["+test=refused_handoff", "+test=transfer_lookup"]
+
+# Order of reads at the L2 port, and no read from a squashed slot
+[[extra_bench]]
+top = "l2_port_tb"
+files = ["tests/l2_port_tb.sv"]
+plusargs = ["+test=level_priority", "+test=squashed_read"]
+
+# A core register write begun just after the APB reset falls
+[[extra_bench]]
+top = "apb_reset_tb"
+files = ["tests/apb_reset_tb.sv"]
+plusargs = ["+test=apb_reset_write"]
