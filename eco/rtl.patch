@@ -2,7 +2,7 @@ Revision B0: invalidation flag per fill-buffer entry
 
 --- a/rtl/apb_registers.sv
 +++ b/rtl/apb_registers.sv
-@@ -45,7 +45,7 @@
+@@ -46,7 +46,7 @@
    input  logic        ev_squash_drop
  );
  
@@ -74,7 +74,7 @@ Revision B0: invalidation flag per fill-buffer entry
        walk_rsp_valid[p] = rsp_send[pick] && port[pick] == p[0];
 --- a/rtl/tlb_stage.sv
 +++ b/rtl/tlb_stage.sv
-@@ -639,6 +639,7 @@
+@@ -641,6 +641,7 @@
      .head_tag                (head_tag),
      .gen                     (gen),
      .inv                     (inv),
