@@ -28,6 +28,24 @@ valid cut short in mid-cycle still meets the setup and hold of the L2, the L2
 TLB and the L1 TLB miss paths. Release may be asynchronous, since each reset
 is synchronized inside the unit. Hold both resets high during scan shift.
 
+Hold ``presetn`` low for at least three rising edges of ``pclk``, with ``pclk``
+running, before ``rst_n`` is first released, and hold each reset low for at
+least three rising edges of its own clock. The APB request flops power up at
+a random value, and a core released before them acts on it. It can write CTRL
+with a random value, and a four-state simulation then shows every control
+output unknown.
+
+Hold ``rst_n`` low for at least four ``pclk`` periods, with both clocks
+running. The APB side sees the core reset only through a synchronizer in
+``pclk``, so a shorter core reset can be missed by an APB access that is
+waiting. That access then completes without an error, and its write is
+carried out again after the reset. Keep ``clk`` running while a core-domain
+register is accessed, because the access waits with ``pready`` low while
+``clk`` is stopped.
+
+The core side does not use ``pclk``. Once ``presetn`` has been applied at
+power-up as above, ``pclk`` may stop between APB accesses.
+
 Limits the core must keep
 -------------------------
 
@@ -87,20 +105,21 @@ The unit's outcomes hold only while the core keeps these limits.
   walk, because the domain generation is 8 bits. A two-stage walk at the L2's
   longest response time lasts up to 3 + 24 x 251 = 6,027 cycles.
 
-A squash of the head's tag, for an exception or interrupt, does not undo a
-walk that the head made with the last free tracker entry or chunk. Such a walk
-is committed at once, so its accessed/dirty write is sent and its translation
-can reach the L2 TLB.
+A squash of the head's tag, for an exception or interrupt, does not undo the
+accessed/dirty write or the walk-cache fill of a walk that the head made with
+the last free tracker entry or chunk. Its translation reaches the L2 TLB only
+when the walk took the last tracker entry (*Staging unit interface*, Requests
+that meet).
 
 Accessed and dirty writes after a PTE change
 --------------------------------------------
 
 The unit sets the A bit of a PTE, and the D bit for a store, only after the
 load or store that needs it has committed, with an atomic set at the PTE's
-address (``l2_req_op`` 1). A walk that takes the last tracker entry or chunk
-for the ROB head counts as committed at once. The set does not look at the
-word that it changes. It sets bit 6, and bit 7 for a store, in whatever the
-word holds when the L2 performs it.
+address (``l2_req_op`` 1). The set of a walk that takes the last tracker
+entry or chunk for the ROB head counts as committed at once. The set does not
+look at the word that it changes. It sets bit 6, and bit 7 for a store, in
+whatever the word holds when the L2 performs it.
 
 A committed set can reach the L2 at any time after its commit. When a
 broadcast invalidation matches the page of its walk, the set has reached the
@@ -288,9 +307,9 @@ chain 7 by ``pclk``. To shift, hold both resets high, set ``scan_en`` and run
 both clocks at 100 MHz. Every scan flop has only an inverting output, so each
 chain inverts once per flop, and the test patterns must follow the parity of
 each position. The chain lengths and orders come with the hand-off views.
-``scan_en`` also opens every clock gate. The reset-synchronizer and
-``sync_cell`` flops are not on any chain, and the SRAM macros have no test
-access other than through the unit's functions.
+``scan_en`` also opens every clock gate. The flops that scan leaves out are
+listed in the specification's section Clocking and scan, and the SRAM macros
+have no test access other than through the unit's functions.
 
 IR-drop budget
 --------------

@@ -291,7 +291,10 @@ Offset          Name     Access  Reset        Content
 FLUSH bit 0 clears every staging valid bit and drops the fills in flight, as a
 domain switch does, without changing the domain. STATUS bit 0 is set from the
 write until every lookup and promotion that read a row before the clear has
-left. FLUSH bit 1 clears every walk-cache valid bit.
+left. FLUSH bit 1 clears the walk-cache entries that are valid at the write.
+Walk-cache fills still in the log, committed or not, are written after it as
+they drain. A broadcast invalidation, by contrast, also voids the matching
+fills in the log (see `Requests that meet`_).
 
 The counters are 32 bits, wrap at 2^32, count only while CTRL bit 1 is set,
 and can count two events a cycle where both ports take part. A counter shows
@@ -339,7 +342,8 @@ invalidation becomes active (rule 7).
        bank, and its response is the hit or fault that its walk gave.
      - Flagged when its VMID equals ``inv_vmid`` or the kind is 0 or 5 to 7.
        A flagged walk writes nothing, and its response is retry, also when
-       the walk faulted.
+       the walk faulted. Whether its chunk drains when its owner commits is
+       free, as for a walk of an older generation.
    * - Its translation, when the invalidation matches it and the write
        follows the sweep's read of its row
      - Staged after ``inv_ack`` (the A0 erratum). Lookups can hit it and its
@@ -371,14 +375,17 @@ Output                                  While ``rst_n`` is low    While ``preset
 ``lookupN_rsp_valid``                   Low at once               Unaffected
 ``l2_req_valid``, ``l2tlb_fill_valid``  Low at once               Unaffected
 ``inv_ack``                             Low at once               Unaffected
-``pready``, ``pslverr``                 PSLVERR at once for       Low
-                                        core-domain accesses
+``pready``, ``pslverr``                 PSLVERR for core-domain   Low
+                                        accesses, from about
+                                        three ``pclk`` cycles
+                                        after ``rst_n`` falls
 ======================================  ========================  ======================
 
 Data outputs have no defined value while their valid is low. No control output
-is unknown after either reset in a four-state simulation. The specification's
-section Reset gives when the readies rise after a release and what each reset
-alone does inside the unit.
+is unknown after either reset in a four-state simulation, when the resets are
+applied as *Integration notes* requires under Clocks and resets. The
+specification's section Reset gives when the readies rise after a release and
+what each reset alone does inside the unit.
 
 .. _meets:
 
@@ -446,7 +453,11 @@ broadcast or an invalidation at the pins in cycle q.
      - The write is dropped, the chunk is dropped, and nothing is promoted.
    * - Squash after the write, before commit
      - The chunk is dropped. If the entry is linked and has pending updates,
-       its row is cleared.
+       its row is cleared. The rows of one squash are cleared one a cycle from
+       cycle q+5, so the last of n rows is cleared in cycle q+4+n. A lookup
+       whose row is cleared in its bank cycle or later answers retry (rule 8).
+       A row with a fill waiting for its bank cycle is overwritten by that
+       fill instead.
    * - Lookup offered with a tag squashed in cycle q
      - Dropped without a response if offered in cycles q to q+2, handled as
        new from cycle q+3 on.
@@ -455,12 +466,19 @@ broadcast or an invalidation at the pins in cycle q.
        squash whose tag looks older after the wrap leaves them alone. They
        drain and promote.
    * - The last free tracker entry or chunk
-     - Given only to a walk whose ROB tag is the current head, and committed
-       at once. Any other walk that finds none answers retry. After a core
-       reset, tag 0 is the head until the first commit broadcast.
+     - Given only to a walk whose ROB tag is the current head. The last chunk
+       is committed at once. The tracker entry is committed at once only when
+       it is the last free entry, and its chunk is then committed with it.
+       Any other walk that finds none answers retry. After a core reset, tag 0
+       is the head until the first commit broadcast.
+   * - A miss of the ROB head with every walk slot busy
+     - Retry, as for any other lookup. Walk slots are not reserved for the
+       head.
    * - Squash of the head's tag after its walk took the last entry or chunk
-     - The walk was committed at once, so its accessed/dirty write is sent and
-       its translation is promoted.
+     - Its accessed/dirty write is sent and its walk-cache fill drains in
+       either case. If the walk took the last entry, its translation is
+       promoted. If it took only the last chunk, the squash drops its entry
+       (rule 3) and nothing is promoted.
    * - Domain switch or flush against lookups in flight
      - Every lookup between its bank cycle and its response answers retry,
        whether it would hit or miss.
@@ -560,12 +578,15 @@ broadcast or an invalidation at the pins in cycle q.
        be reused safely afterwards.
    * - Core reset alone with a held L2 TLB fill or an APB access waiting
      - The fill is withdrawn at once and lost. The APB access completes with
-       PSLVERR.
+       PSLVERR. A write may still take effect after the reset, as APB4 allows
+       for a write that ends in an error.
    * - First access after the core reset ends
      - A lookup offered in the first cycle with ready high is taken normally.
        It misses, allocates a slot, and the slot's first read waits for the
-       quiet window to end. An APB access to a core register completes
-       normally.
+       quiet window to end. An APB access to a core register begun within
+       about three ``pclk`` cycles after the core logic leaves reset can
+       still complete with PSLVERR, and then has no effect. A later one
+       completes normally.
    * - APB reset alone
      - The core keeps its register values and keeps working. A core-domain
        access cut short may or may not have taken effect.

@@ -150,15 +150,16 @@ With the two requests in different banks, both ports are accepted every cycle,
 which gives two lookups a cycle.
 
 Because the lookup response has no ready, a finished walk needs a free response
-cycle on its port. A cycle r in which a port's ready is low and no lookup of
-that port waits for its bank leaves response cycle r+5 empty. The fill buffer
-asks its port for such a bubble, and the walk's response cycle is reserved only
-after the delayed lookups on that port have been counted, so no hit can land
-in it. A bubble taken by a waiting lookup does not count, and the fill buffer
-asks again. Each finished walk costs one lookup cycle on the port it answers.
-With four slots busy on long walks, walks finish every 41.75 cycles (see
-`Walks`_), so they cost about one lookup cycle in 42, and nothing while only
-hits run.
+cycle on its port. It takes any response cycle that no lookup of its port
+uses, such as cycle r+5 after a cycle r in which the port accepted no lookup
+and no lookup of that port waited for its bank. To be sure of one, the fill
+buffer also asks its port for a bubble, a cycle with the port's ready low, and
+the walk's response cycle is reserved only after the delayed lookups on that
+port have been counted, so no hit can land in it. A bubble taken by a waiting
+lookup does not count, and the fill buffer asks again. Each finished walk
+costs one lookup cycle on the port it answers. With four slots busy on long
+walks, walks finish every 41.75 cycles (see `Walks`_), so they cost about one
+lookup cycle in 42, and nothing while only hits run.
 
 Walks
 -----
@@ -190,9 +191,32 @@ The goal is that 12 slots finish such a walk every 14 cycles, which allows a
 slot 12 x 14 = 168 cycles per walk. With W slots the interval is 167 / W, and
 it is held to the goal after scaling by W / 12. The planned 12 slots finish
 one walk every 167 / 12 = 13.92 cycles. The default of 4 slots finishes one
-every 167 / 4 = 41.75 cycles, which is 41.75 x 4 / 12 = 13.92 scaled. The
-margin is one cycle per walk at every slot count, so the figure holds only
-with no L2 back-pressure.
+every 167 / 4 = 41.75 cycles, which is 41.75 x 4 / 12 = 13.92 scaled. That
+leaves a margin of one cycle per walk, with no L2 back-pressure. A first read
+cannot enter the L2 port in a cycle in which a walk response arrives or a
+level-to-level read is on its way, and it then waits for the arbiter, so the
+more slots there are, the more of that cycle goes to the port. The workload
+run reads 41.62 cycles between walks at 4 slots, and 13.92 and 10.44 (13.92
+scaled) when built with 12 and 16 slots (run record *Repairs of five faults*),
+so the margin holds at 4, 12 and 16 slots.
+
+The figure also needs every finished walk to find a tracker entry, and a chunk
+when it logs an update. The workload run measures it with no walk logging
+anything (need 3 in `Verification needs`_). With the walk cache on, a
+four-level walk that misses it logs a walk-cache fill and holds a chunk from
+when it leaves its slot until its load has committed and the fill has been
+written (see `Deferred-update log and its drain`_). Any walk but the head's
+that finds 31 or more of the 32 chunks in use answers retry (rule 5), and its
+lookup walks again from the start. For the 14-cycle figure with the walk cache
+on, the core must therefore keep at most 30 chunks in use, counting every
+answered load whose walk logged an update and is not yet committed, and every
+committed one whose log words have not yet drained. At the goal rate this means
+that each such load commits within about 30 walk intervals of its answer, less
+the drain of its fill, which is about 400 cycles at 12 slots and 1,200 at 4. A
+core that keeps many missing loads in flight, so that answered loads wait
+behind an older one that is walking again, runs out of chunks, and the interval
+then grows well beyond 14 cycles. These bounds follow from the chunk count and
+the drain; no run of the testbench measures them.
 
 A walk-cache hit lets a single-stage walk start at level 0 with one L2 read. A
 two-stage walk (the domain's two-stage bit set) translates the guest root and
@@ -253,8 +277,8 @@ ASID and tag. The replacement choice is not visible at the ports, and the
 testbench does not depend on it.
 
 The walk cache is filled only at commit, through the log. Clearing CTRL bit 0
-stops both walk-cache lookups and fills, and FLUSH bit 1 clears every valid
-bit.
+stops both walk-cache lookups and fills. FLUSH bit 1 clears every valid bit but
+leaves the fills in the log, as Registers in *Staging unit interface* states.
 
 Deferred-update log and its drain
 ---------------------------------
@@ -271,6 +295,13 @@ written to the walk-cache macros through the drain register. A drain takes the
 L2 port only when no level-to-level request wants it. At most 16 drain writes
 are outstanding. The L2 response completes the write, and its error bit and
 data are ignored.
+
+Walk-cache fills drain one at a time, and each takes the walk-cache port for
+one cycle, in which a lookup that misses answers retry. While any walk slot is
+free, a fill waits 15 cycles for the port before it takes it, and once every
+slot is busy it takes the port at once. With a slot free, a burst of n
+committed fills therefore takes about 20n cycles, and a lone fill is written
+about 25 cycles after its commit at the pins.
 
 An invalidation that matches an uncommitted chunk voids its accessed/dirty
 words and leaves it allocated until the tracker commits it (nothing drains)
@@ -310,12 +341,17 @@ ports is free.
 
 No speculative structure may block the ROB head. The last free tracker entry
 and the last free chunk are given only to a walk whose ROB tag equals the
-current head, and such an entry and chunk are committed at once. A later
-squash of that tag (an exception or interrupt taken at the head) therefore
-drops neither the walk's accessed/dirty write nor its promotion. After a core
-reset, tag 0 is taken as the head until the first commit broadcast. Any other
-finished walk that finds no tracker entry or no chunk answers retry and frees
-its slot.
+current head, and any other finished walk that finds no tracker entry or no
+chunk answers retry and frees its slot. The last chunk is committed as soon as
+the head's walk takes it. The head's tracker entry is committed at once only
+when it is the last free entry, and its chunk is then committed with it. A
+later squash of the head's tag (an exception or interrupt taken at the head)
+therefore never drops the walk's accessed/dirty write or walk-cache fill. The
+walk's translation is promoted only when its entry was committed at once.
+Otherwise the squash drops the entry as rule 3 says, and nothing is promoted.
+Walk slots are not reserved for the head, so a miss of the head that finds
+every slot busy answers retry like any other. After a core reset, tag 0 is
+taken as the head until the first commit broadcast.
 
 Broadcast pipeline
 ------------------
@@ -445,7 +481,11 @@ in which requests meet that rules 1 to 7 leave open.
    applied commit first. The committed chunk drains, the entry is sent to the
    L2 TLB and the row is then marked promoted.
 3. When the owner is squashed, its chunk is dropped, and if the entry has
-   pending updates and is linked, its row is cleared. A walk slot whose load is
+   pending updates and is linked, its row is cleared. The rows of a squash are
+   cleared one a cycle, and a lookup whose row is cleared in its bank cycle or
+   later answers retry (rule 8). A row with a fill waiting for its bank cycle
+   is overwritten by that fill instead. The cycles are given in *Staging unit
+   interface* under Requests that meet. A walk slot whose load is
    squashed stops issuing but stays busy until its outstanding L2 response has
    returned, then frees itself. A lookup squashed before its response leaves
    gets no response.
@@ -455,9 +495,13 @@ in which requests meet that rules 1 to 7 leave open.
    clears nothing.
 5. No speculative structure may block the ROB head. A finished walk that finds
    no tracker entry or chunk answers retry and frees its slot, unless its ROB
-   tag is the current head, in which case it takes the last entry and chunk,
-   committed at once. A later squash of the head's tag drops neither. After
-   a core reset, tag 0 is the head until the first commit broadcast.
+   tag is the current head, in which case it takes the last entry or chunk.
+   The last chunk is committed at once, and the entry only when it is the last
+   free one. A later squash of the head's tag still sends the walk's
+   accessed/dirty write and drains its walk-cache fill, and promotes the
+   translation only if the entry was committed at once (see `Promotion`_).
+   Walk slots are not reserved for the head. After a core reset, tag 0 is the
+   head until the first commit broadcast.
 6. A domain switch clears all valid bits in the cycle after it is registered
    and increments the generation. Fills of an older generation are dropped at
    the bank write enable. The switch withdraws a held L2 TLB fill. Committed
@@ -549,7 +593,8 @@ Core reset alone (``rst_n`` low)
    Every lookup, L2, L2 TLB and invalidation port is idle, and broadcasts are
    ignored. Staging, slots, fill buffer, tracker, log, walk cache and
    core-domain registers return to their reset state. APB accesses to
-   core-domain registers complete at once with PSLVERR, and ID still answers.
+   core-domain registers complete with PSLVERR (see Reset at the ports in
+   *Staging unit interface*), and ID still answers.
    An L2 request already accepted by the L2 keeps its response, which can
    still arrive after the reset. After ``rst_n`` is released, no L2 request is
    issued for 256 cycles, and L2 responses in that window are discarded. The
@@ -614,15 +659,20 @@ a gate opens exactly when its registers load, so every register holds the
 same value as with its enable multiplexer. ``scan_en`` drives every gate's
 test enable, so that shift clocks every register.
 
-Scan replaces every flop except the reset-synchronizer flops and the
-``sync_cell`` stages. Of its eight chains, chains 0 to 6 are in ``clk`` and
-chain 7 in ``pclk``, all stitched by location after the first global
-placement. In the final netlist of the placed run, 13,508 scan flops in
-``clk`` make six chains of 1,930 flops and one of 1,928, and chain 7 holds the
-15 ``pclk`` flops. The ASAP7 scan flop has only a QN output, so every stage
-inverts. A bit emerges at ``scan_out`` after n shifts inverted n times, and
-flop k of a chain holds the scan-in bit inverted k-1 times. In shift mode both clock ports run at 100 MHz. The RTL ties
-``scan_out`` low, and the chains exist only in the layout.
+Scan replaces every flop except the two synchronizer flops of each
+``reset_sync``, which have an asynchronous clear, and the first stage of each
+``sync_cell``. The two retiming flops of each ``reset_sync`` and the second
+stage of each ``sync_cell`` are on the chains. Of the eight chains, chains 0 to
+6 are in ``clk`` and chain 7 in ``pclk``, all stitched by location after the
+first global placement. In A0's final netlist, 13,582 scan flops in ``clk``
+make six chains of 1,941 flops and one of 1,936 (run record *Repairs of five
+faults*). Chain 7 holds the 15 ``pclk`` flops: the 11 request flops of the APB slave, the two
+retiming flops of the APB reset and the second stages of the two
+``sync_cell`` instances in ``pclk``. The ASAP7 scan flop has only a QN output,
+so every stage inverts. A bit emerges at ``scan_out`` after n shifts inverted
+n times, and flop k of a chain holds the scan-in bit inverted k-1 times. In
+shift mode both clock ports run at 100 MHz. The RTL ties ``scan_out`` low, and
+the chains exist only in the layout.
 
 Power
 -----
@@ -835,9 +885,9 @@ reason. Inputs have a minimum delay of 0 ps, so the port registers must sit on
 short clock branches near their pins, or hold buffers make up the difference.
 
 The SRAM read in lookup cycle 2 takes 240 ps derated, plus a short wire to
-the read register and its setup, about 300 ps of the 808 ps after uncertainty.
-The SRAM inputs need 50 ps of setup and of hold in the typical view, 55 ps
-derated, which is why they have hold buffers.
+the read register and its setup, about 300 ps of the 744 ps left after
+uncertainty at 1.3 GHz. The SRAM inputs need 50 ps of setup and of hold in
+the typical view, 55 ps derated, which is why they have hold buffers.
 
 Protocol models
 ---------------
@@ -1012,8 +1062,9 @@ covers it.
        hit_latency_cycles``).
      - ``+test=workload``, ``+test=walk_response``
    * - 3
-     - With every slot busy on single-stage four-level walks that miss the
-       walk cache, against an L2 model with a 40-cycle round trip, the mean
+     - With every slot busy on single-stage four-level walks, the walk cache
+       off (CTRL bit 0 clear) and pages with A and D set, against an L2 model
+       with a 40-cycle round trip, the mean
        interval between walk completions times ``WALK_SLOTS`` / 12 is at most
        14 cycles (``FIGURE walk_interval_cycles`` and ``FIGURE walk_slots``).
      - ``+test=workload``
@@ -1116,6 +1167,7 @@ covers it.
        keep-out is blocked on every layer and holds no cell or supply shape,
        every pin is on its side, the 18 macros are on the grid inside the
        core with their pins facing a channel, signals stay on M1 to M7 and
-       supplies use M8 and M9, and every flop outside the synchronizers is on
-       one of seven ``clk`` chains and one ``pclk`` chain.
+       supplies use M8 and M9, and every flop that scan does not leave out
+       (`Clocking and scan`_) is on one of seven ``clk`` chains and one
+       ``pclk`` chain.
      - ``make check-targets``
