@@ -268,8 +268,8 @@ A0 and B0 at the ports and in timing
 
 The two revisions have the same pins, pin places, pin order, outline, macros,
 clock tree and supply grid; B0's two new flops are added sinks of a clock leaf
-of the fill buffer and sit on scan chain 4, which grows from 1,938 to 1,940
-flops. At the ports they differ only in the ID value and in the response of a
+of the fill buffer and sit on scan chains 4 and 5, one each, which grow from
+1,941 to 1,942 flops. At the ports they differ only in the ID value and in the response of a
 walk that was waiting in the fill buffer when a matching invalidation became
 active: hit or fault in A0, retry in B0 (*Staging unit interface*, Revisions
 A0 and B0).
@@ -277,23 +277,18 @@ A0 and B0).
 In timing, both meet the same port budgets and constraints at every corner in
 sign-off. Their timing models differ by the ECO's changes near the fill buffer
 and the register block, so a parent is timed with the model of the revision it
-holds. The figures come from sign-off's slack and clocks checks, in A0's
-release run and B0's whole run, in the functional mode:
+holds. The figures come from sign-off's slack and clocks checks in the whole
+runs of both revisions (run record *Repairs of five faults*), in the
+functional mode:
 
 ===========================  ==================  ==================
-Figure                       A0 (1669da9)        B0 (ECO on it)
+Figure                       A0                  B0
 ===========================  ==================  ==================
-setup slack, SS              +22.5 ps            +23.1 ps
-hold slack, FF               +12.4 ps            +12.8 ps
-shift-mode setup slack, SS   +172.4 ps           +172.1 ps
-clock insertion at SS        247.4 ps (mean)     247.6 ps (mean)
+setup slack, SS              +17.3 ps            +17.3 ps
+hold slack, FF               +13.2 ps            +13.2 ps
+shift-mode setup slack, SS   +154.2 ps           +154.3 ps
+clock insertion at SS        279.3 ps (mean)     279.6 ps (mean)
 ===========================  ==================  ==================
-
-These are the figures of release 1.0. On the layouts of release 1.1, A0
-(commit ce66347) reads +32.3 ps of setup, +11.1 ps of hold and +193.1 ps of
-shift-mode setup, with a mean insertion of 283 ps at SS. B0 on it reads
-+28.7 ps of setup, +10.9 ps of hold and +193.7 ps of shift-mode setup, with
-the same clock tree.
 
 Paths into and out of the SRAMs rest on their typical-only timing view, so the
 slacks of those paths and the timing models' arcs through the SRAMs are

@@ -47,6 +47,10 @@ trial 4   65dbcbd     final         +27.6     0        +13.1   0         0      
 1.2 A0    65dbcbd     whole run     +27.6     0        +13.1   0         0      12,144  `whole sign-off run of A0 at 1.3 GHz <signoff_a2_whole_run.rst>`_
 1.2 B0    c0df22a     final         +26.6     0        +13.0   0         0      n/a     `closing A0 at 1.3 GHz <grade_1_3_ghz.rst>`_
 1.2 B0    c0df22a     whole run     +26.6     0        +13.0   0         0      12,157  `whole sign-off run of B0 at 1.3 GHz <signoff_b2_whole_run.rst>`_
+fix A0    231de18     final         +17.3     0        +13.2   0         0      12,214  `repairs of five faults <rtl_repairs.rst>`_
+fix A0    231de18     whole run     +17.3     0        +13.2   0         0      12,214  `repairs of five faults <rtl_repairs.rst>`_
+fix B0    4796965     final         +17.3     0        +13.2   0         0      n/a     `repairs of five faults <rtl_repairs.rst>`_
+fix B0    4796965     whole run     +17.3     0        +13.2   0         0      12,225  `repairs of five faults <rtl_repairs.rst>`_
 ========  ==========  ============  ========  =======  ======  ========  =====  ======  ===============================
 
 The sign-off and release rows give sign-off's own extracted slack; the other rows give the
