@@ -192,13 +192,27 @@ slot 12 x 14 = 168 cycles per walk. With W slots the interval is 167 / W, and
 it is held to the goal after scaling by W / 12. The planned 12 slots finish
 one walk every 167 / 12 = 13.92 cycles. The default of 4 slots finishes one
 every 167 / 4 = 41.75 cycles, which is 41.75 x 4 / 12 = 13.92 scaled. That
-leaves a margin of one cycle per walk, with no L2 back-pressure. A first read
-cannot enter the L2 port in a cycle in which a walk response arrives or a
-level-to-level read is on its way, and it then waits for the arbiter, so the
-more slots there are, the more of that cycle goes to the port. The workload
-run reads 41.62 cycles between walks at 4 slots, and 13.92 and 10.44 (13.92
-scaled) when built with 12 and 16 slots (run record *Repairs of five faults*),
-so the margin holds at 4, 12 and 16 slots.
+leaves a margin of one cycle per walk, with no L2 back-pressure, and a steady
+stream of walks uses nearly all of it. A first read cannot enter the L2 port in
+a cycle in which a walk response arrives or a level-to-level read is on its
+way, and it then waits for the arbiter, so the more slots there are, the more
+of that cycle goes to the port. A free slot is also taken only by a lookup that
+reaches the allocation stage, so the interval grows when the core offers
+lookups less often than once a cycle on each port.
+
+The workload run measures walks W + 1 to 5W of one burst in which every slot
+starts within a few cycles. It reads 41.62 cycles between walks at 4 slots,
+and 13.92 and 10.44 (13.92 scaled) when built with 12 and 16 slots (run record
+*Repairs of five faults*). The walk-rate testbench measures a steady run of
+64,000 cycles instead (run record *Walk interval in a steady run*). With a
+lookup offered on both ports in every cycle, it reads 13.96 to 13.99 cycles
+scaled at 4 and 12 slots, with the walk cache on or off, and 10.45 cycles
+(13.93 scaled) at 16 slots with the walk cache off. There the goal is met with
+a few hundredths of a cycle to spare. With lookups offered on 60% or 35% of
+the cycles, 4 slots read 13.96 to 14.03 scaled. The other configurations run
+slightly slower than the scaled goal: 10.51 cycles (14.01 scaled) at 16 slots
+with the walk cache on, and 14.05 to 14.21 scaled at 12 and 16 slots when
+lookups are offered on 60% or 35% of the cycles.
 
 The figure also needs every finished walk to find a tracker entry, and a chunk
 when it logs an update. The workload run measures it with no walk logging
@@ -216,7 +230,12 @@ the drain of its fill, which is about 400 cycles at 12 slots and 1,200 at 4. A
 core that keeps many missing loads in flight, so that answered loads wait
 behind an older one that is walking again, runs out of chunks, and the interval
 then grows well beyond 14 cycles. These bounds follow from the chunk count and
-the drain; no run of the testbench measures them.
+the drain, and no run measures them. The steady run shows the effect at
+12 slots with the walk cache on, up to 98 loads in flight, a lookup offered in
+every cycle and the oldest retried lookup offered first: the slots still
+finish a walk every 13.99 cycles, but only one walk in 19.70 cycles returns a
+translation, and the rest answer retry. With the walk cache off the same run
+returns a translation every 13.99 cycles, so the chunks are the limit.
 
 A walk-cache hit lets a single-stage walk start at level 0 with one L2 read. A
 two-stage walk (the domain's two-stage bit set) translates the guest root and

@@ -42,3 +42,12 @@ purpose, to see it fail. The checks under ``checks/`` have their own table in
        With the RTL unchanged all six proofs passed. The target went with
        the RTL clock gates (commit ebb0865), since the RTL is again release
        1.0's.
+   * - Steady walk rate (``make walk-rate``, ``tests/walk_rate_tb.sv``)
+     - The 12-slot bench with the L2 round trip one cycle longer
+       (``+latency=41 +bound=14.0``); and a copy of the bench, outside the
+       repository, whose leaf PTEs have A clear (``LEAF_PERM`` 0x97)
+     - ``ERROR: walk interval 14.28 x 12 / 12 = 14.28, bound 14.00`` and
+       ``BENCH FAIL``. The copy failed every hit on its permission byte
+       (``perm d7, expected ... perm 97``) and ended ``ERROR: 50
+       accessed/dirty writes for pages with A and D set``, ``BENCH FAIL``.
+       The bench as committed passed every run of the table.

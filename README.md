@@ -38,7 +38,7 @@ main figures of both.
 | static IR drop at most 3% a rail | 1.14% VDD, 1.29% VSS | 1.14% VDD, 1.29% VSS | sign-off ir check |
 | outline 2:1, at most 25,000 um2; macro places of release 1.0 | 223.56 x 111.78 um, 24,990 um2; the 18 macros at 1.0's places | the same | sign-off goals check, target check |
 | signals on M1 to M7, M8 and M9 power only; keep-out; macro channels; SRAM pins | met; no overflow in the channels, no router marker | met | sign-off routing and drc checks, target and macro channel checks |
-| two lookups a cycle, a hit within 6 cycles, a walk every 14 cycles at 12 slots | 2.0, 6, 13.87 (41.62 at 4 slots) | the same, with the B0 bench patch | bench workload run, goals |
+| two lookups a cycle, a hit within 6 cycles, a walk every 14 cycles at 12 slots | 2.0, 6, 13.87 (41.62 at 4 slots); 13.97 in a steady run | the same, with the B0 bench patch | bench workload run, goals; `make walk-rate` |
 | B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | 13 moved and 53 resized; 141 added, 3 removed; straps and macros unchanged | sign-off frozen and goals checks, layout comparison |
 | B0: no stale translation staged after an invalidation | A0 stages one (the erratum, `+test=erratum_a0`) | none | sign-off bench check |
 
@@ -80,6 +80,13 @@ commit 62bf63c, whose `eco/patch/` holds the same files.
 - The locked bench's run `+test=inv_handoff` fails in the project's own runs
   at exactly 0.7692 ns (its sweep case sees the row only after the clear); at
   0.77 ns, which sign-off applies, and at 0.75, 0.8 and 0.8333 ns it passes.
+- In a steady stream of walks ([record](runs/walk_interval_steady.rst)) the
+  scaled walk interval is 13.93 to 13.99 cycles with a lookup offered on both
+  ports in every cycle, 0.01 cycles over the goal at 16 slots with the walk
+  cache on, and 14.05 to 14.21 at 12 and 16 slots when lookups come on 60% or
+  35% of the cycles. With the walk cache on and up to 98 loads in flight at
+  12 slots, only one walk in 19.70 cycles returned a translation, the rest
+  answering retry for want of a chunk.
 - The A0 erratum: A0 can stage a stale translation after a broadcast
   invalidation, as the requirements describe. Firmware must follow the
   workaround in the integration notes; B0 has no erratum.
@@ -111,6 +118,7 @@ the machine or from Debian's packages.
 | `make place`, `make route`, `make final`, `make views` | A0's layout stages and hand-off views, in `build/flow` |
 | `make eco`, `make b0-final`, `make b0-views` | the B0 ECO on A0's routed database, B0's final layout and its hand-off views, in `build/b0/flow` |
 | `make checks`, `make b0-checks` | the project's own checks: scan shift, four-state reset, clock tree, macro channels and B0 design-in on A0; scan shift, four-state reset, clock tree, macro channels, layout comparison and equivalence on B0 |
+| `make walk-rate` | the steady walk interval at 4, 12 and 16 slots, with the walk cache off and on (outside CI) |
 | `make grade-1-2` | the final layout timed at the 1.2 GHz grade with that grade's port budgets |
 | `make stage-paths PATHS_STAGE=5_1_grt` | the worst paths of a saved stage by class, with the endpoints below zero |
 | `make eco-patch` | a new search for B0's netlist patch on A0's routed database, written into `eco/patch/` |
