@@ -72,6 +72,11 @@ b0-checks: b0-final
 	$(MAKE) --no-print-directory eco || status=1; \
 	exit $$status
 
+# Steady walk rate at 4, 12 and 16 slots, outside CI
+.PHONY: walk-rate
+walk-rate:
+	$(PYTHON) tests/walk_rate.py --build $(BUILD)/walk_rate --threads $(TB_THREADS)
+
 # Picture for the README, scaled down from the final layout picture
 runs/layout_a0.png: $(FLOW_DIR)/6_final.png
 	convert $< -resize 800x -colors 32 PNG8:$@

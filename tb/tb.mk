@@ -73,8 +73,3 @@ else
 	  | tee $(TB_BUILD)/logs/sim_$(TEST).log
 endif
 	@test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(TB_BUILD)/logs/$(if $(filter verilator,$(TB_SIM)),verilator,sim)_$(TEST).log | tail -n 1)" = "BENCH PASS"
-
-# Steady walk rate at 4, 12 and 16 slots, outside CI
-.PHONY: walk-rate
-walk-rate:
-	$(PYTHON) tests/walk_rate.py --build $(TB_BUILD)/walk_rate --threads $(TB_THREADS)
