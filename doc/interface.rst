@@ -479,6 +479,12 @@ broadcast or an invalidation at the pins in cycle q.
        either case. If the walk took the last entry, its translation is
        promoted. If it took only the last chunk, the squash drops its entry
        (rule 3) and nothing is promoted.
+   * - The head's walk refused at the hand-off after it took the last chunk
+       (a matching invalidation, a domain switch or flush, or in B0 a flag)
+     - The walk answers retry and stages nothing, as any refused walk does.
+       Its chunk was committed when the walk took it, so it still drains. Its
+       accessed/dirty write is sent, and its walk-cache fill is written
+       unless an invalidation voids it in the log.
    * - Domain switch or flush against lookups in flight
      - Every lookup between its bank cycle and its response answers retry,
        whether it would hit or miss.
