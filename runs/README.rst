@@ -51,6 +51,10 @@ fix A0    231de18     final         +17.3     0        +13.2   0         0      
 fix A0    231de18     whole run     +17.3     0        +13.2   0         0      12,214  `repairs of five faults <rtl_repairs.rst>`_
 fix B0    4796965     final         +17.3     0        +13.2   0         0      n/a     `repairs of five faults <rtl_repairs.rst>`_
 fix B0    4796965     whole run     +17.3     0        +13.2   0         0      12,225  `repairs of five faults <rtl_repairs.rst>`_
+1.2 A0    fd69295     make signoff  +17.3     0        +13.2   0         0      12,214  `release 1.2 from a clean clone <release_1_2.rst>`_
+1.2 B0    fd69295     make signoff  +17.3     0        +13.2   0         0      12,225  `release 1.2 from a clean clone <release_1_2.rst>`_
+1.2 A0    fd69295     release run   +17.3     0        +13.2   0         0      12,214  `release 1.2 from a clean clone <release_1_2.rst>`_
+1.2 B0    fd69295     release run   +17.3     0        +13.2   0         0      12,225  `release 1.2 from a clean clone <release_1_2.rst>`_
 ========  ==========  ============  ========  =======  ======  ========  =====  ======  ===============================
 
 The sign-off and release rows give sign-off's own extracted slack; the other rows give the
@@ -121,6 +125,11 @@ changes that closed the grade, and the B0 ECO on the first routed A0 that
 met it. `Whole sign-off run of A0 at 1.3 GHz <signoff_a2_whole_run.rst>`_
 and `whole sign-off run of B0 at 1.3 GHz <signoff_b2_whole_run.rst>`_
 record the whole runs on those layouts.
+
+`Release 1.2 from a clean clone <release_1_2.rst>`_ records ``make
+signoff`` as one command in a clone of commit fd69295 with an empty build,
+the release bars on that build, and the SHA-256 of both revisions' DEFs and
+GDS.
 
 `Release 1.1 from a clean clone <release_1_1.rst>`_ records ``make
 signoff`` as one command in a clone of commit c472e5d with an empty build,

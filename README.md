@@ -21,10 +21,11 @@ region and routes only what changed.
 
 The block is closed at 1.3 GHz (769.2 ps), the grade of cores ratio-locked to
 DDR5-5200, and the same layout is timed at 1.2 GHz with that grade's port
-budgets. The figures come from whole sign-off runs on the working build of
-the repaired RTL: A0 laid out at commit 231de18, B0 made by the ECO of commit
-4796965 on it ([record](runs/rtl_repairs.rst)). `runs/signoff.csv` holds the
-main figures of both.
+budgets. The figures are those of release 1.2: `make signoff` in a clean
+clone of commit fd69295, followed by the release bars
+([record](runs/release_1_2.rst)). That rebuild gave the same layouts as the
+whole sign-off runs of the repaired RTL ([record](runs/rtl_repairs.rst)).
+`runs/signoff.csv` holds the main figures of both revisions.
 
 | target (specification) | A0 | B0, ECO on it | run |
 |---|---|---|---|
@@ -42,8 +43,8 @@ main figures of both.
 | B0: at most 300 of A0's cells moved or resized; macros, pins, clock tree and grid frozen | n/a | 13 moved and 53 resized; 141 added, 3 removed; straps and macros unchanged | sign-off frozen and goals checks, layout comparison |
 | B0: no stale translation staged after an invalidation | A0 stages one (the erratum, `+test=erratum_a0`) | none | sign-off bench check |
 
-Both runs ended SIGNOFF PASS (A0 28 checks, B0 29 checks), and the project's
-own checks passed on both: scan shift through every chain, four-state reset,
+Both sign-off runs ended SIGNOFF PASS (A0 29 checks, B0 30 checks), as did
+both release runs, and the project's own checks passed on both: scan shift through every chain, four-state reset,
 the clock report (28.8 ps of skew in A0 and 29.0 ps in B0, against 30 ps),
 the macro channels, the floorplan and scan targets and B0's design-in, B0's
 equivalence with its RTL and its layout comparison with A0. Mutants caught:
@@ -55,18 +56,18 @@ equivalence with its RTL and its layout comparison with A0. Mutants caught:
 |---|---|---|
 | 1.0 | f1b9571 | A0 and B0 at 1.2 GHz, release bars passed ([record](runs/signoff_clean_clone.rst)) |
 | 1.1 | c472e5d | power recovered at 1.2 GHz, `make signoff` from a clean clone passed ([record](runs/release_1_1.rst)) |
-| 1.2 | not named | the 1.3 GHz grade ([record](runs/grade_1_3_ghz.rst)), and the repairs of five faults of both revisions ([record](runs/rtl_repairs.rst)) |
+| 1.2 | fd69295 | the 1.3 GHz grade ([record](runs/grade_1_3_ghz.rst)) and the repairs of five faults of both revisions ([record](runs/rtl_repairs.rst)); `make signoff` from a clean clone and the release bars passed ([record](runs/release_1_2.rst)) |
 
 A release is built from its commit in a clone with an empty `build` by
 `make signoff`. The B0 netlist patch of the 1.3 GHz layout before the
 repairs stays in `eco/previous/62bf63c/`, outside the build and CI; it runs at
 commit 62bf63c, whose `eco/patch/` holds the same files.
+The commits after fd69295 add the steady walk-rate bench with its target in
+the Makefile, records and document changes; no file that `make signoff`
+builds from or judges changed.
 
 ## What stays open
 
-- Release 1.2 is not named: no `make signoff` from a clean clone of one
-  commit, and no release bars (`signoff run --release`), have been run on
-  these layouts.
 - The placed utilization is 62.3% by the target check, over the 62% that the
   1.3 GHz grade states (the check passes within its tolerance of 4 points);
   the repairs added 447 synthesized cells.
